@@ -1,0 +1,318 @@
+Berm-TXA interface
+==================
+
+This is what you see of Berm-TXA at its ports and through its registers. The
+arithmetic and the pass schedule behind the results are in the specification
+(doc/spec.rst).
+
+Ports of berm_txa
+-----------------
+
+Every input is captured in a register and every output comes from one. No
+path runs from an input to an output through logic alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - core_clk
+     - in
+     - 1
+     -
+     - north
+     - Core clock, 156.25 MHz
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - north
+     - Core reset, active low
+   * - axi_clk
+     - in
+     - 1
+     -
+     - north
+     - Control clock, 78.125 MHz, from the core clock's source with rising
+       edges aligned
+   * - axi_rst_n
+     - in
+     - 1
+     - async
+     - north
+     - Control reset, active low
+   * - s_axil_awaddr, s_axil_araddr
+     - in
+     - 12
+     - axi_clk
+     - north
+     - Byte addresses; bits 1:0 are ignored
+   * - s_axil_awvalid, s_axil_awready, s_axil_wdata, s_axil_wstrb,
+       s_axil_wvalid, s_axil_wready, s_axil_bresp, s_axil_bvalid,
+       s_axil_bready, s_axil_arvalid, s_axil_arready, s_axil_rdata,
+       s_axil_rresp, s_axil_rvalid, s_axil_rready
+     -
+     -
+     - axi_clk
+     - north
+     - AXI4-Lite slave, 32-bit data
+   * - irq
+     - out
+     - 1
+     - axi_clk
+     - north
+     - Interrupt, active high, level
+   * - s_ref_tdata, s_ref_tlast, s_ref_tvalid, s_ref_tready
+     -
+     - 32
+     - core_clk
+     - south
+     - Reference stream x(n)
+   * - s_rx_tdata, s_rx_tlast, s_rx_tvalid, s_rx_tready
+     -
+     - 32
+     - core_clk
+     - south
+     - Received stream y(n)
+   * - fe_clk
+     - in
+     - 1
+     -
+     - west
+     - Front-end clock, 125 MHz, asynchronous to the others
+   * - fe_rst_n
+     - in
+     - 1
+     - async
+     - west
+     - Front-end reset, active low
+   * - fe_in_data, fe_in_valid
+     - in
+     - 128, 1
+     - fe_clk
+     - west
+     - Raw-sample bus from the front end
+   * - fe_clk_out
+     - out
+     - 1
+     -
+     - east
+     - fe_clk forwarded with the bus
+   * - fe_out_data, fe_out_valid
+     - out
+     - 128, 1
+     - fe_clk_out
+     - east
+     - The bus two fe_clk cycles later
+   * - scan_en, test_mode
+     - in
+     - 1
+     -
+     - north
+     - Scan shift enable and test mode
+   * - scan_in, scan_out
+     -
+     - 36
+     - shift clock
+     - north
+     - Scan chains, bits 0 to 23 through the partitions (six each, u_order1
+       first)
+
+Streams
+-------
+
+Each stream is an AXI4-Stream slave with its own tready. A beat is taken when
+tvalid and tready are high at a rising edge of core_clk. tdata holds I in bits
+31:16 and Q in bits 15:0. tready is high whenever the stream's skid buffer has
+room and the core domain is out of reset, and is low from the second cycle of
+a core reset until the second cycle after it ends. The two streams' beats of
+one frame must arrive within 16 cycles of each other.
+
+Pairing takes the oldest beat of each stream. The realignment rules for
+tlast are in the specification, section Realignment.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. Reads of unused addresses in the
+register page return 0 with OKAY, and writes to them are ignored. wstrb is
+honoured byte by byte for read-write registers, and a write to a command or
+write-one-to-clear register acts only on the bytes that wstrb enables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x42545841
+     - Block identifier
+   * - 0x004
+     - CONFIG
+     - RO
+     - TAPS
+     - [3:0] TAPS, [15:8] curve points (64), [31:16] block length (512)
+   * - 0x008
+     - CTRL
+     - RW
+     - 0
+     - [0] ENABLE capture, [1] HOLD results, [2] ADAPT coefficients
+   * - 0x00C
+     - CMD
+     - WO (core)
+     -
+     - [0] CLEAR_COEF, [1] CLEAR_POWER, [2] CLEAR_COUNT. Writing 1 makes a
+       request; reads return 0
+   * - 0x010
+     - STATUS
+     - RO
+     - 0
+     - [0] BUSY fit running, [1] HELD results frozen, [2] CORE_RESET core
+       domain in reset, [3] ALIGNED capture pairing
+   * - 0x014
+     - IRQ_STATUS
+     - W1C
+     - 0
+     - [0] PASS pass ended, [1] HELD set frozen, [2] DROP pairs dropped,
+       [3] REALIGN realignment began
+   * - 0x018
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - Same bits as IRQ_STATUS; irq = OR of (IRQ_STATUS AND IRQ_ENABLE)
+   * - 0x020
+     - MU
+     - RW
+     - 0x0000_8888
+     - [3:0] mu_1, [7:4] mu_3, [11:8] mu_5, [15:12] mu_7
+   * - 0x024
+     - SHIFT
+     - RW
+     - 0
+     - [2:0] s_1, [6:4] s_3, [10:8] s_5, [14:12] s_7
+   * - 0x030
+     - PASS_COUNT
+     - RO (core)
+     - 0
+     - Passes ended since CLEAR_COUNT, wraps
+   * - 0x034
+     - DROP_COUNT
+     - RO (core)
+     - 0
+     - Pairs dropped while the fit was busy, saturates
+   * - 0x038
+     - DISCARD_REF
+     - RO (core)
+     - 0
+     - Reference beats discarded by realignment, saturates
+   * - 0x03C
+     - DISCARD_RX
+     - RO (core)
+     - 0
+     - Received beats discarded by realignment, saturates
+   * - 0x040
+     - FIT_CYCLES
+     - RO (core)
+     - 0
+     - Cycles of the last pass, counted as the specification states
+   * - 0x044
+     - POWER_SAMPLES
+     - RO (core)
+     - 0
+     - Samples in the published power sums
+   * - 0x080 + 8s
+     - POWER_LO(s)
+     - RO (core)
+     - 0
+     - Bits 31:0 of sum s: 0 S_yy, 1 S_p1, 2 S_nl, 3 S_ee, 4 S_x_re, 5 S_x_im
+   * - 0x084 + 8s
+     - POWER_HI(s)
+     - RO (core)
+     - 0
+     - Bits 63:32 of sum s, as latched by the last low-word read
+   * - 0x100 + 0x40q + 8m
+     - COEF_RE(q,m)
+     - RO (core)
+     - 0
+     - Snapshot of C(k,m) real part, sign-extended, q = 0..3 for k = 1,3,5,7,
+       m = 0..TAPS-1; m = 7 gives the coefficient sum c_k
+   * - 0x104 + 0x40q + 8m
+     - COEF_IM(q,m)
+     - RO (core)
+     - 0
+     - The imaginary part
+   * - 0x400 + 8i
+     - CURVE_MAG(i)
+     - RO (core)
+     - 0
+     - Magnitude of curve point i (bits 31:0 of the curve word)
+   * - 0x404 + 8i
+     - CURVE_PHASE(i)
+     - RO (core)
+     - 0
+     - Phase of point i (bits 63:32), as latched by the last CURVE_MAG read
+
+Registers marked (core) live in the core domain and are reached through the
+bridge. Every other register lives in the AXI domain and answers in the
+cycle after the address and data are both present.
+
+Events
+------
+
+PASS is set at each pass end. HELD is set when a frozen set becomes complete.
+DROP is set when a pair is dropped. REALIGN is set when realignment begins,
+after a reset and after a tlast mismatch. IRQ_STATUS bits are cleared by
+writing 1. If an event and a clear meet in one cycle, the event wins and the
+bit stays set.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - AXI read of a snapshot word in the cycle of a snapshot copy
+     - Either the old or the new value of the word, whole. Set HOLD to read a
+       whole set from one pass
+   * - AXI read of a 64-bit power sum as two halves while results change
+     - A read of POWER_LO(s) latches bits 63:32 of the same value. POWER_HI
+       returns the latched half, so the two halves always belong together.
+       One latch serves all 64-bit items, so read the high half right after
+       its low half
+   * - AXI read of the curve RAM while the evaluator writes it
+     - The evaluator's write goes first. The read waits one cycle and
+       returns the word as it is after the write. CURVE_PHASE returns the half
+       latched by the last CURVE_MAG read, so a point's magnitude and phase
+       always belong together
+   * - HOLD set during a pass
+     - The set of that pass is published and then frozen
+   * - HOLD cleared
+     - The next pass end publishes
+   * - Write of MU, CTRL.ADAPT or CMD.CLEAR_COEF during a pass
+     - Takes effect in cycle 0 of the next pass
+   * - Write of SHIFT during capture
+     - Takes effect at the next block, at address 0. Coefficients fitted with
+       other shifts are not rescaled, so clear them after a change
+   * - CLEAR_POWER or CLEAR_COUNT during a pass
+     - Takes effect in cycle 0 of the next pass, or at once when the fit is
+       idle
+   * - Event and IRQ_STATUS clear in one cycle
+     - The event wins
+   * - Write and read of one register in one cycle
+     - The slave takes the write first; the read returns the new value
+   * - AXI access to a (core) register while the core is in reset
+     - Waits until the core is out of reset, then completes normally
+   * - Core reset while a (core) read or write is outstanding
+     - The access ends with SLVERR (rdata 0). None hangs, and none is
+       answered OKAY after it was lost

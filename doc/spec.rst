@@ -1,0 +1,427 @@
+Berm-TXA specification
+======================
+
+Berm-TXA measures the nonlinearity of a broadcast transmitter. It captures the
+reference samples x(n) that enter the transmitter and the received samples
+y(n) that a monitoring receiver returns, both aligned by the demodulator, and
+fits a memory polynomial of odd orders 1, 3, 5 and 7 to the pair by delayed
+LMS. From the fitted model it writes AM/AM and AM/PM curves at 64 input levels
+and the power sums that split the residual into linear MER and nonlinear
+distortion.
+
+The model is::
+
+    y(n) ~ sum over k in {1,3,5,7}, m in 0..TAPS-1 of a(k,m) * phi_k(n-m)
+    phi_k(n) = x(n) * |x(n)|^(k-1)
+
+Each coefficient is updated as ``a(k,m) += (e(n) * conj(phi_k(n-m))) >> mu_k``
+with ``e(n) = y(n) - prediction(n)``. The register interface, the ports and the
+outcome of every conflicting request are in the interface specification
+(doc/interface.rst). The floorplan, clocking and test scheme are in the
+physical plan (doc/plan.rst).
+
+Levels
+------
+
+The top level is ``berm_txa``. The order partition ``txa_order`` is hardened
+once and placed four times as ``u_order1``, ``u_order3``, ``u_order5`` and
+``u_order7``. The copies are identical, and only the data that the top sends
+them differs. The size is set by the package constant ``TAPS`` (4, accepted 2
+to 5), and the partition takes no parameter override.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Function
+   * - tap
+     - partition
+     - Coefficient accumulator and one complex multiplier, used for
+       prediction (P) in one cycle and update (U) in the next
+   * - complex multiplier
+     - partition
+     - Two stages: Booth partial products compressed to carry-save, then the
+       final adds with the conjugate folded in
+   * - tap sum
+     - partition
+     - Sum of the TAPS products into the partial prediction p_k(n)
+   * - basis buffer
+     - partition
+     - Two 512-sample ping-pong buffers, each two 256x32 SRAMs, with the read
+       registers and the tap delay line
+   * - order sequencer
+     - partition
+     - Pass schedule, in lockstep with the top's fit sequencer
+   * - snapshot
+     - partition
+     - Copy of every coefficient and of their sum, taken at the end of a pass
+   * - capture
+     - top
+     - Stream skid buffers, pairing, realignment, block and buffer control
+   * - basis generator
+     - top
+     - phi_1, phi_3, phi_5 and phi_7 from x(n), with per-order shift
+   * - fit sequencer
+     - top
+     - Starts each pass and reads y(n) back in step
+   * - error path
+     - top
+     - e(n) = y(n) - (p1 + p3 + p5 + p7), saturated and broadcast
+   * - power accumulators
+     - top
+     - Six 64-bit sums for the MER and distortion split
+   * - model evaluator
+     - top
+     - Coefficient sums to AM/AM and AM/PM through a pipelined CORDIC
+   * - register file
+     - top
+     - AXI4-Lite slave, interrupt and the bridge to core_clk
+   * - pass-through
+     - top
+     - Two register stages of the front end's 128-bit bus on fe_clk
+
+Number formats
+--------------
+
+All values are two's complement. A value written Qm.f has m integer bits,
+sign included, and f fraction bits. "Floor" is an arithmetic right shift.
+"Saturate to W bits symmetric" clamps to the range -(2^(W-1)-1) to
+2^(W-1)-1, so that -2^(W-1) never occurs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width per component
+     - Format
+   * - x(n), y(n), phi_k(n), e(n)
+     - 16
+     - Q1.15, symmetric, never -32768 after the basis generator and the error
+       path
+   * - coefficient register C(k,m)
+     - 24
+     - Q4.20, saturated symmetric
+   * - coefficient operand A(k,m)
+     - 16
+     - C >> 8 (floor), Q4.12
+   * - partial prediction p_k(n)
+     - 20
+     - Q5.15
+   * - coefficient sum c_k
+     - 27
+     - Q7.20, sum of the TAPS coefficients of one order
+   * - mu_k
+     - 4
+     - step exponent, 0 to 15
+   * - s_k
+     - 3
+     - basis shift, 0 to 7
+
+A stream beat holds I in tdata[31:16] and Q in tdata[15:0]. The basis and the
+received buffers store I in bits 31:16 and Q in bits 15:0 as well.
+
+Basis generator
+---------------
+
+The generator takes one x(n) a cycle. With xi and xq the I and Q parts:
+
+1. ``m2 = (xi*xi + xq*xq) >> 15`` (unsigned, 17 bits, at most 65536).
+2. ``m4 = (m2*m2) >> 16`` and ``m6 = (m4*m2) >> 16``, both unsigned 17 bits,
+   so that m4 and m6 carry a scale of 2^-1 and 2^-2 against |x|^4 and |x|^6
+   in Q.15. Together with step 3 this gives
+   ``phi_5 = x |x|^4 / 2`` and ``phi_7 = x |x|^6 / 4`` before the shift.
+3. ``t_k = (x * m_(k-1)) >> 15`` per component for k = 3, 5, 7 (signed,
+   floor), and ``t_1 = x``.
+4. ``phi_k = sat16(t_k << s_k)`` per component, saturated symmetric to
+   +-32767. For k = 1 the shift is applied as well.
+
+The evaluator undoes the scale: it multiplies c_k by 2^(s_k) and by the
+fixed factor g_k, with g_1 = g_3 = 1, g_5 = 2 and g_7 = 4.
+
+The shifts s_k are sampled when capture starts a block, at address 0, and the
+fit uses the values of the block that it runs on. The latency of the
+generator is free, but phi_k(n) and y(n) are written to their buffers at the
+same address.
+
+Coefficient loop
+----------------
+
+Every tap multiplier alternates between prediction (P) and update (U). For
+the sample n, with P(n) the cycle of its prediction's operand select:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Level
+     - Work
+     - Register at the end
+   * - P(n)
+     - partition
+     - operand select A(k,m), phi_k(n-m); multiplier stage 1
+     - carry-save rows
+   * - P(n)+1
+     - partition
+     - multiplier stage 2
+     - product
+   * - P(n)+2
+     - partition
+     - sum of TAPS products, floor by 12, saturate to 20 bits
+     - pp output register at the south pins
+   * - P(n)+3
+     - top
+     - wire to the error path
+     - partial-prediction input registers
+   * - P(n)+4
+     - top
+     - y - p1 - p3 - p5 - p7, saturate symmetric to 16 bits
+     - error broadcast register
+   * - P(n)+5
+     - top
+     - wire to the partitions
+     - err input register at the south pins
+   * - P(n)+6
+     - partition
+     - fan-out to the TAPS multipliers
+     - error operand register
+   * - P(n)+7 (U)
+     - partition
+     - operand select e(n), phi_k(n-m); multiplier stage 1
+     - carry-save rows
+   * - P(n)+8
+     - partition
+     - multiplier stage 2 with the conjugate
+     - product
+   * - P(n)+9
+     - partition
+     - floor by 10 + mu_k, saturating add
+     - coefficient C(k,m)
+   * - P(n)+10 = P(n+5)
+     - partition
+     - prediction of n+5 reads the new coefficient
+     -
+
+P(n+1) = P(n) + 2, so P and U cycles interleave. The prediction of n therefore
+uses every update from the samples up to n-5 of the pass and of all earlier
+passes, and none from n-4 onwards. The reference model applies the same rule.
+
+Prediction, per tap and component::
+
+    prod_re = A_re*phi_re - A_im*phi_im      (33 bits, Q6.27)
+    prod_im = A_re*phi_im + A_im*phi_re
+    p_k     = sat20( (sum over m of prod) >> 12 )   per component, floor, Q5.15
+
+Update, per tap::
+
+    u_re = e_re*phi_re + e_im*phi_im         (e * conj(phi), 33 bits, Q2.30)
+    u_im = e_im*phi_re - e_re*phi_im
+    C    = sat24( C + (u >> (10 + mu_k)) )   per component, floor, symmetric
+
+Error::
+
+    e = sat16( y - p1 - p3 - p5 - p7 )       per component, symmetric
+
+Update only runs when the pass's adapt bit is set. With it clear, the
+coefficients stay and the predictions, errors and power sums still run.
+
+Pass schedule and fit_cycles
+----------------------------
+
+A pass runs over one captured block of 512 samples, numbered j = 0 to 511.
+Cycle 0 is the cycle in which the top's start register is high. The count
+``fit_cycles`` runs from cycle 0 to the cycle in which the last coefficient
+is written, both included. Every register on the way is listed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+   * - 0
+     - top start register (the seq_start port)
+   * - 1
+     - partition start input register
+   * - 2 + j for j < TAPS
+     - read address register for sample j (fill: one a cycle)
+   * - 2j - TAPS + 3 for j >= TAPS-1
+     - read address register for sample j (one every two cycles)
+   * - read address cycle + 1
+     - SRAM access, data captured in the read register at the macro pins
+   * - read address cycle + 2
+     - wire to the taps, captured at the head of the tap delay line
+   * - P(n) = 2n - TAPS + 6
+     - operand select for the prediction of sample n, n = TAPS-1 to 511
+   * - P(511) + 9 = 1037 - TAPS
+     - last coefficient write
+
+So ``fit_cycles = 1038 - TAPS``: 1036 for TAPS 2, 1035 for 3, 1034 for 4 and
+1033 for 5, within the limit of 1,040. The first TAPS-1 samples of a block
+only fill the delay line, so 513 - TAPS samples are predicted a pass.
+
+The top reads y(n) so that it stands in a register at the error path in cycle
+P(n) + 4. The pass ends on the top's own count. In the cycle after the last
+coefficient write (cycle 1038 - TAPS) the top pulses seq_snap, unless the
+results are frozen, and every partition copies its coefficients and their
+sums into its snapshot in the next cycle. The next pass can start in the
+cycle after the snapshot pulse.
+
+Each pass samples mu_k, the adapt bit and the clear-coefficients request in
+cycle 0. A clear sets every coefficient of the pass to zero before its first
+prediction.
+
+Capture and blocks
+------------------
+
+Each stream has its own skid buffer of 4 beats and its own registered tready,
+which is high whenever its buffer has room and the core is out of reset.
+Capture takes a pair when both buffers hold a beat, one pair a cycle at most.
+
+A pair is written to the capture buffers (phi_k to partition k, y to the top's
+received buffer) at the next address. When address 511 is written and the
+fit is idle, the buffers swap and a pass starts on the full one. If the fit is
+busy, capture waits with a full buffer, and the pairs that arrive meanwhile
+are taken and counted as dropped. When the pass ends, the buffers swap and
+the next pass starts. With ENABLE clear, pairs are taken and thrown away
+without being counted, and capture starts a new block at address 0 when
+ENABLE is set.
+
+Realignment
+~~~~~~~~~~~
+
+The demodulator marks the last beat of each of its frames with tlast on both
+streams. The beats of one frame reach the two ports no more than 16 cycles
+apart (the maximum stream skew). Capture realigns after a core reset and after
+a pair whose tlast bits differ:
+
+1. After a core reset both streams discard beats up to and including their
+   next tlast. After a mismatch, the stream whose beat had tlast set is ready
+   at once, and only the other discards up to and including its next tlast.
+2. A stream that has passed its tlast is armed and discards nothing more. Its
+   next beats wait in its skid buffer.
+3. When both streams are armed, and the second was armed within 16 cycles of
+   the first, pairing resumes with the next beat of each stream.
+4. A stream that stays armed for 16 cycles without the other arming was ahead
+   by a frame. It disarms and discards up to and including its next tlast.
+
+A mismatch abandons the partly filled block. Capture restarts at address 0 of
+the same buffer, and the abandoned pairs count as discarded. The discard
+counters count beats on each stream, abandoned pairs included.
+
+Power sums
+----------
+
+For each predicted sample of a pass, in the cycle after its error, the power
+unit adds to six accumulators of 64 bits, with pnl = p3 + p5 + p7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sum
+     - Term per sample
+   * - S_yy
+     - y_re^2 + y_im^2
+   * - S_p1
+     - p1_re^2 + p1_im^2
+   * - S_nl
+     - pnl_re^2 + pnl_im^2
+   * - S_ee
+     - e_re^2 + e_im^2
+   * - S_x_re
+     - Re(pnl conj(p1)) = pnl_re*p1_re + pnl_im*p1_im
+   * - S_x_im
+     - Im(pnl conj(p1)) = pnl_im*p1_re - pnl_re*p1_im
+
+The terms are exact integers in the formats above. The accumulators run over
+all passes since the last CLEAR_POWER, with a count of the samples summed.
+At each pass end, unless frozen, the result registers take the accumulators'
+values. A CLEAR_POWER takes effect in cycle 0 of the next pass.
+
+Software computes the split from the results. The nonlinear distortion is the
+part of pnl that is not a multiple of p1, and the linear residual adds the
+error to it::
+
+    D      = S_nl - (S_x_re^2 + S_x_im^2) / S_p1
+    R_lin  = D + S_ee
+    MER    = 10 log10( S_yy / R_lin )  dB
+    NL     = 10 log10( S_yy / D )      dB
+
+The projection is onto p1 alone. That is exact for a memoryless transmitter,
+and an estimate where the transmitter has memory.
+
+Model evaluator
+---------------
+
+After each published snapshot the evaluator reads the four coefficient sums
+c_k = (c_re, c_im), the shifts s_k of the pass and writes 64 curve points.
+
+1. ``G_k = c_k << (s_k + log2 g_k)`` per component (Q.20, 37 bits), with
+   log2 g_k = 0, 0, 1, 2 for k = 1, 3, 5, 7.
+2. For point i = 0 to 63 the amplitude is ``a = (i + 1) * 512`` (Q1.15, so
+   A = (i+1)/64), ``a2 = (a*a) >> 15``, ``a4 = (a2*a2) >> 15``,
+   ``a6 = (a4*a2) >> 15``.
+3. ``H = G_1 + ((G_3*a2) >> 15) + ((G_5*a4) >> 15) + ((G_7*a6) >> 15)``,
+   per component, floor, 40 bits.
+4. ``Y = sat32( (H * a) >> 15 )`` per component, floor, units of 2^-20.
+5. CORDIC in vectoring mode on (X, Z) = (Y_re, Y_im), 34-bit signed with the
+   angle w, 32 bits modulo 2^32, where 2^31 stands for pi. If X < 0, then
+   X = -X, Z = -Z and w = 2^31, else w = 0. For i = 0 to 15, with d = 1 when
+   Z >= 0 and d = -1 otherwise, and the old values on the right::
+
+       X = X + d*(Z >> i)
+       Z = Z - d*(X >> i)
+       w = w + d*atan_i
+
+   where ``atan_i = round(atan(2^-i) / pi * 2^31)``.
+6. The curve word is ``{w[31:0], X[32:1]}``: the phase in bits 63:32 and
+   the magnitude, with the CORDIC gain of about 1.6468, in bits 31:0.
+
+The evaluator finishes within 200 cycles of the snapshot. Its write of point
+i goes to curve RAM address i.
+
+Results and the hold bit
+------------------------
+
+A result set is the snapshots, the power results, the pass's counters and the
+curves of one pass. With HOLD clear, every pass end publishes a new set. When
+software sets HOLD, the next pass end publishes one more set, the evaluator
+writes its curves, and the set is then frozen: STATUS.HELD rises and the HELD
+interrupt is raised. The fit goes on, but no pass publishes until HOLD is
+cleared. Clearing HOLD lets the next pass end publish.
+
+Resets
+------
+
+Each clock domain has its own reset input. Each is synchronized in its
+domain on assertion and on release by two flops without an asynchronous
+clear, and the synchronized reset then drives the reset pins of every flop
+of that domain. So every reset event in a domain happens at that domain's
+clock edge, and all paths between axi_clk and core_clk stay timed. In scan
+(test_mode high) the synchronizers are bypassed and the reset pins follow
+the input ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Effect when asserted alone
+   * - core_rst_n
+     - 8 core_clk cycles (4 axi_clk cycles)
+     - Stops capture and the fit, clears coefficients, buffers, sums, curves
+       state and counters of the core domain. Both tready outputs go low two
+       cycles after the input falls and stay low until two cycles after it
+       rises. The AXI side answers pending core accesses with SLVERR and
+       holds new ones until the core is out of reset. Configuration
+       registers, which live in the AXI domain, keep their values.
+   * - axi_rst_n
+     - 4 axi_clk cycles
+     - Clears the AXI slave, the configuration registers and the interrupt
+       state. The core finishes its pass with the configuration it sampled,
+       then sees ENABLE clear and stops capture.
+   * - fe_rst_n
+     - 4 fe_clk cycles
+     - Clears both pass-through stages and fe_out_valid.
+
+The lengths cover the two synchronizer stages and, for core_rst_n, the two
+stages through which the AXI slave sees the core's reset state.
