@@ -126,18 +126,19 @@ Basis generator
 
 The generator takes one x(n) a cycle. With xi and xq the I and Q parts:
 
-1. ``m2 = (xi*xi + xq*xq) >> 15`` (unsigned, 17 bits, at most 65536).
-2. ``m4 = (m2*m2) >> 16`` and ``m6 = (m4*m2) >> 16``, both unsigned 17 bits,
-   so that m4 and m6 carry a scale of 2^-1 and 2^-2 against |x|^4 and |x|^6
-   in Q.15. Together with step 3 this gives
-   ``phi_5 = x |x|^4 / 2`` and ``phi_7 = x |x|^6 / 4`` before the shift.
-3. ``t_k = (x * m_(k-1)) >> 15`` per component for k = 3, 5, 7 (signed,
-   floor), and ``t_1 = x``.
+1. ``m2 = min((xi*xi + xq*xq) >> 15, 65535)``, unsigned 16 bits, |x|^2 in
+   Q1.15.
+2. ``m4 = min((m2*m2) >> 15, 65535)`` and ``m6 = min((m4*m2) >> 15, 65535)``,
+   unsigned 16 bits, |x|^4 and |x|^6 in Q1.15. They saturate only where
+   |x|^2 exceeds about 1.26, outside any real signal.
+3. ``t_k = (x * m_(k-1)) >> 15`` per component for k = 3, 5, 7 (signed, floor,
+   18 bits), and ``t_1 = x``.
 4. ``phi_k = sat16(t_k << s_k)`` per component, saturated symmetric to
    +-32767. For k = 1 the shift is applied as well.
 
-The evaluator undoes the scale: it multiplies c_k by 2^(s_k) and by the
-fixed factor g_k, with g_1 = g_3 = 1, g_5 = 2 and g_7 = 4.
+The shift raises the small higher-order basis values into the range of the
+16-bit multiplier operand. The evaluator undoes it by multiplying c_k by
+2^(s_k).
 
 The shifts s_k are sampled when capture starts a block, at address 0, and the
 fit uses the values of the block that it runs on. The latency of the
@@ -355,8 +356,7 @@ Model evaluator
 After each published snapshot the evaluator reads the four coefficient sums
 c_k = (c_re, c_im), the shifts s_k of the pass and writes 64 curve points.
 
-1. ``G_k = c_k << (s_k + log2 g_k)`` per component (Q.20, 37 bits), with
-   log2 g_k = 0, 0, 1, 2 for k = 1, 3, 5, 7.
+1. ``G_k = c_k << s_k`` per component (Q.20, 34 bits).
 2. For point i = 0 to 63 the amplitude is ``a = (i + 1) * 512`` (Q1.15, so
    A = (i+1)/64), ``a2 = (a*a) >> 15``, ``a4 = (a2*a2) >> 15``,
    ``a6 = (a4*a2) >> 15``.
