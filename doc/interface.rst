@@ -2,14 +2,18 @@ Berm-TXA interface
 ==================
 
 This is what you see of Berm-TXA at its ports and through its registers. The
-arithmetic and the pass schedule behind the results are in the specification
-(doc/spec.rst).
+arithmetic and the pass schedule behind the results are in the Berm-TXA
+specification.
 
 Ports of berm_txa
 -----------------
 
-Every input is captured in a register and every output comes from one. No
-path runs from an input to an output through logic alone.
+Every data and control input is captured in a register and every data and
+control output comes from one. No path runs from an input to an output
+through logic alone. The exceptions are the clocks, fe_clk_out (fe_clk
+through one buffer), the resets and test_mode, which reach the reset pins
+directly in test mode, and scan_en, which drives the scan multiplexers and
+clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -117,10 +121,11 @@ path runs from an input to an output through logic alone.
    * - scan_in, scan_out
      -
      - 36
-     - shift clock
+     - by chain
      - north
-     - Scan chains, bits 0 to 23 through the partitions (six each, u_order1
-       first)
+     - Scan chains of at most 400 flops. Bits 0 to 23 run through the
+       partitions (six each, u_order1 first) on core_clk, bits 24 to 33 on
+       core_clk, bit 34 on axi_clk and bit 35 on fe_clk
 
 Streams
 -------
@@ -128,12 +133,16 @@ Streams
 Each stream is an AXI4-Stream slave with its own tready. A beat is taken when
 tvalid and tready are high at a rising edge of core_clk. tdata holds I in bits
 31:16 and Q in bits 15:0. tready is high whenever the stream's skid buffer has
-room and the core domain is out of reset, and is low from the second cycle of
-a core reset until the second cycle after it ends. The two streams' beats of
-one frame must arrive within 16 cycles of each other.
+room and the core domain is out of reset. It is low from the second rising
+edge of core_clk after core_rst_n falls, and rises at the third edge after
+core_rst_n rises. The two streams' beats of
+one frame must arrive within 16 cycles of each other, and a frame must be at
+least 64 beats long. Within a skew of 4 beats neither stream is ever
+throttled. A larger skew holds the leading stream's tready low until the
+other stream catches up, and never stops the other stream.
 
 Pairing takes the oldest beat of each stream. The realignment rules for
-tlast are in the specification, section Realignment.
+tlast are in the Berm-TXA specification, section Realignment.
 
 Registers
 ---------

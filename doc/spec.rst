@@ -16,9 +16,8 @@ The model is::
 
 Each coefficient is updated as ``a(k,m) += (e(n) * conj(phi_k(n-m))) >> mu_k``
 with ``e(n) = y(n) - prediction(n)``. The register interface, the ports and the
-outcome of every conflicting request are in the interface specification
-(doc/interface.rst). The floorplan, clocking and test scheme are in the
-physical plan (doc/plan.rst).
+outcome of every conflicting request are in the Berm-TXA interface document.
+The floorplan, clocking and test scheme are in the Berm-TXA physical plan.
 
 Levels
 ------
@@ -84,8 +83,8 @@ to 5), and the partition takes no parameter override.
 Number formats
 --------------
 
-All values are two's complement. A value written Qm.f has m integer bits,
-sign included, and f fraction bits. "Floor" is an arithmetic right shift.
+Values are two's complement unless they are marked unsigned. A value written
+Qm.f has m integer bits, sign included, and f fraction bits. "Floor" is an arithmetic right shift.
 "Saturate to W bits symmetric" clamps to the range -(2^(W-1)-1) to
 2^(W-1)-1, so that -2^(W-1) never occurs.
 
@@ -126,11 +125,12 @@ Basis generator
 
 The generator takes one x(n) a cycle. With xi and xq the I and Q parts:
 
-1. ``m2 = min((xi*xi + xq*xq) >> 15, 65535)``, unsigned 16 bits, |x|^2 in
-   Q1.15.
+1. ``m2 = min((xi*xi + xq*xq) >> 15, 65535)``, unsigned 16 bits, the
+   squared magnitude with 15 fraction bits.
 2. ``m4 = min((m2*m2) >> 15, 65535)`` and ``m6 = min((m4*m2) >> 15, 65535)``,
-   unsigned 16 bits, |x|^4 and |x|^6 in Q1.15. They saturate only where
-   |x|^2 exceeds about 1.26, outside any real signal.
+   unsigned 16 bits, the fourth and sixth powers of the magnitude with 15
+   fraction bits. They saturate only where the squared magnitude exceeds
+   about 1.26, outside any real signal.
 3. ``t_k = (x * m_(k-1)) >> 15`` per component for k = 3, 5, 7 (signed, floor,
    18 bits), and ``t_1 = x``.
 4. ``phi_k = sat16(t_k << s_k)`` per component, saturated symmetric to
@@ -264,8 +264,9 @@ The top reads y(n) so that it stands in a register at the error path in cycle
 P(n) + 4. The pass ends on the top's own count. In the cycle after the last
 coefficient write (cycle 1038 - TAPS) the top pulses seq_snap, unless the
 results are frozen, and every partition copies its coefficients and their
-sums into its snapshot in the next cycle. The next pass can start in the
-cycle after the snapshot pulse.
+sums into its snapshot at the end of the cycle in which its seq_snap input
+register is high. The next pass starts two cycles after the snapshot pulse
+at the earliest, so a clear at its start never reaches the snapshot.
 
 Each pass samples mu_k, the adapt bit and the clear-coefficients request in
 cycle 0. A clear sets every coefficient of the pass to zero before its first
@@ -300,10 +301,14 @@ a pair whose tlast bits differ:
    at once, and only the other discards up to and including its next tlast.
 2. A stream that has passed its tlast is armed and discards nothing more. Its
    next beats wait in its skid buffer.
-3. When both streams are armed, and the second was armed within 16 cycles of
-   the first, pairing resumes with the next beat of each stream.
-4. A stream that stays armed for 16 cycles without the other arming was ahead
-   by a frame. It disarms and discards up to and including its next tlast.
+3. When the second stream arms at most 15 cycles after the first, pairing
+   resumes with the next beat of each stream.
+4. A stream that has been armed for 16 cycles without the other arming was
+   ahead by a frame. It disarms and discards up to and including its next
+   tlast.
+
+Frames must be at least 64 beats long, so that a stream that is a whole
+frame ahead can never arm inside the window.
 
 A mismatch abandons the partly filled block. Capture restarts at address 0 of
 the same buffer, and the abandoned pairs count as discarded. The discard
@@ -357,7 +362,7 @@ After each published snapshot the evaluator reads the four coefficient sums
 c_k = (c_re, c_im), the shifts s_k of the pass and writes 64 curve points.
 
 1. ``G_k = c_k << s_k`` per component (Q.20, 34 bits).
-2. For point i = 0 to 63 the amplitude is ``a = (i + 1) * 512`` (Q1.15, so
+2. For point i = 0 to 63 the amplitude is ``a = (i + 1) * 512`` (unsigned 17 bits with 15 fraction bits, so
    A = (i+1)/64), ``a2 = (a*a) >> 15``, ``a4 = (a2*a2) >> 15``,
    ``a6 = (a4*a2) >> 15``.
 3. ``H = G_1 + ((G_3*a2) >> 15) + ((G_5*a4) >> 15) + ((G_7*a6) >> 15)``,
@@ -382,8 +387,9 @@ i goes to curve RAM address i.
 Results and the hold bit
 ------------------------
 
-A result set is the snapshots, the power results, the pass's counters and the
-curves of one pass. With HOLD clear, every pass end publishes a new set. When
+A result set is the snapshots, the power results with POWER_SAMPLES,
+FIT_CYCLES and the curves of one pass. PASS_COUNT, DROP_COUNT and the
+discard counters are live and never frozen. With HOLD clear, every pass end publishes a new set. When
 software sets HOLD, the next pass end publishes one more set, the evaluator
 writes its curves, and the set is then frozen: STATUS.HELD rises and the HELD
 interrupt is raised. The fit goes on, but no pass publishes until HOLD is
@@ -409,15 +415,16 @@ the input ports.
    * - core_rst_n
      - 8 core_clk cycles (4 axi_clk cycles)
      - Stops capture and the fit, clears coefficients, buffers, sums, curves
-       state and counters of the core domain. Both tready outputs go low two
-       cycles after the input falls and stay low until two cycles after it
+       state and counters of the core domain. Both tready outputs are low from the second rising edge of
+       core_clk after the input falls, and rise at the third edge after it
        rises. The AXI side answers pending core accesses with SLVERR and
        holds new ones until the core is out of reset. Configuration
        registers, which live in the AXI domain, keep their values.
    * - axi_rst_n
      - 4 axi_clk cycles
      - Clears the AXI slave, the configuration registers and the interrupt
-       state. The core finishes its pass with the configuration it sampled,
+       state. An access in flight is forgotten and gets no response. A CMD
+       request that has already reached the core takes effect. The core finishes its pass with the configuration it sampled,
        then sees ENABLE clear and stops capture.
    * - fe_rst_n
      - 4 fe_clk cycles

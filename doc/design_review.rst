@@ -1,0 +1,219 @@
+Berm-TXA design review
+======================
+
+Before any design work, the plan was given with the requirements to
+reviewers who had no part in it. They worked concrete cases through it by
+reading: area and pin counts against the floorplan, timing budgets across the
+boundaries and corners, the clock and power plans, and the hazards of the
+design itself. Nothing was run, and the figures in the findings are hand
+calculations. Each finding was checked against the plan and the PDK files
+before the plan was fixed. Cases S1 to S5 come from a second review, of the
+stream and reset rules, and their fixes stand in the specification.
+
+In the Fix column, a section name without a document refers to the Berm-TXA
+specification. In the last column, a name in code type is a run of the
+top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 29 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The spare loop stage was allowed to move into the multiplier. The
+       multiplier is in the loop twice, so a third stage adds two cycles,
+       and e(n) first reaches the prediction of n+6, past the bound of 10
+       cycles.
+     - serious
+     - The spare stage may move only into the tap sum, the crossings and the
+       error path. The two multiplier stages are balanced with radix-4 Booth
+       recoding and part of the compression in stage 2 (Coefficient loop).
+     - ``delay``: only an update delay of 5 matches the reference model.
+       Slow-corner timing of both multiplier stages in the record of the
+       first placement of txa_order.
+   * - R2
+     - For y = x - 0.1 x abs(x)^2 with E abs(x)^2 = 0.1, taking
+       abs(y - p1)^2 as the linear residual reports a linear MER of 32.0 dB
+       where the best linear fit gives 36.8 dB, because x abs(x)^2 is
+       correlated with x.
+     - serious
+     - S_p1 and the complex sum of pnl conj(p1) are accumulated too, and the
+       projection of pnl onto p1 is removed from the distortion and the
+       linear residual (Power sums).
+     - ``memoryless``: the reported split matches the closed-form values
+       within the tolerance that the testbench states.
+   * - R3
+     - Results are rewritten each pass (about 6.6 us), and reading the 128
+       curve words over AXI4-Lite takes about as long. A read set then mixes
+       two fits, even the magnitude and phase of one point.
+     - moderate
+     - HOLD freezes the snapshots, power results and curves while the fit
+       goes on, and HELD marks the first complete set (Results and the hold
+       bit).
+     - ``hold_read``: a whole curve and snapshot set read under HOLD during
+       a running fit belongs to one pass.
+   * - R4
+     - The evaluator used the coefficient sums as stored, which carry the
+       basis shift 2^-s_k. With s_3 = 3 and a3 = -0.1, the curve at A = 0.5
+       showed a gain change of -0.03 dB instead of -0.22 dB.
+     - moderate
+     - The evaluator scales each c_k by 2^s_k, with the same register
+       values that the basis generator used (Basis generator, Model
+       evaluator).
+     - ``shifts``: curves with nonzero basis shifts against the reference
+       model.
+   * - R5
+     - The conjugate of a basis Q value of -32768 wraps to -32768. That
+       sample's gradient then has the wrong sign, at the saturated peaks
+       that drive orders 5 and 7.
+     - moderate
+     - The conjugate is folded into the final adds of the multiplier, and
+       the basis and the error saturate symmetrically to +-32767 (Number
+       formats).
+     - ``saturate``: full-scale input against the model. An RTL assertion
+       that no multiplier operand is -32768.
+   * - R6
+     - With toggle events between axi_clk and core_clk, a reset of one side
+       alone leaves the parities different. The core then runs a command
+       nobody wrote, or irq rises for a pass that never ended. Crossing
+       flops cleared asynchronously gave untimed paths.
+     - serious
+     - AXI events are levels held for one AXI cycle and edge-detected in the
+       core. Core events are pulses stretched to two core cycles. No toggle
+       parity crosses, and reset events happen only at the clock edge of
+       their own domain (Resets, as revised by S3 and S4).
+     - ``resets``: each reset alone, in mid-traffic and in each cycle of a
+       transfer between the clocks, with an access in the first cycle after
+       each reset.
+   * - R7
+     - The AXI side saw a core reset two axi_clk edges late. A write
+       accepted in that gap got OKAY and was lost, and a curve read could
+       wait for RVALID for ever, which hangs the bus.
+     - serious
+     - A core access that a core reset catches ends with SLVERR, and new ones
+       wait until the core is out of reset. The AXI side samples the
+       synchronized core reset in a timed flop (S3), and core_rst_n lasts at
+       least 8 core_clk cycles (Resets, and the interface, section Requests
+       that meet).
+     - ``core_reset_access``: a core reset with a core read and a core write
+       outstanding ends both with SLVERR, and the bus doesn't hang.
+   * - R8
+     - With the rx beat one cycle after the ref beat, a core reset between
+       them cleared ref beat k while rx beat k was held. From then on,
+       x(k+1) was paired with y(k).
+     - serious
+     - Capture realigns on tlast after a core reset and after a tlast
+       mismatch, and counts the discarded beats (Realignment, as revised by
+       S1, S2 and S5).
+     - ``streams``: the streams one cycle apart and a core reset in
+       mid-traffic, after which pairing realigns.
+   * - R9
+     - Counting the registers of the plan gave 1,038 to 1,040 cycles a pass
+       against the limit of 1,040, so one added register would fail
+       fit_cycles.
+     - moderate
+     - Fill samples are read at one a cycle, the pass ends on the count of
+       the top sequencer, and each register of the count is listed, giving
+       fit_cycles = 1038 - TAPS (Pass schedule and fit_cycles).
+     - The reference model's count for TAPS 2 to 5. ``workload`` prints
+       FIGURE fit_cycles, which is held to the limit.
+   * - R10
+     - A 660 x 1,240 um partition beside four SRAMs holds 327,600 um2 of
+       cells at 62%, but the cells need about 404,000 um2 (2,000 padded
+       scan flops and 25,000 cells at 10.8 um2, since the PDK has no
+       full adder).
+     - serious
+     - Partitions of about 682.24 x 1,380 um and a die of about 2,833.92 x
+       1,780 um, set again from the first synthesis (physical plan, section
+       Sizes from the cell estimates).
+     - The project's floorplan check on the first placement of each level,
+       at 62% utilization.
+   * - R11
+     - A 660 um partition with 30 um channels steps 690 um, which is not a
+       multiple of 13.12 um. The TopMetal1 straps of three partitions then
+       cover reserved tracks of the top.
+     - moderate
+     - Partition width and channels are whole periods of 13.12 um (52 and
+       2), and u_order1 starts at 13.12 um (physical plan, section The
+       13.12 um period).
+     - The rule-compliance check on the routed top, with no TopMetal1 shape
+       on a reserved track.
+   * - R12
+     - The core tree reaches the bridge after about 2.5 to 3 ns and the
+       local axi_clk tree after about 0.6 ns. Each synchronous bit from AXI
+       to core then misses same-edge hold by about 1.7 ns.
+     - moderate
+     - The axi_clk tree is given the insertion delay of the core leaves at
+       the bridge (physical plan, section Clocks).
+     - Flat timing across the hierarchy, setup and hold of the bridge at the
+       slow and fast corners.
+   * - S1
+     - With one tready for both streams, a stream that runs more than the
+       skid depth of 4 beats ahead fills its buffer and drops the common
+       tready. That stops the other stream too, no pair forms, and the
+       streams deadlock. Realignment, which must discard on one stream
+       alone, is blocked as well.
+     - serious
+     - Each stream has its own registered tready (Capture and blocks, and
+       the interface, section Streams).
+     - ``streams``: one stream starts SKID_DEPTH + 1 beats after the other,
+       and pairing goes on without deadlock.
+   * - S2
+     - Realigning at the next tlast of each stream can leave the streams a
+       whole frame apart without notice, after a lost beat or after a core
+       reset between the tlasts of the two streams, because the tlast bits
+       then agree again.
+     - serious
+     - After a mismatch, only the stream whose beat lacked tlast discards.
+       Pairing resumes only when the second stream arms within the window of
+       16 cycles, which is also the maximum stream skew, and a stream armed
+       longer discards one more frame (Realignment).
+     - ``streams``: a frame that lost one reference beat, where frame 2 must
+       pair with frame 2, and a core reset between the tlasts of the two
+       streams.
+   * - S3
+     - The asynchronous assertion of the core reset reached AXI-side flops
+       that sample the core-access state, an untimed path into the AXI
+       domain that can go metastable.
+     - serious
+     - The reset of each domain is synchronized on assertion and on release,
+       and the AXI side samples the synchronized core reset in a timed flop
+       (Resets).
+     - ``resets`` and ``core_reset_access``, with the core reset in each
+       cycle of a transfer between the clocks. The crossing check of the
+       sign-off command.
+   * - S4
+     - Crossing flops with a synchronous reset still saw an asynchronous
+       reset edge at their D inputs, through feeders that were cleared
+       asynchronously.
+     - serious
+     - The rule of S3: no reset event in a domain happens off the clock edge
+       of that domain, and reset paths are timed as recovery and removal
+       (Resets).
+     - ``resets`` from a random start state, each reset at its minimum
+       length, alone and together. Recovery and removal timing in sign-off.
+   * - S5
+     - A block that realignment interrupted was completed across the gap, so
+       one block held samples from both sides of the lost beats.
+     - moderate
+     - A mismatch abandons the partly filled block. Capture restarts at
+       address 0 of the same buffer, and the abandoned pairs count as
+       discarded (Realignment).
+     - ``streams``: a mismatch with a partly filled block, which restarts at
+       address 0 with the discards counted.
+
+The first review also worked through the following and found them sound: the
+P and U parity of the loop and the update of n+5 in exactly 10 cycles, the
+SRAM read path (5.19 ns, about 0.45 ns left with the register at the macro
+pins), the five-operand sum and the coefficient add, crossings of 1.1 mm in
+one cycle, the TopMetal1 strap width of 8.2 um, the port budgets and pin
+counts of each edge, the IR-drop split, the scan chains of a partition (five
+in the reviewed plan, six now) and the size of each level for sign-off on the
+build machine.
+
+None of the covering runs and checks had been run when this table was
+written, because the RTL, the testbench and the flow were still in progress.

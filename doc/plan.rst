@@ -1,0 +1,552 @@
+Berm-TXA physical plan
+======================
+
+Berm-TXA is laid out as one row of four identical order partitions between
+two bands of top-level logic. The streams enter at the south edge, where the
+S band holds capture, the basis generator and the error path. Control, the
+clocks and scan enter at the north edge, where the N band holds the register
+file, the model evaluator and the pass-through bus of the front end. The
+partitions face the error path across the S band, which keeps the two
+boundary crossings of the coefficient loop short.
+
+The sizes follow from the first cell estimates: 27,000 cells a partition at
+four taps (about 2,000 of them flops) and 28,000 in the top (about 3,000
+flops). Figures that rest on them are marked as estimates. The first
+synthesis counts the cells and sets TAPS, and you then recompute the sizes
+with the tables below.
+
+Floorplan
+---------
+
+Die and partitions
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Item
+     - Size (um)
+     - Note
+   * - Die
+     - 2,833.92 x 1,780.00
+     - 5.04 mm2, 1.59:1, estimate
+   * - Partition (txa_order)
+     - 682.24 x 1,380.00
+     - 52 periods of 13.12 um wide, estimate
+   * - Channel between partitions
+     - 26.24
+     - 2 periods
+   * - Margin west of u_order1 and east of u_order7
+     - 13.12
+     - 1 period
+   * - N band and S band together
+     - 400 high
+     - estimate
+
+The partitions stand in one row between the bands, from west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - x of the lower left corner (um)
+     - Periods from the die origin
+     - Clock pin x (um)
+   * - u_order1
+     - 13.12
+     - 1
+     - 354.24
+   * - u_order3
+     - 721.60
+     - 55
+     - 1,062.72
+   * - u_order5
+     - 1,430.08
+     - 109
+     - 1,771.20
+   * - u_order7
+     - 2,138.56
+     - 163
+     - 2,479.68
+
+The middle channel runs from x = 1,403.84 to 1,430.08 um, and its centre line
+is that of the die, at 1,416.96 um. A channel holds routing and repeaters
+only. It contains no logic and no registers.
+
+Sizes from the cell estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Utilization is standard-cell area over the core area that is left once the
+macros and their halos are taken out. It starts at 62% in the partitions and
+in the top, and the project's floorplan check measures it. Note that the
+sign-off command reports a utilization with the macros counted in, which
+reads higher.
+
+The PDK has no full-adder cell, and arithmetic maps onto smaller gates that
+average about 10.8 um2 a cell. A scan flop (sg13g2_sdfrbpq_1, 16.80 x
+3.78 um) takes 17.76 x 3.78 = 67.13 um2 with a padding site on each side.
+For the estimate, each SRAM is taken out with a 20 um halo on all four sides,
+which makes 456.64 x 158.78 um (72,505 um2) for a 256x32 and 824.48 x
+104.36 um (86,043 um2) for the 64x64.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Quantity
+     - Partition
+     - N and S bands
+   * - Flops (estimate)
+     - 2,000
+     - 3,000
+   * - Other cells (estimate)
+     - 25,000
+     - 25,000
+   * - Flop area at 67.13 um2 (um2)
+     - 134,266
+     - 201,398
+   * - Other cell area at 10.8 um2 (um2)
+     - 270,000
+     - 270,000
+   * - Cell area (um2)
+     - 404,266
+     - 471,398
+   * - Core area for the cells at 62% (um2)
+     - 652,042
+     - 760,319
+   * - SRAMs with halos (um2)
+     - 290,021 (four 256x32)
+     - 376,064 (four 256x32, one 64x64)
+   * - Area needed (um2)
+     - 942,063
+     - 1,136,383
+   * - Width (um)
+     - 682.24
+     - 2,833.92
+   * - Height (um)
+     - 1,380.8, taken as 1,380
+     - 401.0, taken as 400
+   * - Utilization at the chosen size
+     - 62.05%
+     - 62.2%
+
+The die is 4 x 682.24 + 3 x 26.24 + 2 x 13.12 = 2,833.92 um wide (216
+periods) and 1,380 + 400 = 1,780 um high. That is 5.04 mm2 with the 21 SRAMs,
+within the 7 mm2 limit of the specification. The cell total is 4 x 27,000 +
+28,000 = 136,000, close to the 135,000 that TAPS is set to reach.
+
+These figures replace a partition of 660 x 1,240 um, whose core left
+528,379 um2 beside its SRAMs. That holds 327,600 um2 of cells at 62%, against
+the 404,266 um2 needed, and would have run at 76.5% utilization (finding R10
+of the design review).
+
+The 13.12 um period
+~~~~~~~~~~~~~~~~~~~
+
+One TopMetal1 track in four is kept free for chip routing, and 13.12 um is
+four TopMetal1 tracks of 3.28 um. All x positions and widths in the row are
+whole numbers of periods from the die origin, and the free tracks of the
+partitions then fall exactly on those of the top. A partition of 660 um with
+channels of 30 um steps 690 um (52.6 periods), which would put the straps of
+three partitions over free tracks of the top (finding R11).
+
+Partition layout
+~~~~~~~~~~~~~~~~
+
+The four SRAMs of a partition stand in a column in its north part, as two
+pairs. Each pair is one ping-pong buffer. The upper SRAM of a pair is placed
+R0, with its pins on its south edge, and the lower one MX, with its pins on
+its north edge, and both face one channel. That channel holds the read
+registers of the pair at the macro pins and the multiplexer behind them.
+
+SRAMs are placed in R0 or MX only. Their supply pins run upright on Metal4
+and are strapped by horizontal Metal5, and their signal pins must face the
+logic. The SRAMs obstruct Metal1 to Metal4, and inside a partition only
+Metal5 crosses them.
+
+In the first floorplan the column stands at the east edge of the partition,
+8 um below its north edge. Each pair has a channel of 37.80 um (ten rows)
+between its pin edges, and the two pairs stand 4 um apart back to back, which
+makes the column 554.72 um high. The SRAMs keep placement halos of 6 um at
+their sides and 4 um at their ends. The strip of 259.20 um west of the column
+holds the snapshot and the north-edge pins, which stay clear of the column.
+The taps fill the part below the column, about 817 um high, next to the
+south-edge pins.
+
+These halos are smaller than the 20 um allowance of the estimate. With them,
+the estimated cells would fill about 57% of the partition, and the sizes are
+set again from the first synthesis with the real halos.
+
+Top bands
+~~~~~~~~~
+
+The S band holds capture, the basis generator, the fit sequencer, the error
+path and the power accumulators at its centre, under the middle channel and
+next to the stream pins. The four received-sample SRAMs stand at its two
+ends, two side by side at each end, placed MX with their pins facing the
+logic of the band to the north. The S band must be at least 158.78 um high,
+the height of an SRAM with its halos.
+
+The N band holds the register file and the core side of the bridge at its
+centre, under the clock pins, with the evaluator and the curve RAM beside
+them. The first pass-through stage stands at its west end and the second at
+its east end, with the 128-bit bus between them. The N band must be at least
+104.36 um high, the curve RAM with its halos. The 400 um are split between
+the bands by the cell area of their units in the first synthesis.
+
+Pin sides
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Level
+     - Edge
+     - Pins
+   * - berm_txa
+     - north
+     - core_clk (at the centre), core_rst_n, axi_clk, axi_rst_n, s_axil_*,
+       irq, scan_en, test_mode, scan_in, scan_out
+   * - berm_txa
+     - south
+     - s_ref_*, s_rx_*
+   * - berm_txa
+     - west
+     - fe_clk, fe_rst_n, fe_in_data, fe_in_valid
+   * - berm_txa
+     - east
+     - fe_clk_out, fe_out_data, fe_out_valid
+   * - txa_order
+     - south
+     - core_clk (at the centre), core_rst_n, bw_*, seq_*, pp_*, err_*
+   * - txa_order
+     - north
+     - co_*, cfg_*, scan_en, test_mode, scan_in, scan_out
+
+The order of the top-level pins along each edge is given in the integration
+notes, section Pins.
+
+Layers and power grid
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 46 18
+
+   * - Level
+     - Signal routing
+     - Power grid
+     - Supply pins
+   * - txa_order
+     - Metal1 to Metal5
+     - Metal1 rails joined to TopMetal1 straps, Metal5 straps across the
+       Metal4 supply pins of the SRAMs
+     - TopMetal1
+   * - berm_txa
+     - Metal1 to TopMetal1
+     - Metal1 rails and Metal5 straps in the bands, TopMetal1 straps,
+       TopMetal2 straps joined to the TopMetal1 of the partitions by TopVia2
+     - TopMetal2
+
+In the PDK, Metal1, Metal3, Metal5 and TopMetal2 run horizontally, and
+Metal2, Metal4 and TopMetal1 vertically. TopMetal2 carries power only. Top
+signals between the N and S bands run in the channels or cross the partitions
+on TopMetal1, in the periods that hold no strap.
+
+TopMetal1 reservation
+~~~~~~~~~~~~~~~~~~~~~
+
+The TopMetal1 track grid has a pitch of 3.28 um, which is the minimum width
+of 1.64 um (TM1.a) plus the minimum space of 1.64 um (TM1.b). The technology
+LEF gives a pitch of 2.28 um, less than one wire and its space, and the
+floorplan therefore makes its own TopMetal1 tracks. They lie at
+x = 1.64 + 3.28 i um, and the fourth ones, at x = 1.64 + 13.12 j um, are
+free. A partition uses the same offset from its own origin, which is a whole
+number of periods from the die origin.
+
+A free track needs a corridor of 4.92 um with no TopMetal1 shape in it, made
+of the 1.64 um chip wire and 1.64 um of space on each side. What is left of a
+period is 13.12 - 4.92 = 8.20 um. A TopMetal1 strap is therefore at most
+8.20 um wide and stands between two corridors. A period without a strap
+carries three signal tracks.
+
+The first grid of the partition uses straps of 4.92 um, two tracks wide, with
+VDD and VSS each at a pitch of 52.48 um (four periods). That leaves eight
+signal tracks in every four periods, but gives only 19% TopMetal1 density,
+where the PDK asks for at least 25% (TM1.c). Either the straps widen toward
+8.20 um (31% in alternate periods) or fill is added, outside the corridors.
+The first DRC and IR-drop runs decide which.
+
+TopMetal2 spacing
+~~~~~~~~~~~~~~~~~
+
+The PDK rule TM2.bR holds for the grid as well as for signals. A TopMetal2
+line wider than 5 um keeps 5 um from any line that runs beside it for more
+than 50 um. The grid script sets the spacing of the TopMetal2 straps, and of
+any ring, from their width, and the project's own spacing check measures it
+on the final GDS.
+
+IR drop and electromigration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drops of the two levels add, and the 3% per rail is split between
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of the 3% per rail
+     - At 1.20 V
+     - Measured from
+   * - txa_order
+     - 2.0%
+     - 24 mV
+     - the TopMetal1 pins of the partition
+   * - berm_txa
+     - 1.0%
+     - 12 mV
+     - the TopMetal2 pins of the top, down to its cells and to the partition
+       pins
+
+Both are static drops at the typical corner with the power of the sustained
+workload, measured by the sign-off command at each level. DC electromigration
+is held to the current-density limits of the technology LEF by a script of
+the project, on the same currents.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 60
+
+   * - Clock
+     - Port
+     - Period
+     - Tree
+   * - core_clk
+     - north, centre
+     - 6.4 ns
+     - Trunk down the middle channel, branches in the S band to the
+       south-edge clock pins of the partitions, leaves in both bands
+   * - axi_clk
+     - north
+     - 12.8 ns
+     - Local tree in the N band, with added insertion delay
+   * - fe_clk
+     - west
+     - 8.0 ns
+     - Along the N band from the west stage to the east stage
+   * - fe_clk_out
+     - east
+     - 8.0 ns
+     - fe_clk forwarded through txa_clock_forward at the east end
+
+core_clk enters at x = 1,416.96 um on the north edge, crosses the N band and
+runs down the middle channel on Metal4 into the S band. There it branches on
+Metal5 708.48 um west and east, to x = 708.48 and 2,125.44 um under the two
+outer channels, and from each of those points 354.24 um each way to the four
+partition clock pins. All four paths from the foot of the trunk to a
+partition pin are 1,062.72 um long. The leaves of the top are balanced
+against the internal latency of the partition, which its timing view gives.
+The design review estimated 2.5 to 3 ns of insertion delay at the leaves.
+
+axi_clk has a local tree in the N band, whose own insertion delay would be
+about 0.6 ns. The transfers between axi_clk and core_clk are synchronous and
+timed by STA, and with a short axi_clk tree they would miss same-edge hold at
+the bridge by about 1.7 ns (finding R12). The tree is therefore given extra
+delay at its root, up to the insertion delay of the core leaves at the
+bridge. Flat timing across the hierarchy checks setup and hold of the bridge
+at the slow and fast corners.
+
+fe_clk enters on the west edge at the first pass-through stage, and its trunk
+runs along the N band on Metal5 to the second stage at the east end, where
+txa_clock_forward drives fe_clk_out. fe_clk_out is a generated clock on its
+output port, and fe_out_data leaves from flops on the same branch. The bus and
+the trunk run the same 2.8 mm side by side, and the clock of the east stage
+arrives about as late as the data. That helps setup, but leaves hold at the
+east stage with little more than the clock-to-Q of the west stage. Hold there
+is checked at the fast corner and repaired where needed.
+
+The clock ports lie on Metal4 on the north edge and on Metal5 on the west and
+east edges, and the clock pin of the partition on Metal4. Each tree then
+starts on a layer that the clock wiring rule allows.
+
+Timing budgets
+--------------
+
+Partition crossings
+~~~~~~~~~~~~~~~~~~~
+
+Each signal between a partition and the top is registered on both sides, with
+only a wire and its repeaters between the two registers. A crossing therefore
+gets a full cycle, as cycles P(n)+3 and P(n)+5 of the coefficient loop do.
+The longest crossings run from u_order1 and u_order7 to the error path at the
+centre of the S band, about 1.1 mm. The north-edge crossings to the N band
+are of the same length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Item
+     - ns
+   * - Clock period
+     - 6.400
+   * - Setup uncertainty, 3% of the period
+     - -0.192
+   * - Clock to Q of the launching scan flop (estimate)
+     - -0.45
+   * - Setup of the capturing scan flop (estimate)
+     - -0.30
+   * - Skew allowed between partition and top leaves (budget)
+     - -0.20
+   * - 5% derate on about 2.5 ns of clock path that launch and capture don't
+       share (estimate)
+     - -0.125
+   * - Left for the wire and its repeaters
+     - 5.13
+   * - The same, after the 5% late derate on the data path
+     - 4.89
+   * - Longest crossing, about 1.1 mm at 0.7 ns/mm (estimate)
+     - 0.77
+   * - Margin
+     - 4.12
+
+The flop figures are from the slow-corner Liberty of the PDK at moderate
+slews and loads. The 0.7 ns/mm is a hand calculation for sg13g2_buf_4
+repeaters every 0.5 to 0.75 mm, from the same Liberty and the average wire
+resistance and capacitance of the flow. No timing run has been made yet. A
+crossing needs well under a fifth of its cycle. The constraints of the
+partition give the top 4.48 ns of each crossing (70% of the period) and leave
+1.92 ns for the path between the partition pin and its register. Each side
+holds only a register and a wire, and both shares cover the estimate.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Item
+     - ns
+   * - Clock period
+     - 6.400
+   * - Setup uncertainty
+     - -0.192
+   * - SRAM clock to A_DOUT at the slow corner, 0.15 ns clock slew, 5 fF load
+     - -5.19
+   * - 5% late derate on it
+     - -0.26
+   * - Setup of the read register, a scan flop (estimate)
+     - -0.30
+   * - Left for the wire from A_DOUT to the register and for clock skew
+     - 0.46
+
+The access time is from the slow-corner Liberty of
+RM_IHPSG13_1P_256x32_c2_bm_bist, which gives 5.18 to 5.20 ns for clock slews
+of 0.11 to 0.19 ns at 5 fF. With less than half a nanosecond left, each SRAM
+output goes straight into a register at the macro pins, with no logic in
+between. The SRAM clock must not arrive later than the clock of that
+register, because a late SRAM clock comes straight off this margin. An SRAM
+and its read registers are driven by one clock buffer, or the branch to the
+SRAM is the shorter.
+
+Test
+----
+
+The design has full scan. Flops are replaced by scan flops after the
+floorplan and stitched by location after the first global placement. A chain
+holds at most 400 flops and stays within one clock domain, and no lockup
+latch is needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 16 54
+
+   * - Level
+     - Chains
+     - Ports
+     - Length at the estimate
+   * - txa_order
+     - 6
+     - scan_in[5:0], scan_out[5:0]
+     - 2,000 flops, about 334 a chain. Six chains hold up to 2,400.
+   * - berm_txa
+     - 12
+     - scan_in[35:24], scan_out[35:24]
+     - 3,000 flops, split by domain: bits 24 to 33 on core_clk (under 300 a
+       chain), 34 on axi_clk and 35 on fe_clk (the 258 pass-through flops)
+
+The top-level scan_in[23:0] and scan_out[23:0] pass through to the
+partitions, six bits each, u_order1 first. In shift mode each clock port runs
+at 40 ns, scan_en and test_mode are high, and the scan ports have 10 ns
+budgets. test_mode bypasses the reset synchronizers and the reset input
+register of the partition, and the reset pins of the flops then follow the
+reset ports. Each clock gate is an sg13g2_slgcp_1 inside txa_clock_gate,
+whose test enable is scan_en, and scan_en opens all of them during shift.
+Clock gates stand on the capture datapath (basis generator, received-buffer
+and basis-buffer writes) and on the fit datapath (taps, tap sum, error path).
+scan_en is distributed by a buffer tree. A scan shift simulation runs through
+each chain.
+
+Manufacturability rules
+-----------------------
+
+The three rules apply at both levels, and the routed database of each level
+must show no exception to any of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Rule
+     - How it is applied
+     - How it is measured
+   * - Clock wiring from the root to the last buffer on Metal4 and Metal5
+       only, pin access aside
+     - Clock nets get the layer range Metal4 to Metal5 for global and
+       detailed routing. The clock ports and the clock pin of the partition
+       are on Metal4 or Metal5.
+     - The project's rule-compliance check reads the routed DEF of each level
+       and follows each clock net from the root (a clock port, or the clock
+       pin of the partition) to the inputs of the last buffers and clock
+       gates. At the top, the nets to the partition clock pins count as well.
+       Wiring below Metal4 counts as pin access only inside the outline of
+       the cell whose pin it reaches, and any other is an exception.
+   * - One site (0.48 um) of padding on each side of each flop, clock gate
+       and cell with five or more signal pins
+     - Placement padding of one site left and right is set on those masters
+       before global placement and holds through detailed placement and
+       ECOs. Fill cells may stand in the padding.
+     - The check finds, for each such instance in the final DEF, the nearest
+       cell other than fill in its row on each side, and counts any closer
+       than 0.48 um.
+   * - One TopMetal1 track in four, over the whole outline, free for chip
+       routing
+     - A TopMetal1 obstruction one wire wide lies on each free track over
+       the whole die at both levels, and the router keeps the minimum space
+       from it, which clears the 4.92 um corridor. The grid script keeps its
+       straps within the 8.20 um between corridors, and partitions sit on
+       whole periods.
+     - The check reads the final GDS of each level, the top with the
+       partitions merged in, and counts the TopMetal1 shapes that overlap a
+       corridor.
+
+The master list for padding holds the flops and clock gates, found by their
+clock pins, and the cells with five or more signal pins, counted in the cell
+LEF of the PDK without the supply pins. The check reports the count for each rule and level in the rule-compliance report,
+which is part of the hand-off.
+
+Status
+------
+
+No synthesis, placement or timing run of Berm-TXA has been made yet. The
+figures above come from the cell estimates, the LEF, Liberty and rule-deck
+files of the PDK, or hand calculations, as each table says. The first
+synthesis and placement will replace the estimates, and their run records
+will say by how much.
