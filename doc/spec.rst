@@ -196,7 +196,7 @@ the sample n, with P(n) the cycle of its prediction's operand select:
      - product
    * - P(n)+9
      - partition
-     - floor by 10 + mu_k, saturating add
+     - round by 10 + mu_k, saturating add
      - coefficient C(k,m)
    * - P(n)+10 = P(n+5)
      - partition
@@ -211,19 +211,21 @@ Prediction, per tap and component::
 
     prod_re = A_re*phi_re - A_im*phi_im      (33 bits, Q6.27)
     prod_im = A_re*phi_im + A_im*phi_re
-    p_k     = sat20( (sum over m of prod) >> 12 )   per component, floor, Q5.15
+    p_k     = sat20( (sum over m of prod) >> 12 )   per component, floor, Q5.15, full range
 
 Update, per tap::
 
     u_re = e_re*phi_re + e_im*phi_im         (e * conj(phi), 33 bits, Q2.30)
     u_im = e_im*phi_re - e_re*phi_im
-    C    = sat24( C + (u >> (10 + mu_k)) )   per component, floor, symmetric
+    C    = sat24( C + ((u + 2^(9 + mu_k)) >> (10 + mu_k)) )   per component, symmetric
 
 Error::
 
     e = sat16( y - p1 - p3 - p5 - p7 )       per component, symmetric
 
-Update only runs when the pass's adapt bit is set. With it clear, the
+The update rounds half up rather than flooring, because a floor adds half an
+LSB of downward drift at every update, which at large mu_k pulls weak
+coefficients steadily negative. Update only runs when the pass's adapt bit is set. With it clear, the
 coefficients stay and the predictions, errors and power sums still run.
 
 Pass schedule and fit_cycles
@@ -367,7 +369,8 @@ c_k = (c_re, c_im), the shifts s_k of the pass and writes 64 curve points.
    ``a6 = (a4*a2) >> 15``.
 3. ``H = G_1 + ((G_3*a2) >> 15) + ((G_5*a4) >> 15) + ((G_7*a6) >> 15)``,
    per component, floor, 40 bits.
-4. ``Y = sat32( (H * a) >> 15 )`` per component, floor, units of 2^-20.
+4. ``Y = sat32( (H * a) >> 15 )`` per component, floor, full 32-bit range,
+   units of 2^-20.
 5. CORDIC in vectoring mode on (X, Z) = (Y_re, Y_im), 34-bit signed with the
    angle w, 32 bits modulo 2^32, where 2^31 stands for pi. If X < 0, then
    X = -X, Z = -Z and w = 2^31, else w = 0. For i = 0 to 15, with d = 1 when
