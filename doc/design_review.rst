@@ -169,9 +169,9 @@ top-level testbench.
        then agree again.
      - serious
      - After a mismatch, only the stream whose beat lacked tlast discards.
-       Pairing resumes only when the second stream arms within the window of
-       16 cycles, which is also the maximum stream skew, and a stream armed
-       longer discards one more frame (Realignment).
+       Pairing resumes only when the second stream arms within 15 cycles of
+       the first, which is also the maximum stream skew, and a stream armed
+       for 16 cycles discards one more frame (Realignment).
      - ``streams``: a frame that lost one reference beat, where frame 2 must
        pair with frame 2, and a core reset between the tlasts of the two
        streams.

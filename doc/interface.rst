@@ -120,12 +120,12 @@ clock gates.
      - Scan shift enable and test mode
    * - scan_in, scan_out
      -
-     - 36
+     - 39
      - by chain
      - north
      - Scan chains of at most 400 flops. Bits 0 to 23 run through the
-       partitions (six each, u_order1 first) on core_clk, bits 24 to 33 on
-       core_clk, bit 34 on axi_clk and bit 35 on fe_clk
+       partitions (six each, u_order1 first) on core_clk, bits 24 to 36 on
+       core_clk, bit 37 on axi_clk and bit 38 on fe_clk
 
 Streams
 -------
@@ -136,7 +136,7 @@ tvalid and tready are high at a rising edge of core_clk. tdata holds I in bits
 room and the core domain is out of reset. It is low from the second rising
 edge of core_clk after core_rst_n falls, and rises at the third edge after
 core_rst_n rises. The two streams' beats of
-one frame must arrive within 16 cycles of each other, and a frame must be at
+one frame must arrive within 15 cycles of each other, and a frame must be at
 least 64 beats long. Within a skew of 4 beats neither stream is ever
 throttled. A larger skew holds the leading stream's tready low until the
 other stream catches up, and never stops the other stream.
@@ -297,8 +297,8 @@ Requests that meet
    * - AXI read of a 64-bit power sum as two halves while results change
      - A read of POWER_LO(s) latches bits 63:32 of the same value. POWER_HI
        returns the latched half, so the two halves always belong together.
-       One latch serves all 64-bit items, so read the high half right after
-       its low half
+       One latch serves the six sums, so read the high half right after its
+       low half
    * - AXI read of the curve RAM while the evaluator writes it
      - The evaluator's write goes first. The read waits one cycle and
        returns the word as it is after the write. CURVE_PHASE returns the half

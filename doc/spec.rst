@@ -294,7 +294,7 @@ Realignment
 ~~~~~~~~~~~
 
 The demodulator marks the last beat of each of its frames with tlast on both
-streams. The beats of one frame reach the two ports no more than 16 cycles
+streams. The beats of one frame reach the two ports no more than 15 cycles
 apart (the maximum stream skew). Capture realigns after a core reset and after
 a pair whose tlast bits differ:
 

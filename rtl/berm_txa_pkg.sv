@@ -3,7 +3,7 @@
 package berm_txa_pkg;
 
   // model size
-  localparam int TAPS = 4;
+  localparam int TAPS = 3;
   localparam int TAP_IDX_W = 3;
 
   // block and buffers
@@ -32,7 +32,7 @@ package berm_txa_pkg;
 
   // scan chains
   localparam int PART_SCAN_CHAINS = 6;
-  localparam int TOP_SCAN_CHAINS = 12;
+  localparam int TOP_SCAN_CHAINS = 15;
   localparam int SCAN_CHAINS = 4 * PART_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // control bus

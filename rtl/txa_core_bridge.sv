@@ -1,0 +1,235 @@
+// Core side of the register bridge
+
+module txa_core_bridge
+  import berm_txa_pkg::*;
+(
+  input  logic                       core_clk,
+  input  logic                       rst_n,
+
+  // requests from the register file
+  input  logic                       br_req,
+  input  logic                       br_write,
+  input  logic [AXI_ADDR_W-1:2]      br_addr,
+  input  logic [2:0]                 br_wdata,
+  output logic                       br_done,
+  output logic [31:0]                br_rdata,
+  output logic                       br_busy,
+
+  // events, stretched for the register file
+  input  logic                       ev_pass,
+  input  logic                       ev_held,
+  input  logic                       ev_drop,
+  input  logic                       ev_realign,
+  output logic [3:0]                 ev_stretch,
+
+  // commands
+  output logic                       cmd_clear_coef,
+  output logic                       cmd_clear_power,
+  output logic                       cmd_clear_count,
+
+  // counters and power results
+  input  logic [31:0]                pass_count,
+  input  logic [31:0]                drop_count,
+  input  logic [31:0]                discard_ref,
+  input  logic [31:0]                discard_rx,
+  input  logic [31:0]                fit_cycles,
+  input  logic [31:0]                power_samples,
+  input  logic [5:0][ACC_W-1:0]      power_result,
+
+  // snapshot readout
+  output logic [3:0][TAP_IDX_W:0]    co_addr,
+  input  logic [3:0][31:0]           co_data,
+
+  // curve RAM read port
+  output logic                       curve_rd_req,
+  output logic [5:0]                 curve_rd_addr,
+  input  logic                       curve_rd_valid,
+  input  logic [63:0]                curve_rd_data
+);
+
+  localparam logic [AXI_ADDR_W-1:0] REG_CMD = 12'h00C;
+  localparam logic [AXI_ADDR_W-1:0] REG_PASS_COUNT = 12'h030;
+  localparam logic [AXI_ADDR_W-1:0] REG_DROP_COUNT = 12'h034;
+  localparam logic [AXI_ADDR_W-1:0] REG_DISCARD_REF = 12'h038;
+  localparam logic [AXI_ADDR_W-1:0] REG_DISCARD_RX = 12'h03C;
+  localparam logic [AXI_ADDR_W-1:0] REG_FIT_CYCLES = 12'h040;
+  localparam logic [AXI_ADDR_W-1:0] REG_POWER_SAMPLES = 12'h044;
+  localparam int POWER_SUMS = 6;
+
+  logic [AXI_ADDR_W-1:0] byte_addr;
+  logic [3:0]            power_index;
+  logic [1:0]            order_index;
+  logic                  is_cmd;
+  logic                  is_power;
+  logic                  is_power_low;
+  logic                  is_coef;
+  logic                  is_curve;
+  logic                  is_curve_mag;
+  logic                  deferred;
+
+  logic                  req_sampled;
+  logic                  req_seen;
+  logic                  start;
+  logic                  start_read;
+
+  logic [8:2]            read_addr;
+  logic                  snapshot_wait;
+  logic                  snapshot_ready;
+  logic [ACC_W-1:0]      power_word;
+  logic [31:0]           power_high;
+  logic [31:0]           curve_phase;
+  logic [31:0]           direct_data;
+  logic                  done_event;
+  logic                  done_event_q;
+  logic [3:0]            events;
+  logic [3:0]            events_q;
+
+  // decode the request address
+  assign byte_addr = {br_addr, 2'b00};
+  assign power_index = byte_addr[6:3];
+  assign order_index = byte_addr[7:6];
+  assign is_cmd = byte_addr == REG_CMD;
+  assign is_power = (byte_addr[11:7] == 5'b00001) & (power_index < 4'(POWER_SUMS));
+  assign is_power_low = is_power & ~byte_addr[2];
+  assign is_coef = byte_addr[11:8] == 4'h1;
+  assign is_curve = byte_addr[11:9] == 3'b010;
+  assign is_curve_mag = is_curve & ~byte_addr[2];
+  assign deferred = is_coef | is_curve_mag;
+
+  // The request is a level held for one AXI cycle, so two core cycles.
+  // Its rising edge starts one access.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_sampled <= 1'b0;
+      req_seen <= 1'b0;
+    end else begin
+      req_sampled <= br_req;
+      req_seen <= req_sampled;
+    end
+  end
+
+  assign start = req_sampled & ~req_seen;
+  assign start_read = start & ~br_write;
+
+  // command pulses
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmd_clear_coef <= 1'b0;
+      cmd_clear_power <= 1'b0;
+      cmd_clear_count <= 1'b0;
+    end else begin
+      cmd_clear_coef <= start & br_write & is_cmd & br_wdata[0];
+      cmd_clear_power <= start & br_write & is_cmd & br_wdata[1];
+      cmd_clear_count <= start & br_write & is_cmd & br_wdata[2];
+    end
+  end
+
+  // The address follows br_addr, which the register file holds for the
+  // whole access, so co_addr is at the partitions in the start cycle and
+  // co_data comes two cycles later.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_addr <= '0;
+      snapshot_wait <= 1'b0;
+      snapshot_ready <= 1'b0;
+      curve_rd_req <= 1'b0;
+    end else begin
+      read_addr <= br_addr[8:2];
+      snapshot_wait <= start_read & is_coef;
+      snapshot_ready <= snapshot_wait;
+      curve_rd_req <= start_read & is_curve_mag;
+    end
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : g_co_addr
+    assign co_addr[q] = read_addr[TAP_IDX_W+2:2];
+  end
+
+  assign curve_rd_addr = read_addr[8:3];
+
+  // counters and results
+  always_comb begin
+    power_word = '0;
+    for (int s = 0; s < POWER_SUMS; s++) begin
+      if (power_index == 4'(s)) begin
+        power_word = power_result[s];
+      end
+    end
+  end
+
+  always_comb begin
+    direct_data = '0;
+    case (byte_addr)
+      REG_PASS_COUNT: direct_data = pass_count;
+      REG_DROP_COUNT: direct_data = drop_count;
+      REG_DISCARD_REF: direct_data = discard_ref;
+      REG_DISCARD_RX: direct_data = discard_rx;
+      REG_FIT_CYCLES: direct_data = fit_cycles;
+      REG_POWER_SAMPLES: direct_data = power_samples;
+      default: direct_data = '0;
+    endcase
+    if (is_power_low) begin
+      direct_data = power_word[31:0];
+    end
+    if (is_power & byte_addr[2]) begin
+      direct_data = power_high;
+    end
+    if (is_curve & byte_addr[2]) begin
+      direct_data = curve_phase;
+    end
+  end
+
+  // read data and the high halves
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      br_rdata <= '0;
+      power_high <= '0;
+      curve_phase <= '0;
+    end else begin
+      if (start_read & ~deferred) begin
+        br_rdata <= direct_data;
+      end else if (snapshot_ready) begin
+        br_rdata <= co_data[order_index];
+      end else if (curve_rd_valid) begin
+        br_rdata <= curve_rd_data[31:0];
+      end
+      if (start_read & is_power_low) begin
+        power_high <= power_word[ACC_W-1:32];
+      end
+      if (curve_rd_valid) begin
+        curve_phase <= curve_rd_data[63:32];
+      end
+    end
+  end
+
+  // Stretch done and the events to two core cycles, so that the AXI side
+  // sees each at exactly one of its edges.
+  assign done_event = (start & (br_write | ~deferred)) | snapshot_ready | curve_rd_valid;
+  assign events = {ev_realign, ev_drop, ev_held, ev_pass};
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_event_q <= 1'b0;
+      br_done <= 1'b0;
+      events_q <= '0;
+      ev_stretch <= '0;
+    end else begin
+      done_event_q <= done_event;
+      br_done <= done_event | done_event_q;
+      events_q <= events;
+      ev_stretch <= events | events_q;
+    end
+  end
+
+  // An access that an AXI reset abandoned still runs to its end here. Busy
+  // holds off the next request until then, so that its done is not taken
+  // for the new one.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      br_busy <= 1'b0;
+    end else begin
+      br_busy <= (br_busy | start) & ~done_event_q;
+    end
+  end
+
+endmodule
