@@ -1,0 +1,77 @@
+# Continuous integration and the project's own checks
+
+LEVELS := txa_order berm_txa
+SIGNOFF := signoff
+OPENROAD_PYTHON := openroad -python -no_splash -exit
+CI_LOG := $(BUILD)/ci
+CI_STEP_MINUTES ?= 40
+CI_BUDGET_MINUTES ?= 150
+
+# Stages that CI takes each level through, in order
+FLOW_STAGES := synth floorplan scan place
+
+# Equivalence of the last netlist with the RTL, run by the tool binding
+EQUIV_TARGET ?= equiv
+
+# Databases that the checks read
+placed_def = $(BUILD)/$(1)/place.def
+PARTITION_LEF := $(BUILD)/txa_order/txa_order.lef
+floorplan_lefs_txa_order :=
+floorplan_lefs_berm_txa := --lef $(PARTITION_LEF)
+
+# Steps of one CI run, each a target below
+CI_STEPS := tool-versions \
+  $(foreach level,$(LEVELS),signoff-sources-$(level)) \
+  $(foreach level,$(LEVELS),$(foreach stage,$(FLOW_STAGES),$(stage)-$(level))) \
+  $(foreach level,$(LEVELS),signoff-early-$(level)) \
+  $(foreach level,$(LEVELS),check-floorplan-$(level) test-floorplan-cases-$(level)) \
+  $(EQUIV_TARGET)
+
+.PHONY: ci checks
+
+# Run every step, go on past a failure, and end with one summary line. Steps
+# that the time budget leaves out count as failed.
+ci:
+	@mkdir -p $(CI_LOG)
+	@passed=0; failed=0; failures=""; started=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	  minutes=$$(( ($$(date +%s) - started) / 60 )); \
+	  if [ $$minutes -ge $(CI_BUDGET_MINUTES) ]; then \
+	    echo "== ci: $$step not run, the budget of $(CI_BUDGET_MINUTES) min is spent"; \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; continue; \
+	  fi; \
+	  echo "== ci: $$step ($$minutes min so far)"; \
+	  if timeout $(CI_STEP_MINUTES)m $(MAKE) --no-print-directory $$step 2>&1 | tee $(CI_LOG)/$$step.log; then \
+	    echo "== ci: $$step passed"; passed=$$((passed + 1)); \
+	  else \
+	    echo "== ci: $$step FAILED (log $(CI_LOG)/$$step.log)"; failed=$$((failed + 1)); failures="$$failures $$step"; \
+	  fi; \
+	done; \
+	echo "== ci: $$(( ($$(date +%s) - started) / 60 )) min in all"; \
+	if [ -n "$$failures" ]; then echo "== ci: failed:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Own checks of both levels on their placed databases
+checks: $(foreach level,$(LEVELS),check-floorplan-$(level) test-floorplan-cases-$(level))
+
+# Steps of one level: sign-off of the sources (lock, design description and
+# testbench), constraints and taps on the placed database, the floorplan and
+# scan targets on it, and the bad inputs that the floorplan check must reject
+define level_checks
+.PHONY: signoff-sources-$(1) signoff-early-$(1) check-floorplan-$(1) test-floorplan-cases-$(1)
+signoff-sources-$(1):
+	$$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench
+
+signoff-early-$(1):
+	$$(SIGNOFF) run signoff/$(1).toml --early $$(call placed_def,$(1))
+
+check-floorplan-$(1):
+	$$(OPENROAD_PYTHON) scripts/check_floorplan.py --level $(1) --def $$(call placed_def,$(1)) $$(floorplan_lefs_$(1))
+
+test-floorplan-cases-$(1):
+	python3 scripts/test_floorplan_cases.py --level $(1) --build $$(BUILD)/floorplan_cases \
+	  --def $(1)=$$(call placed_def,$(1)) $$(if $$(floorplan_lefs_$(1)),--lef $(1)=$$(PARTITION_LEF)) \
+	  tests/cases/floorplan_*.case
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))

@@ -1,0 +1,57 @@
+# Berm-TXA top level sign-off
+include = "signoff/berm_txa.limits.toml"
+design = "designs/berm_txa.json"
+
+# core_clk and axi_clk come from one source with rising edges aligned
+related_clocks = [["core_clk", "axi_clk"]]
+
+# The flow builds on the kit's own technology and cell LEFs, whose TopMetal1
+# pitch of 3.28 um the reserved tracks follow, so sign-off reads the same views.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+[files]
+synth = "build/berm_txa/synth.v"
+def = "build/berm_txa/final.def"
+gds = "build/berm_txa/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/berm_txa.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/berm_txa.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "txa_order"
+lef = "build/txa_order/txa_order.lef"
+gds = "build/txa_order/final.gds"
+lib = { slow = "build/txa_order/txa_order_slow.lib", typical = "build/txa_order/txa_order_typ.lib", fast = "build/txa_order/txa_order_fast.lib" }
+
+# Resets in functional mode
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n", "fe_rst_n"]
+modes = ["func"]
+reason = "asynchronous inputs, each synchronized on assertion and release by its own domain's two-stage synchronizer"
+
+# Resets in scan shift
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "axi_rst_n", "fe_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the synchronizers, and the tester drives each reset in step with the shift clock"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

@@ -1,0 +1,55 @@
+# Order partition sign-off
+include = "signoff/txa_order.limits.toml"
+design = "designs/txa_order.json"
+
+# The flow builds on the kit's own technology and cell LEFs, whose TopMetal1
+# pitch of 3.28 um the reserved tracks follow, so sign-off reads the same views.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+[files]
+synth = "build/txa_order/synth.v"
+def = "build/txa_order/final.def"
+gds = "build/txa_order/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/txa_order.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txa_order.shift.sdc"]
+
+# Port budgets
+# Every port is registered on both sides of the boundary. The top keeps 70% of
+# the period for its own register and wire, and the partition the rest.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.48]
+output_ns = [0.0, 4.48]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# The curve RAM is in the top's RTL, which the partition's bench runs around it
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
