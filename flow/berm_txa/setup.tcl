@@ -1,0 +1,33 @@
+# Top level: settings
+
+# floorplan: four partitions in one row between the S band and the N band
+set die_width 2728.96
+set die_height 1754.00
+set core_area {2.88 3.78 2726.08 1750.14}
+set partition_cell txa_order
+set partition_x 13.12
+set partition_pitch 682.24
+set partition_y 366.66
+set sram_cell RM_IHPSG13_1P_256x32_c2_bm_bist
+set curve_cell RM_IHPSG13_1P_64x64_c2_bm_bist
+set macro_halo_x 4.0
+set macro_halo_y 4.0
+set pin_layer Metal4
+set side_pin_layer Metal3
+
+# routing
+set top_signal_layer TopMetal1
+
+# placement
+set read_register_halo $macro_halo_y
+set read_register_macros [list $sram_cell $curve_cell]
+set place_density 0.70
+set place_seed 1
+set constant_inputs {scan_en test_mode}
+
+# scan: chains 24 to 38, thirteen on core_clk, then one on axi_clk and one
+# on fe_clk
+set scan_chain_shares {core_clk 13 axi_clk 1 fe_clk 1}
+set scan_chain_first 24
+set scan_chain_limit 400
+set scan_band_height 60.0

@@ -1,0 +1,100 @@
+# Flow library: settings and procedures of every stage
+
+# Read one setting from the environment, or take the default.
+proc flow_env {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set flow_level [flow_env FLOW_LEVEL]
+set flow_build [flow_env FLOW_BUILD build/$flow_level]
+set flow_reports $flow_build/reports
+set flow_sdc [flow_env FLOW_SDC constraints/$flow_level.func.sdc]
+file mkdir $flow_reports
+
+# Print a progress line that stands out in the log.
+proc flow_step {text} {
+  puts "\n== $::flow_level: $text"
+}
+
+# Source a hook of the tool binding, where one exists for this point.
+proc flow_hook {point} {
+  set hook [file join [flow_env FLOW_HOOKS] $point.tcl]
+  if {[flow_env FLOW_HOOKS] ne "" && [file exists $hook]} {
+    flow_step "hook $point"
+    uplevel #0 [list source $hook]
+  }
+}
+
+# Read the technology, cell and macro abstracts of this level.
+proc flow_read_lefs {} {
+  read_lef $::env(KIT_TECH_LEF)
+  read_lef $::env(KIT_CELL_LEF)
+  foreach lef [concat [flow_env FLOW_MACRO_LEFS] [flow_env FLOW_LAYOUT_LEFS]] {
+    read_lef $lef
+  }
+}
+
+# Read the slow-corner timing views of this level.
+proc flow_read_liberty {} {
+  read_liberty $::env(KIT_CELL_LIB)
+  foreach lib [concat [flow_env FLOW_MACRO_LIBS] [flow_env FLOW_LAYOUT_LIBS]] {
+    read_liberty $lib
+  }
+}
+
+# Open the database that the previous stage saved.
+proc flow_read_stage {stage} {
+  read_db $::flow_build/$stage.odb
+  flow_read_liberty
+  read_sdc $::flow_sdc
+  source $::env(KIT_RC_SCRIPT)
+}
+
+# Save the database, and a DEF of it for the open tools and sign-off.
+proc flow_write_stage {stage} {
+  flow_step "writing $stage"
+  write_db $::flow_build/$stage.odb
+  write_def $::flow_build/$stage.def
+  write_verilog $::flow_build/$stage.v
+}
+
+# Return the block of the loaded design.
+proc flow_block {} {
+  return [ord::get_db_block]
+}
+
+# Return the macro instances (SRAMs and hardened partitions), sorted by name.
+proc flow_macro_insts {} {
+  set insts {}
+  foreach inst [[flow_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend insts $inst
+    }
+  }
+  return [lsort -command flow_compare_names $insts]
+}
+
+proc flow_compare_names {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
+# Convert microns to database units and back.
+proc flow_dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc flow_um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+# Return the full names of a list of timing objects.
+proc flow_names {objects} {
+  set names {}
+  foreach object $objects {
+    lappend names [get_full_name $object]
+  }
+  return $names
+}

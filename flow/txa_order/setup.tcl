@@ -1,0 +1,26 @@
+# Order partition: settings
+
+# floorplan
+set die_width 656.00
+set die_height 1149.40
+set core_area {2.88 3.78 653.28 1145.34}
+set sram_cell RM_IHPSG13_1P_256x32_c2_bm_bist
+set sram_halo_x 6.0
+set sram_halo_y 4.0
+set pin_layer Metal4
+
+# routing
+set top_signal_layer Metal5
+
+# placement
+set read_register_halo $sram_halo_y
+set read_register_macros $sram_cell
+set place_density 0.70
+set place_seed 1
+set constant_inputs {scan_en test_mode}
+
+# scan: six chains on scan_in[5:0] and scan_out[5:0]
+set scan_chain_shares {core_clk 6}
+set scan_chain_first 0
+set scan_chain_limit 400
+set scan_band_height 60.0
