@@ -26,14 +26,14 @@ module txa_evaluator
   localparam int PROD3_W = CSUM_W + SQUARE_W;
   localparam int PROD_W = CSUM_W + POWER_W;
 
-  // A term is c_k times at most 2^(7 + log2 g_k), so H stays within
-  // [-2^36, 2^36) and H * n within [-2^42, 2^42). These widths hold the
-  // 40-bit sum of the specification without loss.
+  // A term is c_k times at most 2^7, so H stays within [-2^36, 2^36) and
+  // H * n within [-2^42, 2^42). These widths hold the 40-bit sum of the
+  // specification without loss.
   localparam int TERM1_W = CSUM_W + 7;
   localparam int TERM3_W = CSUM_W + 7;
-  localparam int TERM5_W = CSUM_W + 8;
-  localparam int TERM7_W = CSUM_W + 9;
-  localparam int SUM_W = TERM7_W + 1;
+  localparam int TERM5_W = CSUM_W + 7;
+  localparam int TERM7_W = CSUM_W + 7;
+  localparam int SUM_W = TERM7_W + 2;
   localparam int SCALED_W = SUM_W + POINT_W - 1;
   localparam int FLOOR_W = SCALED_W - 6;
 
@@ -233,7 +233,7 @@ module txa_evaluator
     end
   end
 
-  // terms of H with the basis shift and g_k undone
+  // terms of H with the basis shift undone
   assign coef1 = stage4_imag ? co_sum_im[0] : co_sum_re[0];
 
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -251,8 +251,8 @@ module txa_evaluator
       stage5_point <= stage4_point;
       stage5_term1 <= TERM1_W'(coef1) <<< shift1;
       stage5_term3 <= TERM3_W'(stage4_product3 >>> (4'd12 - 4'(shift3)));
-      stage5_term5 <= TERM5_W'(stage4_product5 >>> (4'd14 - 4'(shift5)));
-      stage5_term7 <= TERM7_W'(stage4_product7 >>> (4'd13 - 4'(shift7)));
+      stage5_term5 <= TERM5_W'(stage4_product5 >>> (4'd15 - 4'(shift5)));
+      stage5_term7 <= TERM7_W'(stage4_product7 >>> (4'd15 - 4'(shift7)));
     end
   end
 
