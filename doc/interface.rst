@@ -323,5 +323,11 @@ Requests that meet
    * - AXI access to a (core) register while the core is in reset
      - Waits until the core is out of reset, then completes normally
    * - Core reset while a (core) read or write is outstanding
-     - The access ends with SLVERR (rdata 0). None hangs, and none is
+     - The core reset acts at the second rising edge of core_clk after
+       core_rst_n falls, and the AXI side sees it one axi_clk edge later.
+       An access whose core part finished before the reset acted is
+       answered OKAY with its data, even if the answer leaves during the
+       reset. An access that the reset caught in the core ends with SLVERR
+       (rdata 0). An access accepted after the AXI side saw the reset waits
+       and completes once the core is out of reset. None hangs, and none is
        answered OKAY after it was lost
