@@ -81,16 +81,13 @@
     "plusargs": [
       "+test=workload",
       "+test=paced",
-      "+test=delay",
-      "+test=memoryless",
-      "+test=hold_read",
-      "+test=shifts",
+      "+test=mer",
+      "+test=hold",
       "+test=saturate",
-      "+test=resets",
-      "+test=core_reset_access",
-      "+test=streams",
-      "+test=registers",
-      "+test=passthrough"
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=align",
+      "+test=regs"
     ]
   },
   "spec": "doc/spec.rst",
