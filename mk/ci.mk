@@ -25,7 +25,7 @@ CI_STEPS := tool-versions \
   $(foreach level,$(LEVELS),$(foreach stage,$(FLOW_STAGES),$(stage)-$(level))) \
   $(foreach level,$(LEVELS),signoff-early-$(level)) \
   $(foreach level,$(LEVELS),check-floorplan-$(level) test-floorplan-cases-$(level)) \
-  $(EQUIV_TARGET)
+  $(EQUIV_TARGET) equiv-bad-input scan-shift scan-shift-bad-input xcheck xcheck-bad-input
 
 .PHONY: ci checks
 
