@@ -255,13 +255,13 @@ Scan
    * - 18 to 23
      - u_order7
      - core_clk
-   * - 24 to 33
+   * - 24 to 36
      - the top
      - core_clk
-   * - 34
+   * - 37
      - the top
      - axi_clk
-   * - 35
+   * - 38
      - the top
      - fe_clk
 

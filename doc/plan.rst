@@ -9,11 +9,14 @@ file, the model evaluator and the pass-through bus of the front end. The
 partitions face the error path across the S band, which keeps the two
 boundary crossings of the coefficient loop short.
 
-The sizes follow from the first cell estimates: 27,000 cells a partition at
-four taps (about 2,000 of them flops) and 28,000 in the top (about 3,000
-flops). Figures that rest on them are marked as estimates. The first
-synthesis counts the cells and sets TAPS, and you then recompute the sizes
-with the tables below.
+The outline was first derived from the cell estimates: 27,000 cells a
+partition at four taps (about 2,000 of them flops) and 28,000 in the top
+(about 3,000 flops). The first synthesis then set TAPS to 3 and counted
+20,026 logic cells a partition and 45,873 in the top, and the outline below
+is the one sized from it at about 62% utilization (run record "First
+placement of both levels"). The derivation from the estimates is kept
+further down, because it is the method that you repeat when the cell counts
+move.
 
 Floorplan
 ---------
@@ -29,20 +32,20 @@ Die and partitions
      - Size (um)
      - Note
    * - Die
-     - 2,833.92 x 1,780.00
-     - 5.04 mm2, 1.59:1, estimate
+     - 2,728.96 x 1,754.00
+     - 4.79 mm2, 1.56:1
    * - Partition (txa_order)
-     - 682.24 x 1,380.00
-     - 52 periods of 13.12 um wide, estimate
+     - 656.00 x 1,149.40
+     - 50 periods of 13.12 um wide, on a pitch of 682.24 um
    * - Channel between partitions
      - 26.24
      - 2 periods
    * - Margin west of u_order1 and east of u_order7
      - 13.12
      - 1 period
-   * - N band and S band together
-     - 400 high
-     - estimate
+   * - S band and N band
+     - about 363 and 230 high
+     - from the placed cell area of their units
 
 The partitions stand in one row between the bands, from west to east:
 
@@ -56,22 +59,22 @@ The partitions stand in one row between the bands, from west to east:
    * - u_order1
      - 13.12
      - 1
-     - 354.24
+     - 341.12
    * - u_order3
-     - 721.60
-     - 55
-     - 1,062.72
+     - 695.36
+     - 53
+     - 1,023.36
    * - u_order5
-     - 1,430.08
-     - 109
-     - 1,771.20
+     - 1,377.60
+     - 105
+     - 1,705.60
    * - u_order7
-     - 2,138.56
-     - 163
-     - 2,479.68
+     - 2,059.84
+     - 157
+     - 2,387.84
 
-The middle channel runs from x = 1,403.84 to 1,430.08 um, and its centre line
-is that of the die, at 1,416.96 um. A channel holds routing and repeaters
+The middle channel runs from x = 1,351.36 to 1,377.60 um, and its centre line
+is that of the die, at 1,364.48 um. A channel holds routing and repeaters
 only. It contains no logic and no registers.
 
 Sizes from the cell estimates
@@ -259,9 +262,10 @@ TopMetal1 reservation
 ~~~~~~~~~~~~~~~~~~~~~
 
 The TopMetal1 track grid has a pitch of 3.28 um, which is the minimum width
-of 1.64 um (TM1.a) plus the minimum space of 1.64 um (TM1.b). The technology
-LEF gives a pitch of 2.28 um, less than one wire and its space, and the
-floorplan therefore makes its own TopMetal1 tracks. They lie at
+of 1.64 um (TM1.a) plus the minimum space of 1.64 um (TM1.b), and the PDK's
+technology LEF, which the flow and the sign-off configuration both read,
+gives the same pitch. The floorplan makes the TopMetal1 tracks itself so
+that their offset is fixed. They lie at
 x = 1.64 + 3.28 i um, and the fourth ones, at x = 1.64 + 13.12 j um, are
 free. A partition uses the same offset from its own origin, which is a whole
 number of periods from the die origin.
@@ -471,16 +475,17 @@ latch is needed.
    * - Level
      - Chains
      - Ports
-     - Length at the estimate
+     - Lengths after the first synthesis
    * - txa_order
      - 6
      - scan_in[5:0], scan_out[5:0]
-     - 2,000 flops, about 334 a chain. Six chains hold up to 2,400.
+     - 1,873 flops, 312 or 313 a chain. Six chains hold up to 2,400.
    * - berm_txa
-     - 12
-     - scan_in[35:24], scan_out[35:24]
-     - 3,000 flops, split by domain: bits 24 to 33 on core_clk (under 300 a
-       chain), 34 on axi_clk and 35 on fe_clk (the 258 pass-through flops)
+     - 15
+     - scan_in[38:24], scan_out[38:24]
+     - 4,978 flops, split by domain: bits 24 to 36 on core_clk (351 or 352 a
+       chain), 37 on axi_clk (145) and 38 on fe_clk (260, the pass-through
+       and its synchronizer)
 
 The top-level scan_in[23:0] and scan_out[23:0] pass through to the
 partitions, six bits each, u_order1 first. In shift mode each clock port runs
