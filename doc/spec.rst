@@ -308,9 +308,13 @@ a pair whose tlast bits differ:
 4. A stream that has been armed for 16 cycles without the other arming was
    ahead by a frame. It disarms and discards up to and including its next
    tlast.
+5. After a stream has disarmed, the limits of rules 3 and 4 become 31 and
+   32 cycles until pairing resumes. At the full input rate the stream that
+   waited stays behind by its wait, and with the first limits the two
+   streams would disarm in turn at every frame.
 
 Frames must be at least 64 beats long, so that a stream that is a whole
-frame ahead can never arm inside the window.
+frame ahead can never arm inside either window.
 
 A mismatch abandons the partly filled block. Capture restarts at address 0 of
 the same buffer, and the abandoned pairs count as discarded. The discard

@@ -50,7 +50,7 @@ module txa_capture
   output logic                  st_aligned
 );
 
-  localparam int WINDOW_W = $clog2(ALIGN_WINDOW);
+  localparam int WINDOW_W = $clog2(2 * ALIGN_WINDOW);
 
   logic                  ref_head_valid;
   logic [2*SAMPLE_W-1:0] ref_head_data;
@@ -74,6 +74,8 @@ module txa_capture
   logic                  rx_arming;
   logic                  resume;
   logic                  lone_armed;
+  logic                  extended;
+  logic [WINDOW_W-1:0]   window_last;
   logic                  expire;
 
   logic                  fill_bank;
@@ -136,10 +138,14 @@ module txa_capture
   // Arm on tlast. Pairing resumes when the second stream arms at most
   // ALIGN_WINDOW-1 cycles after the first, and a stream armed alone for
   // ALIGN_WINDOW cycles disarms, even if the other arms in that cycle.
+  // A stream that disarmed was held back by its wait at the full input
+  // rate, so after a timeout the window doubles for the rest of the
+  // realignment; otherwise the two streams could time out in turn forever.
   assign ref_arming = ref_discard & ref_head_last;
   assign rx_arming = rx_discard & rx_head_last;
   assign lone_armed = ~aligned & (ref_armed ^ rx_armed);
-  assign expire = lone_armed & (window == WINDOW_W'(ALIGN_WINDOW - 1));
+  assign window_last = extended ? WINDOW_W'(2 * ALIGN_WINDOW - 1) : WINDOW_W'(ALIGN_WINDOW - 1);
+  assign expire = lone_armed & (window == window_last);
   assign resume = ~aligned & ~expire & (ref_armed | ref_arming) & (rx_armed | rx_arming);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -148,19 +154,23 @@ module txa_capture
       ref_armed <= 1'b0;
       rx_armed <= 1'b0;
       window <= '0;
+      extended <= 1'b0;
     end else if (mismatch) begin
       aligned <= 1'b0;
       ref_armed <= ref_head_last;
       rx_armed <= rx_head_last;
       window <= '0;
+      extended <= 1'b0;
     end else if (resume) begin
       aligned <= 1'b1;
       ref_armed <= 1'b0;
       rx_armed <= 1'b0;
+      extended <= 1'b0;
     end else if (expire) begin
       ref_armed <= ref_arming;
       rx_armed <= rx_arming;
       window <= '0;
+      extended <= 1'b1;
     end else begin
       ref_armed <= ref_armed | ref_arming;
       rx_armed <= rx_armed | rx_arming;
