@@ -11,6 +11,9 @@ BUILD := build
 
 include tools/tools.mk
 include mk/ci.mk
+include tools/equiv.mk tools/checks_sim.mk
+include mk/checks_sim.mk
+include mk/checks_layout.mk
 
 # Kit
 PDK_ROOT ?= /opt/pdk
@@ -21,11 +24,31 @@ export KIT_TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 export KIT_CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 export KIT_CELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export KIT_RC_SCRIPT := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+export KIT_RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+PYTHON_EXE ?= /opt/eda/bin/python
 
 SRAM_256X32 := RM_IHPSG13_1P_256x32_c2_bm_bist
 SRAM_64X64 := RM_IHPSG13_1P_64x64_c2_bm_bist
 sram_lef = $(SRAM_DIR)/lef/$(1).lef
 sram_lib = $(SRAM_DIR)/lib/$(1)_slow_1p08V_125C.lib
+sram_gds = $(SRAM_DIR)/gds/$(1).gds
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+LAYER_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
+
+# Timing corners: the kit's file suffixes and the names of the partition's views
+CORNERS := slow typical fast
+CELL_CORNER_slow := slow_1p08V_125C
+CELL_CORNER_typical := typ_1p20V_25C
+CELL_CORNER_fast := fast_1p32V_m40C
+SRAM_CORNER_slow := slow_1p08V_125C
+SRAM_CORNER_typical := typ_1p20V_25C
+SRAM_CORNER_fast := fast_1p32V_m55C
+VIEW_CORNER_slow := slow
+VIEW_CORNER_typical := typ
+VIEW_CORNER_fast := fast
+cell_corner_lib = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib
+sram_corner_lib = $(SRAM_DIR)/lib/$(1)_$(SRAM_CORNER_$(2)).lib
+partition_lib = $(BUILD)/txa_order/txa_order_$(VIEW_CORNER_$(1)).lib
 
 # Cells that synthesis must not pick: scan flops come from the flow, clock
 # gates from the wrappers and delay cells from hold repair.
@@ -38,18 +61,30 @@ RTL := rtl/berm_txa_pkg.sv $(sort $(filter-out rtl/berm_txa_pkg.sv,$(wildcard rt
 # Partition
 RTL_txa_order ?= $(RTL)
 SDC_txa_order ?= constraints/txa_order.func.sdc
+MACROS_txa_order := $(SRAM_256X32)
 MACRO_LEFS_txa_order := $(call sram_lef,$(SRAM_256X32))
 MACRO_LIBS_txa_order := $(call sram_lib,$(SRAM_256X32))
+MACRO_GDS_txa_order := $(call sram_gds,$(SRAM_256X32))
 
 # Top level, with the partition as a hardened block
 RTL_berm_txa ?= $(RTL)
 SDC_berm_txa ?= constraints/berm_txa.func.sdc
 BLACKBOX_berm_txa := txa_order
-PARTITION_VIEWS := $(BUILD)/txa_order/txa_order.lef $(BUILD)/txa_order/txa_order_slow.lib
+PARTITION_LEF := $(BUILD)/txa_order/txa_order.lef
+PARTITION_LIBS := $(foreach corner,$(CORNERS),$(call partition_lib,$(corner)))
+PARTITION_VIEWS := $(PARTITION_LEF) $(PARTITION_LIBS)
+MACROS_berm_txa := $(SRAM_256X32) $(SRAM_64X64)
 MACRO_LEFS_berm_txa := $(call sram_lef,$(SRAM_256X32)) $(call sram_lef,$(SRAM_64X64))
 MACRO_LIBS_berm_txa := $(call sram_lib,$(SRAM_256X32)) $(call sram_lib,$(SRAM_64X64))
-LAYOUT_LEFS_berm_txa := $(BUILD)/txa_order/txa_order.lef
-LAYOUT_LIBS_berm_txa := $(BUILD)/txa_order/txa_order_slow.lib
+MACRO_GDS_berm_txa := $(call sram_gds,$(SRAM_256X32)) $(call sram_gds,$(SRAM_64X64)) $(BUILD)/txa_order/final.gds
+LAYOUT_LEFS_berm_txa := $(PARTITION_LEF)
+LAYOUT_LIBS_berm_txa := $(call partition_lib,slow)
+LAYOUT_CORNER_LIBS_berm_txa = $(call partition_lib,$(1))
+
+# Every timing view of one level at one corner: cells, SRAMs, partitions
+corner_libs = $(call cell_corner_lib,$(2)) \
+  $(foreach macro,$(MACROS_$(1)),$(call sram_corner_lib,$(macro),$(2))) \
+  $(call LAYOUT_CORNER_LIBS_$(1),$(2))
 
 # Picture scales, in microns per pixel
 PICTURE_RESOLUTION_txa_order := 0.8
@@ -60,29 +95,39 @@ level_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SDC=$(SDC_$(1)) \
   FLOW_RTL="$(RTL_$(1))" FLOW_BLACKBOX="$(BLACKBOX_$(1))" \
   FLOW_MACRO_LEFS="$(MACRO_LEFS_$(1))" FLOW_MACRO_LIBS="$(MACRO_LIBS_$(1))" \
   FLOW_LAYOUT_LEFS="$(LAYOUT_LEFS_$(1))" FLOW_LAYOUT_LIBS="$(LAYOUT_LIBS_$(1))" \
-  THREADS=$(THREADS)
+  FLOW_LIBS_SLOW="$(call corner_libs,$(1),slow)" FLOW_LIBS_TYPICAL="$(call corner_libs,$(1),typical)" \
+  FLOW_LIBS_FAST="$(call corner_libs,$(1),fast)" THREADS=$(THREADS)
 
 # Stage scripts and the block files that each one reads
 LIB_TCL := $(filter-out flow/lib/picture.tcl flow/lib/count_cells.tcl,$(wildcard flow/lib/*.tcl))
 block_tcl = flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/clock.tcl
 
-.PHONY: all synth floorplan scan place pictures counts abstract clean-level
-all: place pictures counts
+.PHONY: all synth floorplan scan place cts route eco finish views pictures counts abstract clean-level
+all: finish pictures counts
 
 synth: $(BUILD)/txa_order/synth.v $(BUILD)/berm_txa/synth.v
 floorplan: $(BUILD)/txa_order/floorplan.odb $(BUILD)/berm_txa/floorplan.odb
 scan: $(BUILD)/txa_order/scan.odb $(BUILD)/berm_txa/scan.odb
 place: $(BUILD)/txa_order/place.odb $(BUILD)/berm_txa/place.odb
-pictures: $(BUILD)/txa_order/place.png $(BUILD)/berm_txa/place.png
-abstract: $(PARTITION_VIEWS)
+cts: $(BUILD)/txa_order/cts.odb $(BUILD)/berm_txa/cts.odb
+route: $(BUILD)/txa_order/route.odb $(BUILD)/berm_txa/route.odb
+eco: $(BUILD)/txa_order/final.odb $(BUILD)/berm_txa/final.odb
+finish: finish-txa_order finish-berm_txa
+pictures: $(BUILD)/txa_order/place.png $(BUILD)/berm_txa/place.png $(BUILD)/txa_order/final.png $(BUILD)/berm_txa/final.png
+abstract views: $(PARTITION_VIEWS)
 counts: $(BUILD)/cell_counts.txt
 
-# Per-level shorthands: make synth-txa_order, place-berm_txa and so on
+# Per-level shorthands: make synth-txa_order, route-berm_txa and so on
 synth-%: $(BUILD)/%/synth.v ;
 floorplan-%: $(BUILD)/%/floorplan.odb ;
 scan-%: $(BUILD)/%/scan.odb ;
 place-%: $(BUILD)/%/place.odb ;
-picture-%: $(BUILD)/%/place.png ;
+cts-%: $(BUILD)/%/cts.odb ;
+route-%: $(BUILD)/%/route.odb ;
+eco-%: $(BUILD)/%/final.odb ;
+finish-%: $(BUILD)/%/final.gds $$(foreach corner,$$(CORNERS),$(BUILD)/%/final_$$(VIEW_CORNER_$$(corner)).spef) \
+  $(BUILD)/%/final.sdc $$(if $$(filter txa_order,$$*),$$(PARTITION_VIEWS)) ;
+picture-%: $(BUILD)/%/place.png $(BUILD)/%/final.png ;
 
 # Synthesis
 $(BUILD)/%/synth.v: $$(RTL_$$*) $$(SDC_$$*) $(SYNTH_SCRIPT)
@@ -106,13 +151,50 @@ $(BUILD)/%/scan.odb: $(BUILD)/%/floorplan.odb $(LIB_TCL)
 $(BUILD)/%/place.odb: $(BUILD)/%/scan.odb $$(SDC_$$*) $$(LAYOUT_LIBS_$$*) $$(call block_tcl,$$*) $(LIB_TCL)
 	$(call level_env,$*) $(PNR_RUN) flow/lib/place.tcl 2>&1 | tee $(@D)/logs/place.log
 
-# Abstract of the placed partition for the top level
-$(PARTITION_VIEWS) &: $(BUILD)/txa_order/place.odb $(SDC_txa_order) $(LIB_TCL)
+# Clock trees, with timing repair at the slow and fast corners
+$(BUILD)/%/cts.odb: $(BUILD)/%/place.odb $$(SDC_$$*) $$(call block_tcl,$$*) $(LIB_TCL) \
+  $$(foreach corner,$$(CORNERS),$$(call LAYOUT_CORNER_LIBS_$$*,$$(corner)))
+	$(call level_env,$*) $(PNR_RUN) flow/lib/cts.tcl 2>&1 | tee $(@D)/logs/cts.log
+
+# Global and detailed routing, antenna repair and fill
+$(BUILD)/%/route.odb: $(BUILD)/%/cts.odb $$(call block_tcl,$$*) $(LIB_TCL)
+	$(call level_env,$*) $(PNR_RUN) flow/lib/route.tcl 2>&1 | tee $(@D)/logs/route.log
+
+# Parasitics of the routed design, for the ECO stage
+$(BUILD)/%/route_slow.spef $(BUILD)/%/route_typ.spef $(BUILD)/%/route_fast.spef &: $(BUILD)/%/route.odb $(LIB_TCL)
+	$(call level_env,$*) FLOW_EXTRACT_STAGE=route $(PNR_RUN) flow/lib/extract.tcl 2>&1 | tee $(@D)/logs/extract_route.log
+
+# Last repairs on the routed design, which writes the final database
+$(BUILD)/%/final.odb: $(BUILD)/%/route.odb $(BUILD)/%/route_slow.spef flow/%/eco.tcl $$(call block_tcl,$$*) $(LIB_TCL)
+	$(call level_env,$*) $(PNR_RUN) flow/lib/eco.tcl 2>&1 | tee $(@D)/logs/eco.log
+
+# Parasitics of the final design, one file for each corner
+$(BUILD)/%/final_slow.spef $(BUILD)/%/final_typ.spef $(BUILD)/%/final_fast.spef &: $(BUILD)/%/final.odb $(LIB_TCL)
+	$(call level_env,$*) FLOW_EXTRACT_STAGE=final $(PNR_RUN) flow/lib/extract.tcl 2>&1 | tee $(@D)/logs/extract_final.log
+
+# Constraints of the final design as the router read them
+$(BUILD)/%/final.sdc: $(BUILD)/%/final.odb
+	$(call level_env,$*) $(PNR_RUN) flow/lib/write_sdc.tcl 2>&1 | tee $(@D)/logs/sdc.log
+
+# GDS: the final DEF merged with the layouts of the kit's cells, the SRAMs and
+# the partitions, by KLayout
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/lib/merge_gds.py $$(MACRO_GDS_$$*)
+	$(call level_env,$*) FLOW_GDS_CELLS="$(CELL_GDS) $(MACRO_GDS_$*)" FLOW_LAYER_TECH=$(LAYER_TECH) \
+	  FLOW_DEF=$(@D)/final.def FLOW_GDS=$@ \
+	  $(PYTHON_EXE) flow/lib/merge_gds.py 2>&1 | tee $(@D)/logs/gds.log
+
+# Partition views for the top level: the LEF abstract, and a timing view of
+# each corner, written in a session of its own so that no corner's delays
+# leak into another's view
+$(PARTITION_LEF): $(BUILD)/txa_order/final.odb $(LIB_TCL)
 	$(call level_env,txa_order) $(PNR_RUN) flow/lib/abstract.tcl 2>&1 | tee $(BUILD)/txa_order/logs/abstract.log
 
+$(BUILD)/txa_order/txa_order_%.lib: $(BUILD)/txa_order/final.odb $(BUILD)/txa_order/final_%.spef $(SDC_txa_order) $(LIB_TCL)
+	$(call level_env,txa_order) FLOW_VIEW_CORNER=$* $(PNR_RUN) flow/lib/timing_view.tcl 2>&1 | tee $(BUILD)/txa_order/logs/view_$*.log
+
 # Layout pictures, drawn by OpenROAD from the DEF
-$(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/lib/picture.tcl
-	$(call level_env,$*) FLOW_PICTURE_DEF=$(BUILD)/$*/place.def FLOW_PICTURE=$@ \
+$(BUILD)/%/place.png $(BUILD)/%/final.png: $(BUILD)/%/$$(basename $$(@F)).odb flow/lib/picture.tcl
+	$(call level_env,$*) FLOW_PICTURE_DEF=$(BUILD)/$*/$(basename $(@F)).def FLOW_PICTURE=$@ \
 	  FLOW_PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$*) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl 2>&1 | tee $(@D)/logs/picture.log
 

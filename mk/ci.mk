@@ -8,7 +8,7 @@ CI_STEP_MINUTES ?= 40
 CI_BUDGET_MINUTES ?= 150
 
 # Stages that CI takes each level through, in order
-FLOW_STAGES := synth floorplan scan place
+FLOW_STAGES := synth floorplan scan place cts route eco finish
 
 # Equivalence of the last netlist with the RTL, run by the tool binding
 EQUIV_TARGET ?= equiv
@@ -25,6 +25,7 @@ CI_STEPS := tool-versions \
   $(foreach level,$(LEVELS),$(foreach stage,$(FLOW_STAGES),$(stage)-$(level))) \
   $(foreach level,$(LEVELS),signoff-early-$(level)) \
   $(foreach level,$(LEVELS),check-floorplan-$(level) test-floorplan-cases-$(level)) \
+  $(foreach level,$(LEVELS),route-check-$(level)) route-check-bad-input \
   $(EQUIV_TARGET) equiv-bad-input scan-shift scan-shift-bad-input xcheck xcheck-bad-input
 
 .PHONY: ci checks
@@ -75,3 +76,17 @@ test-floorplan-cases-$(1):
 	  tests/cases/floorplan_*.case
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))
+
+# Router violations and negative slack of each routed level, held to the
+# pending list, and a bad input that the check must reject
+.PHONY: route-check-bad-input
+route-check-%:
+	python3 scripts/check_route.py --level $* --reports $(BUILD)/$*/reports
+
+route-check-bad-input:
+	@mkdir -p $(BUILD)/route_check_bad
+	@printf 'violation type: Short\n' > $(BUILD)/route_check_bad/route.drc.rpt
+	@printf 'worst slack max -0.100\n' > $(BUILD)/route_check_bad/final.timing.rpt
+	@if python3 scripts/check_route.py --level txa_order --reports $(BUILD)/route_check_bad; then \
+	  echo "FAIL route-check-bad-input: the check passed a routed level with a violation"; exit 1; \
+	else echo "PASS route-check-bad-input: the check rejected the bad input"; fi

@@ -1,3 +1,3 @@
 # Top level: ECO edits
 
-# The top has no ECO edits yet, so this file changes nothing.
+# The top has no ECO edits, so this file changes nothing.

@@ -59,9 +59,11 @@ place_macro -macro_name [$curve_ram getName] -location [list $curve_x $curve_y] 
 $curve_ram setPlacementStatus FIRM
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
-# Keep logic out of the channels between partitions. The blockages are soft,
-# so that repair can still put repeaters there. The strips at the die edges
-# beside the partitions are too narrow for a pair of straps and stay empty.
+# Keep every cell out of the channels between partitions. Repeaters there
+# crowded Metal2 with pin access where the crossings between the bands need
+# the channel's tracks, and a crossing of 1.15 mm on TopMetal1 or Metal4 needs
+# none. The strips at the die edges beside the partitions are too narrow for a
+# pair of straps and stay empty.
 set west_strip [flow_um [[[lindex $partitions 0] getBBox] xMin]]
 set east_strip [flow_um [[[lindex $partitions end] getBBox] xMax]]
 create_blockage -region [list 0 $partition_y $west_strip $north_band_y]
@@ -69,7 +71,7 @@ create_blockage -region [list $east_strip $partition_y $die_width $north_band_y]
 foreach left [lrange $partitions 0 end-1] right [lrange $partitions 1 end] {
   set x0 [flow_um [[$left getBBox] xMax]]
   set x1 [flow_um [[$right getBBox] xMin]]
-  create_blockage -soft -region [list $x0 $partition_y $x1 $north_band_y]
+  create_blockage -region [list $x0 $partition_y $x1 $north_band_y]
 }
 
 # Fence the two pass-through stages at the west and east ends of the N band,
@@ -84,6 +86,27 @@ flow_fence passthrough_west [list [lindex $core_area 0] $fence_bottom \
 flow_fence passthrough_east [list [expr {[lindex $core_area 2] - $fence_width}] $fence_bottom \
   [lindex $core_area 2] $fence_top] \
   [flow_insts_matching {u_passthrough.out_data* u_passthrough.out_valid* u_passthrough.u_clock_forward.*}]
+
+# Keep each unit's registers in its own band. Wires between the bands can
+# only cross in the channels or on TopMetal1 over the partitions, and
+# placement alone spread the evaluator over both bands, which overflowed the
+# crossings at global route. Logic cells follow their registers. The bridge
+# stays north with the register file, except the upper halves of the power
+# results, which it holds beside the accumulators. The north box leaves out
+# the pass-through fences, since regions may not overlap.
+set south_band_top [expr {$partition_y - $macro_halo_y}]
+set south_cells [flow_insts_matching {u_capture.* u_basis_gen.* u_rx_buffer.* u_fit_seq.* u_error_path.*
+  u_power_acc.* u_core_bridge.power_high*}]
+set north_cells {}
+foreach inst [flow_insts_matching {u_regfile.* u_core_bridge.* u_evaluator.* u_axi_reset.*}] {
+  if {$inst ni $south_cells} {
+    lappend north_cells $inst
+  }
+}
+flow_fence north_band [list [expr {[lindex $core_area 0] + $fence_width}] $fence_bottom \
+  [expr {[lindex $core_area 2] - $fence_width}] $fence_top] $north_cells
+flow_fence south_band [list [lindex $core_area 0] [lindex $core_area 1] [lindex $core_area 2] $south_band_top] \
+  $south_cells
 
 # Pins. Control, clocks and test on the north edge west of the curve RAM, with
 # core_clk at the centre. Streams on the south edge at the centre. The

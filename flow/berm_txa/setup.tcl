@@ -17,6 +17,11 @@ set side_pin_layer Metal3
 
 # routing
 set top_signal_layer TopMetal1
+set route_layer_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set antenna_block_cells {txa_order}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # placement
 set read_register_halo $macro_halo_y
@@ -24,6 +29,8 @@ set read_register_macros [list $sram_cell $curve_cell]
 set place_density 0.70
 set place_seed 1
 set constant_inputs {scan_en test_mode}
+set default_group south_band
+set placement_groups {north_band south_band}
 
 # scan: chains 24 to 38, thirteen on core_clk, then one on axi_clk and one
 # on fe_clk

@@ -53,6 +53,32 @@ proc flow_read_stage {stage} {
   source $::env(KIT_RC_SCRIPT)
 }
 
+# Read the timing views of several corners, each from its own list in the
+# environment (FLOW_LIBS_SLOW, FLOW_LIBS_FAST, FLOW_LIBS_TYPICAL).
+proc flow_read_corners {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set libs [flow_env FLOW_LIBS_[string toupper $corner]]
+    if {$libs eq ""} {
+      error "no timing views given for the $corner corner"
+    }
+    foreach lib $libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Open a saved stage for timing at the given corners. Behind the clock tree
+# the constraints are read with clock_tree_built set, so that clocks are
+# propagated and port delays follow the tree.
+proc flow_open_stage {stage corners tree_built} {
+  set ::clock_tree_built $tree_built
+  flow_read_corners $corners
+  read_db $::flow_build/$stage.odb
+  read_sdc $::flow_sdc
+  source $::env(KIT_RC_SCRIPT)
+}
+
 # Save the database, and a DEF of it for the open tools and sign-off.
 proc flow_write_stage {stage} {
   flow_step "writing $stage"

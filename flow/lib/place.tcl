@@ -5,6 +5,7 @@ source flow/lib/padding.tcl
 source flow/lib/scan_chains.tcl
 source flow/lib/reports.tcl
 source flow/lib/macros.tcl
+source flow/lib/regions.tcl
 source flow/$flow_level/setup.tcl
 
 flow_step "reading the scan netlist"
@@ -17,9 +18,19 @@ set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dl* sg13g2_ebuf
 flow_set_padding
 
 flow_step "global placement"
+if {[llength [[flow_block] getGroups]] > 0} {
+  flow_fill_groups $default_group
+}
 set read_macros [flow_macros_of $read_register_macros]
 puts "read nets held: [flow_hold_read_nets $read_macros 1]"
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# Band regions only steer global placement. The repairs and the legalizer
+# can't put new buffers into a region, so drop them once the cells stand in
+# their bands.
+foreach name $placement_groups {
+  flow_drop_group $name
+}
 flow_hook global_place
 
 # Bring each SRAM's read registers to its pins before anything else settles.

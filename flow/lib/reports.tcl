@@ -117,3 +117,47 @@ proc flow_report_placement {stage} {
   puts "worst setup slack: [format %.3f [sta::worst_slack -max]] ns"
   puts "total negative setup slack: [format %.3f [sta::total_negative_slack -max]] ns"
 }
+
+# Timing at both corners: setup at the slow corner, hold at the fast one.
+proc flow_report_timing {stage} {
+  set timing $::flow_reports/$stage.corners.rpt
+  set out [open $timing w]
+  puts $out "worst setup slack [format %.3f [sta::worst_slack -max]] ns"
+  puts $out "total negative setup slack [format %.3f [sta::total_negative_slack -max]] ns"
+  puts $out "worst hold slack [format %.3f [sta::worst_slack -min]] ns"
+  puts $out "total negative hold slack [format %.3f [sta::total_negative_slack -min]] ns"
+  close $out
+  report_checks -path_delay max -corner slow -group_path_count 10 -format end >> $timing
+  report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 3 >> $timing
+  report_checks -path_delay min -corner fast -group_path_count 10 -format end >> $timing
+  report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 3 >> $timing
+  puts "$stage: worst setup slack [format %.3f [sta::worst_slack -max]] ns,\
+    TNS [format %.3f [sta::total_negative_slack -max]] ns,\
+    worst hold slack [format %.3f [sta::worst_slack -min]] ns,\
+    hold TNS [format %.3f [sta::total_negative_slack -min]] ns"
+}
+
+# Clock trees: latency and skew by clock, and the slowest edge at any
+# register or macro clock pin.
+proc flow_report_clocks {stage} {
+  set file $::flow_reports/$stage.clocks.rpt
+  report_clock_latency -digits 3 > $file
+  report_clock_skew -digits 3 >> $file
+  report_clock_skew -hold -digits 3 >> $file
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  set out [open $file a]
+  puts $out "slowest clock pin edge [format %.3f $worst] ns at $worst_pin"
+  close $out
+  puts "$stage: slowest clock pin edge [format %.3f $worst] ns at $worst_pin"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}

@@ -3,3 +3,22 @@
 # Keep trunk nets on Metal4 and Metal5, and estimate clock wires on them.
 set_routing_layers -clock Metal4-Metal5
 set_wire_rc -clock -layers {Metal4 Metal5}
+
+# tree limits
+# The Liberty fanout limit of 8 binds clock nets too, so no cluster of sinks
+# may hold more than eight. Slew and skew are aimed at the slow corner.
+set clock_cluster_size 8
+set clock_max_slew 0.20
+set clock_max_skew 0.15
+
+# The partition has one clock, so no tree is delayed to meet another.
+set clock_balance {}
+set clock_delay_cell sg13g2_buf_2
+set clock_delay_limit 0
+
+# Hold repair keeps 0.1 ns in hand. The SRAMs' address and data inputs need
+# it, since their hold times at the fast corner vary most with input slew.
+set hold_margin 0.10
+
+# The ECO stage times extracted wires, so it keeps less in hand.
+set eco_hold_margin 0.05

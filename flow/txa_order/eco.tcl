@@ -1,3 +1,3 @@
 # Order partition: ECO edits
 
-# The block has no ECO edits yet, so this file changes nothing.
+# The block has no ECO edits, so this file changes nothing.

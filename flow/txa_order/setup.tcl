@@ -11,6 +11,11 @@ set pin_layer Metal4
 
 # routing
 set top_signal_layer Metal5
+set route_layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.1}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set antenna_block_cells {}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # placement
 set read_register_halo $sram_halo_y
@@ -18,6 +23,8 @@ set read_register_macros $sram_cell
 set place_density 0.70
 set place_seed 1
 set constant_inputs {scan_en test_mode}
+set default_group {}
+set placement_groups {}
 
 # scan: six chains on scan_in[5:0] and scan_out[5:0]
 set scan_chain_shares {core_clk 6}

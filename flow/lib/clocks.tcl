@@ -1,0 +1,48 @@
+# Flow library: clock latency at chosen registers
+
+# Return the mean latency of a clock's rising edge at the clock pins of the
+# registers whose names match the pattern, at the slow corner.
+proc flow_mean_latency {clock pattern} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock==1"] {
+    if {![string match $pattern [get_full_name [get_property $pin instance]]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "-inf" || $arrival eq "inf"} {
+      continue
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no register of $clock matches $pattern"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Delay a clock's whole tree until its registers meet the reference clock's
+# registers that match the pattern. Buffers go in one by one at the clock's
+# root, each timed before the next, so the chain tracks the tree's own cells
+# at every corner.
+proc flow_balance_clock {clock reference pattern buffer_master limit} {
+  set root [get_nets -of_objects [get_ports $clock]]
+  set target [flow_mean_latency $reference $pattern]
+  set own [flow_mean_latency $clock *]
+  puts [format "%s: mean latency %.3f ns, %s at %s: %.3f ns" $clock $own $reference $pattern $target]
+  set added 0
+  while {$added < $limit} {
+    incr added
+    set name ${clock}_delay$added
+    insert_buffer -net $root -buffer_cell $buffer_master -buffer_name $name -net_name ${name}_in
+    estimate_parasitics -placement
+    set step [expr {[flow_mean_latency $clock *] - $own}]
+    set own [flow_mean_latency $clock *]
+    if {$own + $step / 2 > $target} {
+      break
+    }
+  }
+  puts [format "%s: %d buffers at the root, mean latency %.3f ns against %.3f ns" $clock $added $own $target]
+  return $added
+}

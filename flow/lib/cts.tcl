@@ -1,0 +1,57 @@
+# Clock tree stage: trees, repair at the slow and fast corners, legal placement
+
+source flow/lib/common.tcl
+source flow/lib/padding.tcl
+source flow/lib/reports.tcl
+source flow/lib/clocks.tcl
+source flow/$flow_level/setup.tcl
+
+flow_step "reading the placed design"
+flow_open_stage place {slow fast} 0
+source flow/$flow_level/clock.tcl
+
+# Keep the tools off cells that no step may add. Delay cells stay free for
+# hold repair.
+set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}
+flow_set_padding
+
+# build the trees
+flow_step "clock trees"
+set cts_args [list -sink_clustering_size $clock_cluster_size]
+flow_hook cts_setup
+clock_tree_synthesis {*}$cts_args
+flow_hook clock_tree
+
+# Give each clock that crosses to another synchronously the insertion delay
+# of that clock's registers at the crossing.
+estimate_parasitics -placement
+foreach {clock reference pattern} $clock_balance {
+  flow_balance_clock $clock $reference $pattern $clock_delay_cell $clock_delay_limit
+}
+
+# Read the constraints again behind the tree, so that the clocks are
+# propagated and the port delays count from the registers' mean arrival.
+flow_step "constraints behind the tree"
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+estimate_parasitics -placement
+flow_report_timing cts.tree
+
+flow_step "timing repair"
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+flow_hook cts_repair
+
+flow_step "legal placement"
+detailed_placement
+check_placement -verbose
+
+flow_step "clock tree reports"
+estimate_parasitics -placement
+flow_report_placement cts
+flow_report_timing cts
+flow_report_clocks cts
+flow_hook cts
+
+flow_write_stage cts

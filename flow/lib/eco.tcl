@@ -1,0 +1,50 @@
+# ECO stage: last repairs on the routed design, timed on its extracted wires
+
+source flow/lib/common.tcl
+source flow/lib/padding.tcl
+source flow/lib/reports.tcl
+source flow/$flow_level/setup.tcl
+
+flow_step "reading the routed design and its parasitics"
+flow_open_stage route {slow fast} 1
+source flow/$flow_level/clock.tcl
+set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}
+flow_set_padding
+foreach corner {slow fast} file {route_slow.spef route_fast.spef} {
+  read_spef -corner $corner $flow_build/$file
+}
+flow_report_timing eco.before
+
+# Block edits: each block's own file sets eco_edits to 1 when it changes
+# the netlist or the placement.
+set eco_edits 0
+source flow/$flow_level/eco.tcl
+
+# Repair what still fails at either corner, then route the changed nets
+# again. Clean designs pass through unchanged.
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+if {$eco_edits || $setup_slack < 0 || $hold_slack < 0} {
+  flow_step "repair round: setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns"
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup
+  repair_timing -hold -hold_margin $eco_hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $flow_reports/eco.drc.rpt -verbose 1
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+} else {
+  flow_step "nothing to repair: setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns"
+}
+
+flow_step "final reports"
+flow_report_placement final
+flow_report_timing final
+flow_report_clocks final
+check_antennas -report_file $flow_reports/final.antennas.rpt
+flow_hook eco
+
+flow_write_stage final

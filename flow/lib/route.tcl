@@ -1,0 +1,68 @@
+# Routing stage: global route, repair, antennas, detailed route and fill
+
+source flow/lib/common.tcl
+source flow/lib/padding.tcl
+source flow/lib/reports.tcl
+source flow/lib/antennas.tcl
+source flow/$flow_level/setup.tcl
+
+flow_step "reading the clock tree database"
+flow_open_stage cts {slow fast} 1
+source flow/$flow_level/clock.tcl
+set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}
+flow_set_padding
+flow_hook route_setup
+
+# Protect the inputs of hardened blocks, whose abstracts carry no antenna
+# figures, before the nets are routed.
+if {[llength $antenna_block_cells] > 0} {
+  flow_step "antenna cells at the partitions' pins"
+  flow_block_antennas $antenna_block_cells $antenna_cell
+  global_connect
+  detailed_placement
+}
+
+# Leave room on the lower layers, where pin access crowds the router.
+flow_step "global route"
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $flow_reports/route.congestion.rpt -verbose
+estimate_parasitics -global_routing
+flow_report_timing route.global
+
+# Repair on the global routes, then route the changed nets again.
+flow_step "timing repair on the global routes"
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+flow_report_timing route.repaired
+flow_hook global_route
+
+flow_step "antenna repair"
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+check_antennas -report_file $flow_reports/route.antennas.rpt
+
+flow_step "detailed route"
+detailed_route -output_drc $flow_reports/route.drc.rpt -verbose 1
+flow_hook detailed_route
+
+# Plain fill only: the kit's decap cells break Metal1 spacing.
+flow_step "fill"
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+flow_step "routing reports"
+check_antennas -report_file $flow_reports/route.antennas_final.rpt
+estimate_parasitics -global_routing
+flow_report_placement route
+flow_report_timing route
+flow_report_clocks route
+flow_hook route
+
+flow_write_stage route
