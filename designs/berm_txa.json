@@ -87,6 +87,7 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=align",
+      "+test=align_full_rate",
       "+test=regs"
     ]
   },

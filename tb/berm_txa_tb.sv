@@ -19,9 +19,9 @@ module berm_txa_tb;
   logic core_clk = 1'b0;
   logic axi_clk = 1'b0;
   logic fe_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic axi_rst_n = 1'b0;
-  logic fe_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic axi_rst_n = 1'b1;
+  logic fe_rst_n = 1'b1;
   longint core_cycle = 0;
   longint core_reset_fell = 0;
   longint core_reset_rose = 0;
@@ -272,7 +272,16 @@ module berm_txa_tb;
   // Resets
   // ------------------------------------------------------------------
 
+  // Run a few cycles from the start state before the resets, so that every
+  // reset falls on an edge even where the synchronizers start low.
   task automatic power_up();
+    repeat (4) @(posedge axi_clk);
+    #(CONTROL_POINT);
+    core_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    fe_rst_n = 1'b0;
+    core_reset_fell = core_cycle;
+    axi_reset_fell = core_cycle;
     fork
       begin
         repeat (CORE_RESET_CYCLES) @(posedge core_clk);
@@ -417,15 +426,20 @@ module berm_txa_tb;
   localparam int PUMP_PACED = 1;
   localparam int PUMP_FULL = 2;
 
-  // Queue count beats of both streams from next_index
+  string stream_name[2] = '{"ref", "rx"};
+
+  // Queue count beats of both streams from next_index. A negative rx_delay
+  // holds the reference stream back instead.
   task automatic queue_beats(input int count, input int rx_delay);
     longint start;
     start = core_cycle + 1;
     for (int i = next_index; i < next_index + count; i++) begin
       if (!skip_ref.exists(i))
-        ref_source.push(i, signal.ref_word(i), signal.frame_end(i) != 0, start);
+        ref_source.push(i, signal.ref_word(i), signal.frame_end(i) != 0,
+                        start + (rx_delay < 0 ? -rx_delay : 0));
       if (!skip_rx.exists(i))
-        rx_source.push(i, signal.rx_word(i), signal.frame_end(i) != 0, start + rx_delay);
+        rx_source.push(i, signal.rx_word(i), signal.frame_end(i) != 0,
+                       start + (rx_delay > 0 ? rx_delay : 0));
     end
     next_index += count;
   endtask
@@ -694,10 +708,11 @@ module berm_txa_tb;
       else
         break;
     end
-    if (found_chain != expected) begin
-      if (found_chain < 0) bad = compare_set(set, chains[expected].get(0), name, 1'b1);
-      check(1'b0, name, found_chain < 0 ? "the frozen set matches no expected pass" :
-            $sformatf("the frozen sets stay on %s", chains[found_chain].name));
+    if (found_chain < 0) begin
+      bad = compare_set(set, chains[expected].get(0), name, 1'b1);
+      check(1'b0, name, "the frozen set matches no expected pass");
+    end else if (found_chain != expected) begin
+      check(1'b0, name, $sformatf("the frozen sets stay on %s", chains[found_chain].name));
     end else begin
       check(1'b1, name, $sformatf("pass %0d of %s matches the model", found_pass,
                                   chains[expected].name));
@@ -1266,9 +1281,24 @@ module berm_txa_tb;
     coefficient_limits = 0;
     prediction_limits = 0;
     error_limits = 0;
-    for (int pass = 1; pass <= 4; pass++) begin
-      step($sformatf("full-scale pass %0d", pass));
-      if (pass == 4) begin
+    for (int pass = 1; pass <= 5; pass++) begin
+
+      // Drive the order-1 coefficient past both rails first. The received
+      // signal is 40 times a small reference, far beyond the Q4.20 range.
+      if (pass <= 2) begin
+        step($sformatf("coefficient limit pass %0d", pass));
+        signal.rms = 0.017;
+        signal.y_gain = 40.0;
+        signal.b_im[0][0] = -1.0;
+        signal.spike_every = 0;
+      end else begin
+        step($sformatf("full-scale pass %0d", pass));
+        signal.rms = 0.6;
+        signal.y_gain = 1.0;
+        signal.b_im[0][0] = 0.2;
+        signal.spike_every = 37;
+      end
+      if (pass == 5) begin
         config_adapt = 1'b0;
         write_ctrl();
       end
@@ -1294,7 +1324,7 @@ module berm_txa_tb;
         for (int m = 0; m < TAPS; m++)
           coefficient_limits += (expected.c_re[q][m] == 8388607 || expected.c_re[q][m] == -8388607) +
                                 (expected.c_im[q][m] == 8388607 || expected.c_im[q][m] == -8388607);
-      finish_block($sformatf("saturate_pass_%0d", pass), expected, pass != 4);
+      finish_block($sformatf("saturate_pass_%0d", pass), expected, pass != 5);
     end
     check(minimum_inputs > 0 && basis_limits > 0 && coefficient_limits > 0 &&
           prediction_limits > 0 && error_limits > 0, "saturate_stimulus",
@@ -1307,37 +1337,71 @@ module berm_txa_tb;
   // Resets during transfers between axi_clk and core_clk
   // ------------------------------------------------------------------
 
-  // Judge an access that a core reset may have caught
-  function automatic void judge_caught(input string name, input axil_result_t result,
-                                       input bit is_read, input logic [31:0] earlier,
-                                       input logic [31:0] after);
+  // Outcomes of a core access that meets a core reset
+  localparam int OUTCOME_ILLEGAL = 0;
+  localparam int OUTCOME_BEFORE = 1;
+  localparam int OUTCOME_SLVERR = 2;
+  localparam int OUTCOME_WAITED = 3;
+
+  int accepted_as_seen = 0;
+
+  // axi_clk rises with the odd core edges, so edge 1, 3, 5 and so on.
+  function automatic longint next_axi_edge(input longint cycle);
+    return cycle % 2 == 1 ? cycle + 2 : cycle + 1;
+  endfunction
+
+  // Judge an access that a core reset may have caught. The reset acts at core
+  // edge R, the second after core_rst_n fell, and the AXI side sees it at its
+  // first edge S after R. A queued access waited behind another core access,
+  // so the bench can't tell when it reached the core.
+  function automatic int judge_caught(input string name, input axil_result_t result,
+                                      input bit is_read, input logic [31:0] earlier,
+                                      input logic [31:0] after, input bit queued);
     string outcome;
-    bit legal;
-    legal = 1'b0;
+    longint acted;
+    longint seen;
+    bit finished_early;
+    bit caught;
+    bit waited;
+    int verdict;
+
+    acted = core_reset_fell + 2;
+    seen = next_axi_edge(acted);
+    finished_early = result.resp === RESP_OKAY && (!is_read || result.data === earlier) &&
+             result.responded <= acted && result.accepted <= acted - 2;
+    caught = result.resp === RESP_SLVERR && (!is_read || result.data === 32'h0) &&
+             (queued || result.accepted <= seen) && result.responded == next_axi_edge(seen);
+    waited = result.resp === RESP_OKAY && (!is_read || result.data === after) &&
+             (queued || result.accepted > seen) && result.responded > core_reset_rose + 2;
+    if (result.accepted == seen) accepted_as_seen++;
+    verdict = OUTCOME_ILLEGAL;
     outcome = "no legal outcome";
     if (!result.done) begin
       outcome = result.timeout ? "no response" : "aborted";
-    end else if (result.resp === RESP_OKAY && (!is_read || result.data === earlier) &&
-                 result.answered <= core_reset_fell + 2) begin
-      legal = 1'b1;
-      outcome = "answered before the reset";
-    end else if (result.resp === RESP_SLVERR && (!is_read || result.data === 32'h0) &&
-                 result.accepted <= core_reset_fell + 1 && result.answered > core_reset_fell) begin
-      legal = 1'b1;
-      outcome = "SLVERR";
-    end else if (result.resp === RESP_OKAY && (!is_read || result.data === after) &&
-                 result.accepted >= core_reset_fell + 1 && result.answered > core_reset_rose) begin
-      legal = 1'b1;
-      outcome = "held until the core left reset";
+    end else if (finished_early) begin
+      verdict = OUTCOME_BEFORE;
+      outcome = "finished before the reset acted";
+    end else if (caught) begin
+      verdict = OUTCOME_SLVERR;
+      outcome = "caught, SLVERR";
+    end else if (waited) begin
+      verdict = OUTCOME_WAITED;
+      outcome = "waited for the core";
     end
-    check(legal, name, $sformatf("%s: resp %b data %0d, issued %0d accepted %0d answered %0d, reset %0d to %0d",
-                                 outcome, result.resp, result.data, result.issued, result.accepted,
-                                 result.answered, core_reset_fell, core_reset_rose));
+    check(verdict != OUTCOME_ILLEGAL, name,
+          $sformatf("%s: resp %b data %0d, accepted %0d, response %0d, reset acts %0d, seen %0d, released %0d",
+                    outcome, result.resp, result.data, result.accepted, result.responded, acted, seen,
+                    core_reset_rose));
+    return verdict;
   endfunction
 
-  // Core reset offset core cycles after a core access is issued (before it, if negative)
+  // Core reset offset core cycles after a core access is issued. A negative
+  // offset issues the access (1 - offset) / 2 core cycles after the reset
+  // begins, and an odd one moves the reset by one core cycle, so that both
+  // phases of axi_clk meet it.
   task automatic core_reset_during_access(input string name, input int offset, input bit is_write,
-                                          input int filler);
+                                          input int filler, output int verdict,
+                                          output int margin);
     axil_result_t caught;
     axil_result_t after;
     logic [31:0] value;
@@ -1347,12 +1411,12 @@ module berm_txa_tb;
     reg_read(REG_DISCARD_REF, value);
     if (value != filler)
       check(1'b0, {name, "_setup"}, $sformatf("DISCARD_REF %0d after a filler of %0d", value, filler));
-    core_wait(1);
+    core_wait(offset < 0 ? 1 - offset % 2 : 1);
     fork
       begin
         if (offset < 0) begin
           wait (core_rst_n === 1'b0);
-          core_wait(-offset);
+          core_wait((1 - offset) / 2);
         end
         if (is_write) axil.write(REG_CMD, 32'h0, 4'hF, caught);
         else axil.read(REG_DISCARD_REF, caught);
@@ -1370,7 +1434,8 @@ module berm_txa_tb;
         else axil.write(REG_CMD, 32'h0, 4'hF, after);
       end
     join
-    judge_caught(name, caught, !is_write, filler, 32'h0);
+    verdict = judge_caught(name, caught, !is_write, filler, 32'h0, 1'b0);
+    margin = int'(core_reset_fell + 2 - caught.accepted);
     check(after.done && after.resp === RESP_OKAY && (!is_write || after.data === 32'h0) &&
           after.answered > core_reset_rose, {name, "_next_access"},
           $sformatf("resp %b data %0d answered %0d, reset ended %0d", after.resp, after.data,
@@ -1470,7 +1535,7 @@ module berm_txa_tb;
         axil.write(REG_CMD, 32'h0, 4'hF, after);
       end
     join
-    judge_caught("reset_core_mid_traffic_read", caught, 1'b1, 32'd1, 32'd0);
+    void'(judge_caught("reset_core_mid_traffic_read", caught, 1'b1, 32'd1, 32'd0, 1'b0));
     check(after.done && after.resp === RESP_OKAY && after.answered > core_reset_rose,
           "reset_core_next_access", $sformatf("CMD write resp %b answered %0d, reset ended %0d",
                                               after.resp, after.answered, core_reset_rose));
@@ -1529,8 +1594,9 @@ module berm_txa_tb;
     join
     $display("  read and write %s outstanding together when the reset began",
              both_outstanding ? "were" : "were not");
-    judge_caught("reset_core_outstanding_read", read_result, 1'b1, discard_ref, 32'h0);
-    judge_caught("reset_core_outstanding_write", write_result, 1'b0, 32'h0, 32'h0);
+    void'(judge_caught("reset_core_outstanding_read", read_result, 1'b1, discard_ref, 32'h0,
+                       both_outstanding));
+    void'(judge_caught("reset_core_outstanding_write", write_result, 1'b0, 32'h0, 32'h0, 1'b0));
     check(read_result.resp === RESP_SLVERR || write_result.resp === RESP_SLVERR,
           "reset_core_slverr", $sformatf("read resp %b, write resp %b", read_result.resp,
                                          write_result.resp));
@@ -1541,16 +1607,42 @@ module berm_txa_tb;
     axil.write(REG_CMD, 32'h0, 4'hF, write_result);
     write_cycles = int'(write_result.answered - write_result.issued);
     $display("  a core read takes %0d core cycles, a core write %0d", read_cycles, write_cycles);
-    for (int offset = -3; offset <= read_cycles + 2; offset++)
-      core_reset_during_access($sformatf("core_reset_read_offset_%0d", offset), offset, 1'b0,
-                               64 + (offset + 3) % 9);
-    for (int offset = -3; offset <= write_cycles + 2; offset++)
-      core_reset_during_access($sformatf("core_reset_write_offset_%0d", offset), offset, 1'b1,
-                               64 + (offset + 3) % 9);
+    for (int kind = 0; kind < 2; kind++) begin
+      int before_least;
+      int caught_least;
+      int caught_most;
+      int verdict;
+      int margin;
+      string kind_name;
+
+      // Sweep the reset across the access. The margin is how many core cycles
+      // before the reset acted the access was accepted, and every access that
+      // finished before the reset must have a larger one than every caught access.
+      kind_name = kind == 0 ? "read" : "write";
+      before_least = 1000;
+      caught_least = 1000;
+      caught_most = -1000;
+      accepted_as_seen = 0;
+      for (int offset = -4; offset <= (kind == 0 ? read_cycles : write_cycles) + 2; offset++) begin
+        core_reset_during_access($sformatf("core_reset_%s_offset_%0d", kind_name, offset), offset,
+                                 kind == 1, 64 + (offset + 4) % 9, verdict, margin);
+        if (verdict == OUTCOME_BEFORE && margin < before_least) before_least = margin;
+        if (verdict == OUTCOME_SLVERR && margin < caught_least) caught_least = margin;
+        if (verdict == OUTCOME_SLVERR && margin > caught_most) caught_most = margin;
+      end
+      check(accepted_as_seen > 0, {"core_reset_", kind_name, "_boundary"},
+            $sformatf("%0d accesses accepted at the axi_clk edge that first saw the reset",
+                      accepted_as_seen));
+      check(caught_most >= caught_least && before_least > caught_most,
+            {"core_reset_", kind_name, "_window"},
+            $sformatf("SLVERR for margins %0d to %0d core cycles, OKAY with its data from %0d",
+                      caught_least, caught_most, before_least));
+    end
 
     step("longer core reset, read from inside it");
     queue_filler(72, 72);
-    core_wait(40);
+    stop_pump_and_drain(200);
+    core_wait(10);
     fork
       pulse_core_reset(40);
       begin
@@ -1727,7 +1819,8 @@ module berm_txa_tb;
           $sformatf("CTRL read resp %b data 0x%08h", result.resp, result.data));
     stop_pump_and_drain(1500);
     queue_filler(66, 66);
-    core_wait(40);
+    stop_pump_and_drain(200);
+    core_wait(10);
     configure(mu, shift, 1'b1, 1'b1);
     set_irq_enable(32'h1 << IRQ_HELD);
     core_wait(20);
@@ -1779,10 +1872,10 @@ module berm_txa_tb;
     if (rx) skip_rx[lost] = 1'b1;
     else skip_ref[lost] = 1'b1;
     origin = block == 0 ? chain.origin : chain.get(block - 1).state;
-    next = new($sformatf("the fit after the lost %s beat", rx ? "rx" : "ref"), origin, signal,
+    next = new($sformatf("the fit after the lost %s beat", stream_name[rx]), origin, signal,
                frame_last + 1, chain.shift, chain.mu, chain.adapt);
     chains.push_back(next);
-    $display("  %s beat %0d left out; frame ends at %0d inside the block from %0d", rx ? "rx" : "ref",
+    $display("  %s beat %0d left out; frame ends at %0d inside the block from %0d", stream_name[rx],
              lost, frame_last, block_first);
     reg_read(REG_DISCARD_REF, discard_ref);
     reg_read(REG_DISCARD_RX, discard_rx);
@@ -1802,25 +1895,28 @@ module berm_txa_tb;
     reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_REALIGN);
   endtask
 
-  // Core reset that takes the ref tlast but leaves the rx tlast one cycle behind it
-  task automatic split_reset(input string name, inout txa_chain chains[$], input int mu[4],
-                             input int shift[4], output int first_ref, output int first_rx);
+  // Core reset that takes the tlast of the leading stream but leaves the other
+  // stream lag beats before its own tlast
+  task automatic split_reset(input string name, input int lag, input bit rx_leads,
+                             output int first_ref, output int first_rx);
     int head;
+    int other;
     bit found;
     found = 1'b0;
     for (int i = 0; i < 4000 && !found; i++) begin
-      head = ref_source.head_index();
-      if (head > 0 && signal.frame_end(head + 1) != 0 && rx_source.head_index() == head - 1 &&
+      head = rx_leads ? rx_source.head_index() : ref_source.head_index();
+      other = rx_leads ? ref_source.head_index() : rx_source.head_index();
+      if (head > 0 && signal.frame_end(head + 1) != 0 && other == head - lag &&
           s_ref_tready === 1'b1 && s_rx_tready === 1'b1) begin
         found = 1'b1;
         pulse_core_reset(CORE_RESET_CYCLES);
-        $display("  ref tlast %0d taken just before the reset, rx tlast %0d after it", head + 1,
-                 head + 1);
+        $display("  %s tlast %0d taken just before the reset, the other stream %0d beats behind",
+                 stream_name[rx_leads], head + 1, lag);
       end else begin
         core_wait(1);
       end
     end
-    if (!found) check(1'b0, name, "no cycle found with the ref tlast one beat ahead of rx");
+    if (!found) check(1'b0, name, $sformatf("no cycle found with one stream %0d beats ahead", lag));
     core_wait(60);
     first_ref = first_taken_after(1'b0, core_reset_rose);
     first_rx = first_taken_after(1'b1, core_reset_rose);
@@ -1927,7 +2023,7 @@ module berm_txa_tb;
 
     step("core reset between the ref tlast and the rx tlast, paced input");
     reg_write(REG_IRQ_STATUS, 32'hF);
-    split_reset("align_split_reset", chains, mu, shift, first_ref, first_rx);
+    split_reset("align_split_reset", 1, 1'b0, first_ref, first_rx);
     end_ref = frame_end_from(1'b0, first_ref);
     end_rx = frame_end_from(1'b1, first_rx);
     $display("  after the reset: ref resumes at %0d, rx at %0d, frames end at %0d and %0d", first_ref,
@@ -1967,31 +2063,99 @@ module berm_txa_tb;
     end
     chain = chains[found_chain >= candidates ? found_chain : candidates];
 
-    step("core reset between the ref tlast and the rx tlast, input at the full rate");
     stop_pump_and_drain(1500);
+  endtask
+
+  // ------------------------------------------------------------------
+  // align_full_rate: core reset between the tlasts, input at the full rate
+  // ------------------------------------------------------------------
+
+  task automatic test_align_full_rate();
+    int mu[4] = '{3, 4, 5, 6};
+    int shift[4] = '{0, 1, 3, 5};
+    txa_chain chain;
+    int found_pass;
+    logic [31:0] word;
+    logic [31:0] status;
+    logic [31:0] discard_ref;
+    logic [31:0] discard_rx;
+    int first_ref;
+    int first_rx;
+    int start;
+    int stable;
+
+    signal.levels = 4;
+    signal.rms = 0.25;
+    signal.noise_rms = 0.003;
+    signal.b_re[0][0] = 0.92;
+    signal.b_re[1][0] = -0.12;
+    signal.frame_length = 160;
+    start_up(64);
+    watchdog_cycles = 60000;
+    rx_offset = 1;
+    configure(mu, shift, 1'b1, 1'b1);
+    set_irq_enable(32'h1 << IRQ_HELD);
+
+    step("rx one cycle behind ref at the full rate");
     start_pump(PUMP_FULL);
-    core_wait(300);
-    split_reset("align_split_full_rate", chains, mu, shift, first_ref, first_rx);
-    stable = 0;
-    discard_ref = 0;
-    discard_rx = 0;
-    for (int i = 0; i < 40 && stable < 2; i++) begin
-      core_wait(100);
-      reg_read(REG_STATUS, status);
-      reg_read(REG_DISCARD_REF, word);
-      reg_read(REG_DISCARD_RX, discard_rx);
-      if (status[STATUS_ALIGNED] === 1'b1 && word == discard_ref) stable++;
-      else stable = 0;
-      discard_ref = word;
+    core_wait(400);
+    reg_read(REG_STATUS, status);
+    reg_read(REG_DISCARD_REF, discard_ref);
+    reg_read(REG_DISCARD_RX, discard_rx);
+    check(status[STATUS_ALIGNED] === 1'b1 && discard_ref == signal.preamble &&
+          discard_rx == signal.preamble, "align_full_rate_initial",
+          $sformatf("STATUS 0x%08h, DISCARD_REF %0d, DISCARD_RX %0d", status, discard_ref, discard_rx));
+
+    // The outcome turns on the cycles that each stream loses while it waits
+    // armed, so sweep the lag and the leading stream.
+    for (int scenario = 0; scenario < 6; scenario++) begin
+      int lag;
+      bit rx_leads;
+      string name;
+
+      lag = 1 + scenario % 3;
+      rx_leads = scenario >= 3;
+      name = $sformatf("align_split_full_rate_%s_%0d", stream_name[rx_leads], lag);
+      step($sformatf("core reset between the tlasts at the full rate, %s leading by %0d beats",
+                     stream_name[rx_leads], lag));
+      stop_pump_and_drain(1500);
+      core_wait(20);
+      rx_offset = rx_leads ? -lag : lag;
+      start_pump(PUMP_FULL);
+      core_wait(300);
+      split_reset(name, lag, rx_leads, first_ref, first_rx);
+      stable = 0;
+      discard_ref = 0;
+      discard_rx = 0;
+      for (int i = 0; i < 40 && stable < 2; i++) begin
+        core_wait(100);
+        reg_read(REG_STATUS, status);
+        reg_read(REG_DISCARD_REF, word);
+        reg_read(REG_DISCARD_RX, discard_rx);
+        if (status[STATUS_ALIGNED] === 1'b1 && word == discard_ref) stable++;
+        else stable = 0;
+        discard_ref = word;
+      end
+      start = first_ref + int'(discard_ref);
+      $display("  DISCARD_REF %0d, DISCARD_RX %0d after ref %0d and rx %0d", discard_ref, discard_rx,
+               first_ref, first_rx);
+      if (stable < 2) begin
+        check(1'b0, name, $sformatf(
+              "no realignment %0d core cycles after the reset: STATUS 0x%08h, DISCARD_REF %0d and DISCARD_RX %0d (about %0d frames) still growing",
+              core_cycle - core_reset_rose, status, discard_ref, discard_rx,
+              discard_ref / signal.frame_length));
+      end else begin
+        txa_result_set set;
+        model = new(TAPS);
+        chain = new($sformatf("the fit from frame start %0d", start), model, signal, start, shift, mu, 1'b1);
+        hold_read(name, set, 1'b0);
+        found_pass = match_chain(set, chain, 1);
+        check(first_ref + int'(discard_ref) == first_rx + int'(discard_rx) &&
+              signal.frame_end(start - 1) != 0 && found_pass == 0, name,
+              $sformatf("streams resume at %0d and %0d, first pass %s the model", start,
+                        first_rx + int'(discard_rx), found_pass == 0 ? "matches" : "differs from"));
+      end
     end
-    start = first_ref + int'(discard_ref);
-    $display("  DISCARD_REF %0d, DISCARD_RX %0d after ref %0d and rx %0d", discard_ref, discard_rx,
-             first_ref, first_rx);
-    check(stable >= 2 && first_ref + int'(discard_ref) == first_rx + int'(discard_rx) &&
-          signal.frame_end(start - 1) != 0 && int'(discard_ref) <= 8 * signal.frame_length,
-          "align_split_full_rate", $sformatf("realigned: %0b, both streams resume at %0d and %0d",
-                                             stable >= 2, first_ref + int'(discard_ref),
-                                             first_rx + int'(discard_rx)));
     stop_pump_and_drain(1500);
   endtask
 
@@ -2153,6 +2317,15 @@ module berm_txa_tb;
     core_wait(8);
     check(irq === 1'b0, "irq_cleared", $sformatf("irq %b", irq));
 
+    step("writes to read-only core registers with every bit set, counts not zero");
+    read_only = '{REG_PASS_COUNT, REG_DROP_COUNT, REG_DISCARD_REF, REG_DISCARD_RX, REG_FIT_CYCLES,
+                  REG_POWER_SAMPLES, power_lo_addr(0), coef_addr(0, 0, 1'b0), curve_mag_addr(0)};
+    foreach (read_only[i]) axil.write(read_only[i], 32'hFFFF_FFFF, 4'hF, write_result);
+    core_wait(10);
+    reg_expect(REG_PASS_COUNT, 32'h1, 32'hFFFF_FFFF, "read_only_keeps_pass_count");
+    reg_expect(REG_DISCARD_REF, signal.preamble, 32'hFFFF_FFFF, "read_only_keeps_discard_ref");
+    reg_expect(REG_DISCARD_RX, signal.preamble, 32'hFFFF_FFFF, "read_only_keeps_discard_rx");
+
     step("commands and their strobes");
     reg_expect(REG_PASS_COUNT, 32'h1, 32'hFFFF_FFFF, "pass_count_one");
     reg_write(REG_CMD, 32'h1 << CMD_CLEAR_COUNT, 4'b0000);
@@ -2229,7 +2402,8 @@ module berm_txa_tb;
     step("REALIGN event on a tlast mismatch");
     reg_write(REG_IRQ_STATUS, 32'hF);
     queue_filler(70, 71);
-    core_wait(40);
+    stop_pump_and_drain(200);
+    core_wait(10);
     reg_expect(REG_IRQ_STATUS, 32'h1 << IRQ_REALIGN, 32'h1 << IRQ_REALIGN, "realign_event");
     reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_REALIGN);
     reg_expect(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_REALIGN, "realign_cleared");
@@ -2250,9 +2424,9 @@ module berm_txa_tb;
     rx_source.name = "rx";
     passthrough.set_seed(longint'(seed));
     $display("RUN test=%s seed=%0d core period %.2f ns, fe phase %.2f ns, TAPS %0d", test_name,
-             seed, core_period, fe_phase, TAPS);
+             seed, core_period, 0.37 + real'((seed * 2731) % 7000) / 1000.0, TAPS);
     setup_done = 1'b1;
-    if (test_name != "workload" && test_name != "paced" && test_name != "mer" && test_name != "hold" && test_name != "saturate" && test_name != "reset_core" && test_name != "reset_axi" && test_name != "align" && test_name != "regs") begin
+    if (test_name != "workload" && test_name != "paced" && test_name != "mer" && test_name != "hold" && test_name != "saturate" && test_name != "reset_core" && test_name != "reset_axi" && test_name != "align" && test_name != "align_full_rate" && test_name != "regs") begin
       check(1'b0, "test_name", $sformatf("unknown test '%s'", test_name));
       finish_bench();
     end
@@ -2326,6 +2500,15 @@ module berm_txa_tb;
     wait (setup_done);
     if (test_name == "align") begin
       test_align();
+      finish_bench();
+    end
+  end
+
+  // run align_full_rate
+  initial begin
+    wait (setup_done);
+    if (test_name == "align_full_rate") begin
+      test_align_full_rate();
       finish_bench();
     end
   end

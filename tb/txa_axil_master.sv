@@ -135,6 +135,7 @@ module txa_axil_master
       response_go = bvalid && bready;
       if (held && !bvalid) protocol_error("bvalid fell before its handshake");
       if (held && bvalid && bresp != held_resp) protocol_error("bresp changed before its handshake");
+      if (bvalid && !held) result.responded = core_cycle;
       if (bvalid) begin
         held = 1'b1;
         held_resp = bresp;
@@ -222,6 +223,7 @@ module txa_axil_master
       if (held && !rvalid) protocol_error("rvalid fell before its handshake");
       if (held && rvalid && (rdata !== held_data || rresp !== held_resp))
         protocol_error("rdata or rresp changed before its handshake");
+      if (rvalid && !held) result.responded = core_cycle;
       if (rvalid) begin
         held = 1'b1;
         held_data = rdata;

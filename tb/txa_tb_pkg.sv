@@ -65,6 +65,7 @@ package txa_tb_pkg;
     bit timeout;
     longint issued;
     longint accepted;
+    longint responded;
     longint answered;
   } axil_result_t;
 
