@@ -32,7 +32,7 @@ top-level testbench.
      - The spare stage may move only into the tap sum, the crossings and the
        error path. The two multiplier stages are balanced with radix-4 Booth
        recoding and part of the compression in stage 2 (Coefficient loop).
-     - ``delay``: only an update delay of 5 matches the reference model.
+     - ``paced``: only an update delay of 5 matches the reference model.
        Slow-corner timing of both multiplier stages in the record of the
        first placement of txa_order.
    * - R2
@@ -44,7 +44,7 @@ top-level testbench.
      - S_p1 and the complex sum of pnl conj(p1) are accumulated too, and the
        projection of pnl onto p1 is removed from the distortion and the
        linear residual (Power sums).
-     - ``memoryless``: the reported split matches the closed-form values
+     - ``mer``: the reported split matches the closed-form values
        within the tolerance that the testbench states.
    * - R3
      - Results are rewritten each pass (about 6.6 us), and reading the 128
@@ -54,7 +54,7 @@ top-level testbench.
      - HOLD freezes the snapshots, power results and curves while the fit
        goes on, and HELD marks the first complete set (Results and the hold
        bit).
-     - ``hold_read``: a whole curve and snapshot set read under HOLD during
+     - ``hold``: a whole curve and snapshot set read under HOLD during
        a running fit belongs to one pass.
    * - R4
      - The evaluator used the coefficient sums as stored, which carry the
@@ -64,7 +64,7 @@ top-level testbench.
      - The evaluator scales each c_k by 2^s_k, with the same register
        values that the basis generator used (Basis generator, Model
        evaluator).
-     - ``shifts``: curves with nonzero basis shifts against the reference
+     - ``paced``: curves with nonzero basis shifts against the reference
        model.
    * - R5
      - The conjugate of a basis Q value of -32768 wraps to -32768. That
@@ -86,7 +86,7 @@ top-level testbench.
        core. Core events are pulses stretched to two core cycles. No toggle
        parity crosses, and reset events happen only at the clock edge of
        their own domain (Resets, as revised by S3 and S4).
-     - ``resets``: each reset alone, in mid-traffic and in each cycle of a
+     - ``reset_core`` and ``reset_axi``: each reset alone, in mid-traffic and in each cycle of a
        transfer between the clocks, with an access in the first cycle after
        each reset.
    * - R7
@@ -99,7 +99,7 @@ top-level testbench.
        synchronized core reset in a timed flop (S3), and core_rst_n lasts at
        least 8 core_clk cycles (Resets, and the interface, section Requests
        that meet).
-     - ``core_reset_access``: a core reset with a core read and a core write
+     - ``reset_core``: a core reset with a core read and a core write
        outstanding ends both with SLVERR, and the bus doesn't hang.
    * - R8
      - With the rx beat one cycle after the ref beat, a core reset between
@@ -109,7 +109,7 @@ top-level testbench.
      - Capture realigns on tlast after a core reset and after a tlast
        mismatch, and counts the discarded beats (Realignment, as revised by
        S1, S2 and S5).
-     - ``streams``: the streams one cycle apart and a core reset in
+     - ``align`` and ``align_full_rate``: the streams one cycle apart and a core reset in
        mid-traffic, after which pairing realigns.
    * - R9
      - Counting the registers of the plan gave 1,038 to 1,040 cycles a pass
@@ -160,7 +160,7 @@ top-level testbench.
      - serious
      - Each stream has its own registered tready (Capture and blocks, and
        the interface, section Streams).
-     - ``streams``: one stream starts SKID_DEPTH + 1 beats after the other,
+     - ``align`` and ``align_full_rate``: one stream starts SKID_DEPTH + 1 beats after the other,
        and pairing goes on without deadlock.
    * - S2
      - Realigning at the next tlast of each stream can leave the streams a
@@ -172,7 +172,7 @@ top-level testbench.
        Pairing resumes only when the second stream arms within 15 cycles of
        the first, which is also the maximum stream skew, and a stream armed
        for 16 cycles discards one more frame (Realignment).
-     - ``streams``: a frame that lost one reference beat, where frame 2 must
+     - ``align`` and ``align_full_rate``: a frame that lost one reference beat, where frame 2 must
        pair with frame 2, and a core reset between the tlasts of the two
        streams.
    * - S3
@@ -183,7 +183,7 @@ top-level testbench.
      - The reset of each domain is synchronized on assertion and on release,
        and the AXI side samples the synchronized core reset in a timed flop
        (Resets).
-     - ``resets`` and ``core_reset_access``, with the core reset in each
+     - ``reset_core`` and ``reset_axi`` and ``reset_core``, with the core reset in each
        cycle of a transfer between the clocks. The crossing check of the
        sign-off command.
    * - S4
@@ -194,7 +194,7 @@ top-level testbench.
      - The rule of S3: no reset event in a domain happens off the clock edge
        of that domain, and reset paths are timed as recovery and removal
        (Resets).
-     - ``resets`` from a random start state, each reset at its minimum
+     - ``reset_core`` and ``reset_axi`` from a random start state, each reset at its minimum
        length, alone and together. Recovery and removal timing in sign-off.
    * - S5
      - A block that realignment interrupted was completed across the gap, so
@@ -203,7 +203,7 @@ top-level testbench.
      - A mismatch abandons the partly filled block. Capture restarts at
        address 0 of the same buffer, and the abandoned pairs count as
        discarded (Realignment).
-     - ``streams``: a mismatch with a partly filled block, which restarts at
+     - ``align`` and ``align_full_rate``: a mismatch with a partly filled block, which restarts at
        address 0 with the discards counted.
 
 The first review also worked through the following and found them sound: the
