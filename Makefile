@@ -87,7 +87,7 @@ corner_libs = $(call cell_corner_lib,$(2)) \
   $(call LAYOUT_CORNER_LIBS_$(1),$(2))
 
 # Picture scales, in microns per pixel
-PICTURE_RESOLUTION_txa_order := 0.8
+PICTURE_RESOLUTION_txa_order := 1.2
 PICTURE_RESOLUTION_berm_txa := 2.0
 
 # Environment of every step of one level

@@ -194,7 +194,7 @@ top-level testbench.
      - The rule of S3: no reset event in a domain happens off the clock edge
        of that domain, and reset paths are timed as recovery and removal
        (Resets).
-     - ``reset_core`` and ``reset_axi`` from a random start state, each reset at its minimum
+     - ``reset_core`` and ``reset_axi``, each reset at its minimum
        length, alone and together. Recovery and removal timing in sign-off.
    * - S5
      - A block that realignment interrupted was completed across the gap, so

@@ -19,9 +19,9 @@ module berm_txa_tb;
   logic core_clk = 1'b0;
   logic axi_clk = 1'b0;
   logic fe_clk = 1'b0;
-  logic core_rst_n = 1'b1;
-  logic axi_rst_n = 1'b1;
-  logic fe_rst_n = 1'b1;
+  logic core_rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+  logic fe_rst_n = 1'b0;
   longint core_cycle = 0;
   longint core_reset_fell = 0;
   longint core_reset_rose = 0;
@@ -272,16 +272,7 @@ module berm_txa_tb;
   // Resets
   // ------------------------------------------------------------------
 
-  // Run a few cycles from the start state before the resets, so that every
-  // reset falls on an edge even where the synchronizers start low.
   task automatic power_up();
-    repeat (4) @(posedge axi_clk);
-    #(CONTROL_POINT);
-    core_rst_n = 1'b0;
-    axi_rst_n = 1'b0;
-    fe_rst_n = 1'b0;
-    core_reset_fell = core_cycle;
-    axi_reset_fell = core_cycle;
     fork
       begin
         repeat (CORE_RESET_CYCLES) @(posedge core_clk);
