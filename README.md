@@ -16,12 +16,13 @@ The routed top level (`make picture-berm_txa`, commit 929c7cd): the four order p
 
 **Status: not signed off.** Both levels are synthesized, placed, routed and
 streamed to GDS at full size (TAPS 3, 125,977 logic cells and 21 SRAMs), and
-the testbench passes all ten runs on the RTL. The top level still has router
-violations and negative slack after routing, no whole sign-off run passes at
-either level, coverage and mutants are not measured yet, and RTL freeze is
-not declared. `signoff/pending` lists every open item with its figure. The
+the testbench passes all ten runs on the RTL, with 99.6% of lines and 98.8%
+of branches covered at the top and 27 of 30 (16 of 20 control) mutants
+caught. The top level still has router violations and negative slack after
+routing, no whole sign-off run passes at either level, mutants are not yet
+in CI, and RTL freeze is not declared. `signoff/pending` lists every open item with its figure. The
 figures below come from the flow at commit 929c7cd and the testbench at
-bd0a7d3; `runs/` holds the run records.
+540fbf1; `runs/` holds the run records.
 
 ## Targets and results
 
