@@ -272,6 +272,11 @@ module berm_txa_tb;
   // Resets
   // ------------------------------------------------------------------
 
+  // Keep the design's assertions off until the power-up reset has acted. A
+  // two-state simulator starts the reset synchronizers at random values, so
+  // the state means nothing before the reset has passed through them.
+  initial $assertoff;
+
   task automatic power_up();
     fork
       begin
@@ -292,6 +297,7 @@ module berm_txa_tb;
         fe_rst_n = 1'b1;
       end
     join
+    $asserton;
   endtask
 
   // Assert core_rst_n now, for cycles core edges
