@@ -21,6 +21,7 @@
     "rtl/txa_passthrough.sv",
     "rtl/txa_power_acc.sv",
     "rtl/txa_regfile.sv",
+    "rtl/txa_result_read.sv",
     "rtl/txa_reset_sync.sv",
     "rtl/txa_rx_buffer.sv",
     "rtl/txa_skid_buffer.sv",

@@ -325,9 +325,10 @@ Requests that meet
    * - Core reset while a (core) read or write is outstanding
      - The core reset acts at the second rising edge of core_clk after
        core_rst_n falls, and the AXI side sees it one axi_clk edge later.
-       An access whose core part finished before the reset acted is
+       An access whose done the AXI side took before it saw the reset is
        answered OKAY with its data, even if the answer leaves during the
        reset. An access that the reset caught in the core ends with SLVERR
-       (rdata 0). An access accepted after the AXI side saw the reset waits
+       (rdata 0). This includes a read whose data the core had registered
+       when the reset cleared its done, before the AXI side took it. An access accepted after the AXI side saw the reset waits
        and completes once the core is out of reset. None hangs, and none is
        answered OKAY after it was lost

@@ -185,8 +185,10 @@ Top bands
 ~~~~~~~~~
 
 The S band holds capture, the basis generator, the fit sequencer, the error
-path and the power accumulators at its centre, under the middle channel and
-next to the stream pins. The four received-sample SRAMs stand at its two
+path, the power accumulators and the read-out of their counters and sums at
+its centre, under the middle channel and next to the stream pins. The
+read-out selects and registers one 32-bit word for the bridge, so that only
+the request, its address and that word cross between the bands. The four received-sample SRAMs stand at its two
 ends, two side by side at each end, placed MX with their pins facing the
 logic of the band to the north. The S band must be at least 158.78 um high,
 the height of an SRAM with its halos.

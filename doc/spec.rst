@@ -76,6 +76,9 @@ to 5), and the partition takes no parameter override.
    * - register file
      - top
      - AXI4-Lite slave, interrupt and the bridge to core_clk
+   * - result read-out
+     - top
+     - Selects and registers a counter or a power-sum half for the bridge
    * - pass-through
      - top
      - Two register stages of the front end's 128-bit bus on fe_clk

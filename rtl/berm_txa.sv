@@ -77,6 +77,7 @@ module berm_txa
   logic                        bridge_done;
   logic [31:0]                 bridge_rdata;
   logic                        bridge_busy;
+  logic [31:0]                 result_data;
   logic [3:0]                  events_stretched;
   logic                        cmd_clear_coef;
   logic                        cmd_clear_power;
@@ -246,19 +247,30 @@ module berm_txa
     .cmd_clear_coef  (cmd_clear_coef),
     .cmd_clear_power (cmd_clear_power),
     .cmd_clear_count (cmd_clear_count),
-    .pass_count      (pass_count),
-    .drop_count      (drop_count),
-    .discard_ref     (discard_ref),
-    .discard_rx      (discard_rx),
-    .fit_cycles      (fit_cycles),
-    .power_samples   (power_samples),
-    .power_result    (power_result),
+    .result_data     (result_data),
     .co_addr         (co_addr),
     .co_data         (co_data),
     .curve_rd_req    (curve_rd_req),
     .curve_rd_addr   (curve_rd_addr),
     .curve_rd_valid  (curve_rd_valid),
     .curve_rd_data   (curve_rd_data)
+  );
+
+  // counter and power-result read-out, in the S band
+  txa_result_read u_result_read (
+    .core_clk      (core_clk),
+    .rst_n         (core_rst_sync_n),
+    .br_req        (bridge_req),
+    .br_write      (bridge_write),
+    .br_addr       (bridge_addr),
+    .pass_count    (pass_count),
+    .drop_count    (drop_count),
+    .discard_ref   (discard_ref),
+    .discard_rx    (discard_rx),
+    .fit_cycles    (fit_cycles),
+    .power_samples (power_samples),
+    .power_result  (power_result),
+    .result_data   (result_data)
   );
 
   // capture

@@ -27,14 +27,8 @@ module txa_core_bridge
   output logic                       cmd_clear_power,
   output logic                       cmd_clear_count,
 
-  // counters and power results
-  input  logic [31:0]                pass_count,
-  input  logic [31:0]                drop_count,
-  input  logic [31:0]                discard_ref,
-  input  logic [31:0]                discard_rx,
-  input  logic [31:0]                fit_cycles,
-  input  logic [31:0]                power_samples,
-  input  logic [5:0][ACC_W-1:0]      power_result,
+  // counter or power-result word from the S band
+  input  logic [31:0]                result_data,
 
   // snapshot readout
   output logic [3:0][TAP_IDX_W:0]    co_addr,
@@ -48,23 +42,14 @@ module txa_core_bridge
 );
 
   localparam logic [AXI_ADDR_W-1:0] REG_CMD = 12'h00C;
-  localparam logic [AXI_ADDR_W-1:0] REG_PASS_COUNT = 12'h030;
-  localparam logic [AXI_ADDR_W-1:0] REG_DROP_COUNT = 12'h034;
-  localparam logic [AXI_ADDR_W-1:0] REG_DISCARD_REF = 12'h038;
-  localparam logic [AXI_ADDR_W-1:0] REG_DISCARD_RX = 12'h03C;
-  localparam logic [AXI_ADDR_W-1:0] REG_FIT_CYCLES = 12'h040;
-  localparam logic [AXI_ADDR_W-1:0] REG_POWER_SAMPLES = 12'h044;
-  localparam int POWER_SUMS = 6;
 
   logic [AXI_ADDR_W-1:0] byte_addr;
-  logic [3:0]            power_index;
   logic [1:0]            order_index;
   logic                  is_cmd;
-  logic                  is_power;
-  logic                  is_power_low;
   logic                  is_coef;
   logic                  is_curve;
   logic                  is_curve_mag;
+  logic                  is_curve_phase;
   logic                  deferred;
 
   logic                  req_sampled;
@@ -73,12 +58,11 @@ module txa_core_bridge
   logic                  start_read;
 
   logic [8:2]            read_addr;
+  logic                  direct_ready;
+  logic                  phase_ready;
   logic                  snapshot_wait;
   logic                  snapshot_ready;
-  logic [ACC_W-1:0]      power_word;
-  logic [31:0]           power_high;
   logic [31:0]           curve_phase;
-  logic [31:0]           direct_data;
   logic                  done_event;
   logic                  done_event_q;
   logic [3:0]            events;
@@ -86,14 +70,12 @@ module txa_core_bridge
 
   // decode the request address
   assign byte_addr = {br_addr, 2'b00};
-  assign power_index = byte_addr[6:3];
   assign order_index = byte_addr[7:6];
   assign is_cmd = byte_addr == REG_CMD;
-  assign is_power = (byte_addr[11:7] == 5'b00001) & (power_index < 4'(POWER_SUMS));
-  assign is_power_low = is_power & ~byte_addr[2];
   assign is_coef = byte_addr[11:8] == 4'h1;
   assign is_curve = byte_addr[11:9] == 3'b010;
   assign is_curve_mag = is_curve & ~byte_addr[2];
+  assign is_curve_phase = is_curve & byte_addr[2];
   assign deferred = is_coef | is_curve_mag;
 
   // The request is a level held for one AXI cycle, so two core cycles.
@@ -126,15 +108,21 @@ module txa_core_bridge
 
   // The address follows br_addr, which the register file holds for the
   // whole access, so co_addr is at the partitions in the start cycle and
-  // co_data comes two cycles later.
+  // co_data comes two cycles later. Counters and power results are selected
+  // and registered in the S band in the start cycle, and taken here one
+  // cycle later, so that only the selected word crosses between the bands.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_addr <= '0;
+      direct_ready <= 1'b0;
+      phase_ready <= 1'b0;
       snapshot_wait <= 1'b0;
       snapshot_ready <= 1'b0;
       curve_rd_req <= 1'b0;
     end else begin
       read_addr <= br_addr[8:2];
+      direct_ready <= start_read & ~deferred;
+      phase_ready <= start_read & is_curve_phase;
       snapshot_wait <= start_read & is_coef;
       snapshot_ready <= snapshot_wait;
       curve_rd_req <= start_read & is_curve_mag;
@@ -147,54 +135,20 @@ module txa_core_bridge
 
   assign curve_rd_addr = read_addr[8:3];
 
-  // counters and results
-  always_comb begin
-    power_word = '0;
-    for (int s = 0; s < POWER_SUMS; s++) begin
-      if (power_index == 4'(s)) begin
-        power_word = power_result[s];
-      end
-    end
-  end
-
-  always_comb begin
-    direct_data = '0;
-    case (byte_addr)
-      REG_PASS_COUNT: direct_data = pass_count;
-      REG_DROP_COUNT: direct_data = drop_count;
-      REG_DISCARD_REF: direct_data = discard_ref;
-      REG_DISCARD_RX: direct_data = discard_rx;
-      REG_FIT_CYCLES: direct_data = fit_cycles;
-      REG_POWER_SAMPLES: direct_data = power_samples;
-      default: direct_data = '0;
-    endcase
-    if (is_power_low) begin
-      direct_data = power_word[31:0];
-    end
-    if (is_power & byte_addr[2]) begin
-      direct_data = power_high;
-    end
-    if (is_curve & byte_addr[2]) begin
-      direct_data = curve_phase;
-    end
-  end
-
-  // read data and the high halves
+  // read data and the latched phase half
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       br_rdata <= '0;
-      power_high <= '0;
       curve_phase <= '0;
     end else begin
-      if (start_read & ~deferred) begin
-        br_rdata <= direct_data;
+      if (phase_ready) begin
+        br_rdata <= curve_phase;
+      end else if (direct_ready) begin
+        br_rdata <= result_data;
       end else if (snapshot_ready) begin
         br_rdata <= co_data[order_index];
       end else if (curve_rd_valid) begin
         br_rdata <= curve_rd_data[31:0];
-      end
-      if (start_read & is_power_low) begin
-        power_high <= power_word[ACC_W-1:32];
       end
       if (curve_rd_valid) begin
         curve_phase <= curve_rd_data[63:32];
@@ -204,7 +158,7 @@ module txa_core_bridge
 
   // Stretch done and the events to two core cycles, so that the AXI side
   // sees each at exactly one of its edges.
-  assign done_event = (start & (br_write | ~deferred)) | snapshot_ready | curve_rd_valid;
+  assign done_event = (start & br_write) | direct_ready | snapshot_ready | curve_rd_valid;
   assign events = {ev_realign, ev_drop, ev_held, ev_pass};
 
   always_ff @(posedge core_clk or negedge rst_n) begin

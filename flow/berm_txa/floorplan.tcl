@@ -90,13 +90,13 @@ flow_fence passthrough_east [list [expr {[lindex $core_area 2] - $fence_width}] 
 # Keep each unit's registers in its own band. Wires between the bands can
 # only cross in the channels or on TopMetal1 over the partitions, and
 # placement alone spread the evaluator over both bands, which overflowed the
-# crossings at global route. Logic cells follow their registers. The bridge
-# stays north with the register file, except the upper halves of the power
-# results, which it holds beside the accumulators. The north box leaves out
-# the pass-through fences, since regions may not overlap.
+# crossings at global route. Logic cells follow their registers. The core
+# bridge stays north with the register file, and the read-out of counters and
+# power results south beside them. The north box leaves out the pass-through
+# fences, since regions may not overlap.
 set south_band_top [expr {$partition_y - $macro_halo_y}]
 set south_cells [flow_insts_matching {u_capture.* u_basis_gen.* u_rx_buffer.* u_fit_seq.* u_error_path.*
-  u_power_acc.* u_core_bridge.power_high*}]
+  u_power_acc.* u_result_read.*}]
 set north_cells {}
 foreach inst [flow_insts_matching {u_regfile.* u_core_bridge.* u_evaluator.* u_axi_reset.*}] {
   if {$inst ni $south_cells} {
