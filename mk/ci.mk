@@ -26,6 +26,7 @@ CI_STEPS := tool-versions \
   $(foreach level,$(LEVELS),signoff-early-$(level)) \
   $(foreach level,$(LEVELS),check-floorplan-$(level) test-floorplan-cases-$(level)) \
   $(foreach level,$(LEVELS),route-check-$(level)) route-check-bad-input \
+  $(foreach level,$(LEVELS),signoff-layout-$(level)) \
   $(EQUIV_TARGET) equiv-bad-input scan-shift scan-shift-bad-input xcheck xcheck-bad-input
 
 .PHONY: ci checks
@@ -90,3 +91,13 @@ route-check-bad-input:
 	@if python3 scripts/check_route.py --level txa_order --reports $(BUILD)/route_check_bad; then \
 	  echo "FAIL route-check-bad-input: the check passed a routed level with a violation"; exit 1; \
 	else echo "PASS route-check-bad-input: the check rejected the bad input"; fi
+
+# The sign-off command's own checks on each level's final database: macros,
+# supply connections, open and shorted nets and the router's rules, slack in
+# every mode and corner, unconstrained endpoints and constraints that match
+# nothing. A miss fails unless signoff/pending lists it.
+SIGNOFF_LAYOUT_CHECKS := macros,grid,routing,slack,sdc,constrained,exceptions
+SIGNOFF_JOBS ?= 8
+
+signoff-layout-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(SIGNOFF_LAYOUT_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_layout/$*
