@@ -59,7 +59,9 @@ export FLOW_SYNTH_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold \
 RTL := rtl/berm_txa_pkg.sv $(sort $(filter-out rtl/berm_txa_pkg.sv,$(wildcard rtl/*.sv)))
 
 # Partition
-RTL_txa_order ?= $(RTL)
+RTL_txa_order ?= rtl/berm_txa_pkg.sv rtl/txa_sram_256x32.sv rtl/txa_clock_gate.sv rtl/txa_booth_rows.sv \
+  rtl/txa_cmul.sv rtl/txa_tap.sv rtl/txa_tap_sum.sv rtl/txa_basis_buffer.sv rtl/txa_order_seq.sv \
+  rtl/txa_snapshot.sv rtl/txa_order.sv
 SDC_txa_order ?= constraints/txa_order.func.sdc
 MACROS_txa_order := $(SRAM_256X32)
 MACRO_LEFS_txa_order := $(call sram_lef,$(SRAM_256X32))
