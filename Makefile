@@ -14,6 +14,9 @@ include mk/ci.mk
 include tools/equiv.mk tools/checks_sim.mk
 include mk/checks_sim.mk
 include mk/checks_layout.mk
+include mk/signoff.mk
+
+.DEFAULT_GOAL := all
 
 # Kit
 PDK_ROOT ?= /opt/pdk
@@ -101,7 +104,7 @@ level_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SDC=$(SDC_$(1)) \
   FLOW_LIBS_FAST="$(call corner_libs,$(1),fast)" THREADS=$(THREADS)
 
 # Stage scripts and the block files that each one reads
-LIB_TCL := $(filter-out flow/lib/picture.tcl flow/lib/count_cells.tcl,$(wildcard flow/lib/*.tcl))
+LIB_TCL := $(filter-out flow/lib/picture.tcl flow/lib/count_cells.tcl flow/lib/top_abstract.tcl,$(wildcard flow/lib/*.tcl))
 block_tcl = flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/clock.tcl
 
 .PHONY: all synth floorplan scan place cts route eco finish views pictures counts abstract clean-level
