@@ -57,13 +57,17 @@ ci:
 # Own checks of both levels on their placed databases
 checks: $(foreach level,$(LEVELS),check-floorplan-$(level) test-floorplan-cases-$(level))
 
-# Steps of one level: sign-off of the sources (lock, design description and
-# testbench), constraints and taps on the placed database, the floorplan and
-# scan targets on it, and the bad inputs that the floorplan check must reject
+# Steps of one level: sign-off of the sources (lock, design description,
+# testbench, coverage and mutants), constraints and taps on the placed
+# database, the floorplan and scan targets on it, and the bad inputs that the
+# floorplan check must reject
 define level_checks
 .PHONY: signoff-sources-$(1) signoff-early-$(1) check-floorplan-$(1) test-floorplan-cases-$(1)
+
+# Give the step 8 cores. The mutants take most of its time, and with fewer
+# cores the top's draw alone takes a third of the CI budget.
 signoff-sources-$(1):
-	$$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench
+	$$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench,coverage,mutants -j 8
 
 signoff-early-$(1):
 	$$(SIGNOFF) run signoff/$(1).toml --early $$(call placed_def,$(1))

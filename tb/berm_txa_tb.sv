@@ -1245,15 +1245,97 @@ module berm_txa_tb;
   // saturate: full-scale input with saturating basis, coefficients and errors
   // ------------------------------------------------------------------
 
+  // Floor and ceiling of a quotient, for either sign
+  function automatic longint floor_div(input longint a, input longint b);
+    longint q;
+    q = a / b;
+    if (a % b != 0 && ((a < 0) != (b < 0))) q = q - 1;
+    return q;
+  endfunction
+
+  function automatic longint ceil_div(input longint a, input longint b);
+    return -floor_div(-a, b);
+  endfunction
+
+  // Find reference samples x(n-m), m = 0 to TAPS-1, that give one component
+  // of the order-1 partial prediction of n exactly the target value, with the
+  // coefficients held. The older samples push the sum towards the target at a
+  // falling level, and x(n) then lands it inside the target's floor window.
+  function automatic bit steer_prediction(input int c_re[5], input int c_im[5], input int shift,
+                                          input bit imag, input longint target,
+                                          output int x_re[5], output int x_im[5]);
+    longint weight_re[5];
+    longint weight_im[5];
+    longint target_low;
+    longint target_high;
+    longint rest;
+    longint window_low;
+    longint window_high;
+    longint x_im_low;
+    longint x_im_high;
+    int limit;
+
+    limit = 32767 >>> shift;
+    for (int m = 0; m < 5; m++) begin
+      x_re[m] = 0;
+      x_im[m] = 0;
+      weight_re[m] = 0;
+      weight_im[m] = 0;
+    end
+    for (int m = 0; m < TAPS; m++) begin
+      longint a_re;
+      longint a_im;
+      a_re = longint'(c_re[m]) >>> 8;
+      a_im = longint'(c_im[m]) >>> 8;
+      weight_re[m] = (imag ? a_im : a_re) <<< shift;
+      weight_im[m] = (imag ? a_re : -a_im) <<< shift;
+    end
+    target_low = target * 4096;
+    target_high = target_low + 4095;
+    for (int level = 64; level >= 0; level--) begin
+      rest = 0;
+      for (int m = 1; m < TAPS; m++) begin
+        x_re[m] = ((target < 0) == (weight_re[m] < 0) ? 1 : -1) * (limit * level / 64);
+        x_im[m] = ((target < 0) == (weight_im[m] < 0) ? 1 : -1) * (limit * level / 64);
+        rest += weight_re[m] * x_re[m] + weight_im[m] * x_im[m];
+      end
+      for (int u = -limit; u <= limit; u++) begin
+        window_low = target_low - rest - weight_re[0] * u;
+        window_high = target_high - rest - weight_re[0] * u;
+        if (weight_im[0] == 0) begin
+          x_im_low = window_low <= 0 && window_high >= 0 ? 0 : 1;
+          x_im_high = 0;
+        end else if (weight_im[0] > 0) begin
+          x_im_low = ceil_div(window_low, weight_im[0]);
+          x_im_high = floor_div(window_high, weight_im[0]);
+        end else begin
+          x_im_low = ceil_div(window_high, weight_im[0]);
+          x_im_high = floor_div(window_low, weight_im[0]);
+        end
+        if (x_im_low < -limit) x_im_low = -limit;
+        if (x_im_high > limit) x_im_high = limit;
+        if (x_im_low <= x_im_high) begin
+          x_re[0] = u;
+          x_im[0] = int'(x_im_low);
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
   task automatic test_saturate();
     int mu[4] = '{0, 1, 2, 3};
     int shift[4] = '{1, 3, 5, 7};
+    longint boundary[9] = '{-524288, -524287, -524286, -524285, -524284,
+                            524287, 524286, 524285, 524284};
     txa_pass_record expected;
     int minimum_inputs;
     int basis_limits;
     int coefficient_limits;
     int prediction_limits;
     int error_limits;
+    int boundary_hits;
     int basis_re[4];
     int basis_im[4];
 
@@ -1278,12 +1360,14 @@ module berm_txa_tb;
     coefficient_limits = 0;
     prediction_limits = 0;
     error_limits = 0;
-    for (int pass = 1; pass <= 5; pass++) begin
+    boundary_hits = 0;
+    for (int pass = 1; pass <= 6; pass++) begin
 
       // Drive the order-1 coefficient past both rails first. The received
       // signal is 40 times a small reference, far beyond the Q4.20 range.
-      if (pass <= 2) begin
-        step($sformatf("coefficient limit pass %0d", pass));
+      if (pass <= 3) begin
+        step(pass == 3 ? "partial predictions on the 20-bit limits and up to 4 LSBs inside them" :
+             $sformatf("coefficient limit pass %0d", pass));
         signal.rms = 0.017;
         signal.y_gain = 40.0;
         signal.b_im[0][0] = -1.0;
@@ -1295,11 +1379,41 @@ module berm_txa_tb;
         signal.b_im[0][0] = 0.2;
         signal.spike_every = 37;
       end
-      if (pass == 5) begin
-        config_adapt = 1'b0;
+      if (pass == 3 || pass == 4 || pass == 6) begin
+        config_adapt = pass == 4;
         write_ctrl();
       end
+
+      // With the coefficients held, steer the order-1 prediction of every
+      // twelfth sample onto a value at or just inside a 20-bit limit.
+      if (pass == 3) begin
+        signal.extend(block_start + BLOCK - 1);
+        for (int t = 0; t < 18; t++) begin
+          int x_re[5];
+          int x_im[5];
+          int n;
+          n = block_start + 40 + 12 * t;
+          if (steer_prediction(model.c_re[0], model.c_im[0], shift[0], t >= 9, boundary[t % 9],
+                               x_re, x_im)) begin
+            for (int m = 0; m < TAPS; m++) begin
+              signal.x_re[n - m] = x_re[m];
+              signal.x_im[n - m] = x_im[m];
+            end
+          end
+        end
+      end
       begin_block(expected);
+      if (pass == 3) begin
+        for (int t = 0; t < 18; t++) begin
+          int j;
+          int value;
+          j = 40 + 12 * t;
+          value = t >= 9 ? model.pp_im[0][j] : model.pp_re[0][j];
+          if (value == boundary[t % 9]) boundary_hits++;
+          else $display("  sample %0d: order-1 %s prediction %0d, aimed at %0d", j,
+                        t >= 9 ? "imaginary" : "real", value, boundary[t % 9]);
+        end
+      end
       for (int j = 0; j < BLOCK; j++) begin
         int index;
         index = expected.start + j;
@@ -1321,13 +1435,16 @@ module berm_txa_tb;
         for (int m = 0; m < TAPS; m++)
           coefficient_limits += (expected.c_re[q][m] == 8388607 || expected.c_re[q][m] == -8388607) +
                                 (expected.c_im[q][m] == 8388607 || expected.c_im[q][m] == -8388607);
-      finish_block($sformatf("saturate_pass_%0d", pass), expected, pass != 5);
+      finish_block($sformatf("saturate_pass_%0d", pass), expected, pass != 6);
     end
     check(minimum_inputs > 0 && basis_limits > 0 && coefficient_limits > 0 &&
           prediction_limits > 0 && error_limits > 0, "saturate_stimulus",
           $sformatf("-32768 inputs %0d, basis %0d, coefficient %0d, prediction %0d, error %0d at their limits",
                     minimum_inputs, basis_limits, coefficient_limits, prediction_limits,
                     error_limits));
+    check(boundary_hits == 18, "saturate_boundary_stimulus",
+          $sformatf("%0d of 18 order-1 predictions on their aimed value at or inside a limit",
+                    boundary_hits));
   endtask
 
   // ------------------------------------------------------------------
