@@ -15,6 +15,7 @@ include tools/equiv.mk tools/checks_sim.mk
 include mk/checks_sim.mk
 include mk/checks_layout.mk
 include mk/signoff.mk
+include mk/proofs.mk
 
 .DEFAULT_GOAL := all
 
