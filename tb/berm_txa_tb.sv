@@ -19,9 +19,9 @@ module berm_txa_tb;
   logic core_clk = 1'b0;
   logic axi_clk = 1'b0;
   logic fe_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic axi_rst_n = 1'b0;
-  logic fe_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic axi_rst_n = 1'b1;
+  logic fe_rst_n = 1'b1;
   longint core_cycle = 0;
   longint core_reset_fell = 0;
   longint core_reset_rose = 0;
@@ -277,7 +277,18 @@ module berm_txa_tb;
   // the state means nothing before the reset has passed through them.
   initial $assertoff;
 
+  // Run the clocks with the resets released before asserting them, so that
+  // every synchronizer output is high first and the reset then falls on an
+  // edge. An asynchronous clear acts only on that edge in simulation, and a
+  // two-state start may leave a synchronizer output low from time zero.
   task automatic power_up();
+    repeat (4) @(posedge axi_clk);
+    #(CONTROL_POINT);
+    core_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    fe_rst_n = 1'b0;
+    core_reset_fell = core_cycle;
+    axi_reset_fell = core_cycle;
     fork
       begin
         repeat (CORE_RESET_CYCLES) @(posedge core_clk);
