@@ -23,5 +23,8 @@ set clock_delay_limit 24
 # it, since their hold times at the fast corner vary most with input slew.
 set hold_margin 0.10
 
-# The ECO stage times extracted wires, so it keeps less in hand.
+# The ECO stage times extracted wires, so it keeps less in hand. Its setup
+# repair keeps a little too, because a repair aimed at zero left ends a
+# picosecond short once the changed nets were timed again.
 set eco_hold_margin 0.05
+set eco_setup_margin 0.03

@@ -59,11 +59,27 @@ place_macro -macro_name [$curve_ram getName] -location [list $curve_x $curve_y] 
 $curve_ram setPlacementStatus FIRM
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
-# Keep every cell out of the channels between partitions. Repeaters there
-# crowded Metal2 with pin access where the crossings between the bands need
-# the channel's tracks, and a crossing of 1.15 mm on TopMetal1 or Metal4 needs
-# none. The strips at the die edges beside the partitions are too narrow for a
-# pair of straps and stay empty.
+# Keep every cell out of the channels between partitions and out of the
+# strips at the die edges beside them. Repeaters there crowded Metal2 with pin
+# access where the crossings between the bands need the channel's tracks, and
+# a crossing of 1.15 mm on TopMetal1 or Metal4 needs none. Their rows are
+# taken out while the grid is built and put back after it, so that no rails
+# and no via stacks from the straps take the channels' Metal2 to Metal5
+# tracks. The rows themselves must stay, because the legality check of
+# OpenROAD indexes rows by their height and stops on a core with a band
+# that has none.
+set row_bottom [flow_dbu $partition_y]
+set row_top [flow_dbu $north_band_y]
+set channel_rows {}
+foreach row [[flow_block] getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > $row_bottom && [$box yMin] < $row_top} {
+    lappend channel_rows [list [$row getName] [$row getSite] {*}[$row getOrigin] [$row getOrient] \
+      [$row getDirection] [$row getSiteCount] [$row getSpacing]]
+    odb::dbRow_destroy $row
+  }
+}
+puts "rows taken out of the channels: [llength $channel_rows]"
 set west_strip [flow_um [[[lindex $partitions 0] getBBox] xMin]]
 set east_strip [flow_um [[[lindex $partitions end] getBBox] xMax]]
 create_blockage -region [list 0 $partition_y $west_strip $north_band_y]
@@ -133,18 +149,24 @@ foreach bus {s_axil_awaddr s_axil_wdata s_axil_wstrb s_axil_araddr s_axil_rdata 
 place_pins -hor_layers $side_pin_layer -ver_layers $pin_layer -corner_avoidance 10 \
   -min_distance 2 -min_distance_in_tracks
 
-# Power grid, supply pins on TopMetal2. The core pattern puts a VDD strap in
-# the second reserved period of each channel; add a VSS strap in the first,
-# so that the channel rows can hold repeaters.
+# Power grid, supply pins on TopMetal2. The top's TopMetal1 straps are cut
+# over the partitions, so the channels' straps alone join the bands' grid to
+# the TopMetal2 straps over the partitions. The core pattern puts a VDD strap
+# in the second reserved period of each channel; add a VSS strap in the first.
 flow_global_connections
 flow_core_grid TopMetal2
 set channel_centre [expr {$partition_x + $partition_width + $tm1_strap_centre}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -pitch $partition_pitch \
-  -offset [expr {$channel_centre - [lindex $core_area 0]}] -nets VSS -number_of_straps 3 \
-  -extend_to_boundary
+  -offset [expr {$channel_centre - [lindex $core_area 0]}] -nets VSS -number_of_straps 3
 flow_tm2_straps core
 flow_sram_grid "$sram_cell|$curve_cell"
 flow_partition_grid $partition_cell
 pdngen
 flow_clear_tm1_over $partitions
 flow_reserve_tm1_tracks
+
+# Put the channel rows back, without rails.
+foreach row $channel_rows {
+  lassign $row name site x y orient direction count spacing
+  odb::dbRow_create [flow_block] $name $site $x $y $orient $direction $count $spacing
+}

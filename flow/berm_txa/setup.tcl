@@ -20,14 +20,20 @@ set top_signal_layer TopMetal1
 set route_layer_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
+set antenna_rounds 3
 set antenna_block_cells {txa_order}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO: modes timed beside func
+set eco_modes {shift constraints/berm_txa.shift.sdc}
 
 # placement
 set read_register_halo $macro_halo_y
 set read_register_macros [list $sram_cell $curve_cell]
 set place_density 0.70
 set place_seed 1
+# The channels are the partitions' keep-out, half a channel on each side.
+set block_keepouts {txa_order 13.12 4.0}
 set constant_inputs {scan_en test_mode}
 set default_group south_band
 set placement_groups {north_band south_band}

@@ -46,3 +46,31 @@ proc flow_balance_clock {clock reference pattern buffer_master limit} {
   puts [format "%s: %d buffers at the root, mean latency %.3f ns against %.3f ns" $clock $added $own $target]
   return $added
 }
+
+# Return the clock nets from the roots to the last buffers: every net of a
+# clock network that drives anything besides register and SRAM clock pins,
+# such as a buffer, a clock gate, a partition's clock pin or the forwarded
+# clock's driver.
+proc flow_clock_trunk_nets {} {
+  set trunks {}
+  foreach net [[flow_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set trunk 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet "[get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "" || ![get_property $pin is_register_clock]} {
+        set trunk 1
+        break
+      }
+    }
+    if {$trunk} {
+      lappend trunks [$net getName]
+    }
+  }
+  return $trunks
+}

@@ -79,6 +79,25 @@ proc flow_open_stage {stage corners tree_built} {
   source $::env(KIT_RC_SCRIPT)
 }
 
+# Time a further mode beside the functional one, at the given corners, each
+# on its SPEF. Naming the first mode drops its constraints, so they are read
+# again. The new mode's scenes must exist before its constraints are read,
+# because they place the port delays at the mean clock arrival of its
+# registers.
+proc flow_add_mode {mode sdc corners spefs} {
+  set_mode func
+  read_sdc $::flow_sdc
+  set_mode $mode
+  foreach corner $corners spef $spefs {
+    read_spef -name ${mode}_$corner $spef
+    define_scene ${mode}_$corner -mode $mode -liberty [flow_env FLOW_LIBS_[string toupper $corner]] \
+      -spef ${mode}_$corner
+  }
+  read_sdc $sdc
+  set_mode func
+  puts "timed modes: [lmap item [get_modes *] {get_name $item}], scenes [lmap item [get_scenes *] {get_name $item}]"
+}
+
 # Save the database, and a DEF of it for the open tools and sign-off.
 proc flow_write_stage {stage} {
   flow_step "writing $stage"

@@ -3,6 +3,7 @@
 source flow/lib/common.tcl
 source flow/lib/padding.tcl
 source flow/lib/reports.tcl
+source flow/lib/antennas.tcl
 source flow/$flow_level/setup.tcl
 
 flow_step "reading the routed design and its parasitics"
@@ -13,6 +14,12 @@ flow_set_padding
 foreach corner {slow fast} file {route_slow.spef route_fast.spef} {
   read_spef -corner $corner $flow_build/$file
 }
+
+# Time the other modes beside the functional one, so that one repair holds
+# them all. The earlier stages repair the functional mode alone.
+foreach {mode sdc} $eco_modes {
+  flow_add_mode $mode $sdc {slow fast} [list $flow_build/route_slow.spef $flow_build/route_fast.spef]
+}
 flow_report_timing eco.before
 
 # Block edits: each block's own file sets eco_edits to 1 when it changes
@@ -20,30 +27,54 @@ flow_report_timing eco.before
 set eco_edits 0
 source flow/$flow_level/eco.tcl
 
-# Repair what still fails at either corner, then route the changed nets
-# again. Clean designs pass through unchanged.
+# Repair what still fails at either corner in any mode, then route the
+# changed nets again. Clean designs pass through unchanged.
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
-if {$eco_edits || $setup_slack < 0 || $hold_slack < 0} {
-  flow_step "repair round: setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns"
+set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
+  [sta::max_fanout_violation_count]}]
+set rerouted 0
+if {$eco_edits || $setup_slack < 0 || $hold_slack < 0 || $limit_violations > 0} {
+  flow_step "repair round: setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns,\
+    $limit_violations slew, load and fanout violations"
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup
+  repair_design
+  repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $flow_reports/eco.drc.rpt -verbose 1
+  set rerouted 1
+} else {
+  flow_step "nothing to repair: setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns"
+}
+
+# Rerouted nets can break the antenna rules again.
+if {[check_antennas] > 0} {
+  if {!$rerouted} {
+    remove_fillers
+  }
+  flow_antenna_rounds $antenna_cell $antenna_margin $antenna_rounds $flow_reports/eco.drc.rpt \
+    $flow_reports/eco.antennas_routed.rpt
+  set rerouted 1
+}
+if {$rerouted} {
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
-} else {
-  flow_step "nothing to repair: setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns"
 }
 
 flow_step "final reports"
 flow_report_placement final
 flow_report_timing final
 flow_report_clocks final
+foreach {mode sdc} $eco_modes {
+  report_checks -path_delay min -scenes ${mode}_fast -group_path_count 10 -format end \
+    > $flow_reports/final.$mode.rpt
+  report_checks -path_delay max -scenes ${mode}_slow -group_path_count 10 -format end \
+    >> $flow_reports/final.$mode.rpt
+}
 check_antennas -report_file $flow_reports/final.antennas.rpt
 flow_hook eco
 

@@ -28,7 +28,9 @@ proc flow_global_connections {} {
 
 # Define the standard-cell grid: Metal1 rails joined straight to TopMetal1
 # straps that run over the whole core, macros included. The strap offset is
-# taken to the strap's centre line, from the core's edge.
+# taken to the strap's centre line, from the core's edge. The straps reach the
+# die edge only where TopMetal1 holds the level's supply pins, because a strap
+# that touches the edge becomes a pin.
 proc flow_core_grid {pin_layers} {
   set_voltage_domain -name CORE -power VDD -ground VSS
   define_pdn_grid -name core -voltage_domains CORE -pins $pin_layers -starts_with POWER
@@ -38,9 +40,13 @@ proc flow_core_grid {pin_layers} {
   while {$first < 0} {
     set first [expr {$first + $::tm1_strap_pitch}]
   }
+  set extension {}
+  if {"TopMetal1" in $pin_layers} {
+    set extension -extend_to_boundary
+  }
   add_pdn_stripe -grid core -layer TopMetal1 -width $::tm1_strap_width \
     -spacing $::tm1_strap_spacing -pitch $::tm1_strap_pitch -offset $first \
-    -starts_with POWER -extend_to_boundary
+    -starts_with POWER {*}$extension
   add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 }
 

@@ -31,6 +31,14 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 foreach name $placement_groups {
   flow_drop_group $name
 }
+
+# Give the hardened blocks their keep-outs once global placement is done,
+# because the placer needs free rows outside the fences.
+foreach {cell halo_x halo_y} $block_keepouts {
+  foreach inst [flow_macros_of $cell] {
+    odb::dbBox_create $inst [flow_dbu $halo_x] [flow_dbu $halo_y] [flow_dbu $halo_x] [flow_dbu $halo_y]
+  }
+}
 flow_hook global_place
 
 # Bring each SRAM's read registers to its pins before anything else settles.

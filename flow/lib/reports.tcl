@@ -11,13 +11,32 @@ proc flow_report {name lines} {
 }
 
 # Utilization as the plan defines it: standard-cell area over the core area
-# left once macros and their halos are out, which is the area of the rows.
+# left once macros and their halos are out, which is the area of the rows
+# outside the instance halos. Halos of neighbouring blocks must not overlap.
 proc flow_utilization {} {
   set block [flow_block]
+  set keepouts {}
+  foreach inst [flow_macro_insts] {
+    set halo [$inst getHalo]
+    if {$halo ne "NULL"} {
+      set box [$inst getBBox]
+      lappend keepouts [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+        [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+    }
+  }
   set row_area 0.0
   foreach row [$block getRows] {
     set box [$row getBBox]
-    set row_area [expr {$row_area + [flow_um [$box dx]] * [flow_um [$box dy]]}]
+    set area [expr {[flow_um [$box dx]] * [flow_um [$box dy]]}]
+    foreach keepout $keepouts {
+      lassign $keepout x0 y0 x1 y1
+      set dx [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
+      set dy [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
+      if {$dx > 0 && $dy > 0} {
+        set area [expr {$area - [flow_um $dx] * [flow_um $dy]}]
+      }
+    }
+    set row_area [expr {$row_area + $area}]
   }
   set cell_area 0.0
   set cells 0

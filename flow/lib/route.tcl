@@ -4,6 +4,7 @@ source flow/lib/common.tcl
 source flow/lib/padding.tcl
 source flow/lib/reports.tcl
 source flow/lib/antennas.tcl
+source flow/lib/clocks.tcl
 source flow/$flow_level/setup.tcl
 
 flow_step "reading the clock tree database"
@@ -49,6 +50,8 @@ check_antennas -report_file $flow_reports/route.antennas.rpt
 
 flow_step "detailed route"
 detailed_route -output_drc $flow_reports/route.drc.rpt -verbose 1
+flow_antenna_rounds $antenna_cell $antenna_margin $antenna_rounds $flow_reports/route.drc.rpt \
+  $flow_reports/route.antennas_routed.rpt
 flow_hook detailed_route
 
 # Plain fill only: the kit's decap cells break Metal1 spacing.
@@ -58,7 +61,6 @@ global_connect
 check_placement -verbose
 
 flow_step "routing reports"
-check_antennas -report_file $flow_reports/route.antennas_final.rpt
 estimate_parasitics -global_routing
 flow_report_placement route
 flow_report_timing route

@@ -14,14 +14,19 @@ set top_signal_layer Metal5
 set route_layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.1}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
+set antenna_rounds 3
 set antenna_block_cells {}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO: modes timed beside func
+set eco_modes {shift constraints/txa_order.shift.sdc}
 
 # placement
 set read_register_halo $sram_halo_y
 set read_register_macros $sram_cell
 set place_density 0.70
 set place_seed 1
+set block_keepouts {}
 set constant_inputs {scan_en test_mode}
 set default_group {}
 set placement_groups {}
