@@ -48,11 +48,11 @@ module txa_cordic
   logic signed [32:0]      start_z;
   logic                    start_negated;
 
-  logic                    stage_second [STAGES];
-  logic                    stage_done [STAGES];
-  logic signed [WIDTH-1:0] stage_x [STAGES];
-  logic signed [WIDTH-1:0] stage_z [STAGES];
-  logic        [31:0]      stage_w [STAGES];
+  logic [STAGES-1:0]             stage_second;
+  logic [STAGES-1:0]             stage_done;
+  logic [STAGES-1:0][WIDTH-1:0]  stage_x;
+  logic [STAGES-1:0][WIDTH-1:0]  stage_z;
+  logic [STAGES-1:0][31:0]       stage_w;
 
   assign in_x_wide = 33'($signed(in_x));
   assign in_z_wide = 33'($signed(in_z));
@@ -81,10 +81,7 @@ module txa_cordic
   // 2j+1 on its own result in the next cycle, so it takes a vector every
   // second cycle.
   for (genvar j = 0; j < STAGES; j++) begin : g_stage
-    logic                    prev_done;
-    logic signed [WIDTH-1:0] prev_x;
-    logic signed [WIDTH-1:0] prev_z;
-    logic        [31:0]      prev_w;
+    logic                    accept;
     logic                    second;
     logic signed [WIDTH-1:0] src_x;
     logic signed [WIDTH-1:0] src_z;
@@ -94,31 +91,32 @@ module txa_cordic
     logic        [31:0]      angle;
     logic                    rotate_down;
 
-    // previous stage
-    if (j == 0) begin : g_first
-      assign prev_done = start_valid;
-      assign prev_x = WIDTH'({2'b00, start_x});
-      assign prev_z = WIDTH'(start_z);
-      assign prev_w = {start_negated, 31'd0};
-    end else begin : g_next
-      assign prev_done = stage_done[j-1];
-      assign prev_x = stage_x[j-1];
-      assign prev_z = stage_z[j-1];
-      assign prev_w = stage_w[j-1];
-    end
-
-    // pick the iteration
+    // Pick the iteration: the stage's own result, or the vector from the
+    // stage before it. The previous stage's registers are read directly,
+    // with no alias wire, so that they keep one name through synthesis.
     assign second = stage_second[j];
-    assign src_x = second ? stage_x[j] : prev_x;
-    assign src_z = second ? stage_z[j] : prev_z;
-    assign src_w = second ? stage_w[j] : prev_w;
+    if (j == 0) begin : g_first
+      assign accept = start_valid & ~flush;
+      assign src_x = second ? stage_x[j] : WIDTH'({2'b00, start_x});
+      assign src_z = second ? stage_z[j] : WIDTH'(start_z);
+      assign src_w = second ? stage_w[j] : {start_negated, 31'd0};
+    end else begin : g_next
+      assign accept = stage_done[j-1] & ~flush;
+      assign src_x = second ? stage_x[j] : stage_x[j-1];
+      assign src_z = second ? stage_z[j] : stage_z[j-1];
+      assign src_w = second ? stage_w[j] : stage_w[j-1];
+    end
     assign shifted_x = second ? (src_x >>> (2 * j + 1)) : (src_x >>> (2 * j));
     assign shifted_z = second ? (src_z >>> (2 * j + 1)) : (src_z >>> (2 * j));
     assign angle = second ? ATAN[2 * j + 1] : ATAN[2 * j];
     assign rotate_down = ~src_z[WIDTH-1];
 
     // vectors at most every second cycle
-    assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) !(second && prev_done));
+    if (j == 0) begin : g_first_check
+      assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) !(second && start_valid));
+    end else begin : g_next_check
+      assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) !(second && stage_done[j-1]));
+    end
 
     // one micro-rotation
     always_ff @(posedge core_clk or negedge rst_n) begin
@@ -129,7 +127,7 @@ module txa_cordic
         stage_z[j] <= '0;
         stage_w[j] <= '0;
       end else begin
-        stage_second[j] <= prev_done & ~flush;
+        stage_second[j] <= accept;
         stage_done[j] <= second & ~flush;
         if (rotate_down) begin
           stage_x[j] <= src_x + shifted_z;
