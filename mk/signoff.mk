@@ -2,6 +2,8 @@
 
 SIGNOFF_LEVELS := txa_order berm_txa
 SIGNOFF_JOBS ?= $(THREADS)
+# Extra flags of each whole run, such as --record
+SIGNOFF_RUN_FLAGS ?=
 SIGNOFF_LOG := $(BUILD)/signoff_make
 
 # Own checks of each level, in order. Those of the top also read the
@@ -42,7 +44,7 @@ signoff:
 	    lines+=("FAIL  $$level: not built (log $(SIGNOFF_LOG)/finish-$$level.log)"); failed=$$((failed + 1)); continue; \
 	  fi; \
 	  echo "== signoff: signoff run signoff/$$level.toml ($$(minutes) min so far)"; \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $$log; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS) 2>&1 | tee $$log; \
 	  verdict=$$(grep -Eo '^SIGNOFF [A-Z]+' $$log | tail -1); \
 	  if [ "$$verdict" = "SIGNOFF PASS" ]; then \
 	    lines+=("PASS  $$level: built, SIGNOFF PASS"); \
