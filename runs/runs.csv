@@ -5,3 +5,14 @@ first_placement,fb2661f,txa_order,place,0.451,0.000,,,,322306,61.4,first_placeme
 first_placement,fb2661f,berm_txa,place,0.320e,0.000,,,,838991,61.0,first_placement
 partition_route,7700665+,txa_order,signoff,0.187,0.000,0.103,38,0,328405,62.6,partition_route
 top_route,7700665+,berm_txa,final,-0.205e,-0.205e,0.098e,,93,834907,60.7,top_route
+partition_signoff,29a5131+,txa_order,signoff,0.187,0.000,0.103,38,0,328405,62.6,partition_signoff
+top_readout,b96b347,berm_txa,final,0.007e,0.000e,0.121e,51,2,823935,59.9,top_readout
+top_floorplan_views_local,e7d1d66,berm_txa,place,0.346e,0.000e,,,,844077,61.3,top_floorplan
+top_floorplan_views_clean,e7d1d66,berm_txa,place,0.187e,0.000e,,,,825340,60.0,top_floorplan
+top_floorplan_pins,29a5131+,berm_txa,place,0.048e,0.000e,,,,818597,59.5,top_floorplan
+top_floorplan_a,29a5131+,berm_txa,final,0.018e,0.000e,0.093e,22,0,793789,60.4,top_floorplan
+top_floorplan_b,b96b347+,berm_txa,final,0.002e,0.000e,0.086e,65,0,780080,61.3,top_floorplan
+top_floorplan_e1,ef0e9f4+,berm_txa,final,0.058e,0.000e,0.080e,,28,832146,62.3,top_floorplan
+top_floorplan_e2,ef0e9f4+,berm_txa,final,0.031e,0.000e,0.095e,,0,821315,60.9,top_floorplan
+top_closure,7992359+,txa_order,final,0.130,0.000,0.073,38,0,322306,61.4,top_closure
+top_closure,7992359+,berm_txa,signoff,0.175e,0.000e,0.061e,18,0,819668,62.4,top_closure
