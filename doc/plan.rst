@@ -74,8 +74,11 @@ The partitions stand in one row between the bands, from west to east:
      - 2,387.84
 
 The middle channel runs from x = 1,351.36 to 1,377.60 um, and its centre line
-is that of the die, at 1,364.48 um. A channel holds routing and repeaters
-only. It contains no logic and no registers.
+is that of the die, at 1,364.48 um. A channel holds routing only. Its rows
+are taken out while the power grid is built, so that no via stacks stand in
+it, and the partitions' keep-outs cover it during placement. Repeaters of
+the wires that cross the bands therefore stand in the bands, and the
+channels count as blocked area in the utilization.
 
 Sizes from the cell estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
