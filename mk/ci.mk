@@ -89,12 +89,19 @@ route-check-%:
 	python3 scripts/check_route.py --level $* --reports $(BUILD)/$*/reports
 
 route-check-bad-input:
-	@mkdir -p $(BUILD)/route_check_bad
+	@mkdir -p $(BUILD)/route_check_bad $(BUILD)/route_check_bad_eco
 	@printf 'violation type: Short\n' > $(BUILD)/route_check_bad/route.drc.rpt
 	@printf 'worst slack max -0.100\n' > $(BUILD)/route_check_bad/final.timing.rpt
 	@if python3 scripts/check_route.py --level txa_order --reports $(BUILD)/route_check_bad; then \
 	  echo "FAIL route-check-bad-input: the check passed a routed level with a violation"; exit 1; \
 	else echo "PASS route-check-bad-input: the check rejected the bad input"; fi
+	@: > $(BUILD)/route_check_bad_eco/route.drc.rpt
+	@touch -d '1 minute ago' $(BUILD)/route_check_bad_eco/route.drc.rpt
+	@printf 'violation type: Short\n' > $(BUILD)/route_check_bad_eco/eco.drc.rpt
+	@printf 'worst slack max 0.100\n' > $(BUILD)/route_check_bad_eco/final.timing.rpt
+	@if python3 scripts/check_route.py --level txa_order --reports $(BUILD)/route_check_bad_eco; then \
+	  echo "FAIL route-check-bad-input: the check passed a violation left by the ECO stage"; exit 1; \
+	else echo "PASS route-check-bad-input: the check rejected the ECO stage's violation"; fi
 
 # The sign-off command's own checks on each level's final database: macros,
 # supply connections, open and shorted nets and the router's rules, slack in

@@ -36,9 +36,15 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
-    # read the router's checker and the final timing
+    # Read the checker's report of the last detailed route and the final
+    # timing. The ECO stage routes again only when it repairs something, so
+    # its report counts only when it is newer than the route stage's.
     reports = Path(args.reports)
     drc_report = reports / "route.drc.rpt"
+    eco_report = reports / "eco.drc.rpt"
+    if eco_report.is_file() and (not drc_report.is_file()
+                                 or eco_report.stat().st_mtime >= drc_report.stat().st_mtime):
+        drc_report = eco_report
     timing_report = reports / "final.timing.rpt"
     for report in (drc_report, timing_report):
         if not report.is_file():
@@ -50,7 +56,8 @@ def main():
     except ValueError as error:
         print(f"FAIL route check {args.level}: {error}")
         return 1
-    print(f"route check {args.level}: {violations} router violations, worst setup slack {slack:+.3f} ns")
+    print(f"route check {args.level}: {violations} router violations in {drc_report.name}, "
+          f"worst setup slack {slack:+.3f} ns")
 
     # hold each miss to its pending row
     pending = pending_keys(args.pending)
