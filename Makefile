@@ -146,7 +146,7 @@ $(BUILD)/cell_counts.txt: $(BUILD)/txa_order/synth.v $(BUILD)/berm_txa/synth.v f
 	  $(PNR_RUN) flow/lib/count_cells.tcl 2>&1 | tee $(BUILD)/cell_counts.log
 
 # Floorplan, grid and pins
-$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v $$(SDC_$$*) $$(LAYOUT_LEFS_$$*) $$(call block_tcl,$$*) $(LIB_TCL)
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v $$(SDC_$$*) $$(LAYOUT_LEFS_$$*) $$(LAYOUT_LIBS_$$*) $$(call block_tcl,$$*) $(LIB_TCL)
 	$(call level_env,$*) $(PNR_RUN) flow/lib/floorplan.tcl 2>&1 | tee $(@D)/logs/floorplan.log
 
 # Scan flops in place of plain ones

@@ -18,6 +18,7 @@ set clock_max_skew 0.20
 set clock_balance {axi_clk core_clk u_core_bridge.*}
 set clock_delay_cell sg13g2_buf_2
 set clock_delay_limit 24
+set clock_fanout_limit 8
 
 # Hold repair keeps 0.1 ns in hand. The SRAMs' address and data inputs need
 # it, since their hold times at the fast corner vary most with input slew.

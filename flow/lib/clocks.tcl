@@ -35,7 +35,10 @@ proc flow_balance_clock {clock reference pattern buffer_master limit} {
   while {$added < $limit} {
     incr added
     set name ${clock}_delay$added
-    insert_buffer -net $root -buffer_cell $buffer_master -buffer_name $name -net_name ${name}_in
+    set buffer [insert_buffer -net $root -buffer_cell $buffer_master -buffer_name $name -net_name ${name}_in]
+    if {$added == 1} {
+      set first $buffer
+    }
     estimate_parasitics -placement
     set step [expr {[flow_mean_latency $clock *] - $own}]
     set own [flow_mean_latency $clock *]
@@ -44,6 +47,38 @@ proc flow_balance_clock {clock reference pattern buffer_master limit} {
     }
   }
   puts [format "%s: %d buffers at the root, mean latency %.3f ns against %.3f ns" $clock $added $own $target]
+  # Each buffer goes in next to the port, so the first one ends the chain.
+  flow_split_clock_loads [get_full_name $first] $buffer_master $::clock_fanout_limit
+  return $added
+}
+
+# Share the loads of a clock buffer out among new buffers that it drives, in
+# groups of at most the fanout limit, taken in order of position so that each
+# group is local. The last buffer of a delay chain takes over every load of
+# the clock's port, which the tree builder left above the Liberty limit.
+proc flow_split_clock_loads {driver buffer_master limit} {
+  set net [get_nets -of_objects [get_pins $driver/X]]
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+    lassign [$inst getLocation] x y
+    lappend loads [list $x $y $pin]
+  }
+  if {[llength $loads] <= $limit} {
+    return 0
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set added 0
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set pins [lmap load [lrange $loads $first [expr {$first + $size - 1}]] {lindex $load 2}]
+    incr added
+    insert_buffer -buffer_cell $buffer_master -load_pins $pins -buffer_name ${driver}_split$added \
+      -net_name ${driver}_split$added
+  }
+  estimate_parasitics -placement
+  puts [format "%s: %d loads shared out among %d buffers" $driver [llength $loads] $added]
   return $added
 }
 
