@@ -14,8 +14,6 @@ include mk/ci.mk
 include tools/equiv.mk tools/checks_sim.mk
 include mk/checks_sim.mk
 include mk/checks_layout.mk
-include mk/signoff.mk
-include mk/proofs.mk
 
 .DEFAULT_GOAL := all
 
@@ -207,3 +205,8 @@ $(BUILD)/%/place.png $(BUILD)/%/final.png: $(BUILD)/%/$$(basename $$(@F)).odb fl
 # Remove one level's build: make clean-level LEVEL=txa_order
 clean-level:
 	rm -rf $(BUILD)/$(LEVEL)
+
+# Sign-off of every level, hand-off views and the testbench's proofs, which
+# read the definitions above
+include mk/signoff.mk
+include mk/proofs.mk

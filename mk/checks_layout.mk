@@ -116,6 +116,8 @@ clock_env = CLOCK_LEVEL=$(1) CLOCK_CORNER=$(2) CLOCK_MODE=$(3) CLOCK_REPORTS=$(L
 define clock_targets
 .PHONY: clock-figures-$(1) clock-figures-bad-input-$(1)
 clock-figures-$(1): $(BUILD)/$(1)/final_slow.spef $(BUILD)/$(1)/final_fast.spef
+	@if [ -z "$$(strip $$(CHECK_CORNERS))" ] || [ -z "$$(strip $$(CHECK_MODES))" ]; then \
+	  echo "FAIL clock figures $(1): no corner or mode to run"; exit 1; fi
 	@failed=0; $$(foreach corner,$(CHECK_CORNERS),$$(foreach mode,$(CHECK_MODES),$$(call clock_env,$(1),$$(corner),$$(mode)) \
 	  $$(PNR_RUN) scripts/clock_figures.tcl || failed=$$$$((failed + 1));)) \
 	  echo "clock figures $(1): $$$$failed of the corner and mode runs failed"; [ $$$$failed -eq 0 ]
