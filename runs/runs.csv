@@ -16,3 +16,5 @@ top_floorplan_e1,ef0e9f4+,berm_txa,final,0.058e,0.000e,0.080e,,28,832146,62.3,to
 top_floorplan_e2,ef0e9f4+,berm_txa,final,0.031e,0.000e,0.095e,,0,821315,60.9,top_floorplan
 top_closure,7992359+,txa_order,final,0.130,0.000,0.073,38,0,322306,61.4,top_closure
 top_closure,7992359+,berm_txa,signoff,0.175e,0.000e,0.061e,18,0,819668,62.4,top_closure
+signoff_both,428db81,txa_order,signoff,0.187,0.000,0.103,,0,328405,61.4,signoff_both
+signoff_both,428db81,berm_txa,signoff,0.358e,0.000e,0.099e,,0,815654,62.4,signoff_both

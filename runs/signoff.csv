@@ -1,4 +1,18 @@
 name,figure,value
+berm_txa,bench_fit_cycles,1035
+berm_txa,cell_area_um2,818427
+berm_txa,core_area_um2,4.75541e+06
+berm_txa,die_area_um2,4.7866e+06
+berm_txa,excepted_endpoints,12
+berm_txa,exceptions,10
+berm_txa,hold_slack_ns,0.097961
+berm_txa,max_delays_ns,27.2
+berm_txa,period_ns,6.4
+berm_txa,power_mw,187.333
+berm_txa,setup_slack_ns,0.31308
+berm_txa,synth_cells,47057
+berm_txa,timed_endpoints,31747
+berm_txa,wire_length_um,3.66877e+06
 txa_order,bench_fit_cycles,1035
 txa_order,cell_area_um2,328405
 txa_order,core_area_um2,742471
@@ -7,7 +21,7 @@ txa_order,excepted_endpoints,0
 txa_order,exceptions,4
 txa_order,hold_slack_ns,0.103114
 txa_order,period_ns,6.4
-txa_order,power_mw,32.5558
+txa_order,power_mw,32.5344
 txa_order,setup_slack_ns,0.187036
 txa_order,synth_cells,20402
 txa_order,timed_endpoints,11888

@@ -12,38 +12,61 @@ as a top level (`berm_txa`) with four copies of a hardened order partition
 
 ![Routed top level](doc/images/berm_txa_final.png)
 
-The routed top level (`make picture-berm_txa`, commit 929c7cd): the four order partitions in one row between the S band (streams, capture, error path, received SRAMs) and the N band (register file, evaluator, curve RAM, pass-through).
+The routed top level (`make picture-berm_txa`, commit 5eb7917): the four
+order partitions in one row between the S band (streams, capture, error
+path, power accumulators and their read-out, received SRAMs) and the N band
+(register file, evaluator, curve RAM, pass-through).
 
-**Status: not signed off.** Both levels are synthesized, placed, routed and
-streamed to GDS at full size (TAPS 3, 125,977 logic cells and 21 SRAMs), and
-the testbench passes all ten runs on the RTL, with 99.6% of lines and 98.8%
-of branches covered at the top and 27 of 30 (16 of 20 control) mutants
-caught. The top level still has router violations and negative slack after
-routing, no whole sign-off run passes at either level, mutants are not yet
-in CI, and RTL freeze is not declared. `signoff/pending` lists every open item with its figure. The
-figures below come from the flow at commit 929c7cd and the testbench at
-540fbf1; `runs/` holds the run records.
+## Status
+
+**Status: SIGNOFF PASS at both levels; the project's own checks of the same
+run were still running at this commit, so the design is not declared signed
+off here.** At commit 615c026, `make signoff` on a clean clone
+gave SIGNOFF PASS for the partition `txa_order` (28 checks) and for the top
+level `berm_txa` (30 checks, the signed-off partition read as a black box
+for DRC and LVS), with nothing on the pending list. The project's own checks
+(floorplan and scan targets, rule compliance with no exception, clock
+figures, electromigration, TopMetal2 spacing, flat timing across the
+hierarchy, scan shift, the four-state check and equivalence) passed on the
+layout of 428db81, which differs from 615c026 only in the buffers under
+axi_clk's delay chain. On 615c026 the clock figures were run by hand and
+pass; the other own checks of that run had not finished when this README
+was written (runs/signoff_both.rst). Three top-level mutants survive without
+a test that can show them at the ports (tb/README.rst lists them).
+
+RTL freeze is declared at commit 54e6b9c. An RTL change after it needs a
+reason from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
+Figures come from `make signoff` on a clean clone of commit 615c026
+(whole sign-off runs of both levels and the project's own checks), unless a
+row names another run. The run records in `runs/` give the details.
+
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock | 156.25 MHz (6.4 ns), slow corner with OCV | partition +0.168 ns setup after routing; top -0.29 ns (flow's own timing) | partition met, top open |
-| Hold | 50 ps, slow and fast | partition +0.055 ns after routing | top not yet judged |
-| Size | about 135,000 cells, 21 SRAMs | 125,977 logic cells (4 x 20,026 + 45,873), 21 SRAMs | TAPS 3 chosen from the count |
+| Core clock | 156.25 MHz (6.4 ns), slow corner, 5% OCV | setup +0.187 ns (partition), +0.313 ns (top), both modes and all corners pass | met |
+| Hold | 50 ps uncertainty, slow and fast | +0.103 ns (partition), +0.098 ns (top) | met |
+| Flat timing across the hierarchy | setup and hold, slow and fast | func setup +0.192 ns, fast hold +0.089 ns; bridge axi_clk to core_clk setup +0.580 ns, hold +0.320 ns (428db81) | met |
+| Size | about 135,000 cells, 21 SRAMs | 4 x 20,402 + 47,057 synthesized cells (sign-off count, SRAMs and partitions included at the top), 21 SRAMs | TAPS 3 chosen from the count |
 | Outline | landscape about 1.6:1, within 7 mm2 | 2,728.96 x 1,754 um, 4.79 mm2, 1.56:1 | met |
-| Starting utilization | 62% | partition 61.4%, top 61.0% at placement | met |
+| Starting utilization | 62% | partition 61.4%, top 62.4% at placement | met |
 | Channels | at most 30 um | 26.24 um | met |
 | Throughput | fit_cycles at most 1,040 | 1,035 (workload run) | met |
 | Coefficient loop | e(n) updates the prediction of n+5 | only an update delay of 5 matches the model (paced run) | met |
-| Router violations | none | partition 0, top 100 | top open |
-| Clock wiring on Metal4/Metal5 | no exception | partition 201 exceptions (rule-compliance report) | open |
-| One-site padding | no exception | 0 exceptions at both levels | met on the databases checked |
-| TopMetal1 one track in four free | no exception | 0 exceptions at both levels | met on the databases checked |
-| Static IR drop, partition share | 2.0% | 0.048% (partition sign-off run at an earlier layout) | estimate |
-| Scan chains | at most 400 flops | partition 6 x 313, top 13 x 352, 145 and 260; shift simulation passes | met |
-| Equivalence | netlist equal to the RTL | both placed netlists proved | met at placement |
-
+| Router violations | none | 0 at both levels | met |
+| Clock wiring on Metal4/Metal5 | no exception | 0 at both levels (rule-compliance report, 428db81) | met |
+| One-site padding | no exception | 0 at both levels | met |
+| TopMetal1 one track in four free | no exception | 0 at both levels | met |
+| Static IR drop | 2.0% partition, 1.0% top | 0.040% and 0.057% (sign-off) | met |
+| DC electromigration | technology LEF limits | highest share 17.9% (top), 14.5% (partition) | met |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 exceptions | met |
+| DRC and LVS | clean | clean at both levels, the top with the signed-off partition as a black box | met |
+| Scan chains | at most 400 flops, one clock each | 39 chains at the top (longest 355), 6 in the partition; shift simulation passes | met |
+| Equivalence | netlist equal to the RTL | proved at both levels | met |
+| Coverage | 90% lines and branches | top 99.7% and 98.9%, partition 100% and 98.5% | met |
+| Mutants | 85% and 70% control | top 28 of 30 and 17 of 20, partition 29 of 30 and 19 of 20 | met, 3 top survivors listed |
+| Power | (no limit) | 187 mW top, 32.5 mW a partition, workload at typical | estimate at the top, where the partitions count by their Liberty views |
 
 ## Using the repository
 
@@ -51,28 +74,42 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's source checks (lock, design description,
-testbench) on both levels, the flow at full size on both levels, the early
-sign-off of each placed level, the project's floorplan and scan check, and
-the equivalence of the last netlist with the RTL, the route check against
-the pending list, the scan shift simulation and the four-state check. A
-whole sign-off run is `signoff run signoff/<level>.toml` after `make finish`.
+It runs, on both levels: the sign-off command's source checks (lock, design
+description, testbench, coverage and mutants), the flow at full size through
+detailed routing, the ECO stage and GDS, the early sign-off of each placed
+level, the floorplan and scan check with its bad inputs, the route check
+against the pending list, and the sign-off command's layout and timing
+checks on each final database (macros, supplies, routing, slack in every
+mode and corner, unconstrained endpoints, constraints that match nothing).
+It then proves the last netlist equal to the RTL and runs the scan shift
+simulation and the four-state check, each with a bad input. The last CI run
+on a clean clone took 28 minutes.
+
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make finish` | Both levels to GDS, partition views included |
+| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off of each level and the project's own checks, with one line for each; `SIGNOFF_RUN_FLAGS=--record` records the figures in `runs/signoff.csv` |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order and rule-compliance report of each level in `build/handoff/` |
+| `make proofs` | The SymbiYosys proofs of the testbench's equivalent mutants |
+| `make picture-LEVEL` | Layout pictures of a level |
 
 The project needs these tools on the machine: the sign-off command
 `signoff`, the synthesis, place-and-route, simulation and equivalence tools
 named in `tools/README.rst` (which also says which tool runs each step),
-OpenROAD and KLayout for pictures and the GDS merge, Verilator, and the IHP
-SG13G2 PDK under `$PDK_ROOT`.
+OpenROAD and KLayout for pictures and the GDS merge, Verilator, SymbiYosys
+for `make proofs`, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | Top-level testbench and the bit-true reference model |
+| `tb/` | Top-level testbench, the bit-true reference model and the mutant proofs |
 | `doc/` | Specification, interface, physical plan, design review, integration notes |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Flow library and the per-level setup, floorplan, clock and ECO scripts |
 | `tools/` | Tool bindings: synthesis script, make include, hooks, versions |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `scripts/` | The project's own checks |
-| `runs/` | Table of runs and run records |
+| `runs/` | Table of runs, run records and the recorded sign-off figures |
 | `tests/cases/` | Test inputs that the project writes |
