@@ -79,7 +79,15 @@ Second run, 615c026
 
 The top's DRC took 36 minutes of the run. ``--record`` wrote the figures of
 this run into ``runs/signoff.csv``, so its record checks were not compared.
-The clock-figures check was run by hand on this layout at the slow, typical
-and fast corners in both modes, and passed at both levels. The other own
-checks of this run were still running when this record was written; they
-all passed on the 428db81 layout.
+The own checks of this run passed, apart from two. The top's
+rule-compliance report shows 3 exceptions to the clock-wiring rule, all on
+one net::
+
+  clknet_leaf_1_core_clk (core_clk): wire on Metal3 at (977.705, 364.880) to (980.395, 365.080), outside pin access
+  FAIL  clock_layers: 3 exceptions in 215 clock nets from the roots to the last buffers
+
+The 428db81 layout had none, so the buffers that 5eb7917 adds under
+axi_clk's chain moved this core_clk leaf's route; it is not mended yet. The
+clock-figures check failed there because it was given no corner, the
+fault of ``make signoff`` that f057c26 mends. Run by hand on this layout at
+the slow, typical and fast corners in both modes, it passes at both levels.

@@ -19,20 +19,20 @@ path, power accumulators and their read-out, received SRAMs) and the N band
 
 ## Status
 
-**Status: SIGNOFF PASS at both levels; the project's own checks of the same
-run were still running at this commit, so the design is not declared signed
-off here.** At commit 615c026, `make signoff` on a clean clone
-gave SIGNOFF PASS for the partition `txa_order` (28 checks) and for the top
-level `berm_txa` (30 checks, the signed-off partition read as a black box
-for DRC and LVS), with nothing on the pending list. The project's own checks
-(floorplan and scan targets, rule compliance with no exception, clock
-figures, electromigration, TopMetal2 spacing, flat timing across the
-hierarchy, scan shift, the four-state check and equivalence) passed on the
-layout of 428db81, which differs from 615c026 only in the buffers under
-axi_clk's delay chain. On 615c026 the clock figures were run by hand and
-pass; the other own checks of that run had not finished when this README
-was written (runs/signoff_both.rst). Three top-level mutants survive without
-a test that can show them at the ports (tb/README.rst lists them).
+**Status: not signed off; one own check is open.** At commit 615c026,
+`make signoff` on a clean clone gave SIGNOFF PASS for the partition
+`txa_order` (28 checks) and for the top level `berm_txa` (30 checks, the
+signed-off partition read as a black box for DRC and LVS). Of the project's
+own checks in that run, floorplan and scan targets, electromigration,
+TopMetal2 spacing, flat timing across the hierarchy, scan shift, the
+four-state check and equivalence passed at both levels. The rule-compliance
+report of the top shows 3 exceptions to the clock-wiring rule, all on one
+core_clk leaf net that jogs 2.7 um on Metal3 beside u_order3's south edge;
+`signoff/pending` lists it. The clock-figures check of that run ran no
+corner (mended in f057c26, where it fails without one); run by hand on the
+same layout at the slow, typical and fast corners in both modes, it passes
+at both levels. Three top-level mutants survive without a test that can
+show them at the ports (tb/README.rst lists them).
 
 RTL freeze is declared at commit 54e6b9c. An RTL change after it needs a
 reason from a report, a review or a failing test, named in its commit.
@@ -55,7 +55,7 @@ row names another run. The run records in `runs/` give the details.
 | Throughput | fit_cycles at most 1,040 | 1,035 (workload run) | met |
 | Coefficient loop | e(n) updates the prediction of n+5 | only an update delay of 5 matches the model (paced run) | met |
 | Router violations | none | 0 at both levels | met |
-| Clock wiring on Metal4/Metal5 | no exception | 0 at both levels (rule-compliance report, 428db81) | met |
+| Clock wiring on Metal4/Metal5 | no exception | partition 0; top 3 on one net (one Metal3 jog of 2.7 um) | open at the top |
 | One-site padding | no exception | 0 at both levels | met |
 | TopMetal1 one track in four free | no exception | 0 at both levels | met |
 | Static IR drop | 2.0% partition, 1.0% top | 0.040% and 0.057% (sign-off) | met |
