@@ -84,3 +84,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_fit_cycles"
 max = 1040
+
+# Outline: the die that 62% starting utilization gives, as laid out at RTL
+# freeze (2,728.96 x 1,754 um), well within the 7 mm2 allowed
+[[goal]]
+figure = "die_area_um2"
+max = 4800000

@@ -21,3 +21,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline: the partition that 62% starting utilization gives, as laid out at
+# RTL freeze (656 x 1,149.4 um, on the 13.12 um period)
+[[goal]]
+figure = "die_area_um2"
+max = 760000
