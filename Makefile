@@ -102,9 +102,30 @@ level_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SDC=$(SDC_$(1)) \
   FLOW_LIBS_SLOW="$(call corner_libs,$(1),slow)" FLOW_LIBS_TYPICAL="$(call corner_libs,$(1),typical)" \
   FLOW_LIBS_FAST="$(call corner_libs,$(1),fast)" THREADS=$(THREADS)
 
-# Stage scripts and the block files that each one reads
-LIB_TCL := $(filter-out flow/lib/picture.tcl flow/lib/count_cells.tcl flow/lib/top_abstract.tcl,$(wildcard flow/lib/*.tcl))
+# Stage scripts, with the hooks that they source, and the block files that
+# each one reads
+LIB_TCL := $(filter-out flow/lib/picture.tcl flow/lib/count_cells.tcl flow/lib/top_abstract.tcl,$(wildcard flow/lib/*.tcl)) \
+  $(wildcard $(FLOW_HOOKS)/*.tcl)
 block_tcl = flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/clock.tcl
+
+# Content stamps. A stage depends on the stamps of its inputs, and a stamp
+# is rewritten only when its file's checksum changes, so a stage is redone
+# when the content of an input changes and not when only its date does.
+SUMS := $(BUILD)/.sums
+sums = $(foreach file,$(1),$(SUMS)/$(patsubst /%,root/%,$(file)).md5)
+define write_sum
+@mkdir -p $(@D)
+@sum=$$(md5sum < $<); if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo "$$sum" > $@; fi
+endef
+
+$(SUMS)/root/%.md5: /% FORCE
+	$(write_sum)
+
+$(SUMS)/%.md5: % FORCE
+	$(write_sum)
+
+.PHONY: FORCE
+FORCE:
 
 .PHONY: all synth floorplan scan place cts route eco finish views pictures counts abstract clean-level
 all: finish pictures counts
@@ -134,7 +155,7 @@ finish-%: $(BUILD)/%/final.gds $$(foreach corner,$$(CORNERS),$(BUILD)/%/final_$$
 picture-%: $(BUILD)/%/place.png $(BUILD)/%/final.png ;
 
 # Synthesis
-$(BUILD)/%/synth.v: $$(RTL_$$*) $$(SDC_$$*) $(SYNTH_SCRIPT)
+$(BUILD)/%/synth.v: $$(call sums,$$(RTL_$$*) $$(SDC_$$*) $(SYNTH_SCRIPT))
 	@mkdir -p $(@D)/reports $(@D)/logs
 	$(call level_env,$*) $(SYNTH_RUN) 2>&1 | tee $(@D)/logs/synth.log
 
@@ -144,45 +165,49 @@ $(BUILD)/cell_counts.txt: $(BUILD)/txa_order/synth.v $(BUILD)/berm_txa/synth.v f
 	  $(PNR_RUN) flow/lib/count_cells.tcl 2>&1 | tee $(BUILD)/cell_counts.log
 
 # Floorplan, grid and pins
-$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v $$(SDC_$$*) $$(LAYOUT_LEFS_$$*) $$(LAYOUT_LIBS_$$*) $$(call block_tcl,$$*) $(LIB_TCL)
+$(BUILD)/%/floorplan.odb: $$(call sums,$(BUILD)/$$*/synth.v $$(SDC_$$*) $$(LAYOUT_LEFS_$$*) $$(LAYOUT_LIBS_$$*) \
+  $$(call block_tcl,$$*) $(LIB_TCL))
 	$(call level_env,$*) $(PNR_RUN) flow/lib/floorplan.tcl 2>&1 | tee $(@D)/logs/floorplan.log
 
 # Scan flops in place of plain ones
-$(BUILD)/%/scan.odb: $(BUILD)/%/floorplan.odb $(LIB_TCL)
+$(BUILD)/%/scan.odb: $$(call sums,$(BUILD)/$$*/floorplan.odb $(LIB_TCL))
 	$(call level_env,$*) $(PNR_RUN) flow/lib/scan.tcl 2>&1 | tee $(@D)/logs/scan.log
 
 # Placement, with the chains stitched after global placement
-$(BUILD)/%/place.odb: $(BUILD)/%/scan.odb $$(SDC_$$*) $$(LAYOUT_LIBS_$$*) $$(call block_tcl,$$*) $(LIB_TCL)
+$(BUILD)/%/place.odb: $$(call sums,$(BUILD)/$$*/scan.odb $$(SDC_$$*) $$(LAYOUT_LIBS_$$*) $$(call block_tcl,$$*) $(LIB_TCL))
 	$(call level_env,$*) $(PNR_RUN) flow/lib/place.tcl 2>&1 | tee $(@D)/logs/place.log
 
 # Clock trees, with timing repair at the slow and fast corners
-$(BUILD)/%/cts.odb: $(BUILD)/%/place.odb $$(SDC_$$*) $$(call block_tcl,$$*) $(LIB_TCL) \
-  $$(foreach corner,$$(CORNERS),$$(call LAYOUT_CORNER_LIBS_$$*,$$(corner)))
+$(BUILD)/%/cts.odb: $$(call sums,$(BUILD)/$$*/place.odb $$(SDC_$$*) $$(call block_tcl,$$*) $(LIB_TCL) \
+  $$(foreach corner,$$(CORNERS),$$(call LAYOUT_CORNER_LIBS_$$*,$$(corner))))
 	$(call level_env,$*) $(PNR_RUN) flow/lib/cts.tcl 2>&1 | tee $(@D)/logs/cts.log
 
 # Global and detailed routing, antenna repair and fill
-$(BUILD)/%/route.odb: $(BUILD)/%/cts.odb $$(call block_tcl,$$*) $(LIB_TCL)
+$(BUILD)/%/route.odb: $$(call sums,$(BUILD)/$$*/cts.odb $$(call block_tcl,$$*) $(LIB_TCL))
 	$(call level_env,$*) $(PNR_RUN) flow/lib/route.tcl 2>&1 | tee $(@D)/logs/route.log
 
 # Parasitics of the routed design, for the ECO stage
-$(BUILD)/%/route_slow.spef $(BUILD)/%/route_typ.spef $(BUILD)/%/route_fast.spef &: $(BUILD)/%/route.odb $(LIB_TCL)
+$(BUILD)/%/route_slow.spef $(BUILD)/%/route_typ.spef $(BUILD)/%/route_fast.spef &: \
+  $$(call sums,$(BUILD)/$$*/route.odb $(LIB_TCL))
 	$(call level_env,$*) FLOW_EXTRACT_STAGE=route $(PNR_RUN) flow/lib/extract.tcl 2>&1 | tee $(@D)/logs/extract_route.log
 
 # Last repairs on the routed design, which writes the final database
-$(BUILD)/%/final.odb: $(BUILD)/%/route.odb $(BUILD)/%/route_slow.spef flow/%/eco.tcl $$(call block_tcl,$$*) $(LIB_TCL)
+$(BUILD)/%/final.odb: $$(call sums,$(BUILD)/$$*/route.odb $(BUILD)/$$*/route_slow.spef $(BUILD)/$$*/route_fast.spef \
+  flow/$$*/eco.tcl $$(call block_tcl,$$*) $(LIB_TCL))
 	$(call level_env,$*) $(PNR_RUN) flow/lib/eco.tcl 2>&1 | tee $(@D)/logs/eco.log
 
 # Parasitics of the final design, one file for each corner
-$(BUILD)/%/final_slow.spef $(BUILD)/%/final_typ.spef $(BUILD)/%/final_fast.spef &: $(BUILD)/%/final.odb $(LIB_TCL)
+$(BUILD)/%/final_slow.spef $(BUILD)/%/final_typ.spef $(BUILD)/%/final_fast.spef &: \
+  $$(call sums,$(BUILD)/$$*/final.odb $(LIB_TCL))
 	$(call level_env,$*) FLOW_EXTRACT_STAGE=final $(PNR_RUN) flow/lib/extract.tcl 2>&1 | tee $(@D)/logs/extract_final.log
 
 # Constraints of the final design as the router read them
-$(BUILD)/%/final.sdc: $(BUILD)/%/final.odb
+$(BUILD)/%/final.sdc: $$(call sums,$(BUILD)/$$*/final.odb flow/lib/write_sdc.tcl)
 	$(call level_env,$*) $(PNR_RUN) flow/lib/write_sdc.tcl 2>&1 | tee $(@D)/logs/sdc.log
 
 # GDS: the final DEF merged with the layouts of the kit's cells, the SRAMs and
 # the partitions, by KLayout
-$(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/lib/merge_gds.py $$(MACRO_GDS_$$*)
+$(BUILD)/%/final.gds: $$(call sums,$(BUILD)/$$*/final.odb flow/lib/merge_gds.py $$(MACRO_GDS_$$*))
 	$(call level_env,$*) FLOW_GDS_CELLS="$(CELL_GDS) $(MACRO_GDS_$*)" FLOW_LAYER_TECH=$(LAYER_TECH) \
 	  FLOW_DEF=$(@D)/final.def FLOW_GDS=$@ \
 	  $(PYTHON_EXE) flow/lib/merge_gds.py 2>&1 | tee $(@D)/logs/gds.log
@@ -190,10 +215,11 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/lib/merge_gds.py $$(MACRO_GDS_$$
 # Partition views for the top level: the LEF abstract, and a timing view of
 # each corner, written in a session of its own so that no corner's delays
 # leak into another's view
-$(PARTITION_LEF): $(BUILD)/txa_order/final.odb $(LIB_TCL)
+$(PARTITION_LEF): $(call sums,$(BUILD)/txa_order/final.odb $(LIB_TCL))
 	$(call level_env,txa_order) $(PNR_RUN) flow/lib/abstract.tcl 2>&1 | tee $(BUILD)/txa_order/logs/abstract.log
 
-$(BUILD)/txa_order/txa_order_%.lib: $(BUILD)/txa_order/final.odb $(BUILD)/txa_order/final_%.spef $(SDC_txa_order) $(LIB_TCL)
+$(BUILD)/txa_order/txa_order_%.lib: $$(call sums,$(BUILD)/txa_order/final.odb $(BUILD)/txa_order/final_$$*.spef \
+  $(SDC_txa_order) $(LIB_TCL))
 	$(call level_env,txa_order) FLOW_VIEW_CORNER=$* $(PNR_RUN) flow/lib/timing_view.tcl 2>&1 | tee $(BUILD)/txa_order/logs/view_$*.log
 
 # Layout pictures, drawn by OpenROAD from the DEF
