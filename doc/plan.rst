@@ -519,15 +519,20 @@ must show no exception to any of them.
      - How it is measured
    * - Clock wiring from the root to the last buffer on Metal4 and Metal5
        only, pin access aside
-     - Clock nets get the layer range Metal4 to Metal5 for global and
-       detailed routing. The clock ports and the clock pin of the partition
-       are on Metal4 or Metal5.
+     - Every clock net from the root to the last buffers, the nets to the
+       partitions' clock pins included, is held to Metal4 and Metal5 for
+       global and detailed routing. The clock ports and the clock pin of the
+       partition are on Metal4 or Metal5. The routing and ECO stages stop
+       on any trunk wiring below Metal4 outside pin access.
      - The project's rule-compliance check reads the routed DEF of each level
        and follows each clock net from the root (a clock port, or the clock
        pin of the partition) to the inputs of the last buffers and clock
        gates. At the top, the nets to the partition clock pins count as well.
-       Wiring below Metal4 counts as pin access only inside the outline of
-       the cell whose pin it reaches, and any other is an exception.
+       Wiring below Metal4 counts as pin access inside the outline of a cell
+       on the net or within 1.44 um (three Metal4 pitches) of one of its
+       pins, and any other is an exception. The clock nets' non-default rule
+       needs the width and double spacing of a Metal4 wire free (1.14 um),
+       so the access via can land up to three tracks off the pin.
    * - One site (0.48 um) of padding on each side of each flop, clock gate
        and cell with five or more signal pins
      - Placement padding of one site left and right is set on those masters
@@ -547,10 +552,15 @@ must show no exception to any of them.
        partitions merged in, and counts the TopMetal1 shapes that overlap a
        corridor.
 
-The master list for padding holds the flops and clock gates, found by their
-clock pins, and the cells with five or more signal pins, counted in the cell
-LEF of the PDK without the supply pins. The check reports the count for each rule and level in the rule-compliance report,
-which is part of the hand-off.
+The rule's five or more pins are read as signal pins. Supply pins are not
+counted, because they are the cells' rails, joined by abutment with no pin
+access of their own, and because counting them would pad nearly every gate
+and make the named flops and clock gates redundant. The master list for
+padding therefore holds the flops and clock gates, found by their clock pins,
+and the cells with five or more signal pins in the cell LEF of the PDK. The
+rule-compliance report, which is part of the hand-off, gives the count of
+exceptions for each rule and level and lists the padded masters with their
+instance counts.
 
 Status
 ------

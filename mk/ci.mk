@@ -25,7 +25,7 @@ CI_STEPS := tool-versions \
   $(foreach level,$(LEVELS),$(foreach stage,$(FLOW_STAGES),$(stage)-$(level))) \
   $(foreach level,$(LEVELS),signoff-early-$(level)) \
   $(foreach level,$(LEVELS),check-floorplan-$(level) test-floorplan-cases-$(level)) \
-  $(foreach level,$(LEVELS),route-check-$(level)) route-check-bad-input \
+  $(foreach level,$(LEVELS),route-check-$(level)) route-check-bad-input clock-layers-bad-input \
   $(foreach level,$(LEVELS),signoff-layout-$(level)) \
   $(EQUIV_TARGET) equiv-bad-input scan-shift scan-shift-bad-input xcheck xcheck-bad-input
 
@@ -102,6 +102,14 @@ route-check-bad-input:
 	@if python3 scripts/check_route.py --level txa_order --reports $(BUILD)/route_check_bad_eco; then \
 	  echo "FAIL route-check-bad-input: the check passed a violation left by the ECO stage"; exit 1; \
 	else echo "PASS route-check-bad-input: the check rejected the ECO stage's violation"; fi
+
+# The flow's stop on clock trunk wiring below Metal4, which must reject a
+# Metal3 wire added to the partition's final database
+.PHONY: clock-layers-bad-input
+clock-layers-bad-input: $(BUILD)/txa_order/final.odb
+	@mkdir -p $(BUILD)/checks_layout
+	$(call level_env,txa_order) FLOW_BAD_INPUT_DIR=$(BUILD)/checks_layout/bad/clock_layers \
+	  $(PNR_RUN) scripts/clock_layers_bad_input.tcl 2>&1 | tee $(BUILD)/checks_layout/clock_layers_bad_input.log
 
 # The sign-off command's own checks on each level's final database: macros,
 # supply connections, open and shorted nets and the router's rules, slack in

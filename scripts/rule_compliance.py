@@ -18,9 +18,11 @@ TM1_PERIOD_UM = 13.12
 TM1_CORRIDOR_UM = 4.92
 
 # Wiring below Metal4 counts as pin access when it lies inside the outline
-# of a cell on the net, or within this distance of one of the net's pins.
-# Two Metal2 pitches cover the jog that the router makes off a pin edge.
-PIN_ACCESS_UM = 0.96
+# of a cell on the net, or within three Metal4 pitches of one of the net's
+# pins. The clock nets' non-default rule needs the width and double spacing
+# of a Metal4 wire free (1.14 um), so the router lands the access via up to
+# three tracks off the pin.
+PIN_ACCESS_UM = 1.44
 
 LISTED_ON_SCREEN = 10
 
@@ -187,8 +189,38 @@ def padded(master, clock_cells):
     return master.getName() in clock_cells or len(layout_db.signal_terms(master)) >= 5
 
 
+def padded_masters(block, clock_cells):
+    """Instance counts of the padded masters: clocked cells, then those
+    padded for five or more signal pins. Supply pins are not counted."""
+    clocked = {}
+    five_pin = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not padded(master, clock_cells):
+            continue
+        name = master.getName()
+        if name in clock_cells:
+            clocked[name] = clocked.get(name, 0) + 1
+        else:
+            five_pin[name] = five_pin.get(name, 0) + 1
+    return clocked, five_pin
+
+
 def check_padding(block, clock_cells, report, checks):
     site = dbu(block, SITE_UM)
+
+    # which masters are padded, and why
+    clocked, five_pin = padded_masters(block, clock_cells)
+    pins = {master.getName(): len(layout_db.signal_terms(master))
+            for master in (inst.getMaster() for inst in block.getInsts())}
+    lines = [f"{name}: {count} instances (flop, latch or clock gate)" for name, count in sorted(clocked.items())]
+    lines += [f"{name}: {count} instances ({pins[name]} signal pins)" for name, count in sorted(five_pin.items())]
+    report.listing("Padded cell masters (supply pins not counted)", lines)
+    layout_db.progress(f"padded masters: {len(clocked)} clocked ({sum(clocked.values())} instances), "
+                       f"{len(five_pin)} with five or more signal pins ({sum(five_pin.values())} instances)")
+    for name, count in sorted(five_pin.items()):
+        layout_db.progress(f"  five-pin master {name} ({pins[name]} signal pins): {count}")
+
     rows = {}
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -327,6 +359,7 @@ class Report:
         self.def_path = def_path
         self.counts = []
         self.sections = []
+        self.listings = []
 
     def section(self, title, exceptions):
         self.counts.append((title, str(len(exceptions))))
@@ -335,6 +368,9 @@ class Report:
             print(f"  {line}", flush=True)
         if len(exceptions) > LISTED_ON_SCREEN:
             print(f"  ... {len(exceptions) - LISTED_ON_SCREEN} more in the report", flush=True)
+
+    def listing(self, title, lines):
+        self.listings.append((title, lines))
 
     def skipped(self, title, reason):
         self.counts.append((title, f"not checked: {reason}"))
@@ -351,6 +387,10 @@ class Report:
             for title, exceptions in self.sections:
                 out.write(f"\n{title}: {len(exceptions)}\n")
                 for line in exceptions:
+                    out.write(f"  {line}\n")
+            for title, lines in self.listings:
+                out.write(f"\n{title}\n")
+                for line in lines:
                     out.write(f"  {line}\n")
 
 

@@ -82,25 +82,48 @@ proc flow_split_clock_loads {driver buffer_master limit} {
   return $added
 }
 
-# Return the clock nets from the roots to the last buffers: every net of a
-# clock network that drives anything besides register and SRAM clock pins,
-# such as a buffer, a clock gate, a partition's clock pin or the forwarded
-# clock's driver.
+# Return the clock nets from the roots to the last buffers: from each clock
+# port, every net that feeds a buffer, an inverter, a clock gate's clock pin
+# or a partition, followed through the buffers and gates. A partition's
+# timing view marks its clock port as a register clock, but the partition's
+# own tree lies behind it, so the net to it is trunk.
 proc flow_clock_trunk_nets {} {
+  set block [flow_block]
+  set partitions [flow_env FLOW_BLACKBOX]
+  set pending {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && $bterm ne "" && [$bterm getNet] ne "NULL"} {
+        lappend pending [$bterm getNet]
+      }
+    }
+  }
+  set seen {}
   set trunks {}
-  foreach net [[flow_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getName]]} {
       continue
     }
+    dict set seen [$net getName] 1
     set trunk 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
-      set pin [get_pins -quiet "[get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]"]
-      if {$pin eq "" || ![get_property $pin is_register_clock]} {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[lsearch -exact $partitions $master] >= 0} {
         set trunk 1
-        break
+      } elseif {[flow_is_repeater [$inst getMaster]] ||
+                ([string match sg13g2_*lgcp* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+        set trunk 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
       }
     }
     if {$trunk} {
@@ -109,3 +132,97 @@ proc flow_clock_trunk_nets {} {
   }
   return $trunks
 }
+
+# Return whether a master is a buffer, an inverter or a delay cell.
+proc flow_is_repeater {master} {
+  set signals 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      incr signals
+    }
+  }
+  return [expr {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]] && $signals == 2}]
+}
+
+# Stop the flow on clock trunk wiring below Metal4 outside pin access. Wiring
+# counts as pin access inside the outline of a cell on the net, or within the
+# given distance of one of its pins, as the rule-compliance report counts it.
+proc flow_check_clock_layers {nets lowest pin_access report} {
+  set block [flow_block]
+  set tech [[$block getDataBase] getTech]
+  set low [[$tech findLayer $lowest] getRoutingLevel]
+  set margin [flow_dbu $pin_access]
+  set exceptions {}
+  set shape_count 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    set allowed {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend allowed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set box [$iterm getBBox]
+      lappend allowed [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend allowed [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL" || $wire eq ""} {
+      continue
+    }
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        incr shape_count
+        set item [$shape cget -shape]
+        if {[$item isVia]} {
+          set via [$item getTechVia]
+          if {$via eq "NULL" || $via eq ""} {
+            set via [$item getVia]
+          }
+          set level [[$via getBottomLayer] getRoutingLevel]
+          set layer [[$via getBottomLayer] getName]-[[$via getTopLayer] getName]
+        } else {
+          set level [[$item getTechLayer] getRoutingLevel]
+          set layer [[$item getTechLayer] getName]
+        }
+        if {$level >= $low} {
+          continue
+        }
+        set box [list [$item xMin] [$item yMin] [$item xMax] [$item yMax]]
+        set inside 0
+        foreach outer $allowed {
+          lassign $outer x0 y0 x1 y1
+          if {[lindex $box 0] >= $x0 && [lindex $box 1] >= $y0 && [lindex $box 2] <= $x1 && [lindex $box 3] <= $y1} {
+            set inside 1
+            break
+          }
+        }
+        if {!$inside} {
+          lappend exceptions [format "%s: %s at (%.3f, %.3f) to (%.3f, %.3f)" $name $layer \
+            [flow_um [lindex $box 0]] [flow_um [lindex $box 1]] [flow_um [lindex $box 2]] [flow_um [lindex $box 3]]]
+        }
+      }
+    }
+  }
+  set out [open $report w]
+  puts $out "clock trunk wiring below $lowest outside pin access: [llength $exceptions] in [llength $nets] nets ($shape_count shapes)"
+  foreach line $exceptions {
+    puts $out "  $line"
+  }
+  close $out
+  puts "clock trunk wiring below $lowest outside pin access: [llength $exceptions] in [llength $nets] nets ($shape_count shapes)"
+  if {[llength $exceptions] > 0} {
+    foreach line [lrange $exceptions 0 9] {
+      puts "  $line"
+    }
+    error "clock trunk wiring below $lowest outside pin access, see $report"
+  }
+}
+

@@ -4,6 +4,7 @@ source flow/lib/common.tcl
 source flow/lib/padding.tcl
 source flow/lib/reports.tcl
 source flow/lib/antennas.tcl
+source flow/lib/clocks.tcl
 source flow/$flow_level/setup.tcl
 
 flow_step "reading the routed design and its parasitics"
@@ -11,6 +12,7 @@ flow_open_stage route {slow fast} 1
 source flow/$flow_level/clock.tcl
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}
 flow_set_padding
+flow_hook route_setup
 foreach corner {slow fast} file {route_slow.spef route_fast.spef} {
   read_spef -corner $corner $flow_build/$file
 }
@@ -63,6 +65,13 @@ if {$rerouted} {
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
+}
+
+# Stop on clock trunk wiring below Metal4, as after routing.
+if {[catch {flow_check_clock_layers [flow_clock_trunk_nets] Metal4 $clock_pin_access \
+  $flow_reports/final.clock_layers.rpt} message]} {
+  write_db $flow_build/final_clock_layers_failed.odb
+  error $message
 }
 
 flow_step "final reports"

@@ -54,6 +54,13 @@ flow_antenna_rounds $antenna_cell $antenna_margin $antenna_rounds $flow_reports/
   $flow_reports/route.antennas_routed.rpt
 flow_hook detailed_route
 
+# Stop on clock trunk wiring below Metal4, keeping the database to look at.
+if {[catch {flow_check_clock_layers [flow_clock_trunk_nets] Metal4 $clock_pin_access \
+  $flow_reports/route.clock_layers.rpt} message]} {
+  write_db $flow_build/route_clock_layers_failed.odb
+  error $message
+}
+
 # Plain fill only: the kit's decap cells break Metal1 spacing.
 flow_step "fill"
 filler_placement $fill_cells

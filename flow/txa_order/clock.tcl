@@ -25,3 +25,9 @@ set hold_margin 0.10
 # picosecond short once the changed nets were timed again.
 set eco_hold_margin 0.05
 set eco_setup_margin 0.03
+
+# Trunk wiring below Metal4 stops the flow unless it is pin access: within
+# three Metal4 pitches of a pin on its net. The clock rule's Metal4 wire
+# needs its width and double spacing free (1.14 um), so the router can land
+# the access via up to three tracks off the pin.
+set clock_pin_access 1.44
