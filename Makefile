@@ -14,6 +14,7 @@ include mk/ci.mk
 include tools/equiv.mk tools/checks_sim.mk
 include mk/checks_sim.mk
 include mk/checks_layout.mk
+include mk/pictures.mk
 
 .DEFAULT_GOAL := all
 
