@@ -236,6 +236,45 @@ Pin sides
 The order of the top-level pins along each edge is given in the integration
 notes, section Pins.
 
+Pictures
+~~~~~~~~
+
+The pictures below are generated files. ``make doc-pictures`` draws them
+from the DEFs of a finished build and copies them into ``doc/images``, and
+each one is stamped with the commit that it was drawn at (with ``-dirty``
+where the tree had changes). A floorplan picture is drawn from the placed DEF
+of its level, with the bands taken from the floorplan DEF and, at the top, the
+SRAMs of the partitions from the partition's placed DEF, because routing
+hides them. Pins are marked outside the edge in the colour of their group,
+and the legend gives each group's side and pin count. A routed picture is the
+final DEF drawn by OpenROAD without the supply nets. The pictures of commit
+cdbb340 were drawn from a build of commit 615c026, which has the same
+floorplan.
+
+.. figure:: images/berm_txa_floorplan.png
+   :width: 800px
+
+   Floorplan of the top level ``berm_txa``
+   (``make floorplan-picture-berm_txa``, commit cdbb340).
+
+.. figure:: images/txa_order_floorplan.png
+   :width: 800px
+
+   Floorplan of the partition ``txa_order``
+   (``make floorplan-picture-txa_order``, commit cdbb340).
+
+.. figure:: images/txa_order_routed.png
+   :width: 400px
+
+   Routed partition ``txa_order`` (``make routed-picture-txa_order``,
+   commit cdbb340).
+
+.. figure:: images/berm_txa_routed.png
+   :width: 800px
+
+   Routed top level ``berm_txa``, in which routing hides the SRAMs
+   (``make routed-picture-berm_txa``, commit cdbb340).
+
 Layers and power grid
 ---------------------
 

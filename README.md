@@ -10,12 +10,9 @@ AXI4-Lite with an interrupt. The block is built for IHP SG13G2 at 156.25 MHz
 as a top level (`berm_txa`) with four copies of a hardened order partition
 (`txa_order`), 21 SRAMs in all.
 
-![Routed top level](doc/images/berm_txa_final.png)
+![Floorplan of the top level](doc/images/berm_txa_floorplan.png)
 
-The routed top level (`make picture-berm_txa`, commit 5eb7917): the four
-order partitions in one row between the S band (streams, capture, error
-path, power accumulators and their read-out, received SRAMs) and the N band
-(register file, evaluator, curve RAM, pass-through).
+Floorplan of the top level (`make floorplan-picture-berm_txa`, commit cdbb340).
 
 ## Status
 
@@ -94,6 +91,7 @@ Other targets:
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order and rule-compliance report of each level in `build/handoff/` |
 | `make proofs` | The SymbiYosys proofs of the testbench's equivalent mutants |
 | `make picture-LEVEL` | Layout pictures of a level |
+| `make doc-pictures` | Floorplan and routed pictures of both levels, stamped with the commit, copied into `doc/images/` (one level: `make floorplan-picture-LEVEL`, `make routed-picture-LEVEL`) |
 
 The project needs these tools on the machine: the sign-off command
 `signoff`, the synthesis, place-and-route, simulation and equivalence tools
