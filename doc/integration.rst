@@ -1,108 +1,356 @@
 Berm-TXA integration notes
 ==========================
 
-Berm-TXA is delivered as one hard block, berm_txa, which contains the four
-order partitions and 21 SRAMs. You place it in the chip top as a macro. It
-brings its own power grid up to TopMetal2, its pins on its outline and a
-timing view for each corner, and your routing may cross it on the free
-TopMetal1 tracks.
+Berm-TXA is handed to the chip as one hard block, berm_txa. It contains the
+four order partitions (u_order1, u_order3, u_order5 and u_order7, each a
+hardened txa_order) and 21 SRAMs, and you place it in the chip top as a
+macro. The block brings a power grid up to the TopMetal2 supply pins and
+has its signal pins on the outline. Your routing can cross it only on
+the TopMetal1 tracks that it leaves free. The Berm-TXA interface stays the
+reference for the ports and registers.
+
+A figure below names the run that made it. "make signoff at 615c026" is the
+whole sign-off of both levels from a clean clone of that commit (run record
+"Whole sign-off of both levels"). "The build of 615c026" is the flow's clean
+build of the same commit, which has the present floorplan. Figures that rest
+on the abstract or timing views of the partition are marked as estimates.
+
+Placement in the chip
+---------------------
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Area
+     - Limit
+   * - berm_txa
+     - 2,728.96 x 1,754.00
+     - 4.79 mm2
+     - die area at most 4,800,000 um2
+   * - txa_order
+     - 656.00 x 1,149.40
+     - 0.754 mm2
+     - die area at most 760,000 um2
+
+The outlines are set in the floorplan settings of each level and held by the
+sign-off limits. The width of berm_txa is 208 periods of 13.12 um, the
+period of the free TopMetal1 tracks. The partitions stand in one row at
+y = 366.66 um, with their origins at x = 13.12, 695.36, 1,377.60 and
+2,059.84 um and channels of 26.24 um between them. The Berm-TXA physical
+plan, section Floorplan, derives these sizes. The standard cells of the
+block stay at least 2.88 um inside the outline on all four sides.
+
+Pin sides
+~~~~~~~~~
+
+The pin sides follow the data flow of the chip, and the port budgets assume
+a short wire to the neighbour on each side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Edge
+     - Ports
+     - Neighbour
+   * - South
+     - s_ref_*, s_rx_*
+     - The demodulator
+   * - West
+     - fe_clk, fe_rst_n, fe_in_data, fe_in_valid
+     - The front end
+   * - East
+     - fe_clk_out, fe_out_data, fe_out_valid
+     - The capture DMA
+   * - North
+     - core_clk, axi_clk, core_rst_n, axi_rst_n, s_axil_*, irq, scan_en,
+       test_mode, scan_in, scan_out
+     - The clock sources, the control bus and scan access
+
+Orientation
+~~~~~~~~~~~
+
+Place berm_txa in R0. The other orientations are not used, for the reasons
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Orientation
+     - Reason
+   * - R0
+     - Used. The pin sides match the data flow, and the free TopMetal1
+       tracks lie at x = 1.64 + 13.12 j um from the origin (j = 0 to 207).
+   * - MX
+     - The layout would allow it, because the SRAMs stay in R0 or MX and
+       the free tracks keep their offset. The streams would face north and
+       the control pins south, away from their neighbours.
+   * - MY, R180
+     - Every SRAM would turn to MY or R180, which the Berm-TXA physical
+       plan, section Partition layout, doesn't allow. The front-end bus
+       would enter east and leave west, and the free tracks would move to
+       x = 11.48 + 13.12 j um from the origin.
+   * - R90, R270, MXR90, MYR90
+     - TopMetal1 runs vertically and TopMetal2 horizontally in the PDK.
+       Turned by 90 degrees, the free tracks and the supply pins would run
+       across your tracks.
+
+Inside the block the TopMetal1 tracks lie at x = 1.64 + 3.28 i um from the
+origin, at the TopMetal1 pitch of the PDK. Place the origin so that
+x = 1.64 um of the block falls on one of your TopMetal1 tracks. With your
+tracks at the same pitch and offset from the chip origin, any multiple of
+3.28 um does this. If you reserve tracks at the period of 13.12 um in the
+chip as well, also put the origin on a multiple of 13.12 um from them, and
+the free tracks of the block then continue yours.
 
 Hand-off views
 --------------
 
-The Makefile builds these views for both levels from a clean checkout of the
-project. You need only those of berm_txa. The views of txa_order are used to
-build the top and are listed for completeness.
+``make handoff`` builds the views of both levels from their final layouts
+and copies them to ``build/handoff/LEVEL/``. For the chip you need those of
+berm_txa. You need the netlist and SPEF files of txa_order as well when you
+time or simulate the block flat.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 41 41
+   :widths: 32 46 22
 
-   * - View
-     - berm_txa
-     - txa_order
-   * - GDS
-     - Full layout, with the partitions and the SRAMs merged in
-     - The partition alone, SRAMs merged in
-   * - LEF
-     - Outline, pins, obstructions on Metal1 to TopMetal2, with the free
-       TopMetal1 corridors left open
-     - Outline, pins and obstructions, used by the top
-   * - Liberty
-     - slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, from the final
-       layout with extracted parasitics
-     - The same three corners
-   * - Netlist
-     - Routed Verilog, with the partitions as instances of txa_order
-     - Routed Verilog
-   * - SPEF
-     - One for each corner: maximum RC for slow, nominal for typical,
-       minimum RC for fast
-     - The same
-   * - SDC
-     - Functional mode and scan-shift mode
-     - Functional mode and scan-shift mode
-   * - Rule-compliance report
-     - Exceptions to the three manufacturability rules, which must be zero
-     - The same, for the partition
+   * - File
+     - Content
+     - Made by
+   * - berm_txa.gds
+     - The whole layout, with the partitions, the SRAMs and the standard
+       cells merged in
+     - KLayout (``flow/lib/merge_gds.py``)
+   * - berm_txa.lef
+     - Abstract with the outline, pins and obstructions, the free TopMetal1
+       corridors open and the TopMetal2 supply pins
+     - the router
+   * - berm_txa_slow.lib, berm_txa_typ.lib, berm_txa_fast.lib
+     - Timing views at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C,
+       functional mode
+     - the router
+   * - berm_txa.v
+     - Final netlist, with the partitions as instances of txa_order and the
+       SRAMs as macros
+     - the router
+   * - berm_txa_slow.spef, berm_txa_typ.spef, berm_txa_fast.spef
+     - Parasitics of the final layout at each corner
+     - the router
+   * - berm_txa.func.sdc, berm_txa.shift.sdc
+     - Constraints of each mode, as the block was closed against them
+     - copies of ``constraints/``
+   * - berm_txa.sdc
+     - Functional constraints as read on the final layout, with the mean
+       clock arrival written out as the clock pin of a port register
+     - the router
+   * - berm_txa.pins
+     - Pin order
+     - ``scripts/pin_order.py``
+   * - berm_txa.rule_compliance.rpt
+     - Exceptions to the three manufacturability rules
+     - ``scripts/rule_compliance.py``
 
-Each corner's Liberty view is written in a session with that corner alone,
-from the functional constraints without their driving-cell lines, so that no
-corner takes another's clock-to-output times.
+The two scripts run in OpenROAD's Python, and the layout pictures
+(``make picture-berm_txa``) are drawn by OpenROAD. The tools behind
+synthesis and the router, and the step that each one runs, are listed in
+``tools/README.rst``.
 
-Outline
--------
+Each timing view is written in a session that holds the libraries of one
+corner alone, from the functional constraints without their driving cells
+(``flow/lib/timing_view.tcl``). At the fast corner the SRAM views are the
+1.32 V, -55 C ones of the PDK, which has none at -40 C. The views hold no
+power data and no scan-shift mode. For shift timing, use
+berm_txa.shift.sdc.
 
-The outline is about 2,833.92 x 1,780 um (5.04 mm2) until the first synthesis
-fixes it. Its width is a whole number of 13.12 um periods, the step of the
-free TopMetal1 tracks.
+The SPEF files come from one extraction at nominal RC with the rules of the
+PDK. The slow and fast files scale its capacitance by 1.12 and 0.88, and
+the resistance stays nominal at every corner.
+
+The mode files berm_txa.func.sdc and berm_txa.shift.sdc take the mean clock
+arrival at the port registers from the SDC procedures of the sign-off
+command. They can therefore be read only where that command is installed.
+berm_txa.sdc holds the same functional delays with those references written
+out.
+
+The GDS holds filler cells in the rows but no metal fill.
+
+``make handoff`` stops at a level whose compliance report shows an
+exception, and ``make -k handoff`` then builds the rest. At 615c026 the
+report of the top shows three (section Manufacturability rules).
 
 Pins
 ----
 
-Bus bits run in ascending order from west to east on the north and south
-edges, and from south to north on the west and east edges. The LEF gives the
-place and layer of each pin.
+The pin order file, ``build/handoff/berm_txa/berm_txa.pins``, is the
+reference for the pin places. It has one line for each signal pin, with the
+port, its direction, edge and layer and the x and y of the centre of the
+pin in um from the lower left corner, sorted by edge and along the edge.
+The supply pins are in the LEF abstract. The clock of each port is given in
+the Berm-TXA interface, section Ports of berm_txa. You regenerate the file
+from the final layout with
+
+::
+
+    make build/handoff/berm_txa/berm_txa.pins
+
+which runs ``scripts/pin_order.py`` on the final DEF. ``make handoff`` does
+the same for both levels.
+
+The table gives the order in the build of 615c026. Bus bits run in
+ascending order, from west to east on the north and south edges and from
+south to north on the west and east edges. Pins are 0.2 um wide at a pitch
+of 0.96 um on the north and south edges and 0.84 um on the west and east
+edges.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 10 10 22 58
 
    * - Edge
-     - Pins in order
-   * - North, west to east
-     - scan_in and scan_out bits 0 to 11 (toward u_order1 and u_order3),
-       the AXI4-Lite write address, write data and write response channels,
-       axi_clk, axi_rst_n, core_clk at the centre of the edge, core_rst_n,
-       the read address and read data channels, irq, scan_en, test_mode,
-       scan_in and scan_out bits 24 to 35, then bits 12 to 23 (toward
-       u_order5 and u_order7)
-   * - South, west to east
-     - s_ref_tdata, s_ref_tlast, s_ref_tvalid, s_ref_tready, then the same
-       four for s_rx, the group centred on the edge
-   * - West, south to north
-     - fe_in_data bits 0 to 63, fe_in_valid, fe_clk, fe_rst_n, fe_in_data
-       bits 64 to 127, within the height of the N band
-   * - East, south to north
-     - fe_out_data bits 0 to 63, fe_out_valid, fe_clk_out, fe_out_data bits
-       64 to 127, within the height of the N band
+     - Layer
+     - Span (um)
+     - Ports in order
+   * - North
+     - Metal4
+     - x = 1,232.64 to 1,414.08
+     - test_mode, scan_en, s_axil_wvalid, s_axil_wready, s_axil_rvalid,
+       s_axil_rresp, s_axil_rready, s_axil_bvalid, s_axil_bresp, scan_in,
+       scan_out, s_axil_araddr, s_axil_awaddr, s_axil_rdata (core_clk
+       between bits 24 and 25), s_axil_wdata, s_axil_wstrb, s_axil_bready,
+       s_axil_awvalid, s_axil_awready, s_axil_arvalid, s_axil_arready, irq,
+       core_rst_n, axi_rst_n, axi_clk
+   * - South
+     - Metal4
+     - x = 1,331.52 to 1,397.76
+     - s_ref_tlast, s_ref_tready, s_ref_tvalid, s_ref_tdata, s_rx_tdata,
+       s_rx_tlast, s_rx_tready, s_rx_tvalid
+   * - West
+     - Metal3
+     - y = 1,526.70 to 1,635.90
+     - fe_in_data, fe_rst_n, fe_in_valid, fe_clk
+   * - East
+     - Metal3
+     - y = 1,526.70 to 1,635.06
+     - fe_out_data, fe_clk_out, fe_out_valid
 
-fe_clk_out sits in the middle of its bus, which keeps its skew to the data
-bits small. The clock pins are on Metal4 (north edge) and Metal5 (west and
-east edges), the layers that the clock wiring rule allows. If your clock
-wiring follows the same rule, it can reach the pins without leaving those
-layers.
+core_clk stands at the centre of the north edge, at x = 1,364.64 um. The
+west and east pins lie within the height of the N band, above the
+partitions. core_clk and axi_clk are on Metal4, and
+fe_clk and fe_clk_out on Metal3 like the rest of their edges. A clock wire
+on Metal4 or Metal5 reaches fe_clk or fe_clk_out through a via at the pin,
+so keep its Metal3 part to the pin itself.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 10 60
+
+   * - Port
+     - Frequency
+     - Period
+     - What you supply
+   * - core_clk
+     - 156.25 MHz
+     - 6.4 ns
+     - The main clock
+   * - axi_clk
+     - 78.125 MHz
+     - 12.8 ns
+     - Derived from the source of core_clk at half rate, each rising edge
+       aligned at the ports with a rising edge of core_clk
+   * - fe_clk
+     - 125 MHz
+     - 8.0 ns
+     - Any phase. It is asynchronous to the other two, and no data crosses
+       between them.
+   * - fe_clk_out
+     - 125 MHz
+     - 8.0 ns
+     - An output. fe_clk leaves through one buffer at the east edge with
+       fe_out_data and fe_out_valid, and you capture the bus on it.
+
+The transfers between axi_clk and core_clk happen inside the block, as
+synchronous paths that are timed with the two edges aligned at the ports.
+They don't appear in the timing views, and your timing can't see them. You
+must therefore derive both clocks from one source and balance their trees up
+to the ports. Any skew between the two ports comes off the margins of the
+bridge between them, which flat timing across the hierarchy at 428db81 gave
+as +0.580 ns setup and +0.320 ns hold (run record "Whole sign-off of both
+levels"). The same check passed in make signoff at 615c026, but its bridge
+figures were not recorded, and 5eb7917 changed the axi_clk tree in between.
+
+Inside the block, 3% of each period (setup) and 50 ps (hold) are reserved as
+clock uncertainty. In scan shift every clock port runs at 25 MHz (40 ns),
+and the shift constraints time all of them as one clock.
+
+Resets
+------
+
+The three resets are asynchronous inputs, active low. Each is synchronized
+in its domain on assertion and on release by two flops. A reset therefore
+acts only while its clock runs, and you must keep the clocks running for its
+whole length. Any reset may be asserted alone and in any order. The minimum
+lengths and what each reset does alone are specified in the Berm-TXA
+specification, section Resets, and summarized below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 16 50
+
+   * - Reset
+     - Minimum low time
+     - Clocks that must run
+     - Asserted alone
+   * - core_rst_n
+     - 8 core_clk cycles (4 axi_clk cycles)
+     - core_clk and axi_clk
+     - Stops capture and the fit and clears the core domain. Both tready
+       outputs go low. A pending access to a core register ends with
+       SLVERR, and new ones wait until the reset ends. The configuration
+       registers keep their values.
+   * - axi_rst_n
+     - 4 axi_clk cycles
+     - axi_clk
+     - Clears the AXI slave, the configuration registers and the interrupt
+       state. An access in flight gets no response. The core finishes its
+       pass and then stops capture.
+   * - fe_rst_n
+     - 4 fe_clk cycles
+     - fe_clk
+     - Clears both pass-through stages and fe_out_valid
+
+The cycle-by-cycle behaviour of an access that a core reset catches is
+specified in the Berm-TXA interface, section Requests that meet. Each reset
+is bounded to one period of its clock from the port to the first flop of its
+synchronizer (6.4, 12.8 and 8.0 ns), with no hold check. With test_mode high
+the synchronizers are bypassed, and the reset ports drive the reset pins of
+the flops directly.
 
 Port timing
 -----------
 
-A budget is the delay allowed outside the block, counted from the mean clock
-arrival at its port registers. Each port is timed with an sg13g2_buf_4
-driving it and a load of 10 fF. For your own timing, the Liberty views give
-the real pin capacitances and output drive.
+A budget is the delay allowed outside the block. It counts from the mean
+clock arrival at the port registers inside the block, not from the clock
+port. An input must settle at its port within the input budget after the
+clock edge, and an output leaves the output budget for your wire and the
+setup of your register before the next edge. The minimum delays are all
+0 ns. An input must not change before the clock edge at the port registers,
+and the hold of your registers must be met by outputs that change no
+earlier than that edge. These are the budgets of
+``constraints/berm_txa.func.sdc`` and ``constraints/berm_txa.shift.sdc``.
 
 .. list-table::
    :header-rows: 1
+   :widths: 36 22 21 21
 
    * - Ports
      - Clock
@@ -121,121 +369,52 @@ the real pin capacitances and output drive.
      - 4.0 ns
      -
    * - fe_out_data, fe_out_valid
-     - fe_clk_out
+     - fe_clk_out at its port
      -
      - 4.0 ns
-   * - scan_in, scan_out (shift mode)
-     - the clock of each chain, at 40 ns
-     - 10 ns
-     - 10 ns
-
-Clocks
-------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 24 60
-
-   * - Port
-     - Frequency
-     - What the chip top must supply
-   * - core_clk
-     - 156.25 MHz (6.4 ns)
-     - The same source as axi_clk
-   * - axi_clk
-     - 78.125 MHz (12.8 ns)
-     - Each rising edge aligned at the ports with a rising edge of core_clk
-   * - fe_clk
-     - 125 MHz (8.0 ns)
-     - Any phase. No data crosses between fe_clk and the other clocks.
-   * - fe_clk_out
-     - 125 MHz (output)
-     - fe_clk forwarded with the bus. Capture fe_out_data on it.
-
-In scan-shift mode, core_clk, axi_clk and fe_clk run at 25 MHz (40 ns).
-
-The transfers between axi_clk and core_clk happen inside the block and are
-timed as synchronous paths, with the edges aligned at the ports. They don't
-appear in the Liberty views, so your timing can't see them. You must
-therefore derive both clocks from one source and balance their trees up to
-the ports. The skew that the bridge can absorb is the smaller of its setup
-and hold slacks in the sign-off run of the block, which is stated with the
-hand-off views. Inside the block, 3% of each period (setup) and 50 ps (hold)
-are reserved as clock uncertainty.
-
-Resets
-------
-
-The three resets are asynchronous inputs, active low, and each is
-synchronized inside the block on assertion and on release. A reset therefore
-acts only while its clock runs, and you must keep the clocks running for its
-whole length. Any reset may be asserted alone and in any order. What each
-does alone is stated in the Berm-TXA specification, section Resets, which
-also gives the minimum lengths below.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Reset
-     - Minimum low time
-     - Clocks that must run
-   * - core_rst_n
-     - 8 core_clk cycles (4 axi_clk cycles)
-     - core_clk and axi_clk
-   * - axi_rst_n
-     - 4 axi_clk cycles
+   * - scan_in, scan_out bits 0 to 36 (functional mode)
+     - core_clk
+     - 2.6 ns
+     - 2.6 ns
+   * - scan_in, scan_out bit 37 (functional mode)
      - axi_clk
-   * - fe_rst_n
-     - 4 fe_clk cycles
+     - 2.6 ns
+     - 2.6 ns
+   * - scan_in, scan_out bit 38 (functional mode)
      - fe_clk
+     - 2.6 ns
+     - 2.6 ns
+   * - Every port (scan shift)
+     - its clock at 40 ns
+     - 10 ns
+     - 10 ns
 
-In scan (test_mode high) the synchronizers are bypassed and the reset ports
-drive the flops directly.
+The output budget of the pass-through bus counts from fe_clk_out as it
+leaves its port, because the clock and the bus leave together. The
+constraints of the block drive each input with an sg13g2_buf_4 and load
+each output with 10 fF. The timing views are written without the driving
+cell and give the pin capacitances and the output drive, and you time the
+chip side with them.
 
 Streams
 -------
 
-Both streams come from the adjacent demodulator. It must mark the last beat
-of each frame with tlast on both streams, and the beats of one frame must
-reach the two ports no more than 16 core_clk cycles apart (the maximum stream
-skew in the Berm-TXA specification, section Realignment). Each stream has its
-own tready. It is low during a core reset and whenever the skid buffer of
-that stream (4 beats) is full, which happens when the stream runs ahead of
-the other one, and while it waits for the other during realignment. The block
-doesn't hold off the streams while the fit is busy, and pairs that arrive
-then are taken and counted as dropped.
+The demodulator must mark the last beat of each frame with tlast on both
+streams. A frame must be at least 64 beats long, and the beats of one frame
+must reach the two ports within 15 cycles of each other (Berm-TXA
+interface, section Streams, and Berm-TXA specification, section
+Realignment). Each stream has a tready of its own. It is low during a core
+reset and while the skid buffer of the stream (4 beats) is full. Within a
+skew of 4 beats neither stream is throttled. The block doesn't hold off the
+streams while the fit is busy, and pairs that arrive then are taken and
+counted as dropped.
 
-Power
------
+Scan and test
+-------------
 
-The block has one supply, VDD, with ground VSS, at 1.20 V nominal (1.08 V at
-the slow corner and 1.32 V at the fast corner). The SRAM array supplies are
-joined to VDD inside the block. The supply pins are the horizontal TopMetal2
-straps of the top, which end at the west and east edges of the outline.
-Connect your grid to them in TopMetal2. Note that the rule TM2.bR applies to
-your lines beside them. A TopMetal2 line wider than 5 um keeps 5 um from a
-line that runs beside it for more than 50 um.
-
-The block spends the whole 3% static IR drop per rail itself, 2.0% inside a
-partition and 1.0% in the top, measured from its TopMetal2 pins at the
-typical corner with the power of the sustained workload. The drop in your grid
-up to those pins is outside that budget. The power figure comes from the
-sign-off run and is stated with the hand-off views.
-
-TopMetal1 tracks for chip routing
----------------------------------
-
-One TopMetal1 track in four is left free over the whole outline for your
-routing. The free tracks are vertical, at x = 1.64 + 13.12 j um from the
-block origin (j = 0 to 215). Each has a corridor of 4.92 um with no TopMetal1
-shape of the block, room for a wire of the minimum width of 1.64 um with the
-minimum space of 1.64 um on both sides. Place the block with its origin on
-your TopMetal1 track grid, at a multiple of 3.28 um in x from the grid
-origin, and the free tracks fall on your tracks. The LEF obstructs the rest
-of TopMetal1 and all of TopMetal2 apart from the supply pins.
-
-Scan
-----
+The block has 39 scan chains. Each lies within one clock domain, and no
+lockup latch is needed. The lengths are those of the scan stitching in the
+build of 615c026.
 
 .. list-table::
    :header-rows: 1
@@ -243,40 +422,185 @@ Scan
    * - scan_in and scan_out bits
      - Chains in
      - Shift clock
+     - Flops a chain
    * - 0 to 5
      - u_order1
      - core_clk
+     - 312 or 313
    * - 6 to 11
      - u_order3
      - core_clk
+     - 312 or 313
    * - 12 to 17
      - u_order5
      - core_clk
+     - 312 or 313
    * - 18 to 23
      - u_order7
      - core_clk
+     - 312 or 313
    * - 24 to 36
      - the top
      - core_clk
+     - 354, and 355 on bit 36
    * - 37
      - the top
      - axi_clk
+     - 145
    * - 38
      - the top
      - fe_clk
+     - 260
 
-Each chain holds at most 400 flops and lies in one clock domain, and it
-shifts on the clock port of that domain. The length of each chain comes from
-scan stitching and is stated with the hand-off views.
+To shift, set test_mode and scan_en high, hold the three resets high and
+run the clock ports at 25 MHz from one source. scan_en opens all clock
+gates through their test enables, and test_mode bypasses the reset
+synchronizers. In functional mode hold scan_en and test_mode low, as the
+functional constraints do. The scan shift simulation passed through every
+chain in make signoff at 615c026.
 
-For shift, set test_mode and scan_en high, hold the three resets high, and
-run the clock ports at 25 MHz. scan_en opens all clock gates, and test_mode
-bypasses the reset synchronizers. In functional mode, hold scan_en and
-test_mode low.
+The SRAMs have no test pins at the ports of the block. Inside their
+wrappers the BIST port (A_BIST_EN, A_BIST_CLK and the other A_BIST_* pins)
+is tied to 0, A_DLY is tied to 1 and the bit mask A_BM to all ones. The
+SRAMs are not on the scan chains, and a memory test of the chip can't reach
+them through these pins.
 
-Status
-------
+Power
+-----
 
-None of these views has been built yet, and the figures above that depend on
-the layout (outline, pin places, chain lengths, power and the skew the
-bridge can absorb) are the plan's estimates or are still to come.
+Supply pins
+~~~~~~~~~~~
+
+The block has one supply, VDD, with ground VSS, at 1.20 V nominal (1.08 V at
+the slow corner and 1.32 V at the fast corner). The supplies of the SRAMs,
+their array supply included, are joined to VDD and VSS inside the block.
+
+The supply pins are the horizontal TopMetal2 straps of the block. Each is
+4 um wide and runs across the whole width, and the whole strap is a pin. In
+the build of 615c026 the VDD straps are centred at y = 15.78 + 48 k um
+(k = 0 to 36) and the VSS straps at y = 39.78 + 48 k um (k = 0 to 35).
+Connect your grid to them in TopMetal2 at the west and east edges. Apart
+from the pins, the LEF obstructs TopMetal2 over the block.
+
+The PDK rule TM2.bR holds at the boundary as well. A TopMetal2 line wider
+than 5 um keeps 5 um from any line that runs beside it for more than 50 um.
+The straps of the block are 4 um wide, and the rule binds only where your
+line is the wide one. The outermost straps lie 8.22 um inside the north edge
+and 13.78 um inside the south edge. A wide line of yours that runs along one
+of these edges outside the outline therefore keeps the 5 um. The TopMetal2
+of the block showed no exception to the rule in make signoff at 615c026.
+
+IR drop
+~~~~~~~
+
+The drops of the two levels add, and the limits share the 3% per rail
+between them. Both are static drops at the typical corner with the power of
+the sustained workload, measured by the sign-off command from the level's
+own supply pins with ideal supplies there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of the 3% per rail
+     - Measured from
+     - Worst rail, make signoff at 615c026
+   * - txa_order
+     - 2.0% (24 mV)
+     - its TopMetal1 pins
+     - 0.040%
+   * - berm_txa
+     - 1.0% (12 mV)
+     - its TopMetal2 pins, down to its cells and the partition pins
+     - 0.057% (estimate)
+   * - Both
+     - 3.0%
+     -
+     - 0.097% at most
+
+The figure of the top is an estimate, because its analysis reads the
+partitions through their abstract and counts their power through their
+timing views. The limits give the block the whole 3% per rail from its
+TopMetal2 pins and leave nothing of it for your grid. The drop in your grid
+up to those pins is therefore outside the budget of the block, and you must
+take it from that of the chip. If you hold the chip to 3% from its supply
+to the cells, the block as measured at 615c026 leaves about 2.9% for your
+grid. That margin rests on the measured figures and not on the limits.
+
+In the same run, the sign-off command gave 32.5 mW for one partition and
+187 mW for the top, in the sustained workload at the typical corner. The
+figure of the top counts the partitions through their timing views and is
+an estimate.
+
+TopMetal1 tracks for chip routing
+---------------------------------
+
+One TopMetal1 track in four is left free over the whole outline for your
+routing. The free tracks are vertical, at x = 1.64 + 13.12 j um from the
+origin of the block (j = 0 to 207), and run its full height. Each has a
+corridor of 4.92 um with no TopMetal1 shape of the block, which holds one
+wire of the minimum width of 1.64 um with the minimum space of 1.64 um on
+both sides. The LEF obstructs the rest of TopMetal1.
+
+Route over the block with wires of the minimum width, centred on the free
+tracks. A wire there runs straight across between the north and south
+edges, because the layers below and TopMetal2 are obstructed and no via can
+land. The rule-compliance report showed no TopMetal1 shape in a corridor at
+either level in make signoff at 615c026.
+
+Manufacturability rules
+-----------------------
+
+The block holds the three manufacturability rules inside its outline, and
+the chip must not break them over it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Rule
+     - In the block
+     - What you keep over the block
+   * - Clock wiring from the root to the last buffer on Metal4 and Metal5
+       only, pin access aside
+     - Clock nets from the roots to the last buffers are routed on Metal4
+       and Metal5. At 615c026 the partition shows no exception and the top
+       three (below).
+     - Route no clock net across the block. The free tracks are on
+       TopMetal1, and Metal4 and Metal5 are obstructed. Reach the clock
+       pins from Metal4 or Metal5.
+   * - One site (0.48 um) of padding on each side of every flop, clock
+       gate and cell with five or more signal pins
+     - Placement keeps the padding, and filler cells may stand in it. No
+       exception at either level at 615c026.
+     - Place no cell inside the outline. The cells of the block stay
+       2.88 um or more inside it, which keeps your cells outside it more
+       than one site away from them.
+   * - One TopMetal1 track in four, over the whole outline, free for chip
+       routing
+     - TopMetal1 straps are at most 8.20 um wide and stand between the
+       corridors. No exception at either level at 615c026.
+     - Put TopMetal1 over the block only on the free tracks, as above, and
+       keep metal fill out of the corridors.
+
+Supply pins are not counted among the five signal pins, because they are
+the cells' rails, joined by abutment, with no pin access of their own.
+
+In make signoff at 615c026 the report of the top shows 3 exceptions to the
+clock wiring rule, all on the core_clk leaf net clknet_leaf_1_core_clk. It
+jogs 2.7 um on Metal3 at x = 977.7 to 980.4 um, y = 365.0 um, beside the
+south edge of u_order3 and outside pin access. The exceptions stand in the
+pending list of the sign-off configuration until they are mended.
+
+Checks over the merged layout
+-----------------------------
+
+The DRC of make signoff at 615c026 doesn't cover the merged GDS as a whole.
+The run of the top reads the signed-off partition as a black box, and that
+of the partition reads the SRAMs as black boxes and did not check density
+(run record "Partition sign-off"). The first whole sign-off of the top, on
+an earlier layout, read the partitions merged in and showed 8,192
+``metal1_pin_Offgrid`` markers, all inside the cell RM_IHPSG13_1P_BLDRV of
+the PDK's SRAM, in the SRAMs of the partitions (run record "Top level
+through clock tree, routing and GDS"). Expect them in a DRC of the chip that
+opens the SRAMs.
