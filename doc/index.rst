@@ -26,3 +26,6 @@ linear MER and nonlinear distortion.
        that the chip top provides, and scan
    * - `Berm-TXA design review <design_review.html>`__
      - The review findings, their fixes and the runs that cover them
+   * - `Berm-TXA release notes <release_notes.html>`__
+     - What release 1.0 contains, its sign-off figures and the misses that
+       stand

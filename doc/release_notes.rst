@@ -1,0 +1,185 @@
+Berm-TXA release notes
+======================
+
+Release 1.0
+-----------
+
+Release 1.0 hands Berm-TXA to chip integration as the hard block berm_txa.
+The block contains four hardened copies of the order partition txa_order
+(u_order1, u_order3, u_order5 and u_order7) and 21 SRAMs, 16 of them in the
+partitions. It is built for IHP SG13G2 at 156.25 MHz with TAPS set to 3,
+the value that the first synthesis chose (run record "First synthesis and
+the choice of TAPS").
+
+**Release 1.0 is not signed off.** The design is signed off only when one
+run of ``make signoff`` gives SIGNOFF PASS at both levels and all the
+checks of the project pass. The last recorded run, at commit 615c026, gave
+SIGNOFF PASS at both levels, but two checks of the project failed (section
+Misses and open items).
+
+Contents
+~~~~~~~~
+
+The repository holds the RTL and its testbench with the reference model,
+the constraints of both modes, the flow scripts of both levels, the sign-off
+configurations with their limits, the checks of the project, the run records
+and these documents:
+
+- Berm-TXA specification
+- Berm-TXA interface, the reference for the ports and registers
+- Berm-TXA physical plan
+- Berm-TXA design review
+- Berm-TXA integration notes
+
+The views are built from a clean checkout and are not committed.
+``make handoff`` writes, for each level, the GDS, the LEF abstract, the
+timing views at the slow, typical and fast corners, the final netlist, the
+SPEF of each corner, the constraints of each mode, the pin order and the
+rule-compliance report into ``build/handoff/LEVEL/``. The Berm-TXA
+integration notes, section Hand-off views, describe each file and which
+tool makes it.
+
+Figures
+~~~~~~~
+
+The figures come from ``make signoff`` on a clean clone of commit 615c026
+(run record "Whole sign-off of both levels"), unless a row names another
+run. Figures of the top that rest on the abstract or timing views of the
+partition are marked as estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 28 22
+
+   * - Figure
+     - txa_order
+     - berm_txa
+     - Limit
+   * - Sign-off command
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS
+   * - Worst setup slack, slow corner, functional mode
+     - +0.187 ns
+     - +0.313 ns (estimate)
+     - at least 0
+   * - Worst hold slack
+     - +0.103 ns
+     - +0.098 ns (estimate)
+     - at least 0
+   * - Flat timing across the hierarchy, at 428db81
+     -
+     - setup +0.192 ns, hold +0.089 ns, bridge from axi_clk to core_clk
+       +0.580 ns setup and +0.320 ns hold
+     - at least 0
+   * - Outline
+     - 656.00 x 1,149.40 um, 754,006 um2
+     - 2,728.96 x 1,754.00 um, 4.79 mm2
+     - 760,000 um2 and 4,800,000 um2
+   * - Synthesized cells
+     - 20,402
+     - 47,057, the sign-off count of the top level
+     - 54,000 and 56,000
+   * - fit_cycles, sustained workload
+     -
+     - 1,035
+     - at most 1,040
+   * - Static IR drop, worst rail
+     - 0.040%
+     - 0.057% (estimate)
+     - 2.0% and 1.0%
+   * - DC electromigration, highest share of the limit in the LEF
+     - 14.5%
+     - 17.9%
+     - 100%
+   * - Power, sustained workload, typical corner
+     - 32.5 mW
+     - 187 mW (estimate)
+     - none
+   * - Coverage, lines and branches
+     - 100%, 98.5%
+     - 99.7%, 98.9%
+     - 90%
+   * - Mutants caught, all and control
+     - 29 of 30, 19 of 20
+     - 28 of 30, 17 of 20
+     - 85%, 70%
+   * - Rule compliance, exceptions to clock wiring, padding and free
+       TopMetal1 tracks
+     - 0, 0, 0
+     - 3, 0, 0
+     - 0
+   * - TopMetal2 spacing (TM2.bR)
+     -
+     - 0 exceptions
+     - 0
+   * - Scan chains, as stitched in the flow's build of 615c026
+     - 6, longest 313 flops
+     - 39 at the ports, longest 355 flops
+     - at most 400 flops
+
+In the same run, equivalence was proved at both levels, and the floorplan
+and scan targets, electromigration, TopMetal2 spacing, flat timing, the
+scan shift simulation and the four-state check passed. The flat-timing
+figures in the table are those of the run at 428db81, because the run at
+615c026 did not record them.
+
+Misses and open items
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Item
+     - Figure and reason
+     - State
+   * - Clock-wiring rule at the top
+     - 3 exceptions on the core_clk leaf net clknet_leaf_1_core_clk, which
+       jogs 2.7 um on Metal3 beside the south edge of u_order3. The 428db81
+       layout had none. The buffers that 5eb7917 added under axi_clk's
+       delay chain moved this route.
+     - Open, listed in the pending list of the sign-off configuration.
+       ``make handoff`` stops at the compliance report of the top until it
+       is mended.
+   * - Clock figures
+     - The check ran no corner in the run at 615c026, because
+       ``make signoff`` passed it an empty corner list. Run by hand on the
+       same layout at the slow, typical and fast corners in both modes, it
+       passed at both levels.
+     - ``make signoff`` mended in f057c26, where the check fails without a
+       corner. Not yet seen to pass in a whole run.
+   * - Three mutants of the top survive
+     - The inverted clock at the error-operand gate of one tap in u_order1,
+       and the read enable of the upper SRAM of bank 1 inverted in u_order3
+       and forced on in u_order5. The reasons why the ports don't show them
+       rest on reading the RTL (Berm-TXA testbench, section Surviving
+       mutants).
+     - Open. No proof or test shows them yet.
+   * - Top-level figures that rest on the views of the partition
+     - Setup and hold slack, IR drop and power of the top, marked as
+       estimates in the table.
+     - Flat timing checks the slack with the netlists and parasitics of
+       the partitions. The IR drop and power stay estimates.
+
+What sign-off doesn't cover
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The DRC of the top reads the signed-off partition as a black box, and
+  that of the partition reads the SRAMs as black boxes and did not check
+  density (run record "Partition sign-off"). An earlier run that read the
+  partitions merged in showed 8,192 ``metal1_pin_Offgrid`` markers inside
+  the cells of the PDK's SRAM (run record "Top level through clock tree,
+  routing and GDS").
+- The IR drop is static, with ideal supplies at the supply pins of each
+  level. The power activity comes from a simulation without cell delays,
+  which leaves glitch power out.
+- Equivalence and the RTL check of the sign-off command compare with
+  scan_en and test_mode at 0, and leave the scan outputs out. The scan shift
+  simulation alone runs the test mode (run record "Partition sign-off").
+- The timing views of both levels cover the functional mode alone and hold
+  no power data.
+
+The README states the current state of the project, and the Berm-TXA
+integration notes give what the chip needs to place, connect and time the
+block.
