@@ -144,11 +144,9 @@ time or simulate the block flat.
      - Parasitics of the final layout at each corner
      - the router
    * - berm_txa.func.sdc, berm_txa.shift.sdc
-     - Constraints of each mode, as the block was closed against them
-     - copies of ``constraints/``
-   * - berm_txa.sdc
-     - Functional constraints as read on the final layout, with the mean
-       clock arrival written out as the clock pin of a port register
+     - Constraints of each mode as read on the final layout, with the mean
+       clock arrival of each port budget written out as the clock pin of a
+       port register
      - the router
    * - berm_txa.pins
      - Pin order
@@ -173,11 +171,11 @@ The SPEF files come from one extraction at nominal RC with the rules of the
 PDK. The slow and fast files scale its capacitance by 1.12 and 0.88, and
 the resistance stays nominal at every corner.
 
-The mode files berm_txa.func.sdc and berm_txa.shift.sdc take the mean clock
-arrival at the port registers from the SDC procedures of the sign-off
-command. They can therefore be read only where that command is installed.
-berm_txa.sdc holds the same functional delays with those references written
-out.
+The project's own constraint files take the mean clock arrival at the port
+registers from the SDC procedures of the sign-off command, so they can be
+read only where that command is installed. The hand-off files of each mode
+are written from the final layout with those references resolved, and any
+timing tool reads them together with the netlist and SPEF.
 
 The GDS holds filler cells in the rows but no metal fill.
 
@@ -191,9 +189,10 @@ Pins
 The pin order file, ``build/handoff/berm_txa/berm_txa.pins``, is the
 reference for the pin places. It has one line for each signal pin, with the
 port, its direction, edge and layer and the x and y of the centre of the
-pin in um from the lower left corner, sorted by edge and along the edge.
-The supply pins are in the LEF abstract. The clock of each port is given in
-the Berm-TXA interface, section Ports of berm_txa. You regenerate the file
+pin in um from the lower left corner, and the clock of the port's
+functional-mode budget (clock:NAME on a clock port, none on a reset or test
+control), sorted by edge and along the edge. The supply pins are in the LEF
+abstract. You regenerate the file
 from the final layout with
 
 ::

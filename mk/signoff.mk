@@ -80,8 +80,8 @@ handoff_lef_berm_txa := $(TOP_LEF)
 handoff_pin_lefs_txa_order :=
 handoff_pin_lefs_berm_txa := --lef $(PARTITION_LEF)
 handoff_libs_txa_order := $(foreach corner,$(CORNERS),$(HANDOFF)/txa_order/txa_order_$(VIEW_CORNER_$(corner)).lib)
-handoff_libs_berm_txa :=
-handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .sdc .func.sdc .shift.sdc .pins \
+handoff_libs_berm_txa := $(foreach corner,$(CORNERS),$(HANDOFF)/berm_txa/berm_txa_$(VIEW_CORNER_$(corner)).lib)
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .func.sdc .shift.sdc .pins \
   $(foreach corner,$(CORNERS),_$(VIEW_CORNER_$(corner)).spef) .rule_compliance.rpt) $(handoff_libs_$(1))
 
 handoff: $(foreach level,$(SIGNOFF_LEVELS),$(call handoff_files,$(level)))
@@ -106,11 +106,13 @@ $(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.odb
 	@mkdir -p $$(@D)
 	cp $(BUILD)/$(1)/final.v $$@
 
-$(HANDOFF)/$(1)/$(1).sdc: $(BUILD)/$(1)/final.sdc
-	@mkdir -p $$(@D)
-	cp $$< $$@
+# Each mode's constraints as written by the router from the final database,
+# with the budgets that follow the clock tree resolved to numbers
+$(BUILD)/$(1)/final.%.sdc: $(BUILD)/$(1)/final.odb constraints/$(1).%.sdc flow/lib/write_sdc.tcl flow/lib/common.tcl
+	$(call level_env,$(1)) FLOW_SDC=constraints/$(1).$$*.sdc FLOW_SDC_OUT=$$@ \
+	  $(PNR_RUN) flow/lib/write_sdc.tcl 2>&1 | tee $(BUILD)/$(1)/logs/sdc_$$*.log
 
-$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
+$(HANDOFF)/$(1)/$(1).%.sdc: $(BUILD)/$(1)/final.%.sdc
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -122,12 +124,23 @@ $(HANDOFF)/$(1)/$(1).rule_compliance.rpt: rule-compliance-$(1)
 	@mkdir -p $$(@D)
 	cp $(LAYOUT_CHECKS)/$(1)/rule_compliance.rpt $$@
 
-$(HANDOFF)/$(1)/$(1).pins: $(BUILD)/$(1)/final.odb scripts/pin_order.py $(if $(handoff_pin_lefs_$(1)),$(PARTITION_LEF))
+$(HANDOFF)/$(1)/$(1).pins: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.func.sdc scripts/pin_order.py \
+  $(if $(handoff_pin_lefs_$(1)),$(PARTITION_LEF))
 	$$(OPENROAD_PYTHON) scripts/pin_order.py --level $(1) --def $(BUILD)/$(1)/final.def \
-	  $(handoff_pin_lefs_$(1)) --output $$@
+	  --sdc $(BUILD)/$(1)/final.func.sdc $(handoff_pin_lefs_$(1)) --output $$@
 endef
 $(foreach level,$(SIGNOFF_LEVELS),$(eval $(call handoff_targets,$(level))))
 
 $(HANDOFF)/txa_order/txa_order_%.lib: $(BUILD)/txa_order/txa_order_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Timing views of the top, each corner in a session of its own as for the
+# partition, with the partition's view of the same corner inside
+$(BUILD)/berm_txa/berm_txa_%.lib: $$(call sums,$(BUILD)/berm_txa/final.odb $(BUILD)/berm_txa/final_$$*.spef \
+  $(SDC_berm_txa) $(PARTITION_LIBS) $(LIB_TCL))
+	$(call level_env,berm_txa) FLOW_VIEW_CORNER=$* $(PNR_RUN) flow/lib/timing_view.tcl 2>&1 | tee $(BUILD)/berm_txa/logs/view_$*.log
+
+$(HANDOFF)/berm_txa/berm_txa_%.lib: $(BUILD)/berm_txa/berm_txa_%.lib
 	@mkdir -p $(@D)
 	cp $< $@

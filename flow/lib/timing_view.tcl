@@ -1,4 +1,4 @@
-# Timing view of the final partition at one corner
+# Timing view of a final level at one corner
 
 source flow/lib/common.tcl
 
