@@ -8,6 +8,11 @@ set_wire_rc -clock -layers {Metal4 Metal5}
 # The Liberty fanout limit of 8 binds clock nets too, so no cluster of sinks
 # may hold more than eight. Slew and skew are aimed at the slow corner.
 set clock_cluster_size 8
+
+# The trunks cross the die, and an unbuffered run of 750 fF left the far
+# end of one with 0.9 ns of slew and the reset synchronizer's clock 0.3 ns
+# late at sign-off. A buffer every 200 um keeps each run short.
+set clock_buffer_distance 200
 set clock_max_slew 0.20
 set clock_max_skew 0.20
 

@@ -18,6 +18,9 @@ flow_set_padding
 # build the trees
 flow_step "clock trees"
 set cts_args [list -sink_clustering_size $clock_cluster_size]
+if {[info exists clock_buffer_distance]} {
+  lappend cts_args -distance_between_buffers $clock_buffer_distance
+}
 flow_hook cts_setup
 clock_tree_synthesis {*}$cts_args
 flow_hook clock_tree
