@@ -57,7 +57,7 @@ if {[check_antennas] > 0} {
   if {!$rerouted} {
     remove_fillers
   }
-  flow_antenna_rounds $antenna_cell $antenna_margin $antenna_rounds $flow_reports/eco.drc.rpt \
+  flow_antenna_rounds $antenna_cell $antenna_buffer $antenna_margin $antenna_rounds $flow_reports/eco.drc.rpt \
     $flow_reports/eco.antennas_routed.rpt
   set rerouted 1
 }

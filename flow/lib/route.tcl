@@ -50,7 +50,7 @@ check_antennas -report_file $flow_reports/route.antennas.rpt
 
 flow_step "detailed route"
 detailed_route -output_drc $flow_reports/route.drc.rpt -verbose 1
-flow_antenna_rounds $antenna_cell $antenna_margin $antenna_rounds $flow_reports/route.drc.rpt \
+flow_antenna_rounds $antenna_cell $antenna_buffer $antenna_margin $antenna_rounds $flow_reports/route.drc.rpt \
   $flow_reports/route.antennas_routed.rpt
 flow_hook detailed_route
 

@@ -13,6 +13,7 @@ set pin_layer Metal4
 set top_signal_layer Metal5
 set route_layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.1}
 set antenna_cell sg13g2_antennanp
+set antenna_buffer sg13g2_buf_2
 set antenna_margin 10
 set antenna_rounds 3
 set antenna_block_cells {}
