@@ -229,6 +229,23 @@ $(BUILD)/%/place.png $(BUILD)/%/final.png: $(BUILD)/%/$$(basename $$(@F)).odb fl
 	  FLOW_PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$*) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl 2>&1 | tee $(@D)/logs/picture.log
 
+# Content stamps of every stage input, as explicit rules. Make uses an
+# implicit rule at most once in a chain, so a stamp of a file that is itself
+# built by a stage needs a rule of its own for a build from an empty folder.
+stage_inputs = $(RTL_$(1)) $(SDC_$(1)) $(BUILD)/$(1)/synth.v $(LAYOUT_LEFS_$(1)) $(LAYOUT_LIBS_$(1)) \
+  $(call block_tcl,$(1)) flow/$(1)/eco.tcl $(MACRO_GDS_$(1)) \
+  $(foreach corner,$(CORNERS),$(call LAYOUT_CORNER_LIBS_$(1),$(corner))) \
+  $(foreach stage,floorplan scan place cts route final,$(BUILD)/$(1)/$(stage).odb) \
+  $(foreach corner,slow typ fast,$(BUILD)/$(1)/route_$(corner).spef $(BUILD)/$(1)/final_$(corner).spef)
+SUM_FILES := $(sort $(foreach level,txa_order berm_txa,$(call stage_inputs,$(level))) \
+  $(SYNTH_SCRIPT) $(LIB_TCL) flow/lib/merge_gds.py flow/lib/write_sdc.tcl $(PARTITION_VIEWS))
+
+$(call sums,$(filter-out /%,$(SUM_FILES))): $(SUMS)/%.md5: % FORCE
+	$(write_sum)
+
+$(call sums,$(filter /%,$(SUM_FILES))): $(SUMS)/root/%.md5: /% FORCE
+	$(write_sum)
+
 # Remove one level's build: make clean-level LEVEL=txa_order
 clean-level:
 	rm -rf $(BUILD)/$(LEVEL)
