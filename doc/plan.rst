@@ -393,14 +393,13 @@ Clocks
      - 8.0 ns
      - fe_clk forwarded through txa_clock_forward at the east end
 
-core_clk enters at x = 1,416.96 um on the north edge, crosses the N band and
-runs down the middle channel on Metal4 into the S band. There it branches on
-Metal5 708.48 um west and east, to x = 708.48 and 2,125.44 um under the two
-outer channels, and from each of those points 354.24 um each way to the four
-partition clock pins. All four paths from the foot of the trunk to a
-partition pin are 1,062.72 um long. The leaves of the top are balanced
-against the internal latency of the partition, which its timing view gives.
-The design review estimated 2.5 to 3 ns of insertion delay at the leaves.
+core_clk enters at x = 1,364.64 um, the centre of the north edge. The clock
+stage builds its tree from the port on Metal4 and Metal5, with a buffer at
+least every 200 um, because an unbuffered run across the die reaches its far
+end with a slew that the flow's timing underrates. The four partition clock
+pins are leaves of the top's tree, which is balanced against the internal
+latency of the partition that its timing view gives. The design review
+estimated 2.5 to 3 ns of insertion delay at the leaves.
 
 axi_clk has a local tree in the N band, whose own insertion delay would be
 about 0.6 ns. The transfers between axi_clk and core_clk are synchronous and
@@ -419,9 +418,9 @@ arrives about as late as the data. That helps setup, but leaves hold at the
 east stage with little more than the clock-to-Q of the west stage. Hold there
 is checked at the fast corner and repaired where needed.
 
-The clock ports lie on Metal4 on the north edge and on Metal5 on the west and
-east edges, and the clock pin of the partition on Metal4. Each tree then
-starts on a layer that the clock wiring rule allows.
+The clock ports lie on Metal4 on the north edge and, like every side pin, on
+Metal3 on the west and east edges, where the wiring climbs to Metal4 within
+pin access. The clock pin of the partition is on Metal4.
 
 Timing budgets
 --------------
@@ -560,9 +559,10 @@ must show no exception to any of them.
        only, pin access aside
      - Every clock net from the root to the last buffers, the nets to the
        partitions' clock pins included, is held to Metal4 and Metal5 for
-       global and detailed routing. The clock ports and the clock pin of the
-       partition are on Metal4 or Metal5. The routing and ECO stages stop
-       on any trunk wiring below Metal4 outside pin access.
+       global and detailed routing. The north clock ports and the clock pin
+       of the partition are on Metal4, and the side clock ports on Metal3
+       like every side pin. The routing and ECO stages stop on any trunk
+       wiring below Metal4 outside pin access.
      - The project's rule-compliance check reads the routed DEF of each level
        and follows each clock net from the root (a clock port, or the clock
        pin of the partition) to the inputs of the last buffers and clock
@@ -604,8 +604,7 @@ instance counts.
 Status
 ------
 
-No synthesis, placement or timing run of Berm-TXA has been made yet. The
-figures above come from the cell estimates, the LEF, Liberty and rule-deck
-files of the PDK, or hand calculations, as each table says. The first
-synthesis and placement will replace the estimates, and their run records
-will say by how much.
+The figures above were planned from the cell estimates, the LEF, Liberty
+and rule-deck files of the PDK, or hand calculations, as each table says.
+The measured figures are in the run records in ``runs/``, and the README
+compares the latest whole sign-off run with the targets.

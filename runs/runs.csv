@@ -18,3 +18,6 @@ top_closure,7992359+,txa_order,final,0.130,0.000,0.073,38,0,322306,61.4,top_clos
 top_closure,7992359+,berm_txa,signoff,0.175e,0.000e,0.061e,18,0,819668,62.4,top_closure
 signoff_both,428db81,txa_order,signoff,0.187,0.000,0.103,,0,328405,61.4,signoff_both
 signoff_both,428db81,berm_txa,signoff,0.358e,0.000e,0.099e,,0,815654,62.4,signoff_both
+clock_wiring_closure,e07ab25,berm_txa,final,-0.035e,-0.153e,0.093e,,0,,,clock_wiring_closure
+clock_wiring_closure,f2486a5,txa_order,final,0.130,0.000,0.073,,0,,,clock_wiring_closure
+clock_wiring_closure,f2486a5,berm_txa,final,0.039e,0.000e,0.077e,,0,,,clock_wiring_closure
