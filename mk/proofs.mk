@@ -11,7 +11,7 @@ proofs:
 	@mkdir -p $(PROOF_BUILD); failed=0; \
 	for proof in $(PROOFS); do \
 	  echo "== proofs: $$proof"; \
-	  if (cd tb && sby -f --prefix $(abspath $(PROOF_BUILD))/$$proof $$proof.sby) > $(PROOF_BUILD)/$$proof.log 2>&1; then \
+	  if (cd tb && sby -f -j $(THREADS) --prefix $(abspath $(PROOF_BUILD))/$$proof $$proof.sby) > $(PROOF_BUILD)/$$proof.log 2>&1; then \
 	    echo "PASS $$proof"; \
 	  else \
 	    echo "FAIL $$proof (log $(PROOF_BUILD)/$$proof.log)"; failed=$$((failed + 1)); \
