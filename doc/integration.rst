@@ -9,10 +9,10 @@ has its signal pins on the outline. Your routing can cross it only on
 the TopMetal1 tracks that it leaves free. The Berm-TXA interface stays the
 reference for the ports and registers.
 
-A figure below names the run that made it. "make signoff at 615c026" is the
+A figure below names the run that made it. "make signoff at 66a6b71" is the
 whole sign-off of both levels from a clean clone of that commit (run record
-"Whole sign-off of both levels"). "The build of 615c026" is the flow's clean
-build of the same commit, which has the present floorplan. Figures that rest
+"Whole sign-off after the clock-wiring closure"). "The build of 66a6b71" is
+the flow's build of the same commit. Figures that rest
 on the abstract or timing views of the partition are marked as estimates.
 
 Placement in the chip
@@ -180,8 +180,8 @@ timing tool reads them together with the netlist and SPEF.
 The GDS holds filler cells in the rows but no metal fill.
 
 ``make handoff`` stops at a level whose compliance report shows an
-exception, and ``make -k handoff`` then builds the rest. At 615c026 the
-report of the top shows three (section Manufacturability rules).
+exception, and ``make -k handoff`` then builds the rest. At 66a6b71 neither
+report shows one, and every view of both levels is built.
 
 Pins
 ----
@@ -202,7 +202,7 @@ from the final layout with
 which runs ``scripts/pin_order.py`` on the final DEF. ``make handoff`` does
 the same for both levels.
 
-The table gives the order in the build of 615c026. Bus bits run in
+The table gives the order in the build of 66a6b71. Bus bits run in
 ascending order, from west to east on the north and south edges and from
 south to north on the west and east edges. Pins are 0.2 um wide at a pitch
 of 0.96 um on the north and south edges and 0.84 um on the west and east
@@ -282,10 +282,9 @@ synchronous paths that are timed with the two edges aligned at the ports.
 They don't appear in the timing views, and your timing can't see them. You
 must therefore derive both clocks from one source and balance their trees up
 to the ports. Any skew between the two ports comes off the margins of the
-bridge between them, which flat timing across the hierarchy at 428db81 gave
-as +0.580 ns setup and +0.320 ns hold (run record "Whole sign-off of both
-levels"). The same check passed in make signoff at 615c026, but its bridge
-figures were not recorded, and 5eb7917 changed the axi_clk tree in between.
+bridge between them, which flat timing across the hierarchy in make signoff
+at 66a6b71 gave as +1.054 ns setup at the slow corner and +0.164 ns hold at
+the fast corner.
 
 Inside the block, 3% of each period (setup) and 50 ps (hold) are reserved as
 clock uncertainty. In scan shift every clock port runs at 25 MHz (40 ns),
@@ -413,7 +412,7 @@ Scan and test
 
 The block has 39 scan chains. Each lies within one clock domain, and no
 lockup latch is needed. The lengths are those of the scan stitching in the
-build of 615c026.
+build of 66a6b71.
 
 .. list-table::
    :header-rows: 1
@@ -456,7 +455,7 @@ run the clock ports at 25 MHz from one source. scan_en opens all clock
 gates through their test enables, and test_mode bypasses the reset
 synchronizers. In functional mode hold scan_en and test_mode low, as the
 functional constraints do. The scan shift simulation passed through every
-chain in make signoff at 615c026.
+chain in make signoff at 66a6b71.
 
 The SRAMs have no test pins at the ports of the block. Inside their
 wrappers the BIST port (A_BIST_EN, A_BIST_CLK and the other A_BIST_* pins)
@@ -476,7 +475,7 @@ their array supply included, are joined to VDD and VSS inside the block.
 
 The supply pins are the horizontal TopMetal2 straps of the block. Each is
 4 um wide and runs across the whole width, and the whole strap is a pin. In
-the build of 615c026 the VDD straps are centred at y = 15.78 + 48 k um
+the build of 66a6b71 the VDD straps are centred at y = 15.78 + 48 k um
 (k = 0 to 36) and the VSS straps at y = 39.78 + 48 k um (k = 0 to 35).
 Connect your grid to them in TopMetal2 at the west and east edges. Apart
 from the pins, the LEF obstructs TopMetal2 over the block.
@@ -487,7 +486,7 @@ The straps of the block are 4 um wide, and the rule binds only where your
 line is the wide one. The outermost straps lie 8.22 um inside the north edge
 and 13.78 um inside the south edge. A wide line of yours that runs along one
 of these edges outside the outline therefore keeps the 5 um. The TopMetal2
-of the block showed no exception to the rule in make signoff at 615c026.
+of the block showed no exception to the rule in make signoff at 66a6b71.
 
 IR drop
 ~~~~~~~
@@ -503,7 +502,7 @@ own supply pins with ideal supplies there.
    * - Level
      - Share of the 3% per rail
      - Measured from
-     - Worst rail, make signoff at 615c026
+     - Worst rail, make signoff at 66a6b71
    * - txa_order
      - 2.0% (24 mV)
      - its TopMetal1 pins
@@ -511,25 +510,26 @@ own supply pins with ideal supplies there.
    * - berm_txa
      - 1.0% (12 mV)
      - its TopMetal2 pins, down to its cells and the partition pins
-     - 0.057% (estimate)
+     - 0.048% (estimate)
    * - Both
      - 3.0%
      -
-     - 0.097% at most
+     - 0.088% at most
 
 The figure of the top is an estimate, because its analysis reads the
-partitions through their abstract and counts their power through their
-timing views. The limits give the block the whole 3% per rail from its
+partitions through their abstract. It counts each partition with the
+32.5 mW of the partition's own run, drawn at the partition as one instance.
+The limits give the block the whole 3% per rail from its
 TopMetal2 pins and leave nothing of it for your grid. The drop in your grid
 up to those pins is therefore outside the budget of the block, and you must
 take it from that of the chip. If you hold the chip to 3% from its supply
-to the cells, the block as measured at 615c026 leaves about 2.9% for your
+to the cells, the block as measured at 66a6b71 leaves about 2.9% for your
 grid. That margin rests on the measured figures and not on the limits.
 
 In the same run, the sign-off command gave 32.5 mW for one partition and
-187 mW for the top, in the sustained workload at the typical corner. The
-figure of the top counts the partitions through their timing views and is
-an estimate.
+187 mW for the whole block, in the sustained workload at the typical corner.
+The block's figure counts the four partitions with that of the partition's
+run and is an estimate.
 
 TopMetal1 tracks for chip routing
 ---------------------------------
@@ -545,7 +545,7 @@ Route over the block with wires of the minimum width, centred on the free
 tracks. A wire there runs straight across between the north and south
 edges, because the layers below and TopMetal2 are obstructed and no via can
 land. The rule-compliance report showed no TopMetal1 shape in a corridor at
-either level in make signoff at 615c026.
+either level in make signoff at 66a6b71.
 
 Manufacturability rules
 -----------------------
@@ -563,38 +563,36 @@ the chip must not break them over it.
    * - Clock wiring from the root to the last buffer on Metal4 and Metal5
        only, pin access aside
      - Clock nets from the roots to the last buffers are routed on Metal4
-       and Metal5. At 615c026 the partition shows no exception and the top
-       three (below).
+       and Metal5. No exception at either level at 66a6b71.
      - Route no clock net across the block. The free tracks are on
        TopMetal1, and Metal4 and Metal5 are obstructed. Reach the clock
        pins from Metal4 or Metal5.
    * - One site (0.48 um) of padding on each side of every flop, clock
        gate and cell with five or more signal pins
      - Placement keeps the padding, and filler cells may stand in it. No
-       exception at either level at 615c026.
+       exception at either level at 66a6b71.
      - Place no cell inside the outline. The cells of the block stay
        2.88 um or more inside it, which keeps your cells outside it more
        than one site away from them.
    * - One TopMetal1 track in four, over the whole outline, free for chip
        routing
      - TopMetal1 straps are at most 8.20 um wide and stand between the
-       corridors. No exception at either level at 615c026.
+       corridors. No exception at either level at 66a6b71.
      - Put TopMetal1 over the block only on the free tracks, as above, and
        keep metal fill out of the corridors.
 
 Supply pins are not counted among the five signal pins, because they are
 the cells' rails, joined by abutment, with no pin access of their own.
 
-In make signoff at 615c026 the report of the top shows 3 exceptions to the
-clock wiring rule, all on the core_clk leaf net clknet_leaf_1_core_clk. It
-jogs 2.7 um on Metal3 at x = 977.7 to 980.4 um, y = 365.0 um, beside the
-south edge of u_order3 and outside pin access. The exceptions stand in the
-pending list of the sign-off configuration until they are mended.
+Wiring below Metal4 counts as pin access within 1.44 um (three Metal4
+pitches) of a pin on the net. The run record "Clock wiring closure at the
+top" gives the cause and the fix of the three exceptions that the top
+showed at 615c026.
 
 Checks over the merged layout
 -----------------------------
 
-The DRC of make signoff at 615c026 doesn't cover the merged GDS as a whole.
+The DRC of make signoff at 66a6b71 doesn't cover the merged GDS as a whole.
 The run of the top reads the signed-off partition as a black box, and that
 of the partition reads the SRAMs as black boxes and did not check density
 (run record "Partition sign-off"). The first whole sign-off of the top, on

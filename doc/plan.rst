@@ -247,33 +247,33 @@ of its level, with the bands taken from the floorplan DEF and, at the top, the
 SRAMs of the partitions from the partition's placed DEF, because routing
 hides them. Pins are marked outside the edge in the colour of their group,
 and the legend gives each group's side and pin count. A routed picture is the
-final DEF drawn by OpenROAD without the supply nets. The pictures of commit
-cdbb340 were drawn from a build of commit 615c026, which has the same
-floorplan.
+final DEF drawn by OpenROAD without the supply nets. The pictures shown
+were drawn at commit 72ed102 from its own build, whose layout is the one
+that the whole sign-off run recorded in ``runs/`` judged.
 
 .. figure:: images/berm_txa_floorplan.png
    :width: 800px
 
    Floorplan of the top level ``berm_txa``
-   (``make floorplan-picture-berm_txa``, commit cdbb340).
+   (``make floorplan-picture-berm_txa``, commit 72ed102).
 
 .. figure:: images/txa_order_floorplan.png
    :width: 800px
 
    Floorplan of the partition ``txa_order``
-   (``make floorplan-picture-txa_order``, commit cdbb340).
+   (``make floorplan-picture-txa_order``, commit 72ed102).
 
 .. figure:: images/txa_order_routed.png
    :width: 400px
 
    Routed partition ``txa_order`` (``make routed-picture-txa_order``,
-   commit cdbb340).
+   commit 72ed102).
 
 .. figure:: images/berm_txa_routed.png
    :width: 800px
 
    Routed top level ``berm_txa``, in which routing hides the SRAMs
-   (``make routed-picture-berm_txa``, commit cdbb340).
+   (``make routed-picture-berm_txa``, commit 72ed102).
 
 Layers and power grid
 ---------------------

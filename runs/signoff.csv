@@ -1,18 +1,18 @@
 name,figure,value
 berm_txa,bench_fit_cycles,1035
-berm_txa,cell_area_um2,818427
+berm_txa,cell_area_um2,818387
 berm_txa,core_area_um2,4.75541e+06
 berm_txa,die_area_um2,4.7866e+06
 berm_txa,excepted_endpoints,12
 berm_txa,exceptions,10
-berm_txa,hold_slack_ns,0.097961
+berm_txa,hold_slack_ns,0.08461
 berm_txa,max_delays_ns,27.2
 berm_txa,period_ns,6.4
-berm_txa,power_mw,187.333
-berm_txa,setup_slack_ns,0.31308
+berm_txa,power_mw,187.245
+berm_txa,setup_slack_ns,0.328118
 berm_txa,synth_cells,47057
 berm_txa,timed_endpoints,31747
-berm_txa,wire_length_um,3.66877e+06
+berm_txa,wire_length_um,3.6684e+06
 txa_order,bench_fit_cycles,1035
 txa_order,cell_area_um2,328405
 txa_order,core_area_um2,742471

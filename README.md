@@ -12,58 +12,61 @@ as a top level (`berm_txa`) with four copies of a hardened order partition
 
 ![Floorplan of the top level](doc/images/berm_txa_floorplan.png)
 
-Floorplan of the top level (`make floorplan-picture-berm_txa`, commit cdbb340).
+Floorplan of the top level (`make floorplan-picture-berm_txa`, commit 72ed102).
 
 ## Status
 
-**Status: not signed off; one own check is open.** At commit 615c026,
-`make signoff` on a clean clone gave SIGNOFF PASS for the partition
-`txa_order` (28 checks) and for the top level `berm_txa` (30 checks, the
-signed-off partition read as a black box for DRC and LVS). Of the project's
-own checks in that run, floorplan and scan targets, electromigration,
-TopMetal2 spacing, flat timing across the hierarchy, scan shift, the
-four-state check and equivalence passed at both levels. The rule-compliance
-report of the top shows 3 exceptions to the clock-wiring rule, all on one
-core_clk leaf net that jogs 2.7 um on Metal3 beside u_order3's south edge;
-`signoff/pending` lists it. The clock-figures check of that run ran no
-corner (mended in f057c26, where it fails without one); run by hand on the
-same layout at the slow, typical and fast corners in both modes, it passes
-at both levels. Three top-level mutants survive without a test that can
-show them at the ports (tb/README.rst lists them).
+**Status: signed off at commit 66a6b71.** `make signoff` on a clean clone of
+66a6b71 gave SIGNOFF PASS for the partition `txa_order` (29 checks) and for
+the top level `berm_txa` (30 checks, the signed-off partition read as a
+black box for DRC and LVS), and every own check of the project passed at
+both levels: floorplan and scan targets, rule compliance (no exception to
+any of the three rules), clock figures at every corner and mode,
+electromigration, TopMetal2 spacing, flat timing across the hierarchy, scan
+shift, the four-state check and equivalence. `signoff/pending` is empty.
+The runs that closed the top's clock wiring are in
+`runs/clock_wiring_closure.rst`, and the whole run in
+`runs/signoff_closure.rst`.
+
+Three top-level mutants survive the sign-off command's draw, and
+`make proofs` shows all three equivalent to the RTL (tb/README.rst). The
+proof of the error-operand gate is functional only, and the half-period path
+that its mutant would create is not timed.
 
 RTL freeze is declared at commit 54e6b9c. An RTL change after it needs a
 reason from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
-Figures come from `make signoff` on a clean clone of commit 615c026
-(whole sign-off runs of both levels and the project's own checks), unless a
-row names another run. The run records in `runs/` give the details.
+Figures come from `make signoff SIGNOFF_RUN_FLAGS=--record` on a clean
+clone of commit 66a6b71 (whole sign-off runs of both levels and the
+project's own checks), unless a row names another run. The run records in
+`runs/` give the details.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock | 156.25 MHz (6.4 ns), slow corner, 5% OCV | setup +0.187 ns (partition), +0.313 ns (top), both modes and all corners pass | met |
-| Hold | 50 ps uncertainty, slow and fast | +0.103 ns (partition), +0.098 ns (top) | met |
-| Flat timing across the hierarchy | setup and hold, slow and fast | func setup +0.192 ns, fast hold +0.089 ns; bridge axi_clk to core_clk setup +0.580 ns, hold +0.320 ns (428db81) | met |
+| Core clock | 156.25 MHz (6.4 ns), slow corner, 5% OCV | setup +0.187 ns (partition), +0.328 ns (top), both modes and all corners pass | met |
+| Hold | 50 ps uncertainty, slow and fast | +0.103 ns (partition), +0.085 ns (top) | met |
+| Flat timing across the hierarchy | setup and hold, slow and fast | func setup +0.039 ns, fast hold +0.089 ns; bridge axi_clk to core_clk setup +1.054 ns, hold +0.164 ns | met |
 | Size | about 135,000 cells, 21 SRAMs | 4 x 20,402 + 47,057 synthesized cells (sign-off count, SRAMs and partitions included at the top), 21 SRAMs | TAPS 3 chosen from the count |
-| Outline | landscape about 1.6:1, within 7 mm2 | 2,728.96 x 1,754 um, 4.79 mm2, 1.56:1 | met |
+| Outline | landscape about 1.6:1, within 7 mm2; die area goal 4,800,000 um2 (top), 760,000 um2 (partition) | 2,728.96 x 1,754 um, 4,786,596 um2, 1.56:1; partition 656 x 1,149.4 um, 754,006 um2 | met |
 | Starting utilization | 62% | partition 61.4%, top 62.4% at placement | met |
 | Channels | at most 30 um | 26.24 um | met |
 | Throughput | fit_cycles at most 1,040 | 1,035 (workload run) | met |
 | Coefficient loop | e(n) updates the prediction of n+5 | only an update delay of 5 matches the model (paced run) | met |
 | Router violations | none | 0 at both levels | met |
-| Clock wiring on Metal4/Metal5 | no exception | partition 0; top 3 on one net (one Metal3 jog of 2.7 um) | open at the top |
+| Clock wiring on Metal4/Metal5 | no exception | 0 at both levels (128 trunk nets in the partition, 256 at the top) | met |
 | One-site padding | no exception | 0 at both levels | met |
 | TopMetal1 one track in four free | no exception | 0 at both levels | met |
-| Static IR drop | 2.0% partition, 1.0% top | 0.040% and 0.057% (sign-off) | met |
-| DC electromigration | technology LEF limits | highest share 17.9% (top), 14.5% (partition) | met |
+| Static IR drop | 2.0% partition, 1.0% top | 0.040% and 0.048% (sign-off) | met |
+| DC electromigration | technology LEF limits | highest share 16.1% (top), 14.5% (partition) | met |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 exceptions | met |
 | DRC and LVS | clean | clean at both levels, the top with the signed-off partition as a black box | met |
 | Scan chains | at most 400 flops, one clock each | 39 chains at the top (longest 355), 6 in the partition; shift simulation passes | met |
 | Equivalence | netlist equal to the RTL | proved at both levels | met |
 | Coverage | 90% lines and branches | top 99.7% and 98.9%, partition 100% and 98.5% | met |
-| Mutants | 85% and 70% control | top 28 of 30 and 17 of 20, partition 29 of 30 and 19 of 20 | met, 3 top survivors listed |
-| Power | (no limit) | 187 mW top, 32.5 mW a partition, workload at typical | estimate at the top, where the partitions count by their Liberty views |
+| Mutants | 85% and 70% control | top 28 of 30 and 17 of 20, partition 29 of 30 and 19 of 20 | met, 3 top survivors shown equivalent by `make proofs` |
+| Power | (no limit) | 187 mW for the whole block, 32.5 mW a partition, workload at typical | estimate at the top, which counts each partition with its own run's figure |
 
 ## Using the repository
 
@@ -79,8 +82,9 @@ against the pending list, and the sign-off command's layout and timing
 checks on each final database (macros, supplies, routing, slack in every
 mode and corner, unconstrained endpoints, constraints that match nothing).
 It then proves the last netlist equal to the RTL and runs the scan shift
-simulation and the four-state check, each with a bad input. The last CI run
-on a clean clone took 28 minutes.
+simulation and the four-state check, each with a bad input, and shows the
+flow's stop on low clock wiring rejecting a bad input. The last CI run on a
+clean clone took 28 minutes.
 
 Other targets:
 
