@@ -21,3 +21,5 @@ signoff_both,428db81,berm_txa,signoff,0.358e,0.000e,0.099e,,0,815654,62.4,signof
 clock_wiring_closure,e07ab25,berm_txa,final,-0.035e,-0.153e,0.093e,,0,,,clock_wiring_closure
 clock_wiring_closure,f2486a5,txa_order,final,0.130,0.000,0.073,,0,,,clock_wiring_closure
 clock_wiring_closure,f2486a5,berm_txa,final,0.039e,0.000e,0.077e,,0,,,clock_wiring_closure
+signoff_closure,66a6b71,txa_order,signoff,0.187,0.000,0.103,,0,328405,61.4,signoff_closure
+signoff_closure,66a6b71,berm_txa,signoff,0.328e,0.000e,0.085e,,0,818387,62.4,signoff_closure

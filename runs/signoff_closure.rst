@@ -14,6 +14,20 @@ Verdicts::
   SIGNOFF PASS berm_txa: 30 passed; not applicable: frozen, rebuilt, faults, record
   signoff: 0 failed
 
+Some of the check lines of each run::
+
+  berm_txa: PASS  antenna      1 of 1 items passed, 54 s
+  berm_txa: PASS  slack        48 of 48 items passed, 178 s
+  berm_txa: PASS  routing      6 of 6 items passed, 382 s
+  berm_txa: PASS  lvs          12 of 12 items passed, 564 s
+  berm_txa: PASS  ir           2 of 2 items passed, 607 s
+  berm_txa: PASS  drc          3 of 3 items passed, 2042 s
+  berm_txa: PASS  goals        2 of 2 items passed, 0 s
+  txa_order: PASS  antenna      1 of 1 items passed, 21 s
+  txa_order: PASS  lvs          10 of 10 items passed, 372 s
+  txa_order: PASS  drc          3 of 3 items passed, 375 s
+  txa_order: PASS  goals        1 of 1 items passed, 0 s
+
 The partition now also passes its goal on die area (754,006 um2 against
 760,000), and the top its own (4,786,596 um2 against 4,800,000). The run
 figures are in ``signoff.csv``.
