@@ -11,11 +11,12 @@ partitions. It is built for IHP SG13G2 at 156.25 MHz with TAPS set to 3,
 the value that the first synthesis chose (run record "First synthesis and
 the choice of TAPS").
 
-**Release 1.0 is not signed off.** The design is signed off only when one
-run of ``make signoff`` gives SIGNOFF PASS at both levels and all the
-checks of the project pass. The last recorded run, at commit 615c026, gave
-SIGNOFF PASS at both levels, but two checks of the project failed (section
-Misses and open items).
+Release 1.0 is signed off. ``make signoff`` on a clean clone of commit
+66a6b71 gave SIGNOFF PASS at both levels, and every check of the project
+passed (run record "Whole sign-off after the clock-wiring closure"). The
+release run, ``make signoff`` with the sign-off command's release bars on a
+clean clone of the release commit, is recorded in the run record "Release
+1.0", and the README names that commit.
 
 Contents
 ~~~~~~~~
@@ -42,9 +43,8 @@ tool makes it.
 Figures
 ~~~~~~~
 
-The figures come from ``make signoff`` on a clean clone of commit 615c026
-(run record "Whole sign-off of both levels"), unless a row names another
-run. Figures of the top that rest on the abstract or timing views of the
+The figures come from ``make signoff`` on a clean clone of commit 66a6b71.
+Figures of the top that rest on the abstract or timing views of the
 partition are marked as estimates.
 
 .. list-table::
@@ -56,25 +56,25 @@ partition are marked as estimates.
      - berm_txa
      - Limit
    * - Sign-off command
-     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
      - SIGNOFF PASS, 30 checks
      - SIGNOFF PASS
-   * - Worst setup slack, slow corner, functional mode
+   * - Worst setup slack, slow corner
      - +0.187 ns
-     - +0.313 ns (estimate)
+     - +0.328 ns (estimate)
      - at least 0
    * - Worst hold slack
      - +0.103 ns
-     - +0.098 ns (estimate)
+     - +0.085 ns (estimate)
      - at least 0
-   * - Flat timing across the hierarchy, at 428db81
+   * - Flat timing across the hierarchy
      -
-     - setup +0.192 ns, hold +0.089 ns, bridge from axi_clk to core_clk
-       +0.580 ns setup and +0.320 ns hold
+     - setup +0.039 ns, hold +0.089 ns, bridge from axi_clk to core_clk
+       +1.054 ns setup and +0.164 ns hold
      - at least 0
    * - Outline
      - 656.00 x 1,149.40 um, 754,006 um2
-     - 2,728.96 x 1,754.00 um, 4.79 mm2
+     - 2,728.96 x 1,754.00 um, 4,786,596 um2
      - 760,000 um2 and 4,800,000 um2
    * - Synthesized cells
      - 20,402
@@ -86,15 +86,15 @@ partition are marked as estimates.
      - at most 1,040
    * - Static IR drop, worst rail
      - 0.040%
-     - 0.057% (estimate)
+     - 0.048% (estimate)
      - 2.0% and 1.0%
    * - DC electromigration, highest share of the limit in the LEF
      - 14.5%
-     - 17.9%
+     - 16.1%
      - 100%
    * - Power, sustained workload, typical corner
      - 32.5 mW
-     - 187 mW (estimate)
+     - 187 mW for the whole block (estimate)
      - none
    * - Coverage, lines and branches
      - 100%, 98.5%
@@ -107,25 +107,39 @@ partition are marked as estimates.
    * - Rule compliance, exceptions to clock wiring, padding and free
        TopMetal1 tracks
      - 0, 0, 0
-     - 3, 0, 0
+     - 0, 0, 0
      - 0
    * - TopMetal2 spacing (TM2.bR)
      -
      - 0 exceptions
      - 0
-   * - Scan chains, as stitched in the flow's build of 615c026
+   * - Scan chains
      - 6, longest 313 flops
      - 39 at the ports, longest 355 flops
      - at most 400 flops
 
 In the same run, equivalence was proved at both levels, and the floorplan
-and scan targets, electromigration, TopMetal2 spacing, flat timing, the
-scan shift simulation and the four-state check passed. The flat-timing
-figures in the table are those of the run at 428db81, because the run at
-615c026 did not record them.
+and scan targets, the clock figures at every corner and mode,
+electromigration, TopMetal2 spacing, flat timing, the scan shift simulation
+and the four-state check passed.
+
+Changes since the run at 615c026
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The nets to the partitions' clock pins are held to Metal4 and Metal5 like
+  the rest of the clock trunks, and the routing and ECO stages stop on trunk
+  wiring below Metal4 outside pin access (1.44 um from a pin).
+- The top's clock tree has a buffer at least every 200 um.
+- One antenna repair round always follows detailed routing, and a cell goes
+  beside any pin that the repair leaves over the ratio.
+- ``make handoff`` writes the top's own timing views and the constraints of
+  each mode with their budgets resolved, and the pin order gives each port's
+  clock.
 
 Misses and open items
 ~~~~~~~~~~~~~~~~~~~~~
+
+No check fails and the pending list is empty. These items stand:
 
 .. list-table::
    :header-rows: 1
@@ -134,33 +148,20 @@ Misses and open items
    * - Item
      - Figure and reason
      - State
-   * - Clock-wiring rule at the top
-     - 3 exceptions on the core_clk leaf net clknet_leaf_1_core_clk, which
-       jogs 2.7 um on Metal3 beside the south edge of u_order3. The 428db81
-       layout had none. The buffers that 5eb7917 added under axi_clk's
-       delay chain moved this route.
-     - Open, listed in the pending list of the sign-off configuration.
-       ``make handoff`` stops at the compliance report of the top until it
-       is mended.
-   * - Clock figures
-     - The check ran no corner in the run at 615c026, because
-       ``make signoff`` passed it an empty corner list. Run by hand on the
-       same layout at the slow, typical and fast corners in both modes, it
-       passed at both levels.
-     - ``make signoff`` mended in f057c26, where the check fails without a
-       corner. Not yet seen to pass in a whole run.
-   * - Three mutants of the top survive
+   * - Three mutants of the top survive the draw
      - The inverted clock at the error-operand gate of one tap in u_order1,
        and the read enable of the upper SRAM of bank 1 inverted in u_order3
-       and forced on in u_order5. The reasons why the ports don't show them
-       rest on reading the RTL (Berm-TXA testbench, section Surviving
+       and forced on in u_order5 (Berm-TXA testbench, section Surviving
        mutants).
-     - Open. No proof or test shows them yet.
+     - Shown equivalent to the RTL by ``make proofs``. The proof of the
+       gate is functional only, and the half-period path that its mutant
+       would create is not timed.
    * - Top-level figures that rest on the views of the partition
      - Setup and hold slack, IR drop and power of the top, marked as
        estimates in the table.
      - Flat timing checks the slack with the netlists and parasitics of
-       the partitions. The IR drop and power stay estimates.
+       the partitions. IR drop and power count each partition as one
+       instance with the power of its own run.
 
 What sign-off doesn't cover
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -36,6 +36,20 @@ that its mutant would create is not timed.
 RTL freeze is declared at commit 54e6b9c. An RTL change after it needs a
 reason from a report, a review or a failing test, named in its commit.
 
+## Release 1.0
+
+Release 1.0 hands the signed-off block to chip integration. Its figures are
+those of the run at 66a6b71 below, and the release run (`make signoff` with
+the sign-off command's release bars, on a clean clone of the release commit)
+is recorded in `runs/release_1_0.rst`. `make handoff` builds, for each
+level, the GDS, the LEF abstract, Liberty views at slow, typical and fast,
+the final netlist, SPEF at each corner, the SDC of each mode, the pin order
+and the rule-compliance report in `build/handoff/LEVEL/`. The integration
+notes (`doc/integration.rst`) say how to place, connect and time the block,
+and the release notes (`doc/release_notes.rst`) list what stands open: the
+three surviving top mutants, shown equivalent by proofs, and the top's
+estimated figures.
+
 ## Targets and results
 
 Figures come from `make signoff SIGNOFF_RUN_FLAGS=--record` on a clean
