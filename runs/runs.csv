@@ -23,3 +23,5 @@ clock_wiring_closure,f2486a5,txa_order,final,0.130,0.000,0.073,,0,,,clock_wiring
 clock_wiring_closure,f2486a5,berm_txa,final,0.039e,0.000e,0.077e,,0,,,clock_wiring_closure
 signoff_closure,66a6b71,txa_order,signoff,0.187,0.000,0.103,,0,328405,61.4,signoff_closure
 signoff_closure,66a6b71,berm_txa,signoff,0.328e,0.000e,0.085e,,0,818387,62.4,signoff_closure
+release_1_0,2c558bb,txa_order,signoff,0.187,0.000,0.103,,0,328405,61.4,release_1_0
+release_1_0,2c558bb,berm_txa,signoff,0.328e,0.000e,0.085e,,0,818387,62.4,release_1_0

@@ -38,10 +38,11 @@ reason from a report, a review or a failing test, named in its commit.
 
 ## Release 1.0
 
-Release 1.0 hands the signed-off block to chip integration. Its figures are
-those of the run at 66a6b71 below, and the release run (`make signoff` with
-the sign-off command's release bars, on a clean clone of the release commit)
-is recorded in `runs/release_1_0.rst`. `make handoff` builds, for each
+Release 1.0 is commit 2c558bb, which hands the signed-off block to chip
+integration. Its figures are those of the run at 66a6b71 below. The release
+run, `make signoff` with the sign-off command's release bars on a clean
+clone of 2c558bb, gave SIGNOFF PASS at both levels with the same figures and
+every own check passing (`runs/release_1_0.rst`). `make handoff` builds, for each
 level, the GDS, the LEF abstract, Liberty views at slow, typical and fast,
 the final netlist, SPEF at each corner, the SDC of each mode, the pin order
 and the rule-compliance report in `build/handoff/LEVEL/`. The integration
