@@ -14,9 +14,10 @@ the choice of TAPS").
 Release 1.0 is signed off. ``make signoff`` on a clean clone of commit
 66a6b71 gave SIGNOFF PASS at both levels, and every check of the project
 passed (run record "Whole sign-off after the clock-wiring closure"). The
-release run, ``make signoff`` with the sign-off command's release bars on a
-clean clone of the release commit, is recorded in the run record "Release
-1.0", and the README names that commit.
+release commit is 2c558bb. The release run, ``make signoff`` with the
+sign-off command's release bars on a clean clone of it, gave SIGNOFF PASS at
+both levels with the same figures, and every check of the project passed
+(run record "Release 1.0").
 
 Contents
 ~~~~~~~~
