@@ -2,9 +2,9 @@
 
 source flow/lib/common.tcl
 source flow/lib/clocks.tcl
-source flow/$flow_level/clock.tcl
 
 flow_open_stage final {slow} 1
+source flow/$flow_level/clock.tcl
 set nets [flow_clock_trunk_nets]
 set report_dir [flow_env FLOW_BAD_INPUT_DIR build/checks_layout/bad/clock_layers]
 file mkdir $report_dir
