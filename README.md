@@ -98,8 +98,8 @@ checks on each final database (macros, supplies, routing, slack in every
 mode and corner, unconstrained endpoints, constraints that match nothing).
 It then proves the last netlist equal to the RTL and runs the scan shift
 simulation and the four-state check, each with a bad input, and shows the
-flow's stop on low clock wiring rejecting a bad input. The last CI run on a
-clean clone took 28 minutes.
+flow's stop on low clock wiring rejecting a bad input. A CI run on a clean
+clone of 646625a took 23 minutes.
 
 Other targets:
 
