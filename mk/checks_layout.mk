@@ -87,25 +87,36 @@ em-bad-input-$(1):
 endef
 $(foreach level,$(LAYOUT_CHECK_LEVELS),$(eval $(call em_targets,$(level))))
 
-# Flat timing of the top with the four partitions' own netlists and
-# parasitics, in each mode at the slow and fast corners
+# Flat timing of the top with the four partitions' own netlists, on the
+# netlists and parasitics that the sign-off runs of both levels wrote. These
+# targets build nothing: both runs must exist, on the DEFs that are there now.
+# Point FLAT_TOP_SIGNOFF at another run of the top to time that top.
+FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/berm_txa
+FLAT_PARTITION_SIGNOFF ?= $(BUILD)/signoff/txa_order
+FLAT_TOP ?= berm_txa
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_SIGNOFF)/layout/final.v
+FLAT_PARTITION_NETLIST ?= $(FLAT_PARTITION_SIGNOFF)/layout/final.v
+FLAT_REPORTS ?= $(LAYOUT_CHECKS)/flat_timing/$(notdir $(FLAT_TOP_SIGNOFF))
+signoff_spef = $(1)/parasitics/$(CELL_CORNER_$(2)).spef
 flat_env = FLAT_MODE=$(1) FLAT_SDC=constraints/berm_txa.$(1).sdc FLAT_CORNERS="$(CHECK_CORNERS)" \
-  FLAT_REPORTS=$(LAYOUT_CHECKS)/flat_timing FLAT_TOP=berm_txa \
+  FLAT_REPORTS=$(FLAT_REPORTS) FLAT_TOP=$(FLAT_TOP) \
+  FLAT_SIGNOFF_RUNS="$(FLAT_TOP_SIGNOFF) $(FLAT_PARTITION_SIGNOFF)" \
   FLAT_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(MACRO_LEFS_berm_txa)" \
   FLAT_LIBS_SLOW="$(call flat_libs,slow)" FLAT_LIBS_FAST="$(call flat_libs,fast)" \
-  FLAT_NETLISTS="$(BUILD)/berm_txa/final.v $(BUILD)/txa_order/final.v" \
-  FLAT_TOP_SPEF_SLOW=$(call check_spef,berm_txa,slow) FLAT_TOP_SPEF_FAST=$(call check_spef,berm_txa,fast) \
-  FLAT_BLOCK_SPEF_SLOW=$(call check_spef,txa_order,slow) FLAT_BLOCK_SPEF_FAST=$(call check_spef,txa_order,fast) \
+  FLAT_NETLISTS="$(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST)" \
+  FLAT_TOP_SPEF_SLOW=$(call signoff_spef,$(FLAT_TOP_SIGNOFF),slow) \
+  FLAT_TOP_SPEF_FAST=$(call signoff_spef,$(FLAT_TOP_SIGNOFF),fast) \
+  FLAT_BLOCK_SPEF_SLOW=$(call signoff_spef,$(FLAT_PARTITION_SIGNOFF),slow) \
+  FLAT_BLOCK_SPEF_FAST=$(call signoff_spef,$(FLAT_PARTITION_SIGNOFF),fast) \
   FLAT_BLOCK_INSTANCES="u_order1 u_order3 u_order5 u_order7" FLAT_BRIDGE="axi_clk core_clk"
-FLAT_INPUTS := $(foreach level,$(LAYOUT_CHECK_LEVELS),$(BUILD)/$(level)/final_slow.spef $(BUILD)/$(level)/final_fast.spef)
 
-flat-timing: $(FLAT_INPUTS)
+flat-timing:
 	@failed=0; $(foreach mode,$(CHECK_MODES),$(call flat_env,$(mode)) $(PNR_RUN) scripts/flat_timing.tcl \
 	  || failed=$$((failed + 1));) echo "flat timing: $$failed of $(words $(CHECK_MODES)) modes failed"; [ $$failed -eq 0 ]
 
-flat-timing-bad-input: $(FLAT_INPUTS)
+flat-timing-bad-input:
 	$(call flat_env,func) python3 scripts/flat_timing_bad_input.py --run "$(PNR_RUN) scripts/flat_timing.tcl" \
-	  --build $(LAYOUT_CHECKS)/bad/flat_timing tests/cases/flat_timing_slow_parasitics.case
+	  --build $(LAYOUT_CHECKS)/bad/flat_timing tests/cases/flat_timing_*.case
 
 # Utilization, latency, skew and clock-pin slew of one level at each corner
 # and mode, each in a session with that corner's views alone

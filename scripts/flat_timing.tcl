@@ -28,6 +28,58 @@ proc finish {} {
   exit [expr {$::failed > 0 || $::passed == 0}]
 }
 
+# Every view, netlist, parasitics file and constraint file is there
+if {[catch {
+  set inputs [concat [setting FLAT_LEFS] [setting FLAT_NETLISTS] [setting FLAT_SDC]]
+  foreach corner $corners {
+    set upper [string toupper $corner]
+    lappend inputs {*}[setting FLAT_LIBS_$upper] [setting FLAT_TOP_SPEF_$upper] [setting FLAT_BLOCK_SPEF_$upper]
+  }
+  set runs [setting FLAT_SIGNOFF_RUNS]
+} message]} {
+  result 0 "$mode/inputs" "could not run: $message"
+  finish
+}
+set missing {}
+foreach path $inputs {
+  if {![file isfile $path]} {
+    lappend missing $path
+  }
+}
+if {$missing ne {}} {
+  result 0 "$mode/inputs" "[llength $missing] of [llength $inputs] files missing: [join $missing {, }]"
+  finish
+}
+result 1 "$mode/inputs" "all [llength $inputs] files there"
+
+# The sign-off runs that wrote the netlists and parasitics read the DEFs that
+# are there now. A run on an older layout would time that layout instead.
+foreach run $runs {
+  set name "$mode/layout/[file tail $run]"
+  if {[catch {
+    set stream [open [file join $run report.json]]
+    set text [read $stream]
+    close $stream
+    set defs {}
+    set stale {}
+    foreach {match def sum} [regexp -all -inline {"([^"]+\.def)"\s*:\s*"([0-9a-f]{64})"} $text] {
+      lappend defs $def
+      if {[lindex [exec sha256sum $def] 0] ne $sum} {
+        lappend stale $def
+      }
+    }
+    if {$defs eq {}} {
+      result 0 $name "report.json of the run names no DEF among its inputs"
+    } elseif {$stale ne {}} {
+      result 0 $name "the run read another [join $stale {, }] than the one there now"
+    } else {
+      result 1 $name "the run read [join $defs {, }] as it is now"
+    }
+  } message]} {
+    result 0 $name "could not run: $message"
+  }
+}
+
 # Any error from here on is a failed check, never a silent pass.
 if {[catch {
 
@@ -69,16 +121,63 @@ if {[catch {
   finish
 }
 
-# Every driver of both levels has parasitics
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-set counts [regexp -all -inline {Found (\d+) } $annotation]
-if {[llength $counts] != 4} {
-  result 0 "$mode/parasitics" "unread annotation report: $annotation"
-} else {
-  set missing [expr {[lindex $counts 1] + [lindex $counts 3]}]
-  result [expr {$missing == 0}] "$mode/parasitics" "$missing drivers without parasitics or with them in part"
+# Every driver of both levels that has a load has parasitics. The sign-off
+# extraction writes no net for an input port that drives nothing (the unread
+# AXI4-Lite bits), so such drivers are listed apart instead of failing.
+proc loads {name} {
+  set object [get_ports -quiet $name]
+  if {$object eq ""} {
+    set object [get_pins -quiet $name]
+  }
+  if {$object eq ""} {
+    return -1
+  }
+  set net [get_nets -quiet -of_objects $object]
+  if {$net eq ""} {
+    return 0
+  }
+  set pins [get_pins -quiet -of_objects $net -filter "direction==input"]
+  set ports [get_ports -quiet -of_objects $net -filter "direction==output"]
+  return [expr {[llength $pins] + [llength $ports]}]
+}
+
+if {[catch {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set sections {}
+  set listed {}
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^Found (\d+) .*drivers\.$} $line - count]} {
+      lappend sections $count
+      lappend listed {}
+    } elseif {[string trim $line] ne "" && $sections ne {}} {
+      lset listed end [concat [lindex $listed end] [list [string trim $line]]]
+    }
+  }
+  if {[llength $sections] != 2 || [llength [lindex $listed 0]] != [lindex $sections 0]
+      || [llength [lindex $listed 1]] != [lindex $sections 1]} {
+    error "unread annotation report: $annotation"
+  }
+  set missing {}
+  set unloaded {}
+  foreach name [concat {*}$listed] {
+    if {[loads $name] == 0} {
+      lappend unloaded $name
+    } else {
+      lappend missing $name
+    }
+  }
+  if {$unloaded ne {}} {
+    puts "NOTE  $mode/parasitics: [llength $unloaded] drivers without a load and without parasitics: [join $unloaded {, }]"
+  }
+  set detail "[llength $missing] drivers with a load and without parasitics or with them in part"
+  if {$missing ne {}} {
+    append detail ": [join [lrange $missing 0 9] {, }]"
+  }
+  result [expr {$missing eq {}}] "$mode/parasitics" $detail
+} message]} {
+  result 0 "$mode/parasitics" "could not run: $message"
 }
 
 # Worst setup and hold slack of each clock at each corner
@@ -124,6 +223,10 @@ foreach corner $corners {
     }
     report_checks -path_delay $delay -corner $corner -group_path_count 5 -fields {slew capacitance} \
       -digits 3 > $reports/$mode.$corner.$check.rpt
+
+    # worst path of each group with both clock paths in full, for tracing
+    report_checks -path_delay $delay -corner $corner -format full_clock_expanded \
+      -fields {slew capacitance input_pins fanout} -digits 3 > $reports/$mode.$corner.$check.worst.rpt
   }
 }
 

@@ -1,11 +1,20 @@
-# Flat timing on a bad input
+# Flat timing on bad inputs
 
 import argparse
+import json
 import os
 import re
 import shlex
 import subprocess
 import sys
+
+EDITS = {
+    "scale_capacitance": ("corner", "scale"),
+    "missing_file": ("variable",),
+    "drop_instance": ("instance",),
+    "stale_run": ("run",),
+}
+RUNS = ("top", "partition")
 
 
 def read_case(path):
@@ -15,22 +24,81 @@ def read_case(path):
         if line:
             key, value = (part.strip() for part in line.split("=", 1))
             case[key] = value
-    for key in ("corner", "scale", "expect"):
+    for key in ("edit", "expect"):
         if key not in case:
             raise ValueError(f"{path} gives no {key}")
+    if case["edit"] not in EDITS:
+        raise ValueError(f"{path}: unknown edit {case['edit']}, known: {', '.join(EDITS)}")
+    for key in EDITS[case["edit"]]:
+        if key not in case:
+            raise ValueError(f"{path} gives no {key} for the edit {case['edit']}")
     return case
 
 
-def scale_spef(source, target, scale):
-    """Copy a SPEF with its capacitance unit multiplied."""
+# Edits, each on a copy of the environment
+
+def scale_capacitance(case, environment, build, name):
+    """Point the top's SPEF of one corner at a copy with its capacitance unit multiplied."""
+    variable = f"FLAT_TOP_SPEF_{case['corner'].upper()}"
+    source = environment[variable]
     with open(source) as stream:
         text = stream.read()
-    scaled, count = re.subn(r"^\*C_UNIT\s+(\S+)\s+(\w+)", lambda match: f"*C_UNIT {float(match.group(1)) * scale:g} "
-                            f"{match.group(2)}", text, count=1, flags=re.M)
+    scaled, count = re.subn(r"^\*C_UNIT\s+(\S+)\s+(\w+)",
+                            lambda match: f"*C_UNIT {float(match.group(1)) * float(case['scale']):g} {match.group(2)}",
+                            text, count=1, flags=re.M)
     if count != 1:
         raise RuntimeError(f"no *C_UNIT line in {source}")
+    target = os.path.join(build, f"{name}.spef")
     with open(target, "w") as stream:
         stream.write(scaled)
+    environment[variable] = target
+    return f"capacitance of {source} times {case['scale']} in {target}"
+
+
+def missing_file(case, environment, build, name):
+    """Point one input at a file that does not exist."""
+    variable = case["variable"]
+    if variable not in environment:
+        raise RuntimeError(f"{variable} is not set")
+    target = os.path.join(build, f"{name}.missing")
+    if os.path.exists(target):
+        os.remove(target)
+    environment[variable] = target
+    return f"{variable} points at {target}, which does not exist"
+
+
+def drop_instance(case, environment, build, name):
+    """Leave one partition copy without its parasitics."""
+    instances = environment["FLAT_BLOCK_INSTANCES"].split()
+    if case["instance"] not in instances:
+        raise RuntimeError(f"{case['instance']} is not among {' '.join(instances)}")
+    instances.remove(case["instance"])
+    environment["FLAT_BLOCK_INSTANCES"] = " ".join(instances)
+    return f"no parasitics read for {case['instance']}"
+
+
+def stale_run(case, environment, build, name):
+    """Give one sign-off run a report whose DEF checksum differs from the DEF there now."""
+    runs = environment["FLAT_SIGNOFF_RUNS"].split()
+    if case["run"] not in RUNS or len(runs) != len(RUNS):
+        raise RuntimeError(f"run must be one of {', '.join(RUNS)}, and FLAT_SIGNOFF_RUNS must name {len(RUNS)} runs")
+    index = RUNS.index(case["run"])
+    source = os.path.join(runs[index], "report.json")
+    with open(source) as stream:
+        report = json.load(stream)
+    defs = [path for path in report.get("inputs", {}) if path.endswith(".def")]
+    if not defs:
+        raise RuntimeError(f"{source} names no DEF among its inputs")
+    checksum = report["inputs"][defs[0]]
+    report["inputs"][defs[0]] = checksum[:-1] + ("0" if checksum[-1] != "0" else "1")
+    copy = os.path.join(build, name, os.path.basename(runs[index].rstrip("/")))
+    os.makedirs(copy, exist_ok=True)
+    with open(os.path.join(copy, "report.json"), "w") as stream:
+        json.dump(report, stream)
+    runs[index] = copy
+    environment["FLAT_SIGNOFF_RUNS"] = " ".join(runs)
+    case["expect"] += "/" + os.path.basename(copy)
+    return f"report.json of {copy} gives another checksum for {defs[0]}"
 
 
 def run(command, environment):
@@ -41,52 +109,67 @@ def run(command, environment):
     return result.returncode, output
 
 
-def wns(output, name):
-    match = re.search(rf"^(?:PASS|FAIL)\s+{re.escape(name)}: WNS (-?[\d.]+) ns", output, re.M)
+def item_line(output, item):
+    """The result line of one item, or of the first item under that prefix."""
+    return re.search(rf"^(PASS|FAIL)\s+{re.escape(item)}(?:/\S*)?: (.*)$", output, re.M)
+
+
+def wns(line):
+    match = re.match(r"WNS (-?[\d.]+) ns", line.group(2))
     if match is None:
-        raise RuntimeError(f"no result for {name}")
+        raise RuntimeError(f"no WNS in: {line.group(0)}")
     return float(match.group(1))
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Show that flat timing fails on slowed top-level parasitics.")
+    parser = argparse.ArgumentParser(description="Show that flat timing fails on bad inputs.")
     parser.add_argument("--run", required=True, help="command that runs the flat timing script")
     parser.add_argument("--build", required=True)
-    parser.add_argument("case")
+    parser.add_argument("cases", nargs="+")
     args = parser.parse_args()
     os.makedirs(args.build, exist_ok=True)
-    name = os.path.splitext(os.path.basename(args.case))[0]
     command = shlex.split(args.run)
-    ok = False
+    mode = os.environ["FLAT_MODE"]
+
+    print(f"flat timing bad inputs: the check on the inputs that make gives ({mode})", flush=True)
     try:
-        case = read_case(args.case)
-        corner = case["corner"]
-        variable = f"FLAT_TOP_SPEF_{corner.upper()}"
-        original = os.environ[variable]
-        mode = os.environ["FLAT_MODE"]
-        item = f"{mode}/{corner}/{case['expect']}"
-
-        print(f"case {name}: the check on {original}", flush=True)
-        baseline_env = dict(os.environ, FLAT_REPORTS=os.path.join(args.build, "baseline"))
-        code, output = run(command, baseline_env)
-        before = wns(output, item)
-        print(f"baseline: exit {code}, {item} WNS {before:.3f} ns", flush=True)
-
-        bad = os.path.join(args.build, f"{name}.spef")
-        scale_spef(original, bad, float(case["scale"]))
-        print(f"case {name}: capacitance of {original} times {case['scale']}; wrote {bad}", flush=True)
-        bad_env = dict(os.environ, FLAT_REPORTS=os.path.join(args.build, "bad"))
-        bad_env[variable] = bad
-        code, output = run(command, bad_env)
-        after = wns(output, item)
-        failed_line = re.search(rf"^FAIL\s+{re.escape(item)}:", output, re.M) is not None
-        ok = code != 0 and failed_line and after < 0 and after < before
-        print(f"{'PASS' if ok else 'FAIL'}  {name}: exit {code}, {item} WNS {before:.3f} -> {after:.3f} ns, "
-              f"{'reported' if failed_line else 'not reported'} as a failure", flush=True)
+        code, baseline = run(command, dict(os.environ, FLAT_REPORTS=os.path.join(args.build, "baseline")))
     except Exception as error:
-        print(f"FAIL  {name}: could not run ({type(error).__name__}: {error})", flush=True)
-    print(f"flat timing bad input: {int(ok)} passed, {int(not ok)} failed", flush=True)
-    return 0 if ok else 1
+        print(f"FAIL  baseline: could not run ({type(error).__name__}: {error})", flush=True)
+        print("flat timing bad inputs: 0 passed, 1 failed", flush=True)
+        return 1
+    print(f"baseline: exit {code}", flush=True)
+
+    passed = failed = 0
+    for path in args.cases:
+        name = os.path.splitext(os.path.basename(path))[0]
+        try:
+            case = read_case(path)
+            environment = dict(os.environ, FLAT_REPORTS=os.path.join(args.build, name))
+            change = globals()[case["edit"]](case, environment, args.build, name)
+            print(f"case {name}: {change}", flush=True)
+            if case["edit"] == "scale_capacitance":
+                item = f"{mode}/{case['corner']}/{case['expect']}"
+            else:
+                item = f"{mode}/{case['expect']}"
+            before = item_line(baseline, item)
+            if before is None or before.group(1) != "PASS":
+                raise RuntimeError(f"{item} does not pass on the baseline: "
+                                   f"{before.group(0) if before else 'no such item'}")
+            code, output = run(command, environment)
+            after = item_line(output, item)
+            ok = code != 0 and after is not None and after.group(1) == "FAIL"
+            if ok and case["edit"] == "scale_capacitance":
+                ok = wns(after) < 0 and wns(after) < wns(before)
+            detail = after.group(0) if after else f"no result for {item}"
+            print(f"{'PASS' if ok else 'FAIL'}  {name}: exit {code}, {detail}", flush=True)
+        except Exception as error:
+            ok = False
+            print(f"FAIL  {name}: could not run ({type(error).__name__}: {error})", flush=True)
+        passed += ok
+        failed += not ok
+    print(f"flat timing bad inputs: {passed} passed, {failed} failed", flush=True)
+    return 1 if failed or passed == 0 else 0
 
 
 if __name__ == "__main__":

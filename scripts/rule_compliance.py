@@ -136,6 +136,11 @@ def inside(box, outer):
     return box[0] >= outer[0] and box[1] >= outer[1] and box[2] <= outer[2] and box[3] <= outer[3]
 
 
+def reach(box, pin):
+    """How far a shape stands out beyond a pin's box, in database units."""
+    return max(0, pin[0] - box[0], pin[1] - box[1], box[2] - pin[2], box[3] - pin[3])
+
+
 def check_clock_layers(block, trunk, report, checks):
     tech = block.getDataBase().getTech()
     low = tech.findLayer(CLOCK_LAYERS[0]).getRoutingLevel()
@@ -143,6 +148,8 @@ def check_clock_layers(block, trunk, report, checks):
     margin = dbu(block, PIN_ACCESS_UM)
     exceptions = []
     pin_access = 0
+    outline_only = 0
+    longest = None
     shape_count = 0
     for name in sorted(trunk):
         root, net = trunk[name]
@@ -152,10 +159,11 @@ def check_clock_layers(block, trunk, report, checks):
             box = iterm.getInst().getBBox()
             outlines.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
             pin = iterm.getBBox()
-            pins.append((pin.xMin() - margin, pin.yMin() - margin, pin.xMax() + margin, pin.yMax() + margin))
+            pins.append(((pin.xMin(), pin.yMin(), pin.xMax(), pin.yMax()),
+                         f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"))
         for bterm in net.getBTerms():
             pin = bterm.getBBox()
-            pins.append((pin.xMin() - margin, pin.yMin() - margin, pin.xMax() + margin, pin.yMax() + margin))
+            pins.append(((pin.xMin(), pin.yMin(), pin.xMax(), pin.yMax()), f"port {bterm.getName()}"))
         shapes = wire_shapes(net)
         if not shapes and len(outlines) + len(net.getBTerms()) > 1:
             exceptions.append(f"{name} ({root}): not routed, so its layers can't be shown")
@@ -166,13 +174,34 @@ def check_clock_layers(block, trunk, report, checks):
             names = "-".join(layer.getName() for layer in layers)
             if max(levels) > high:
                 exceptions.append(f"{name} ({root}): {kind} on {names} at {where(block, box)}")
-            elif min(levels) < low:
-                if any(inside(box, outline) for outline in outlines) or any(inside(box, pin) for pin in pins):
-                    pin_access += 1
-                else:
-                    exceptions.append(f"{name} ({root}): {kind} on {names} at {where(block, box)}, "
-                                      f"outside pin access")
+                continue
+            if min(levels) >= low:
+                continue
+            near = [(reach(box, pin), label) for pin, label in pins if reach(box, pin) <= margin]
+            if near:
+                distance, label = min(near)
+                accepted = f"{um(block, distance):.3f} um beyond pin {label}"
+            elif any(inside(box, outline) for outline in outlines):
+                accepted = f"inside the outline of a cell on the net, more than {PIN_ACCESS_UM} um from its pins"
+                outline_only += 1
+            else:
+                exceptions.append(f"{name} ({root}): {kind} on {names} at {where(block, box)}, "
+                                  f"outside pin access")
+                continue
+            pin_access += 1
+
+            # keep the longest accepted shape for the report
+            length = max(box[2] - box[0], box[3] - box[1])
+            if longest is None or length > longest[0]:
+                longest = (length, f"{um(block, length):.3f} um, {kind} on {names} of net {name} ({root}) "
+                                   f"at {where(block, box)}, {accepted}")
     report.section(f"Clock wiring on {CLOCK_LAYERS[0]} and {CLOCK_LAYERS[1]}", exceptions)
+    longest_text = longest[1] if longest else "none"
+    outline_text = f"{outline_only} shapes more than {PIN_ACCESS_UM} um from every pin on their net"
+    report.line(f"Longest pin access below {CLOCK_LAYERS[0]}", longest_text)
+    report.line("Pin access by cell outline alone", outline_text)
+    layout_db.progress(f"longest pin access below {CLOCK_LAYERS[0]}: {longest_text}")
+    layout_db.progress(f"pin access by cell outline alone: {outline_text}")
     checks.result("clock_layers", not exceptions,
                   f"{len(exceptions)} exceptions in {len(trunk)} clock nets from the roots to the last buffers "
                   f"({shape_count} shapes, {pin_access} of them pin access below {CLOCK_LAYERS[0]})")
@@ -360,6 +389,10 @@ class Report:
         self.counts = []
         self.sections = []
         self.listings = []
+        self.lines = []
+
+    def line(self, title, text):
+        self.lines.append((title, text))
 
     def section(self, title, exceptions):
         self.counts.append((title, str(len(exceptions))))
@@ -384,6 +417,10 @@ class Report:
             out.write(f"{'Rule'.ljust(width)}  Exceptions\n")
             for title, count in self.counts:
                 out.write(f"{title.ljust(width)}  {count}\n")
+            if self.lines:
+                out.write("\n")
+            for title, text in self.lines:
+                out.write(f"{title}: {text}\n")
             for title, exceptions in self.sections:
                 out.write(f"\n{title}: {len(exceptions)}\n")
                 for line in exceptions:
