@@ -104,9 +104,11 @@ level_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SDC=$(SDC_$(1)) \
   FLOW_LIBS_FAST="$(call corner_libs,$(1),fast)" THREADS=$(THREADS)
 
 # Stage scripts, with the hooks that they source, and the block files that
-# each one reads
-LIB_TCL := $(filter-out flow/lib/picture.tcl flow/lib/count_cells.tcl flow/lib/top_abstract.tcl,$(wildcard flow/lib/*.tcl)) \
-  $(wildcard $(FLOW_HOOKS)/*.tcl)
+# each one reads. The timing-view script is left out, because only the views
+# read it, and a change to it must not redo every stage.
+VIEW_TCL := flow/lib/timing_view.tcl
+LIB_TCL := $(filter-out flow/lib/picture.tcl flow/lib/count_cells.tcl flow/lib/top_abstract.tcl $(VIEW_TCL), \
+  $(wildcard flow/lib/*.tcl)) $(wildcard $(FLOW_HOOKS)/*.tcl)
 block_tcl = flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/clock.tcl
 
 # Content stamps. A stage depends on the stamps of its inputs, and a stamp
@@ -220,7 +222,7 @@ $(PARTITION_LEF): $(call sums,$(BUILD)/txa_order/final.odb $(LIB_TCL))
 	$(call level_env,txa_order) $(PNR_RUN) flow/lib/abstract.tcl 2>&1 | tee $(BUILD)/txa_order/logs/abstract.log
 
 $(BUILD)/txa_order/txa_order_%.lib: $$(call sums,$(BUILD)/txa_order/final.odb $(BUILD)/txa_order/final_$$*.spef \
-  $(SDC_txa_order) $(LIB_TCL))
+  $(SDC_txa_order) $(LIB_TCL) $(VIEW_TCL))
 	$(call level_env,txa_order) FLOW_VIEW_CORNER=$* $(PNR_RUN) flow/lib/timing_view.tcl 2>&1 | tee $(BUILD)/txa_order/logs/view_$*.log
 
 # Layout pictures, drawn by OpenROAD from the DEF
@@ -238,7 +240,7 @@ stage_inputs = $(RTL_$(1)) $(SDC_$(1)) $(BUILD)/$(1)/synth.v $(LAYOUT_LEFS_$(1))
   $(foreach stage,floorplan scan place cts route final,$(BUILD)/$(1)/$(stage).odb) \
   $(foreach corner,slow typ fast,$(BUILD)/$(1)/route_$(corner).spef $(BUILD)/$(1)/final_$(corner).spef)
 SUM_FILES := $(sort $(foreach level,txa_order berm_txa,$(call stage_inputs,$(level))) \
-  $(SYNTH_SCRIPT) $(LIB_TCL) flow/lib/merge_gds.py flow/lib/write_sdc.tcl $(PARTITION_VIEWS))
+  $(SYNTH_SCRIPT) $(LIB_TCL) $(VIEW_TCL) flow/lib/merge_gds.py flow/lib/write_sdc.tcl $(PARTITION_VIEWS))
 
 $(call sums,$(filter-out /%,$(SUM_FILES))): $(SUMS)/%.md5: % FORCE
 	$(write_sum)

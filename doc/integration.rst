@@ -136,6 +136,10 @@ time or simulate the block flat.
      - Timing views at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C,
        functional mode
      - the router
+   * - berm_txa_shift_slow.lib, berm_txa_shift_typ.lib,
+       berm_txa_shift_fast.lib
+     - Timing views at the same corners, scan shift mode
+     - the router
    * - berm_txa.v
      - Final netlist, with the partitions as instances of txa_order and the
        SRAMs as macros
@@ -161,11 +165,13 @@ synthesis and the router, and the step that each one runs, are listed in
 ``tools/README.rst``.
 
 Each timing view is written in a session that holds the libraries of one
-corner alone, from the functional constraints without their driving cells
-(``flow/lib/timing_view.tcl``). At the fast corner the SRAM views are the
+corner alone, from the constraints of its mode without their driving cells
+(``flow/lib/timing_view.tcl``). The views of the top read the partition's
+view of the same mode and corner. At the fast corner the SRAM views are the
 1.32 V, -55 C ones of the PDK, which has none at -40 C. The views hold no
-power data and no scan-shift mode. For shift timing, use
-berm_txa.shift.sdc.
+power data. Load the functional views for the functional mode and the shift
+views, named LEVEL_shift_CORNER, for scan shift at 25 MHz. Each view has a
+library name of its own, so both modes can be read in one session.
 
 The SPEF files come from one extraction at nominal RC with the rules of the
 PDK. The slow and fast files scale its capacitance by 1.12 and 0.88, and
@@ -181,7 +187,10 @@ The GDS holds filler cells in the rows but no metal fill.
 
 ``make handoff`` stops at a level whose compliance report shows an
 exception, and ``make -k handoff`` then builds the rest. At 66a6b71 neither
-report shows one, and every view of both levels is built.
+report shows one, and every view of both levels is built. The shift views
+were added after release 1.0. Built by the same rules from the released
+layout, all six are written and read back by OpenROAD's timer, and the
+functional views come out the same, byte for byte.
 
 Pins
 ----

@@ -25,7 +25,7 @@ CI_STEPS := tool-versions \
   $(foreach level,$(LEVELS),$(foreach stage,$(FLOW_STAGES),$(stage)-$(level))) \
   $(foreach level,$(LEVELS),signoff-early-$(level)) \
   $(foreach level,$(LEVELS),check-floorplan-$(level) test-floorplan-cases-$(level)) \
-  $(foreach level,$(LEVELS),route-check-$(level)) route-check-bad-input clock-layers-bad-input \
+  $(foreach level,$(LEVELS),route-check-$(level)) route-check-bad-input signoff-pending-bad-input clock-layers-bad-input \
   $(foreach level,$(LEVELS),signoff-layout-$(level)) \
   $(EQUIV_TARGET) equiv-bad-input scan-shift scan-shift-bad-input xcheck xcheck-bad-input
 
