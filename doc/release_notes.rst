@@ -137,6 +137,21 @@ Changes since the run at 615c026
   each mode with their budgets resolved, and the pin order gives each port's
   clock.
 
+Known issue
+~~~~~~~~~~~
+
+The Berm-TXA interface and the Berm-TXA integration notes, both in section
+Streams, promise that within a skew of 4 beats neither stream is ever
+throttled. Release 1.0 keeps this for leads of 0 to 3 beats, but at exactly
+4 beats the leading stream is throttled once. With SKID_DEPTH = 4 the
+registered tready falls one cycle before the first pair pops. When the
+received stream starts 4 cycles after the reference stream, beat r5 of the
+reference stream is therefore refused in cycle 5. The test case
+``+test=skew_full_rate``, added by the patch ``eco/stream_skew_test.patch``,
+shows the fault on the 1.0 RTL in ``make eco-test-fault`` (run record
+``runs/stream_skew_fault.rst``). Release 1.1 fixes it with SKID_DEPTH = 5,
+as an ECO on the released top.
+
 Misses and open items
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -149,14 +164,16 @@ No check fails and the pending list is empty. These items stand:
    * - Item
      - Figure and reason
      - State
-   * - Three mutants of the top survive the draw
+   * - Five mutants of the top survive the draw
      - The inverted clock at the error-operand gate of one tap in u_order1,
-       and the read enable of the upper SRAM of bank 1 inverted in u_order3
-       and forced on in u_order5 (Berm-TXA testbench, section Surviving
-       mutants).
-     - Shown equivalent to the RTL by ``make proofs``. The proof of the
-       gate is functional only, and the half-period path that its mutant
-       would create is not timed.
+       a product register without reset in u_order7, the read enable of the
+       upper SRAM of bank 1 inverted in u_order3 and forced on in u_order5,
+       and s_axil_bvalid stuck at 0 where its handshake clears it (Berm-TXA
+       testbench, section Surviving mutants).
+     - Four are shown equivalent to the RTL by ``make proofs``, and the
+       bvalid mutant by its own text, because that line already assigns 0.
+       The proof of the gate is functional only, and the half-period path
+       that its mutant would create is not timed.
    * - Top-level figures that rest on the views of the partition
      - Setup and hold slack, IR drop and power of the top, marked as
        estimates in the table.

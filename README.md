@@ -28,10 +28,22 @@ The runs that closed the top's clock wiring are in
 `runs/clock_wiring_closure.rst`, and the whole run in
 `runs/signoff_closure.rst`.
 
-Three top-level mutants survive the sign-off command's draw, and
-`make proofs` shows all three equivalent to the RTL (tb/README.rst). The
-proof of the error-operand gate is functional only, and the half-period path
-that its mutant would create is not timed.
+Five top-level mutants survive the sign-off command's draw, which catches
+28 of 30 over all modules and 17 of 20 in control logic. The list below
+comes from `signoff run signoff/berm_txa.toml --only mutants -j 4` on
+7007bc7, whose RTL and testbench are those of 66a6b71, and it gave the same
+counts as `make signoff` at 66a6b71. Every survivor is answered in
+tb/README.rst, section Surviving mutants. The sign-off command still counts
+all five, because its own proof cuts out the SRAMs and gives up on a mutant
+after about a minute.
+
+| Surviving mutant of the top | Answer |
+|---|---|
+| Inverted clock at pin CLK of the error-operand gate of tap 1 in u_order1 (txa_clock_gate line 10) | Equivalent by `txa_error_gate_proof.sby` in `make proofs`. The proof is functional only, and the half-period path that the mutant would create is not timed. |
+| Product register of u_order7, tap 2, imaginary part, without reset (txa_cmul line 192) | Equivalent by `txa_product_proof.sby` |
+| read_hit[3] inverted in the enable of the upper SRAM of bank 1 in u_order3 (txa_basis_buffer line 51) | Equivalent by `txa_enable_proof.sby`, which rests on `txa_bank_proof.sby` |
+| The same read_hit[3] stuck at 1 in u_order5 | As above |
+| s_axil_bvalid stuck at 0 where its handshake clears it (txa_regfile line 262) | Equivalent by its own text, because that line already assigns 0 |
 
 RTL freeze is declared at commit 54e6b9c. An RTL change after it needs a
 reason from a report, a review or a failing test, named in its commit.
@@ -42,14 +54,28 @@ Release 1.0 is commit 2c558bb, which hands the signed-off block to chip
 integration. Its figures are those of the run at 66a6b71 below. The release
 run, `make signoff` with the sign-off command's release bars on a clean
 clone of 2c558bb, gave SIGNOFF PASS at both levels with the same figures and
-every own check passing (`runs/release_1_0.rst`). `make handoff` builds, for each
-level, the GDS, the LEF abstract, Liberty views at slow, typical and fast,
-the final netlist, SPEF at each corner, the SDC of each mode, the pin order
-and the rule-compliance report in `build/handoff/LEVEL/`. The integration
-notes (`doc/integration.rst`) say how to place, connect and time the block,
-and the release notes (`doc/release_notes.rst`) list what stands open: the
-three surviving top mutants, shown equivalent by proofs, and the top's
-estimated figures.
+every own check passing (`runs/release_1_0.rst`). `make handoff` builds, for
+each level, the GDS, the LEF abstract, Liberty views of the functional and
+shift modes at slow, typical and fast, the final netlist, SPEF at each
+corner, the SDC of each mode, the pin order and the rule-compliance report
+in `build/handoff/LEVEL/`. Release 1.0 itself was handed off with the
+functional views alone. The integration notes (`doc/integration.rst`) say
+how to place, connect and time the block, and the release notes
+(`doc/release_notes.rst`) list what stands open: the known issue below, the
+five surviving top mutants, shown equivalent by proofs or by the mutant's
+own text, and the top's estimated figures.
+
+### Known issue
+
+At a skew of exactly 4 beats between the streams, release 1.0 throttles the
+leading stream once, although the Berm-TXA interface (section Streams)
+promises that no stream is throttled within 4 beats. With SKID_DEPTH = 4 the
+registered tready falls one cycle before the first pair pops, so when the
+received stream starts 4 cycles after the reference stream, beat r5 is
+refused in cycle 5. Leads of 0 to 3 beats are never throttled. The test case
+`+test=skew_full_rate`, added by `eco/stream_skew_test.patch`, shows it on
+the 1.0 RTL in `make eco-test-fault` (`runs/stream_skew_fault.rst`). Release
+1.1 fixes it with SKID_DEPTH = 5, as an ECO on the released top.
 
 ## Targets and results
 
@@ -80,7 +106,7 @@ project's own checks), unless a row names another run. The run records in
 | Scan chains | at most 400 flops, one clock each | 39 chains at the top (longest 355), 6 in the partition; shift simulation passes | met |
 | Equivalence | netlist equal to the RTL | proved at both levels | met |
 | Coverage | 90% lines and branches | top 99.7% and 98.9%, partition 100% and 98.5% | met |
-| Mutants | 85% and 70% control | top 28 of 30 and 17 of 20, partition 29 of 30 and 19 of 20 | met, 3 top survivors shown equivalent by `make proofs` |
+| Mutants | 85% and 70% control | top 28 of 30 and 17 of 20, partition 29 of 30 and 19 of 20 | met, 5 top survivors, 4 shown equivalent by `make proofs` and 1 by its own text |
 | Power | (no limit) | 187 mW for the whole block, 32.5 mW a partition, workload at typical | estimate at the top, which counts each partition with its own run's figure |
 
 ## Using the repository
@@ -93,7 +119,8 @@ It runs, on both levels: the sign-off command's source checks (lock, design
 description, testbench, coverage and mutants), the flow at full size through
 detailed routing, the ECO stage and GDS, the early sign-off of each placed
 level, the floorplan and scan check with its bad inputs, the route check
-against the pending list, and the sign-off command's layout and timing
+against the pending list, the bad input of the pending-row check of
+`make signoff`, and the sign-off command's layout and timing
 checks on each final database (macros, supplies, routing, slack in every
 mode and corner, unconstrained endpoints, constraints that match nothing).
 It then proves the last netlist equal to the RTL and runs the scan shift
@@ -106,8 +133,9 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make finish` | Both levels to GDS, partition views included |
-| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off of each level and the project's own checks, with one line for each; `SIGNOFF_RUN_FLAGS=--record` records the figures in `runs/signoff.csv` |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order and rule-compliance report of each level in `build/handoff/` |
+| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off of each level and the project's own checks, with one line for each. A row of `signoff/pending` whose own check passed fails the run; `SIGNOFF_RUN_FLAGS=--record` records the figures in `runs/signoff.csv` |
+| `make signoff-pending-bad-input` | Shows that the pending-row check rejects a stale row in a copy of the list |
+| `make handoff` | GDS, LEF, Liberty of both modes, netlist, SPEF, SDC, pin order and rule-compliance report of each level in `build/handoff/`. `HANDOFF_TOP_BUILD` (default `build/berm_txa`) names the top's build folder, and the top's compliance report comes from the check named after that folder (`rule-compliance-berm_txa`) |
 | `make proofs` | The SymbiYosys proofs of the testbench's equivalent mutants |
 | `make picture-LEVEL` | Layout pictures of a level |
 | `make doc-pictures` | Floorplan and routed pictures of both levels, stamped with the commit, copied into `doc/images/` (one level: `make floorplan-picture-LEVEL`, `make routed-picture-LEVEL`) |
