@@ -8,7 +8,10 @@ boundaries and corners, the clock and power plans, and the hazards of the
 design itself. Nothing was run, and the figures in the findings are hand
 calculations. Each finding was checked against the plan and the PDK files
 before the plan was fixed. Cases S1 to S5 come from a second review, of the
-stream and reset rules, and their fixes stand in the specification.
+stream and reset rules, and their fixes stand in the specification. Cases E1
+and E2 were found after release 1.0 and are fixed in release 1.1. The change
+of E1 has not had a review of its own; its argument is in the specification,
+section Changes.
 
 In the Fix column, a section name without a document refers to the Berm-TXA
 specification. In the last column, a name in code type is a run of the
@@ -205,6 +208,24 @@ top-level testbench.
        discarded (Realignment).
      - ``align`` and ``align_full_rate``: a mismatch with a partly filled block, which restarts at
        address 0 with the discards counted.
+   * - E1
+     - Both streams paused and aligned with empty skid buffers, then full
+       rate with one stream 4 beats ahead. With 4 entries the registered
+       tready falls in cycle 4 and the leading stream's beat is refused in
+       cycle 5, against the promise of no throttling within a skew of 4.
+     - serious
+     - SKID_DEPTH of 5 in release 1.1, by ECO (Changes).
+     - ``skew_full_rate``, which fails on release 1.0 (make eco-test-fault)
+       and passes on the patched copy (make eco-tests).
+   * - E2
+     - CLEAR_POWER or CLEAR_COUNT written during a pass was documented to act
+       in cycle 0 of the next pass, but acts two cycles after the pass ends,
+       and one that arrives in the last idle cycle before a pass waits for
+       that pass to end.
+     - minor
+     - The documents state the RTL's behaviour (Power sums); no RTL change,
+       because the published results are the same.
+     - ``clear_timing``, with the exact cycle checked in make eco-tests.
 
 The first review also worked through the following and found them sound: the
 P and U parity of the loop and the update of n+5 in exactly 10 cycles, the

@@ -138,7 +138,8 @@ edge of core_clk after core_rst_n falls, and rises at the third edge after
 core_rst_n rises. The two streams' beats of
 one frame must arrive within 15 cycles of each other, and a frame must be at
 least 64 beats long. Within a skew of 4 beats neither stream is ever
-throttled. A larger skew holds the leading stream's tready low until the
+throttled (release 1.0 throttled a lead of exactly 4 beats once, a known issue
+that release 1.1 fixes). A larger skew holds the leading stream's tready low until the
 other stream catches up, and never stops the other stream.
 
 Pairing takes the oldest beat of each stream. The realignment rules for
@@ -314,8 +315,12 @@ Requests that meet
      - Takes effect at the next block, at address 0. Coefficients fitted with
        other shifts are not rescaled, so clear them after a change
    * - CLEAR_POWER or CLEAR_COUNT during a pass
-     - Takes effect in cycle 0 of the next pass, or at once when the fit is
-       idle
+     - Held until the pass ends, then acts in the second cycle after its last
+       cycle (cycle 0 of the next pass if that pass starts at once). The ended
+       pass's sums and count are still published, and PASS_COUNT then reads 0
+   * - CLEAR_POWER or CLEAR_COUNT while the fit is idle
+     - Acts two cycles after it reaches the core, unless a pass starts in the
+       next cycle, in which case it is held until that pass ends
    * - Event and IRQ_STATUS clear in one cycle
      - The event wins
    * - Write and read of one register in one cycle

@@ -280,8 +280,12 @@ prediction.
 Capture and blocks
 ------------------
 
-Each stream has its own skid buffer of 4 beats and its own registered tready,
-which is high whenever its buffer has room and the core is out of reset.
+Each stream has its own skid buffer of 5 beats (SKID_DEPTH) and its own
+registered tready, which is high whenever the buffer will have room in the
+next cycle for the beats it holds and the one in its boundary register, and
+the core is out of reset. A lead of up to 4 beats is therefore never
+throttled. Release 1.0 had 4 entries and throttled a lead of exactly 4 beats
+once (see Changes).
 Capture takes a pair when both buffers hold a beat, one pair a cycle at most.
 
 A pair is written to the capture buffers (phi_k to partition k, y to the top's
@@ -350,7 +354,13 @@ unit adds to six accumulators of 64 bits, with pnl = p3 + p5 + p7:
 The terms are exact integers in the formats above. The accumulators run over
 all passes since the last CLEAR_POWER, with a count of the samples summed.
 At each pass end, unless frozen, the result registers take the accumulators'
-values. A CLEAR_POWER takes effect in cycle 0 of the next pass.
+values. A CLEAR_POWER or CLEAR_COUNT that reaches the core while a pass runs
+is held until the pass ends and acts in the second cycle after the pass's last
+cycle, which is cycle 0 of the next pass if that pass starts at once. The
+ended pass's sums and count are therefore still published, and PASS_COUNT then
+reads 0. One that reaches the core while the fit is idle acts two cycles
+later, unless a pass starts in the next cycle, in which case it is held until
+that pass ends.
 
 Software computes the split from the results. The nonlinear distortion is the
 part of pnl that is not a multiple of p1, and the linear residual adds the
@@ -442,3 +452,25 @@ the input ports.
 
 The lengths cover the two synchronizer stages and, for core_rst_n, the two
 stages through which the AXI slave sees the core's reset state.
+
+Changes
+-------
+
+Release 1.1 raises SKID_DEPTH from 4 to 5. The registered tready of a stream
+falls when the beats in its buffer and in its boundary register could exceed
+SKID_DEPTH in the next cycle, so a lead of n beats at full rate needs
+SKID_DEPTH of at least n + 1. With 4 entries and a lead of exactly 4 beats,
+tready fell in cycle 4 (r3 pushed while r4 entered the boundary register) and
+r5 was refused in cycle 5. Five is the smallest depth that keeps the promise
+of the interface, and the change is one constant, so the ECO touches only the
+skid buffers and the logic that reads their heads. At a depth that is not a
+power of two the pointers still wrap from 4 to 0 by their own compare, they
+are 3 bits wide and never hold 5 to 7 (so the read multiplexer's value for
+those codes is free), the fill count runs from 0 to 5 in 3 bits, and the
+realignment windows (15 and 16 cycles) do not depend on the depth. A lead of
+5 beats is throttled once, as a lead of 4 was in release 1.0.
+
+Release 1.1 also states when CLEAR_POWER and CLEAR_COUNT act (section Power
+sums). The RTL is unchanged in this respect; release 1.0 gave cycle 0 of the
+next pass, which holds only when that pass starts at once.
+
