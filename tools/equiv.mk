@@ -40,3 +40,13 @@ equiv-bad-input:
 	if [ $$count -eq 0 ]; then echo "EQUIV BAD INPUT FAIL: no case"; exit 1; fi; \
 	if [ -n "$$failed" ]; then echo "EQUIV BAD INPUT FAIL:$$failed"; exit 1; fi; \
 	echo "EQUIV BAD INPUT PASS: $$count of $$count rejected"
+
+# The ECO'd top of release 1.1 against the patched copy of the RTL, through
+# the patched synthesis
+.PHONY: equiv-berm_txa_eco
+equiv-berm_txa_eco: $(BUILD)/berm_txa_eco/final.odb
+	python3 tools/equiv.py --level berm_txa --design designs/berm_txa_eco.json \
+	  --netlist $(BUILD)/berm_txa_eco/final.v --stages $(BUILD)/berm_txa_eco/synth_stages --rtl "$(ECO_RTL)" \
+	  --lib $(KIT_CELL_LIB) $(foreach lib,$(MACRO_LIBS_berm_txa),--lib $(lib)) \
+	  $(foreach box,$(BLACKBOX_berm_txa),--blackbox $(box)) \
+	  --wall $(EQUIV_WALL_SECONDS) --threads $(THREADS) --work $(EQUIV_BUILD)/berm_txa_eco

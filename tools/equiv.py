@@ -123,7 +123,7 @@ def quoted_list(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
 
-def write_job(path, top, libs, clocks, wall, threads):
+def write_job(path, top, libs, clocks, wall, threads, resets=None, reset_cycles=0):
     lines = [
         "input_paths:",
         "  - ['in/ref.v', 'in/ref.v.boxes']",
@@ -141,6 +141,10 @@ def write_job(path, top, libs, clocks, wall, threads):
     if len(clocks) > 1:
         lines.append("control_rule: off")
     held = ", ".join(f"{name}: {value}" for name, value in HELD_INPUTS.items())
+    # A named reset limits the claim to the states that the resets reach.
+    if resets:
+        lines.append("reset: {" + ", ".join(f"{name}: {value}" for name, value in resets.items()) + "}")
+        lines.append(f"reset_cycles: {reset_cycles}")
     lines += [
         f"constants: {{{held}}}",
         "hints: ['in/stages']",
@@ -179,7 +183,9 @@ def prove(args, label, clocks, libs, cells, case, work):
     print(f"{label}: netlist copy without {SCAN_OUTPUT}" + (", one gate changed" if case else ""), flush=True)
     copy_netlist(args.netlist, os.path.join(inputs, "net.v"), args.level, case, cells)
 
-    write_job(os.path.join(work, "job.yaml"), args.level, libs, clocks, args.wall, args.threads)
+    resets = dict(item.split("=", 1) for item in args.reset)
+    write_job(os.path.join(work, "job.yaml"), args.level, libs, clocks, args.wall, args.threads,
+              resets, args.reset_cycles)
     print(f"{label}: clocks {' '.join(clocks)}, held "
           f"{' '.join(f'{name}={value}' for name, value in HELD_INPUTS.items())}", flush=True)
     code, lines = run(["eqcheck", "--config", "job.yaml"], os.path.join(work, "out", "eqcheck.out"),
@@ -203,6 +209,8 @@ def main():
     parser.add_argument("--wall", type=int, default=1800)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--bad-input", help="case file: change one gate and expect a difference")
+    parser.add_argument("--reset", action="append", default=[], help="NAME=VALUE: compare from this reset on")
+    parser.add_argument("--reset-cycles", type=int, default=4, help="cycles for which the resets are held")
     args = parser.parse_args()
 
     label = f"equiv {args.level}" + (" bad input" if args.bad_input else "")
