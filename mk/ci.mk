@@ -27,7 +27,13 @@ CI_STEPS := tool-versions \
   $(foreach level,$(LEVELS),check-floorplan-$(level) test-floorplan-cases-$(level)) \
   $(foreach level,$(LEVELS),route-check-$(level)) route-check-bad-input signoff-pending-bad-input clock-layers-bad-input \
   $(foreach level,$(LEVELS),signoff-layout-$(level)) \
-  $(EQUIV_TARGET) equiv-bad-input scan-shift scan-shift-bad-input xcheck xcheck-bad-input
+  $(EQUIV_TARGET) equiv-bad-input scan-shift scan-shift-bad-input xcheck xcheck-bad-input \
+  $(ECO_CI_STEPS)
+
+# Release 1.1: the new testbench runs on both copies, the ECO stage on the
+# released top, its checks and the sign-off of its sources and layout
+ECO_CI_STEPS := eco-test-fault eco-tests eco-route route-check-berm_txa_eco eco-frozen-check \
+  signoff-sources-berm_txa_eco signoff-layout-berm_txa_eco equiv-berm_txa_eco
 
 .PHONY: ci checks
 
@@ -81,6 +87,13 @@ test-floorplan-cases-$(1):
 	  tests/cases/floorplan_*.case
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))
+
+# The ECO's sources are the patched copy, which has no layout stages of its
+# own, so its sign-off of the sources leaves out the mutants, which make
+# signoff draws.
+.PHONY: signoff-sources-berm_txa_eco
+signoff-sources-berm_txa_eco: $(BUILD)/eco/src/.applied
+	$(SIGNOFF) run signoff/berm_txa_eco.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff_sources/berm_txa_eco
 
 # Router violations and negative slack of each routed level, held to the
 # pending list, and a bad input that the check must reject

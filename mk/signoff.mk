@@ -1,6 +1,9 @@
 # Sign-off of every level and the hand-off views
 
-SIGNOFF_LEVELS := txa_order berm_txa
+# Levels in order: the partition, the released top of 1.0 and the ECO'd top
+# of release 1.1, which starts from the released top's final database
+SIGNOFF_LEVELS := txa_order berm_txa berm_txa_eco
+HANDOFF_LEVELS := txa_order berm_txa
 SIGNOFF_JOBS ?= $(THREADS)
 # Extra flags of each whole run, such as --record
 SIGNOFF_RUN_FLAGS ?=
@@ -99,7 +102,7 @@ HANDOFF := $(BUILD)/handoff
 # Build folder of the top whose views are handed off, such as an ECO's. Its
 # rule-compliance report comes from the check named after the folder
 # (rule-compliance-berm_txa_eco for build/berm_txa_eco).
-HANDOFF_TOP_BUILD ?= $(BUILD)/berm_txa
+HANDOFF_TOP_BUILD ?= $(BUILD)/berm_txa_eco
 handoff_build_txa_order := $(BUILD)/txa_order
 handoff_build_berm_txa := $(patsubst %/,%,$(HANDOFF_TOP_BUILD))
 handoff_check = $(notdir $(handoff_build_$(1)))
@@ -118,8 +121,8 @@ handoff_libs = $(foreach mode,$(HANDOFF_VIEW_MODES),$(foreach corner,$(CORNERS),
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .func.sdc .shift.sdc .pins \
   $(foreach corner,$(CORNERS),_$(VIEW_CORNER_$(corner)).spef) .rule_compliance.rpt) $(call handoff_libs,$(1))
 
-handoff: $(foreach level,$(SIGNOFF_LEVELS),$(call handoff_files,$(level)))
-	@$(foreach level,$(SIGNOFF_LEVELS),echo "handoff $(level):"; ls -l $(call handoff_files,$(level));)
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
+	@$(foreach level,$(HANDOFF_LEVELS),echo "handoff $(level):"; ls -l $(call handoff_files,$(level));)
 
 # LEF abstract of the top, written by the router from the final database
 $(TOP_LEF): $(handoff_build_berm_txa)/final.odb flow/lib/top_abstract.tcl flow/lib/common.tcl flow/lib/layers.tcl
@@ -169,7 +172,7 @@ $(HANDOFF)/$(1)/$(1)_%.lib: $(handoff_build_$(1))/$(1)_%.lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
-$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call handoff_targets,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_targets,$(level))))
 
 # Functional timing views of the top, each corner in a session of its own as
 # for the partition, with the partition's views inside

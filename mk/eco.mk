@@ -1,0 +1,152 @@
+# Release 1.1: functional ECO on the released top
+
+# The ECO's copy of the sources, with the patches of eco/ applied in order.
+# The repository's own RTL and testbench stay those of release 1.0.
+ECO_PATCHES := eco/skid_depth.patch $(wildcard eco/stream_skew_test.patch)
+ECO_SRC := $(BUILD)/eco/src
+ECO_BUILD := $(BUILD)/berm_txa_eco
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_berm_txa))
+
+$(ECO_SRC)/.applied: $(call sums,$(RTL_berm_txa) $(wildcard tb/*) $(ECO_PATCHES))
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	set -e; for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch; \
+	done
+	touch $@
+
+$(ECO_RTL): $(ECO_SRC)/.applied ;
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/.applied
+
+# Synthesis of the patched copy, with the settings of the top
+$(ECO_BUILD)/synth.v: $$(call sums,$(ECO_RTL) $(SDC_berm_txa) $(SYNTH_SCRIPT))
+	@mkdir -p $(@D)/reports $(@D)/logs
+	$(call level_env,berm_txa) FLOW_BUILD=$(ECO_BUILD) FLOW_RTL="$(ECO_RTL)" $(SYNTH_RUN) 2>&1 | tee $(@D)/logs/synth.log
+
+# The plan: cones whose function changed between the released synthesis and
+# the patched one, the cells that bring them in and the released cells that
+# they leave dead
+ECO_LEFS := $(KIT_CELL_LEF) $(MACRO_LEFS_berm_txa) $(PARTITION_LEF)
+$(ECO_BUILD)/eco_plan.tcl: $$(call sums,flow/berm_txa_eco/cones.py $(BUILD)/berm_txa/synth.v $(ECO_BUILD)/synth.v \
+  $(BUILD)/berm_txa/final.odb $(PARTITION_LEF))
+	@mkdir -p $(@D)/reports $(@D)/logs
+	python3 flow/berm_txa_eco/cones.py --old-synth $(BUILD)/berm_txa/synth.v --new-synth $(ECO_BUILD)/synth.v \
+	  --released $(BUILD)/berm_txa/final.v $(foreach lef,$(ECO_LEFS),--lef $(lef)) --liberty $(KIT_CELL_LIB) \
+	  --plan $@ --report $(@D)/reports/eco_plan.rpt --frozen $(@D)/frozen.toml 2>&1 | tee $(@D)/logs/eco_plan.log
+
+# The ECO stage on the released top's final database
+$(ECO_BUILD)/final.odb: $$(call sums,$(ECO_BUILD)/eco_plan.tcl flow/berm_txa_eco/eco.tcl $(BUILD)/berm_txa/final.odb \
+  $(SDC_berm_txa) $$(call block_tcl,berm_txa) $(LIB_TCL))
+	$(call level_env,berm_txa) FLOW_BUILD=$(ECO_BUILD) FLOW_ECO_START=$(BUILD)/berm_txa/final.odb \
+	  FLOW_ECO_START_SCAN=$(BUILD)/berm_txa/reports/scan_chains.rpt \
+	  $(PNR_RUN) flow/berm_txa_eco/eco.tcl 2>&1 | tee $(@D)/logs/eco.log
+
+.PHONY: eco-plan eco-route
+eco-plan: $(ECO_BUILD)/eco_plan.tcl
+eco-route: $(ECO_BUILD)/final.odb
+
+# Views of the ECO'd top: parasitics of each corner, constraints and GDS, by
+# the released stages' scripts on the ECO's build folder
+eco_env = $(call level_env,berm_txa) FLOW_BUILD=$(ECO_BUILD)
+
+$(ECO_BUILD)/final_slow.spef $(ECO_BUILD)/final_typ.spef $(ECO_BUILD)/final_fast.spef &: \
+  $$(call sums,$(ECO_BUILD)/final.odb $(LIB_TCL))
+	$(eco_env) FLOW_EXTRACT_STAGE=final $(PNR_RUN) flow/lib/extract.tcl 2>&1 | tee $(ECO_BUILD)/logs/extract_final.log
+
+$(ECO_BUILD)/final.sdc: $$(call sums,$(ECO_BUILD)/final.odb flow/lib/write_sdc.tcl)
+	$(eco_env) $(PNR_RUN) flow/lib/write_sdc.tcl 2>&1 | tee $(ECO_BUILD)/logs/sdc.log
+
+$(ECO_BUILD)/final.gds: $$(call sums,$(ECO_BUILD)/final.odb flow/lib/merge_gds.py $(MACRO_GDS_berm_txa))
+	$(eco_env) FLOW_GDS_CELLS="$(CELL_GDS) $(MACRO_GDS_berm_txa)" FLOW_LAYER_TECH=$(LAYER_TECH) \
+	  FLOW_DEF=$(ECO_BUILD)/final.def FLOW_GDS=$@ \
+	  $(PYTHON_EXE) flow/lib/merge_gds.py 2>&1 | tee $(ECO_BUILD)/logs/gds.log
+
+.PHONY: finish-berm_txa_eco
+finish-berm_txa_eco: $(ECO_BUILD)/final.gds $(foreach corner,slow typ fast,$(ECO_BUILD)/final_$(corner).spef) \
+  $(ECO_BUILD)/final.sdc
+
+# The committed frozen table must be the one that the plan writes.
+.PHONY: eco-frozen-check
+eco-frozen-check: $(ECO_BUILD)/eco_plan.tcl
+	@if cmp -s $(ECO_BUILD)/frozen.toml signoff/berm_txa_eco.frozen.toml; then \
+	  echo "eco-frozen-check: signoff/berm_txa_eco.frozen.toml equals the plan's"; \
+	else \
+	  diff $(ECO_BUILD)/frozen.toml signoff/berm_txa_eco.frozen.toml | head -20; \
+	  echo "eco-frozen-check: signoff/berm_txa_eco.frozen.toml differs from the plan's; copy $(ECO_BUILD)/frozen.toml"; \
+	  exit 1; \
+	fi
+
+# Own checks of the ECO'd top, the released top's checks on the ECO's build
+# folder, netlist, scan report and sign-off run
+ECO_CHECKS := $(LAYOUT_CHECKS)/berm_txa_eco
+ECO_SIGNOFF := $(BUILD)/signoff/berm_txa_eco
+ECO_NETLIST := $(ECO_BUILD)/final.v
+eco_clock_env = CLOCK_LEVEL=berm_txa_eco CLOCK_CORNER=$(1) CLOCK_MODE=$(2) CLOCK_REPORTS=$(ECO_CHECKS)/clock \
+  CLOCK_LEFS="$(call check_kit_lefs,berm_txa)" CLOCK_LIBS="$(call corner_libs,berm_txa,$(1))" \
+  CLOCK_DEF=$(ECO_BUILD)/final.def CLOCK_SPEF=$(ECO_BUILD)/final_$(VIEW_CORNER_$(1)).spef \
+  CLOCK_SDC=constraints/berm_txa.$(2).sdc
+eco_scan_reports = $(foreach offset,0 6 12 18,--report $(call scan_report,txa_order)@$(offset)) \
+  --report $(ECO_BUILD)/reports/scan_chains.rpt
+
+.PHONY: check-floorplan-berm_txa_eco rule-compliance-berm_txa_eco clock-figures-berm_txa_eco em-berm_txa_eco \
+  tm2-spacing-berm_txa_eco flat-timing-berm_txa_eco scan-shift-berm_txa_eco xcheck-berm_txa_eco
+
+check-floorplan-berm_txa_eco: $(ECO_BUILD)/final.odb $(PARTITION_LEF)
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --level berm_txa --def $(ECO_BUILD)/final.def \
+	  $(floorplan_lefs_berm_txa)
+
+rule-compliance-berm_txa_eco: $(ECO_BUILD)/final.odb $(BUILD)/txa_order/final.odb
+	$(OPENROAD_PYTHON) scripts/rule_compliance.py --level berm_txa_eco --def $(ECO_BUILD)/final.def \
+	  --sdc constraints/berm_txa.func.sdc --liberty $(KIT_CELL_LIB) $(call check_blocks_berm_txa,final) \
+	  --report $(ECO_CHECKS)/rule_compliance.rpt
+
+clock-figures-berm_txa_eco: $(ECO_BUILD)/final_slow.spef $(ECO_BUILD)/final_fast.spef
+	@failed=0; $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(call eco_clock_env,$(corner),$(mode)) \
+	  $(PNR_RUN) scripts/clock_figures.tcl || failed=$$((failed + 1));)) \
+	  echo "clock figures berm_txa_eco: $$failed of the corner and mode runs failed"; [ $$failed -eq 0 ]
+
+em-berm_txa_eco:
+	$(OPENROAD_PYTHON) scripts/em_check.py --level berm_txa_eco --signoff $(ECO_SIGNOFF) \
+	  --def $(ECO_BUILD)/final.def --lef $(PARTITION_LEF) --report $(ECO_CHECKS)/em.rpt
+
+tm2-spacing-berm_txa_eco: $(ECO_BUILD)/final.gds
+	$(PYTHON_EXE) scripts/tm2_spacing.py --gds $< --report $(ECO_CHECKS)/tm2_spacing.rpt
+
+flat-timing-berm_txa_eco:
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_SIGNOFF=$(ECO_SIGNOFF)
+
+scan-shift-berm_txa_eco: $(ECO_BUILD)/final.odb
+	python3 scripts/scan_shift.py --level berm_txa --design designs/berm_txa_eco.json --netlist $(ECO_NETLIST) \
+	  $(foreach file,$(scan_sources_berm_txa),--source $(file)) $(eco_scan_reports) \
+	  --hold scan_en=1 --hold test_mode=1 --simulate "$(SIM_CHECK)" --work $(CHECKS_SIM_BUILD)/scan_shift/berm_txa_eco
+
+xcheck-berm_txa_eco: $(ECO_BUILD)/final.odb
+	@failed=""; \
+	python3 scripts/xcheck.py --label rtl $(foreach file,$(ECO_RTL) $(CELL_MODELS) $(SRAM_MODELS_berm_txa),--source $(file)) \
+	  --simulate "$(SIM_CHECK)" --work $(CHECKS_SIM_BUILD)/xcheck/eco_rtl || failed="$$failed rtl"; \
+	python3 scripts/xcheck.py --label netlist $(foreach file,$(ECO_NETLIST) $(call check_netlist,txa_order) \
+	  $(CELL_MODELS) $(SRAM_MODELS_berm_txa),--source $(file)) \
+	  --simulate "$(SIM_CHECK)" --work $(CHECKS_SIM_BUILD)/xcheck/eco_netlist || failed="$$failed netlist"; \
+	if [ -n "$$failed" ]; then echo "XCHECK FAIL berm_txa_eco:$$failed"; exit 1; fi; \
+	echo "XCHECK PASS berm_txa_eco: rtl netlist"
+
+# Own checks of the ECO, in the order that make signoff runs them
+SIGNOFF_CHECKS_berm_txa_eco := eco-frozen-check check-floorplan-berm_txa_eco rule-compliance-berm_txa_eco \
+  clock-figures-berm_txa_eco em-berm_txa_eco tm2-spacing-berm_txa_eco flat-timing-berm_txa_eco \
+  scan-shift-berm_txa_eco xcheck-berm_txa_eco equiv-berm_txa_eco eco-tests
+
+# Picture of the touched area, copied into doc/images by doc-pictures
+$(ECO_BUILD)/eco_area_picture.png: $(ECO_BUILD)/final.odb flow/pictures/eco_area.tcl
+	rm -f $@
+	$(eco_env) FLOW_PICTURE_DEF=$(ECO_BUILD)/final.def FLOW_PICTURE=$@ \
+	  FLOW_PICTURE_CELLS=$(ECO_BUILD)/reports/eco.new_cells.rpt FLOW_PICTURE_WIDTH=800 \
+	  FLOW_PICTURE_COMMIT="$(PICTURE_COMMIT)" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/pictures/eco_area.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_picture.log
+	test -s $@
+
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/eco_area_picture.png
+	cp $< doc/images/berm_txa_eco_area.png
