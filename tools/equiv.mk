@@ -42,11 +42,25 @@ equiv-bad-input:
 	echo "EQUIV BAD INPUT PASS: $$count of $$count rejected"
 
 # The ECO'd top of release 1.1 against the patched copy of the RTL, through
-# the patched synthesis
+# the patched synthesis. The patched skid buffer reads its fifth entry with a
+# 3-bit pointer, whose codes 5 to 7 never occur and read as x in the RTL, so
+# an x of the RTL may match any value of the netlist (golden_x dont_care).
+# With x as a free value the check found no relation between the registers
+# of the patched synthesis and the RTL.
 .PHONY: equiv-berm_txa_eco
 equiv-berm_txa_eco: $(BUILD)/berm_txa_eco/final.odb
 	python3 tools/equiv.py --level berm_txa --design designs/berm_txa_eco.json \
 	  --netlist $(BUILD)/berm_txa_eco/final.v --stages $(BUILD)/berm_txa_eco/synth_stages --rtl "$(ECO_RTL)" \
 	  --lib $(KIT_CELL_LIB) $(foreach lib,$(MACRO_LIBS_berm_txa),--lib $(lib)) \
 	  $(foreach box,$(BLACKBOX_berm_txa),--blackbox $(box)) \
-	  --wall $(EQUIV_WALL_SECONDS) --threads $(THREADS) --work $(EQUIV_BUILD)/berm_txa_eco
+	  --golden-x dont_care --wall $(EQUIV_WALL_SECONDS) --threads $(THREADS) --work $(EQUIV_BUILD)/berm_txa_eco
+
+# The same check must find one changed gate in a copy of that netlist.
+.PHONY: equiv-bad-input-berm_txa_eco
+equiv-bad-input-berm_txa_eco: $(BUILD)/berm_txa_eco/final.odb
+	python3 tools/equiv.py --level berm_txa --design designs/berm_txa_eco.json \
+	  --netlist $(BUILD)/berm_txa_eco/final.v --stages $(BUILD)/berm_txa_eco/synth_stages --rtl "$(ECO_RTL)" \
+	  --lib $(KIT_CELL_LIB) $(foreach lib,$(MACRO_LIBS_berm_txa),--lib $(lib)) \
+	  $(foreach box,$(BLACKBOX_berm_txa),--blackbox $(box)) \
+	  --golden-x dont_care --wall $(EQUIV_WALL_SECONDS) --threads $(THREADS) \
+	  --work $(EQUIV_BUILD)/eco_bad_input --bad-input tests/cases/eco_equiv_tready_gate_changed.case

@@ -123,7 +123,7 @@ def quoted_list(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
 
-def write_job(path, top, libs, clocks, wall, threads, resets=None, reset_cycles=0):
+def write_job(path, top, libs, clocks, wall, threads, golden_x="free"):
     lines = [
         "input_paths:",
         "  - ['in/ref.v', 'in/ref.v.boxes']",
@@ -132,7 +132,7 @@ def write_job(path, top, libs, clocks, wall, threads, resets=None, reset_cycles=
         f"verilog_design2_top: '{top}'",
         f"liberty_files: {quoted_list(libs)}",
         "mode: replace",
-        "golden_x: free",
+        f"golden_x: {golden_x}",
         "coarse_cells: true",
         f"clock: {quoted_list(clocks)}",
     ]
@@ -141,10 +141,6 @@ def write_job(path, top, libs, clocks, wall, threads, resets=None, reset_cycles=
     if len(clocks) > 1:
         lines.append("control_rule: off")
     held = ", ".join(f"{name}: {value}" for name, value in HELD_INPUTS.items())
-    # A named reset limits the claim to the states that the resets reach.
-    if resets:
-        lines.append("reset: {" + ", ".join(f"{name}: {value}" for name, value in resets.items()) + "}")
-        lines.append(f"reset_cycles: {reset_cycles}")
     lines += [
         f"constants: {{{held}}}",
         "hints: ['in/stages']",
@@ -183,9 +179,7 @@ def prove(args, label, clocks, libs, cells, case, work):
     print(f"{label}: netlist copy without {SCAN_OUTPUT}" + (", one gate changed" if case else ""), flush=True)
     copy_netlist(args.netlist, os.path.join(inputs, "net.v"), args.level, case, cells)
 
-    resets = dict(item.split("=", 1) for item in args.reset)
-    write_job(os.path.join(work, "job.yaml"), args.level, libs, clocks, args.wall, args.threads,
-              resets, args.reset_cycles)
+    write_job(os.path.join(work, "job.yaml"), args.level, libs, clocks, args.wall, args.threads, args.golden_x)
     print(f"{label}: clocks {' '.join(clocks)}, held "
           f"{' '.join(f'{name}={value}' for name, value in HELD_INPUTS.items())}", flush=True)
     code, lines = run(["eqcheck", "--config", "job.yaml"], os.path.join(work, "out", "eqcheck.out"),
@@ -209,8 +203,8 @@ def main():
     parser.add_argument("--wall", type=int, default=1800)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--bad-input", help="case file: change one gate and expect a difference")
-    parser.add_argument("--reset", action="append", default=[], help="NAME=VALUE: compare from this reset on")
-    parser.add_argument("--reset-cycles", type=int, default=4, help="cycles for which the resets are held")
+    parser.add_argument("--golden-x", choices=["free", "dont_care"], default="free",
+                        help="dont_care: an unknown of the RTL may match any value of the netlist")
     args = parser.parse_args()
 
     label = f"equiv {args.level}" + (" bad input" if args.bad_input else "")
