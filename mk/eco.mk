@@ -21,10 +21,25 @@ $(ECO_RTL): $(ECO_SRC)/.applied ;
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/.applied
 
-# Synthesis of the patched copy, with the settings of the top
-$(ECO_BUILD)/synth.v: $$(call sums,$(ECO_RTL) $(SDC_berm_txa) $(SYNTH_SCRIPT))
+# Synthesis of the patched copy, with the settings of the top but a core
+# clock 15% faster (axi_clk at twice its period, as at the ports). The cones
+# that the ECO brings in sit between locked cells whose sizes it may not
+# change, and at 6.4 ns their longest path, from a skid buffer's count to a
+# discard counter, missed setup by 0.12 ns at sign-off.
+ECO_SYNTH_CORE_PERIOD := 5.44
+ECO_SYNTH_AXI_PERIOD := 10.88
+ECO_SYNTH_SDC := $(ECO_BUILD)/synth.sdc
+$(ECO_SYNTH_SDC): $$(call sums,$(SDC_berm_txa))
+	@mkdir -p $(@D)
+	sed -e 's/-name core_clk -period 6.4 /-name core_clk -period $(ECO_SYNTH_CORE_PERIOD) /' \
+	  -e 's/-name axi_clk -period 12.8 /-name axi_clk -period $(ECO_SYNTH_AXI_PERIOD) /' \
+	  $(SDC_berm_txa) > $@
+	grep -q -- '-period $(ECO_SYNTH_CORE_PERIOD) ' $@
+
+$(ECO_BUILD)/synth.v: $$(call sums,$(ECO_RTL) $(ECO_SYNTH_SDC) $(SYNTH_SCRIPT))
 	@mkdir -p $(@D)/reports $(@D)/logs
-	$(call level_env,berm_txa) FLOW_BUILD=$(ECO_BUILD) FLOW_RTL="$(ECO_RTL)" $(SYNTH_RUN) 2>&1 | tee $(@D)/logs/synth.log
+	$(call level_env,berm_txa) FLOW_BUILD=$(ECO_BUILD) FLOW_RTL="$(ECO_RTL)" FLOW_SDC=$(ECO_SYNTH_SDC) \
+	  $(SYNTH_RUN) 2>&1 | tee $(@D)/logs/synth.log
 
 # The plan: cones whose function changed between the released synthesis and
 # the patched one, the cells that bring them in and the released cells that
@@ -35,11 +50,12 @@ $(ECO_BUILD)/eco_plan.tcl: $$(call sums,flow/berm_txa_eco/cones.py $(BUILD)/berm
 	@mkdir -p $(@D)/reports $(@D)/logs
 	python3 flow/berm_txa_eco/cones.py --old-synth $(BUILD)/berm_txa/synth.v --new-synth $(ECO_BUILD)/synth.v \
 	  --released $(BUILD)/berm_txa/final.v $(foreach lef,$(ECO_LEFS),--lef $(lef)) --liberty $(KIT_CELL_LIB) \
-	  --plan $@ --report $(@D)/reports/eco_plan.rpt --frozen $(@D)/frozen.toml 2>&1 | tee $(@D)/logs/eco_plan.log
+	  --plan $@ --report $(@D)/reports/eco_plan.rpt --prediction $(@D)/eco_prediction.json 2>&1 | tee $(@D)/logs/eco_plan.log
 
 # The ECO stage on the released top's final database
+ECO_HOOKS := $(wildcard $(FLOW_HOOKS)/eco/*.tcl)
 $(ECO_BUILD)/final.odb: $$(call sums,$(ECO_BUILD)/eco_plan.tcl flow/berm_txa_eco/eco.tcl $(BUILD)/berm_txa/final.odb \
-  $(SDC_berm_txa) $$(call block_tcl,berm_txa) $(LIB_TCL))
+  $(SDC_berm_txa) $$(call block_tcl,berm_txa) $(LIB_TCL) $(ECO_HOOKS))
 	$(call level_env,berm_txa) FLOW_BUILD=$(ECO_BUILD) FLOW_ECO_START=$(BUILD)/berm_txa/final.odb \
 	  FLOW_ECO_START_SCAN=$(BUILD)/berm_txa/reports/scan_chains.rpt \
 	  $(PNR_RUN) flow/berm_txa_eco/eco.tcl 2>&1 | tee $(@D)/logs/eco.log
@@ -68,14 +84,22 @@ $(ECO_BUILD)/final.gds: $$(call sums,$(ECO_BUILD)/final.odb flow/lib/merge_gds.p
 finish-berm_txa_eco: $(ECO_BUILD)/final.gds $(foreach corner,slow typ fast,$(ECO_BUILD)/final_$(corner).spef) \
   $(ECO_BUILD)/final.sdc
 
-# The committed frozen table must be the one that the plan writes.
-.PHONY: eco-frozen-check
-eco-frozen-check: $(ECO_BUILD)/eco_plan.tcl
+# The frozen table: the plan's bounds and the cells that the stage removed.
+# The committed copy must equal the one built here.
+$(ECO_BUILD)/frozen.toml: $(ECO_BUILD)/final.odb flow/berm_txa_eco/frozen_table.py
+	python3 flow/berm_txa_eco/frozen_table.py --prediction $(ECO_BUILD)/eco_prediction.json \
+	  --removed $(ECO_BUILD)/reports/eco.removed_cells.rpt --output $@
+
+.PHONY: eco-frozen-table eco-frozen-check
+eco-frozen-table: $(ECO_BUILD)/frozen.toml
+	cp $< signoff/berm_txa_eco.frozen.toml
+
+eco-frozen-check: $(ECO_BUILD)/frozen.toml
 	@if cmp -s $(ECO_BUILD)/frozen.toml signoff/berm_txa_eco.frozen.toml; then \
-	  echo "eco-frozen-check: signoff/berm_txa_eco.frozen.toml equals the plan's"; \
+	  echo "eco-frozen-check: signoff/berm_txa_eco.frozen.toml equals the one built"; \
 	else \
 	  diff $(ECO_BUILD)/frozen.toml signoff/berm_txa_eco.frozen.toml | head -20; \
-	  echo "eco-frozen-check: signoff/berm_txa_eco.frozen.toml differs from the plan's; copy $(ECO_BUILD)/frozen.toml"; \
+	  echo "eco-frozen-check: signoff/berm_txa_eco.frozen.toml differs from the one built; run make eco-frozen-table"; \
 	  exit 1; \
 	fi
 

@@ -1,10 +1,11 @@
-# Frozen table of the release 1.1 ECO, written by flow/berm_txa_eco/cones.py
-# (make eco-plan) from the released and the patched netlists; do not edit.
+# Frozen table of the release 1.1 ECO, written by flow/berm_txa_eco/frozen_table.py
+# (make eco-frozen-table) from the plan and the ECO stage's list of removed cells;
+# do not edit.
 #
-# cone cells 1656, new registers 70, new leaf buffers at most 9
-# cells added at most (1656 + 70) x 1.42 + 9 = 2460
-# nets: 1656 cone nets, 70 register outputs, 1483 loads on released nets, 2091 released nets that lose loads, 140 clock and scan joins
-# nets rerouted at most 5440 x 1.42 = 7725
+# plan: 1617 cone cells, 70 new registers, at most 9 new leaf buffers, 1561 released cells left dead
+# cells added at most (1617 + 70) x 1.42 + 9 = 2405
+# nets: 1617 cone nets, 70 register outputs, 1669 loads on released nets, 2091 released nets that lose loads, 140 clock and scan joins
+# nets rerouted at most 5587 x 1.42 = 7934
 
 [frozen]
 start = "build/berm_txa/final.def"
@@ -12,19 +13,11 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "placement: the released cells that the changed cones leave driving nothing are removed; clock_tree: the new registers of the skid buffers join the tree, with new leaf buffers (clkbuf_leaf_eco*) where no leaf within reach has room"
 except = [
   # cells removed from the changed cones
-  "_042749_",
   "_042750_",
   "_042751_",
   "_042802_",
-  "_042838_",
   "_042847_",
-  "_042863_",
   "_042867_",
-  "_043107_",
-  "_043330_",
-  "_043331_",
-  "_043332_",
-  "_043333_",
   "_043338_",
   "_043623_",
   "_043648_",
@@ -52,10 +45,6 @@ except = [
   "_044262_",
   "_044263_",
   "_044264_",
-  "_044265_",
-  "_044266_",
-  "_044272_",
-  "_044273_",
   "_044279_",
   "_044280_",
   "_044281_",
@@ -132,11 +121,8 @@ except = [
   "_044376_",
   "_044421_",
   "_044437_",
-  "_044487_",
-  "_044488_",
   "_044494_",
   "_044529_",
-  "_046994_",
   "_048296_",
   "_048307_",
   "_048308_",
@@ -166,10 +152,6 @@ except = [
   "_050019_",
   "_050020_",
   "_050034_",
-  "_050039_",
-  "_050040_",
-  "_050046_",
-  "_050047_",
   "_050053_",
   "_050054_",
   "_050055_",
@@ -423,9 +405,6 @@ except = [
   "_056229_",
   "_056230_",
   "_056235_",
-  "_056243_",
-  "_056244_",
-  "_056245_",
   "_056250_",
   "_056253_",
   "_056257_",
@@ -1368,48 +1347,18 @@ except = [
   "_081341_",
   "_081414_",
   "_081415_",
-  "fanout10961",
-  "fanout10962",
-  "fanout10963",
-  "fanout10967",
-  "fanout10968",
-  "fanout10969",
-  "fanout10975",
-  "fanout10976",
-  "fanout10977",
-  "fanout10978",
-  "fanout10979",
-  "fanout11212",
-  "fanout11219",
   "fanout11220",
   "fanout11252",
-  "fanout11259",
-  "fanout11260",
   "fanout11665",
   "fanout11676",
   "fanout18597",
-  "fanout18888",
-  "fanout18916",
   "fanout18962",
   "fanout18976",
   "fanout18985",
   "fanout18992",
   "fanout19015",
-  "fanout21232",
-  "fanout21233",
-  "fanout21246",
-  "fanout21298",
-  "fanout21307",
-  "fanout21308",
   "fanout21340",
   "fanout21341",
-  "fanout21345",
-  "fanout21377",
-  "fanout21378",
-  "fanout21398",
-  "fanout21399",
-  "fanout21400",
-  "fanout21418",
   "fanout21424",
   "fanout21430",
   "fanout21432",
@@ -1433,26 +1382,6 @@ except = [
   "hold21775",
   "hold21780",
   "hold21801",
-  "rebuffer12620",
-  "rebuffer12621",
-  "rebuffer12622",
-  "rebuffer12623",
-  "rebuffer12624",
-  "rebuffer12626",
-  "rebuffer12627",
-  "rebuffer12628",
-  "rebuffer12629",
-  "rebuffer12630",
-  "rebuffer12631",
-  "rebuffer12632",
-  "rebuffer12634",
-  "rebuffer12635",
-  "rebuffer12636",
-  "rebuffer12637",
-  "rebuffer12638",
-  "rebuffer12639",
-  "rebuffer12745",
-  "rebuffer12746",
   "rebuffer12890",
   "rebuffer13088",
   "rebuffer13091",
@@ -1462,16 +1391,12 @@ except = [
   "rebuffer13183",
   "rebuffer15833",
   "rebuffer15834",
-  "rebuffer15835",
   "rebuffer15836",
   "rebuffer15837",
   "rebuffer15838",
   "rebuffer15951",
   "rebuffer15952",
   "rebuffer15953",
-  "rebuffer15981",
-  "rebuffer15982",
-  "rebuffer15983",
   "rebuffer15990",
   "rebuffer16204",
   "rebuffer16205",
@@ -1482,43 +1407,12 @@ except = [
   "rebuffer16469",
   "rebuffer16470",
   "rebuffer16471",
-  "rebuffer1822",
-  "rebuffer1823",
-  "rebuffer1824",
-  "rebuffer1825",
-  "rebuffer1826",
-  "rebuffer1827",
-  "rebuffer1828",
-  "rebuffer1829",
-  "rebuffer1830",
-  "rebuffer1831",
-  "rebuffer1832",
   "rebuffer1833",
-  "rebuffer1834",
-  "rebuffer1835",
-  "rebuffer1836",
-  "rebuffer3327",
-  "rebuffer3333",
-  "rebuffer3337",
-  "rebuffer3343",
-  "rebuffer3352",
-  "rebuffer3355",
-  "rebuffer3357",
-  "rebuffer5004",
   "rebuffer5006",
   "rebuffer5790",
-  "rebuffer5791",
-  "rebuffer5792",
-  "rebuffer5793",
   "rebuffer5809",
   "rebuffer5811",
-  "rebuffer5861",
-  "rebuffer5862",
-  "rebuffer5863",
-  "rebuffer5864",
-  "rebuffer5865",
   "rebuffer5866",
-  "rebuffer5867",
   "rebuffer5868",
   "rebuffer5870",
   "rebuffer5871",
@@ -1559,9 +1453,6 @@ except = [
   "rebuffer6815",
   "rebuffer6829",
   "rebuffer6966",
-  "rebuffer8095",
-  "rebuffer8932",
-  "rebuffer8933",
   "rebuffer9324",
   "rebuffer9435",
   "rebuffer9436",
@@ -1657,9 +1548,9 @@ max = 1561
 
 [[goal]]
 figure = "cells_added"
-max = 2460
+max = 2405
 
 [[goal]]
 figure = "nets_rerouted"
-max = 7725
+max = 7934
 

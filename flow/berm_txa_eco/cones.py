@@ -3,6 +3,7 @@
 
 import argparse
 import hashlib
+import json
 import random
 import re
 import sys
@@ -13,6 +14,7 @@ from collections import defaultdict
 SEQUENTIAL_PIN = {"CLK", "GATE", "GATE_N"}
 ANTENNA_CELL = "sg13g2_antennanp"
 BUFFER_CELL = re.compile(r"^sg13g2_buf_\d+$")
+REPEATER_CELL = re.compile(r"^sg13g2_(buf|inv|dlygate4sd\d)_\d+$")
 MATCH_LIMIT = 400
 
 
@@ -517,68 +519,6 @@ def tcl_list(items):
                           if isinstance(item, (list, tuple)) else "{" + str(item) + "}" for item in items) + "}"
 
 
-# Share of cells that the released flow added to its synthesis for timing,
-# slew, load and fanout repair, and the ECO's allowance of twice that, since
-# its cones sit between locked cells on start nets that it may not resize.
-REPAIR_SHARE = 0.21
-REPAIR_ALLOWANCE = 2 * REPAIR_SHARE
-
-
-def def_name(name):
-    """Instance name as the DEF and the sign-off command print it."""
-    return name.replace("[", "\\[").replace("]", "\\]")
-
-
-def toml_string(text):
-    return '"' + text.replace("\\", "\\\\").replace('"', '\\"') + '"'
-
-
-def write_frozen(path, released, new_flops, removed, cells, internal, cut_pins, match_loads, signatures):
-    """Frozen table of the ECO's sign-off: what may change, and the bounds."""
-    registers = len(new_flops)
-    leaf_buffers = -(-registers // 8)
-    predicted_cells = len(cells) + registers
-    removed_inputs = set()
-    for name in removed:
-        for _, net in released.inputs(name):
-            removed_inputs.add(net)
-    cut_nets = {released.insts[name][1][pin] for name, pin in cut_pins}
-    predicted_nets = len(internal) + registers + match_loads + len(cut_nets | removed_inputs) + 2 * registers
-    cells_bound = int(predicted_cells * (1 + REPAIR_ALLOWANCE) + 0.999) + leaf_buffers
-    nets_bound = int(predicted_nets * (1 + REPAIR_ALLOWANCE) + 0.999)
-    names = sorted(def_name(name) for name, _, _ in new_flops)
-    with open(path, "w") as handle:
-        handle.write("# Frozen table of the release 1.1 ECO, written by flow/berm_txa_eco/cones.py\n")
-        handle.write("# (make eco-plan) from the released and the patched netlists; do not edit.\n")
-        handle.write("#\n")
-        handle.write(f"# cone cells {len(cells)}, new registers {registers}, new leaf buffers at most {leaf_buffers}\n")
-        handle.write(f"# cells added at most ({len(cells)} + {registers}) x {1 + REPAIR_ALLOWANCE:.2f} + {leaf_buffers}"
-                     f" = {cells_bound}\n")
-        handle.write(f"# nets: {len(internal)} cone nets, {registers} register outputs, {match_loads} loads on"
-                     f" released nets, {len(cut_nets | removed_inputs)} released nets that lose loads,"
-                     f" {2 * registers} clock and scan joins\n")
-        handle.write(f"# nets rerouted at most {predicted_nets} x {1 + REPAIR_ALLOWANCE:.2f} = {nets_bound}\n\n")
-        handle.write("[frozen]\n")
-        handle.write('start = "build/berm_txa/final.def"\n')
-        handle.write('keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n')
-        handle.write("reason = " + toml_string(
-            "placement: the released cells that the changed cones leave driving nothing are removed; "
-            "clock_tree: the new registers of the skid buffers join the tree, with new leaf buffers "
-            "(clkbuf_leaf_eco*) where no leaf within reach has room") + "\n")
-        handle.write("except = [\n")
-        handle.write("  # cells removed from the changed cones\n")
-        for name in sorted(def_name(name) for name in removed):
-            handle.write(f"  {toml_string(name)},\n")
-        handle.write("  # registers and leaf buffers added to the clock tree\n")
-        for name in names:
-            handle.write(f"  {toml_string(name)},\n")
-        handle.write('  "clkbuf_leaf_eco*",\n')
-        handle.write("]\n\n")
-        for figure, bound in (("cells_moved", 0), ("cells_removed", len(removed)),
-                              ("cells_added", cells_bound), ("nets_rerouted", nets_bound)):
-            handle.write(f"[[goal]]\nfigure = \"{figure}\"\nmax = {bound}\n\n")
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old-synth", required=True)
@@ -588,7 +528,7 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--report", required=True)
-    parser.add_argument("--frozen", required=True)
+    parser.add_argument("--prediction", required=True)
     parser.add_argument("--scan-twin", default="sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1,sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2")
     args = parser.parse_args()
 
@@ -689,9 +629,9 @@ def main():
     for net, driver in released.driver.items():
         if net in port_nets or driver[0] == "PORT":
             continue
-        if driver[0] in removed:
-            continue
         cell = released.insts[driver[0]][0]
+        if driver[0] in removed and not REPEATER_CELL.match(cell):
+            continue
         if cell.startswith("sg13g2_tie"):
             continue
         word = released_signatures.of(net)
@@ -824,7 +764,23 @@ def main():
         handle.write("\nreleased cells removed by kind\n")
         for cell, count in sorted(removed_kinds.items()):
             handle.write(f"  {cell:28s} {count}\n")
-    write_frozen(args.frozen, released, new_flops, removed, cells, internal, cut_pins, match_loads, released_signatures)
+    removed_inputs = set()
+    for name in removed:
+        for _, net in released.inputs(name):
+            removed_inputs.add(net)
+    cut_nets = {released.insts[name][1][pin] for name, pin in cut_pins}
+    prediction = {
+        "cone_cells": len(cells),
+        "registers": len(new_flops),
+        "cone_nets": len(internal),
+        "matched_loads": match_loads,
+        "released_nets_losing_loads": len(cut_nets | removed_inputs),
+        "released_cells_removed": len(removed),
+        "new_registers": sorted(name for name, _, _ in new_flops),
+    }
+    with open(args.prediction, "w") as handle:
+        json.dump(prediction, handle, indent=1)
+        handle.write("\n")
     print(open(args.report).read().split("\nchanged registers")[0])
 
 

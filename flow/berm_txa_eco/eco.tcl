@@ -16,6 +16,16 @@ set eco_leaf_reach 60.0
 set eco_leaf_buffers {}
 set eco_bin_fill 0.92
 set eco_bin_reach 150
+set eco_route_passes 3
+
+# Setup margin of the repairs of the new logic. A margin of 0.15 ns made the
+# repair string inverter pairs along the new cones and end 0.2 ns worse.
+set eco_functional_setup_margin 0.05
+
+# A new leaf buffer never hangs on a parent driven by one of these: on a
+# buf_1 parent two new leaves delayed the clock of the skid buffers' own
+# registers by about 0.1 ns.
+set eco_weak_clock_drivers {sg13g2_buf_1}
 set chain_limit $scan_chain_limit
 
 flow_step "reading the released design"
@@ -110,45 +120,6 @@ foreach move $eco_plan_moves {
   $iterm disconnect
   lappend moved_pins [list $iterm [lrange $move 2 end]]
 }
-
-# Remove the cells that now drive nothing, as the plan lists them.
-flow_step "removing [llength $eco_plan_removed] dead cells"
-set removed 0
-foreach name $eco_plan_removed {
-  set inst [eco_find_inst $name]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    if {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {[$load getInst] ne $inst && [$load isInputSignal] &&
-            [[[$load getInst] getMaster] getName] ne $antenna_cell &&
-            [lsearch -exact $eco_plan_removed [[$load getInst] getName]] < 0} {
-          error "cell $name still drives [[$load getInst] getName]/[[$load getMTerm] getName]"
-        }
-      }
-      if {[llength [$net getBTerms]] > 0} {
-        error "cell $name drives a port"
-      }
-    }
-    eco_touch $net
-  }
-  odb::dbInst_destroy $inst
-  incr removed
-}
-
-# Nets that the removal left without any pin go with their wires.
-set destroyed_nets 0
-dict for {name net} $touched {
-  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    odb::dbNet_destroy $net
-    dict unset touched $name
-    incr destroyed_nets
-  }
-}
-puts "removed $removed cells and $destroyed_nets empty nets"
 
 # New nets and cells from the patched synthesis
 flow_step "adding [llength $eco_plan_new_cells] cone cells and [llength $eco_plan_new_flops] registers"
@@ -461,6 +432,85 @@ dict for {name loads} $crowded {
 }
 puts "fanout buffers: $eco_fanout_buffers"
 
+# Remove the cells of the plan that now drive nothing. A repeater of the
+# old cones that a new cell joined stays, with its wire across the
+# partitions, so the new cones reuse the old crossings rather than add their
+# own on the crowded TopMetal1 tracks.
+flow_step "removing the dead cells of [llength $eco_plan_removed] in the plan"
+set plan_cells [dict create]
+foreach name $eco_plan_removed {
+  dict set plan_cells [[eco_find_inst $name] getName] [eco_find_inst $name]
+}
+proc eco_drives_nothing {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || ![$iterm isOutputSignal]} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    foreach load [$net getITerms] {
+      if {[$load getInst] ne $inst && [$load getIoType] eq "INPUT" &&
+          [[[$load getInst] getMaster] getName] ne $::antenna_cell} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+set removed_names {}
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach name [dict keys $plan_cells] {
+    if {![dict exists $plan_cells $name]} {
+      continue
+    }
+    set inst [dict get $plan_cells $name]
+    if {[[$inst getMaster] getName] eq $antenna_cell || ![eco_drives_nothing $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          set diode [$load getInst]
+          if {$diode ne $inst} {
+            lappend removed_names [$diode getName]
+            dict unset plan_cells [$diode getName]
+            odb::dbInst_destroy $diode
+          }
+        }
+      }
+      eco_touch $net
+    }
+    lappend removed_names $name
+    odb::dbInst_destroy $inst
+    dict unset plan_cells $name
+    set changed 1
+  }
+}
+set removed [llength $removed_names]
+puts "removed $removed cells of the plan, kept [dict size $plan_cells] repeaters that new cells joined"
+
+# Nets that the removal left without any pin go with their wires.
+set destroyed_nets 0
+dict for {name net} $touched {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    dict unset touched $name
+    incr destroyed_nets
+  }
+}
+puts "removed $removed cells and $destroyed_nets empty nets"
+set out [open $flow_reports/eco.removed_cells.rpt w]
+puts $out [join [lsort $removed_names] "\n"]
+close $out
+
 # Spread the new cells over bins with free area near their places, since
 # the legalizer alone pushed hundreds of them across many rows. Bins count
 # the start cells with their padding, the macros with their halos, the
@@ -722,7 +772,8 @@ while {[llength $waiting] > 0} {
     set driver [eco_net_driver $leaf]
     set parent [[$driver findITerm A] getNet]
     if {[string match clknet_leaf_* [$parent getName]] || [eco_sinks $parent] >= $fanout_limit ||
-        [dict get $leaf_depth [$leaf getName]] != $group_depth} {
+        [dict get $leaf_depth [$leaf getName]] != $group_depth ||
+        [[[eco_net_driver $parent] getMaster] getName] in $eco_weak_clock_drivers} {
       continue
     }
     lappend ranked [list [eco_distance $center [eco_inst_center $driver]] $driver $parent]
@@ -952,7 +1003,7 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -setup -setup_margin $eco_functional_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement -verbose
@@ -1017,11 +1068,101 @@ foreach name $touched_names {
 global_route -end_incremental
 estimate_parasitics -global_routing
 flow_report_timing eco_global
+
+# Repair again on the global routes, where the new wires first have lengths,
+# with the start cells locked and untouched as before.
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+if {$setup_slack < $eco_functional_setup_margin || $hold_slack < $eco_hold_margin} {
+  flow_step "repair on the global routes: setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns"
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_status [$inst getName]] && ![dict exists $new_set [$inst getName]]} {
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        $inst setPlacementStatus FIRM
+      }
+      if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+      }
+    }
+  }
+  set held_clock_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_clock_nets $net
+    }
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_functional_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+  detailed_placement
+  global_route -end_incremental
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  foreach net $held_clock_nets {
+    $net setDoNotTouch 0
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_status $name] && ![dict exists $new_set $name]} {
+      $inst setPlacementStatus [dict get $start_status $name]
+    }
+  }
+  estimate_parasitics -global_routing
+  flow_report_timing eco_global_repaired
+}
 write_db $flow_build/eco_global.odb
 
 detailed_route -output_drc $flow_reports/eco.drc.rpt -verbose 1
 flow_antenna_rounds $antenna_cell $antenna_buffer $antenna_margin $antenna_rounds $flow_reports/eco.drc.rpt \
   $flow_reports/eco.antennas_routed.rpt
+
+# Route again where the router's checker still finds violations. They were
+# TopMetal1 shorts at the partition edges beside the channel, where the nets
+# between the register file and capture come down from over the partitions.
+proc eco_drc_count {report} {
+  set in [open $report]
+  set count [regexp -all -line {^violation type:} [read $in]]
+  close $in
+  return $count
+}
+# Each pass takes the wires of the nets in a violation off and routes them
+# again from the global route below TopMetal1, so that a crossing that finds
+# no free TopMetal1 track over the partitions goes through a channel.
+proc eco_drc_nets {report} {
+  set in [open $report]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $in]]]
+  close $in
+  set nets {}
+  foreach name $names {
+    set net [[flow_block] findNet [string range $name 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+for {set pass 1} {$pass <= $eco_route_passes && [eco_drc_count $flow_reports/eco.drc.rpt] > 0} {incr pass} {
+  set nets [eco_drc_nets $flow_reports/eco.drc.rpt]
+  flow_step "routing again, pass $pass: [eco_drc_count $flow_reports/eco.drc.rpt] violations on [llength $nets] nets"
+  global_route -start_incremental
+  set ::eco_reroute_nets {}
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {[$net getSigType] ne "CLOCK"} {
+      lappend ::eco_reroute_nets [$net getName]
+    }
+  }
+  flow_hook eco/reroute
+  global_route -end_incremental
+  detailed_route -output_drc $flow_reports/eco.drc.rpt -verbose 1
+}
+puts "router violations after the ECO: [eco_drc_count $flow_reports/eco.drc.rpt]"
 
 # Stop on clock trunk wiring below Metal4, as the released stages do.
 if {[catch {flow_check_clock_layers [flow_clock_trunk_nets] Metal4 $clock_pin_access \
