@@ -46,11 +46,14 @@ equiv-bad-input:
 # 3-bit pointer, whose codes 5 to 7 never occur and read as x in the RTL, so
 # an x of the RTL may match any value of the netlist (golden_x dont_care).
 # With x as a free value the check found no relation between the registers
-# of the patched synthesis and the RTL.
+# of the patched synthesis and the RTL. The hints are the released
+# synthesis's stages, since all but the changed cones of the final netlist
+# come from it: with those of the patched synthesis the proof took 21
+# minutes, with these under one.
 .PHONY: equiv-berm_txa_eco
-equiv-berm_txa_eco: $(BUILD)/berm_txa_eco/final.odb
+equiv-berm_txa_eco: $(BUILD)/berm_txa_eco/final.odb $(BUILD)/berm_txa/synth.v
 	python3 tools/equiv.py --level berm_txa --design designs/berm_txa_eco.json \
-	  --netlist $(BUILD)/berm_txa_eco/final.v --stages $(BUILD)/berm_txa_eco/synth_stages --rtl "$(ECO_RTL)" \
+	  --netlist $(BUILD)/berm_txa_eco/final.v --stages $(BUILD)/berm_txa/synth_stages --rtl "$(ECO_RTL)" \
 	  --lib $(KIT_CELL_LIB) $(foreach lib,$(MACRO_LIBS_berm_txa),--lib $(lib)) \
 	  $(foreach box,$(BLACKBOX_berm_txa),--blackbox $(box)) \
 	  --golden-x dont_care --wall $(EQUIV_WALL_SECONDS) --threads $(THREADS) --work $(EQUIV_BUILD)/berm_txa_eco
@@ -59,7 +62,7 @@ equiv-berm_txa_eco: $(BUILD)/berm_txa_eco/final.odb
 .PHONY: equiv-bad-input-berm_txa_eco
 equiv-bad-input-berm_txa_eco: $(BUILD)/berm_txa_eco/final.odb
 	python3 tools/equiv.py --level berm_txa --design designs/berm_txa_eco.json \
-	  --netlist $(BUILD)/berm_txa_eco/final.v --stages $(BUILD)/berm_txa_eco/synth_stages --rtl "$(ECO_RTL)" \
+	  --netlist $(BUILD)/berm_txa_eco/final.v --stages $(BUILD)/berm_txa/synth_stages --rtl "$(ECO_RTL)" \
 	  --lib $(KIT_CELL_LIB) $(foreach lib,$(MACRO_LIBS_berm_txa),--lib $(lib)) \
 	  $(foreach box,$(BLACKBOX_berm_txa),--blackbox $(box)) \
 	  --golden-x dont_care --wall $(EQUIV_WALL_SECONDS) --threads $(THREADS) \
