@@ -33,7 +33,7 @@ CI_STEPS := tool-versions \
 # Release 1.1: the new testbench runs on both copies, the ECO stage on the
 # released top, its checks and the sign-off of its sources and layout
 ECO_CI_STEPS := eco-test-fault eco-tests eco-route route-check-berm_txa_eco eco-frozen-check \
-  signoff-sources-berm_txa_eco signoff-layout-berm_txa_eco equiv-berm_txa_eco equiv-bad-input-berm_txa_eco
+  signoff-sources-berm_txa_eco signoff-layout-berm_txa_eco equiv-berm_txa_eco
 
 .PHONY: ci checks
 

@@ -52,6 +52,19 @@ $(ECO_BUILD)/eco_plan.tcl: $$(call sums,flow/berm_txa_eco/cones.py $(BUILD)/berm
 	  --released $(BUILD)/berm_txa/final.v $(foreach lef,$(ECO_LEFS),--lef $(lef)) --liberty $(KIT_CELL_LIB) \
 	  --plan $@ --report $(@D)/reports/eco_plan.rpt --prediction $(@D)/eco_prediction.json 2>&1 | tee $(@D)/logs/eco_plan.log
 
+# The ECO reference netlist: the released synthesis with the same cones
+# replaced, which the sign-off command's equivalence takes as the resynthesis.
+# Its unchanged logic has the released structure, so the comparison with the
+# final netlist decides every register, where the patched synthesis left 207
+# registers of the basis generator's multipliers undecided.
+$(ECO_BUILD)/reference.v: $$(call sums,flow/berm_txa_eco/cones.py $(BUILD)/berm_txa/synth.v $(ECO_BUILD)/synth.v \
+  $(PARTITION_LEF))
+	@mkdir -p $(@D)/reference
+	python3 flow/berm_txa_eco/cones.py --old-synth $(BUILD)/berm_txa/synth.v --new-synth $(ECO_BUILD)/synth.v \
+	  --released $(BUILD)/berm_txa/synth.v $(foreach lef,$(ECO_LEFS),--lef $(lef)) --liberty $(KIT_CELL_LIB) \
+	  --plan $(@D)/reference/plan.tcl --report $(@D)/reference/plan.rpt --prediction $(@D)/reference/prediction.json \
+	  --reference $@ 2>&1 | tee $(@D)/logs/reference.log
+
 # The ECO stage on the released top's final database
 ECO_HOOKS := $(wildcard $(FLOW_HOOKS)/eco/*.tcl)
 $(ECO_BUILD)/final.odb: $$(call sums,$(ECO_BUILD)/eco_plan.tcl flow/berm_txa_eco/eco.tcl $(BUILD)/berm_txa/final.odb \
@@ -82,7 +95,7 @@ $(ECO_BUILD)/final.gds: $$(call sums,$(ECO_BUILD)/final.odb flow/lib/merge_gds.p
 
 .PHONY: finish-berm_txa_eco
 finish-berm_txa_eco: $(ECO_BUILD)/final.gds $(foreach corner,slow typ fast,$(ECO_BUILD)/final_$(corner).spef) \
-  $(ECO_BUILD)/final.sdc
+  $(ECO_BUILD)/final.sdc $(ECO_BUILD)/reference.v
 
 # The frozen table: the plan's bounds and the cells that the stage removed.
 # The committed copy must equal the one built here.
@@ -163,10 +176,12 @@ SIGNOFF_CHECKS_berm_txa_eco := eco-frozen-check check-floorplan-berm_txa_eco rul
   scan-shift-berm_txa_eco xcheck-berm_txa_eco equiv-berm_txa_eco eco-tests
 
 # Picture of the touched area, copied into doc/images by doc-pictures
-$(ECO_BUILD)/eco_area_picture.png: $(ECO_BUILD)/final.odb flow/pictures/eco_area.tcl
+$(ECO_BUILD)/eco_area_picture.png: $(ECO_BUILD)/final.odb flow/pictures/eco_area.tcl flow/pictures/new_cells.py
 	rm -f $@
+	python3 flow/pictures/new_cells.py --start $(BUILD)/berm_txa/final.def --final $(ECO_BUILD)/final.def \
+	  --output $(ECO_BUILD)/reports/eco_picture_cells.txt
 	$(eco_env) FLOW_PICTURE_DEF=$(ECO_BUILD)/final.def FLOW_PICTURE=$@ \
-	  FLOW_PICTURE_CELLS=$(ECO_BUILD)/reports/eco.new_cells.rpt FLOW_PICTURE_WIDTH=800 \
+	  FLOW_PICTURE_CELLS=$(ECO_BUILD)/reports/eco_picture_cells.txt FLOW_PICTURE_WIDTH=800 \
 	  FLOW_PICTURE_COMMIT="$(PICTURE_COMMIT)" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/pictures/eco_area.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_picture.log
 	test -s $@

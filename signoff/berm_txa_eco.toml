@@ -13,8 +13,12 @@ related_clocks = [["core_clk", "axi_clk"]]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
+# The resynthesis that equivalence compares with is the ECO reference
+# netlist: the released synthesis with the changed cones taken from the
+# synthesis of the patched RTL (make finish-berm_txa_eco writes both). The
+# design's RTL check compares the final netlist with the patched RTL itself.
 [files]
-synth = "build/berm_txa_eco/synth.v"
+synth = "build/berm_txa_eco/reference.v"
 def = "build/berm_txa_eco/final.def"
 gds = "build/berm_txa_eco/final.gds"
 

@@ -519,6 +519,79 @@ def tcl_list(items):
                           if isinstance(item, (list, tuple)) else "{" + str(item) + "}" for item in items) + "}"
 
 
+def verilog_name(name, buses):
+    """A net or instance name as Verilog writes it: a bit of a declared bus
+    stays a bit select, any other name with special characters is escaped."""
+    base = name.split("[", 1)[0]
+    if "[" in name and base in buses and re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*\[\d+\]", name):
+        return name
+    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name):
+        return name
+    return "\\" + name + " "
+
+
+def write_reference(path, target, removed, cut, additions, flop_outputs):
+    """The target netlist with the changed cones replaced, as Verilog."""
+    buses = set(target.widths)
+
+    # Keep the removed repeaters whose nets the new cells read, as the stage
+    # does, with the repeaters before them.
+    removed = set(removed)
+    used = set(cut.values())
+    for _, _, pins in additions:
+        used.update(pins.values())
+    changed = True
+    while changed:
+        changed = False
+        for name in list(removed):
+            outputs = [net for _, net in target.outputs(name)]
+            if any(net in used for net in outputs):
+                removed.discard(name)
+                used.update(net for _, net in target.inputs(name))
+                changed = True
+    connections = {}
+    for name, (cell, pins) in target.insts.items():
+        if name in removed:
+            continue
+        connections[name] = (cell, dict(pins))
+    for (name, pin), net in cut.items():
+        connections[name][1][pin] = net
+    for name, cell, pins in additions:
+        connections[name] = (cell, pins)
+    nets = set()
+    for cell, pins in connections.values():
+        nets.update(pins.values())
+    ports = {bit for bit, _ in target.port_bits()}
+    with open(path, "w") as handle:
+        handle.write("// ECO reference netlist of release 1.1, written by flow/berm_txa_eco/cones.py\n")
+        handle.write("module berm_txa (" + ", ".join(target.ports) + ");\n")
+        for port, direction in target.ports.items():
+            width = target.widths.get(port)
+            bits = f"[{width[0]}:{width[1]}] " if width else ""
+            handle.write(f"  {direction} {bits}{port};\n")
+        for net in sorted(nets - ports):
+            handle.write(f"  wire {verilog_name(net, buses)};\n")
+        for name in sorted(connections):
+            cell, pins = connections[name]
+            groups = defaultdict(dict)
+            for pin, net in pins.items():
+                match = re.fullmatch(r"(.+)\[(\d+)\]", pin)
+                if match:
+                    groups[match.group(1)][int(match.group(2))] = net
+                else:
+                    groups[pin][None] = net
+            parts = []
+            for pin in sorted(groups):
+                bits = groups[pin]
+                if None in bits:
+                    parts.append(f".{pin}({verilog_name(bits[None], buses)})")
+                else:
+                    items = ", ".join(verilog_name(bits[index], buses) for index in sorted(bits, reverse=True))
+                    parts.append(f".{pin}({{{items}}})")
+            handle.write(f"  {cell} {verilog_name(name, buses)} (" + ", ".join(parts) + ");\n")
+        handle.write("endmodule\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old-synth", required=True)
@@ -529,6 +602,7 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--prediction", required=True)
+    parser.add_argument("--reference", help="write the target netlist with the cones replaced, as Verilog")
     parser.add_argument("--scan-twin", default="sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1,sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2")
     args = parser.parse_args()
 
@@ -715,6 +789,28 @@ def main():
     endpoint_moves = [(name, pin, *reference(new_ends[(base_name(name), pin)])) for name, pin in cut_pins]
     match_loads = sum(1 for _, _, connections in new_cells + new_flops for item in connections if item[1] == "match")
     match_loads += sum(1 for move in endpoint_moves if move[2] == "match")
+
+    if args.reference:
+        def resolved(item):
+            kind = item[1]
+            if kind == "net":
+                return item[2]
+            if kind == "pin":
+                return flop_outputs[item[2]]
+            return item[2]
+        flop_outputs = {name: base_name(name) for name, _, _ in new_flops}
+        additions = []
+        for name, cell, items in new_cells:
+            additions.append((name, cell, {item[0]: resolved(item) for item in items}))
+        for name, _, items in new_flops:
+            cell = new.insts[name][0]
+            pins = {item[0]: resolved(item) for item in items}
+            pins["CLK"] = new.insts[name][1]["CLK"]
+            pins["Q"] = flop_outputs[name]
+            additions.append((name, cell, pins))
+        cut = {(move[0], move[1]): resolved((move[1],) + tuple(move[2:])) for move in endpoint_moves}
+        write_reference(args.reference, released, removed, cut, additions, flop_outputs)
+        print(f"reference netlist written to {args.reference}")
 
     # loads of the new flops' outputs: pins of new cells, or released cut pins
     with open(args.plan, "w") as handle:

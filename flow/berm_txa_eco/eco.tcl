@@ -12,7 +12,11 @@ set start_scan_report [flow_env FLOW_ECO_START_SCAN]
 set plan_file $flow_build/eco_plan.tcl
 set fanout_limit 8
 set eco_bin_size 10.0
-set eco_leaf_reach 60.0
+
+# A new register joins an existing leaf buffer only within this distance of
+# it. One joined 43 um away raised that leaf's clock slew to 170 ps at the
+# typical corner, over the 150 ps limit.
+set eco_leaf_reach 25.0
 set eco_leaf_buffers {}
 set eco_bin_fill 0.92
 set eco_bin_reach 150
@@ -26,6 +30,11 @@ set eco_functional_setup_margin 0.05
 # buf_1 parent two new leaves delayed the clock of the skid buffers' own
 # registers by about 0.1 ns.
 set eco_weak_clock_drivers {sg13g2_buf_1}
+
+# New leaf buffers are at least this strong. A buf_2 copy driving eight new
+# registers spread over 120 um gave 170 ps of clock slew at the typical
+# corner, over the 150 ps limit.
+set eco_leaf_buffer sg13g2_buf_4
 set chain_limit $scan_chain_limit
 
 flow_step "reading the released design"
@@ -747,7 +756,7 @@ while {[llength $waiting] > 0} {
   set group {}
   foreach item [lsort -integer -index 0 $ranked] {
     set candidate [lindex $item 1]
-    if {[llength $group] < $fanout_limit && [lindex $item 0] <= 2 * $reach &&
+    if {[llength $group] < $fanout_limit && [lindex $item 0] <= $reach &&
         [dict get $wanted_depth [$candidate getName]] == $group_depth} {
       lappend group $candidate
     }
@@ -783,7 +792,11 @@ while {[llength $waiting] > 0} {
   }
   lassign [lindex [lsort -integer -index 0 $ranked] 0] distance model parent
   incr leaf_buffers
-  set buffer [odb::dbInst_create $block [$model getMaster] clkbuf_leaf_eco${leaf_buffers}_core_clk]
+  set leaf_master [$model getMaster]
+  if {[[$model getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+    set leaf_master [$db findMaster $eco_leaf_buffer]
+  }
+  set buffer [odb::dbInst_create $block $leaf_master clkbuf_leaf_eco${leaf_buffers}_core_clk]
   set leaf_net [odb::dbNet_create $block clknet_leaf_eco${leaf_buffers}_core_clk]
   $leaf_net setSigType CLOCK
   $buffer setLocation {*}$center
@@ -801,7 +814,8 @@ while {[llength $waiting] > 0} {
     lappend clock_joins [list [$inst getName] [$leaf_net getName] \
       [format %.1f [flow_um [eco_distance $center [eco_inst_center $inst]]]]]
   }
-  puts "leaf buffer [$buffer getName] on [$parent getName], copied from [$model getName]: [llength $group] registers"
+  puts "leaf buffer [$buffer getName] ([$leaf_master getName]) on [$parent getName], beside [$model getName]:\
+    [llength $group] registers"
 }
 flow_report eco.clock_joins.rpt [concat [list "register leaf_net distance_um"] $clock_joins]
 
