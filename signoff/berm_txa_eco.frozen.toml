@@ -2,8 +2,8 @@
 # (make eco-frozen-table) from the plan and the ECO stage's list of removed cells;
 # do not edit.
 #
-# plan: 1617 cone cells, 70 new registers, at most 9 new leaf buffers, 1561 released cells left dead
-# cells added at most (1617 + 70) x 1.42 + 9 = 2405
+# plan: 1617 cone cells, 70 new registers, at most 70 new leaf buffers, 1561 released cells left dead
+# cells added at most (1617 + 70) x 1.42 + 70 = 2466
 # nets: 1617 cone nets, 70 register outputs, 1669 loads on released nets, 2091 released nets that lose loads, 140 clock and scan joins
 # nets rerouted at most 5587 x 1.42 = 7934
 
@@ -1548,7 +1548,7 @@ max = 1561
 
 [[goal]]
 figure = "cells_added"
-max = 2405
+max = 2466
 
 [[goal]]
 figure = "nets_rerouted"

@@ -26,6 +26,11 @@ set eco_route_passes 3
 # repair string inverter pairs along the new cones and end 0.2 ns worse.
 set eco_functional_setup_margin 0.05
 
+# Margin in percent of the load and slew limits in the repairs of the new
+# logic. A repeater that the repair placed for a long net drove 328 fF at
+# sign-off against the limit of 300 fF.
+set eco_limit_margin 20
+
 # A new leaf buffer never hangs on a parent driven by one of these: on a
 # buf_1 parent two new leaves delayed the clock of the skid buffers' own
 # registers by about 0.1 ns.
@@ -1016,7 +1021,7 @@ foreach net [$block getNets] {
   }
 }
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin $eco_limit_margin -slew_margin $eco_limit_margin
 repair_timing -setup -setup_margin $eco_functional_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
@@ -1084,50 +1089,51 @@ estimate_parasitics -global_routing
 flow_report_timing eco_global
 
 # Repair again on the global routes, where the new wires first have lengths,
-# with the start cells locked and untouched as before.
+# with the start cells locked and untouched as before. Limits are repaired
+# here too, since a repeater placed for a long net came out over its load
+# limit once routed.
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
-if {$setup_slack < $eco_functional_setup_margin || $hold_slack < $eco_hold_margin} {
-  flow_step "repair on the global routes: setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns"
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $start_status [$inst getName]] && ![dict exists $new_set [$inst getName]]} {
-      if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-        $inst setPlacementStatus FIRM
-      }
-      if {![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held $inst
-      }
+flow_step "repair on the global routes: setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns"
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status [$inst getName]] && ![dict exists $new_set [$inst getName]]} {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      $inst setPlacementStatus FIRM
+    }
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
     }
   }
-  set held_clock_nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
-      $net setDoNotTouch 1
-      lappend held_clock_nets $net
-    }
-  }
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $eco_functional_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
-  detailed_placement
-  global_route -end_incremental
-  foreach inst $held {
-    $inst setDoNotTouch 0
-  }
-  foreach net $held_clock_nets {
-    $net setDoNotTouch 0
-  }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_status $name] && ![dict exists $new_set $name]} {
-      $inst setPlacementStatus [dict get $start_status $name]
-    }
-  }
-  estimate_parasitics -global_routing
-  flow_report_timing eco_global_repaired
 }
+set held_clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_clock_nets $net
+  }
+}
+global_route -start_incremental
+repair_design -cap_margin $eco_limit_margin -slew_margin $eco_limit_margin
+repair_timing -setup -setup_margin $eco_functional_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+global_route -end_incremental
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+foreach net $held_clock_nets {
+  $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_status $name] && ![dict exists $new_set $name]} {
+    $inst setPlacementStatus [dict get $start_status $name]
+  }
+}
+estimate_parasitics -global_routing
+flow_report_timing eco_global_repaired
 write_db $flow_build/eco_global.odb
 
 detailed_route -output_drc $flow_reports/eco.drc.rpt -verbose 1

@@ -44,7 +44,9 @@ def main():
     # bounds from the plan
     cells = prediction["cone_cells"]
     registers = prediction["registers"]
-    leaf_buffers = -(-registers // 8)
+    # one new leaf buffer for each new register at most, where no leaf within
+    # reach has room
+    leaf_buffers = registers
     cells_bound = int((cells + registers) * (1 + REPAIR_ALLOWANCE) + 0.999) + leaf_buffers
     nets = (prediction["cone_nets"] + registers + prediction["matched_loads"]
             + prediction["released_nets_losing_loads"] + 2 * registers)
