@@ -19,6 +19,11 @@ PARTITION_LEF := $(BUILD)/txa_order/txa_order.lef
 floorplan_lefs_txa_order :=
 floorplan_lefs_berm_txa := --lef $(PARTITION_LEF)
 
+# Release 1.1: the new testbench runs on both copies, the ECO stage on the
+# released top, its checks and the sign-off of its sources and layout
+ECO_CI_STEPS := eco-test-fault eco-tests eco-route route-check-berm_txa_eco eco-frozen-check \
+  signoff-sources-berm_txa_eco signoff-layout-berm_txa_eco equiv-berm_txa_eco
+
 # Steps of one CI run, each a target below
 CI_STEPS := tool-versions \
   $(foreach level,$(LEVELS),signoff-sources-$(level)) \
@@ -30,10 +35,6 @@ CI_STEPS := tool-versions \
   $(EQUIV_TARGET) equiv-bad-input scan-shift scan-shift-bad-input xcheck xcheck-bad-input \
   $(ECO_CI_STEPS)
 
-# Release 1.1: the new testbench runs on both copies, the ECO stage on the
-# released top, its checks and the sign-off of its sources and layout
-ECO_CI_STEPS := eco-test-fault eco-tests eco-route route-check-berm_txa_eco eco-frozen-check \
-  signoff-sources-berm_txa_eco signoff-layout-berm_txa_eco equiv-berm_txa_eco
 
 .PHONY: ci checks
 
