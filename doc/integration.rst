@@ -9,11 +9,35 @@ has its signal pins on the outline. Your routing can cross it only on
 the TopMetal1 tracks that it leaves free. The Berm-TXA interface stays the
 reference for the ports and registers.
 
+These notes describe release 1.1. It is release 1.0 with one functional
+ECO on the top level, and the section Changes in release 1.1 lists what
+differs for you.
+
 A figure below names the run that made it. "make signoff at 66a6b71" is the
 whole sign-off of both levels from a clean clone of that commit (run record
 "Whole sign-off after the clock-wiring closure"). "The build of 66a6b71" is
 the flow's build of the same commit. Figures that rest
 on the abstract or timing views of the partition are marked as estimates.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 gives each stream a skid buffer of 5 beats in place of 4, so
+that a lead of exactly 4 beats no longer throttles the leading stream once
+(Berm-TXA specification, section Changes). The change is an ECO on the
+released top's routed database. For the chip:
+
+- The outline, the pins and their order, the LEF abstract's pins and
+  obstructions, the supply pins and the free TopMetal1 tracks are those of
+  1.0. No start cell moved, and the clock tree keeps every buffer of 1.0.
+- The partitions are those of 1.0, with the same GDS, LEF and views.
+- The GDS, netlist, SPEF, timing views and constraints of berm_txa are new,
+  built from the ECO'd top (``build/berm_txa_eco``). Reload all of them.
+- Scan chains 26 and 27 each hold 35 more flops (389 each), the new
+  registers of the two skid buffers. The other chains are unchanged.
+- CLEAR_POWER and CLEAR_COUNT act as in 1.0. The interface now states the
+  exact cycle (section Requests that meet), which 1.0's text gave wrongly.
+- The hand-off adds Liberty views of the scan-shift mode.
 
 Placement in the chip
 ---------------------
@@ -113,7 +137,9 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views of both levels from their final layouts
-and copies them to ``build/handoff/LEVEL/``. For the chip you need those of
+and copies them to ``build/handoff/LEVEL/``. The top's views come from the
+ECO'd top of release 1.1 in ``build/berm_txa_eco`` (``HANDOFF_TOP_BUILD``
+names another build folder, such as ``build/berm_txa`` for release 1.0). For the chip you need those of
 berm_txa. You need the netlist and SPEF files of txa_order as well when you
 time or simulate the block flat.
 
@@ -411,8 +437,9 @@ streams. A frame must be at least 64 beats long, and the beats of one frame
 must reach the two ports within 15 cycles of each other (Berm-TXA
 interface, section Streams, and Berm-TXA specification, section
 Realignment). Each stream has a tready of its own. It is low during a core
-reset and while the skid buffer of the stream (4 beats) is full. Within a
-skew of 4 beats neither stream is throttled. The block doesn't hold off the
+reset and while the skid buffer of the stream (5 beats in release 1.1, 4 in
+1.0) is full. Within a skew of 4 beats neither stream is throttled (in 1.0 a
+lead of exactly 4 beats was throttled once). The block doesn't hold off the
 streams while the fit is busy, and pairs that arrive then are taken and
 counted as dropped.
 
@@ -449,7 +476,7 @@ build of 66a6b71.
    * - 24 to 36
      - the top
      - core_clk
-     - 354, and 355 on bit 36
+     - 354, 389 on bits 26 and 27 (release 1.1), and 355 on bit 36
    * - 37
      - the top
      - axi_clk

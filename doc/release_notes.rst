@@ -1,6 +1,119 @@
 Berm-TXA release notes
 ======================
 
+Release 1.1
+-----------
+
+Release 1.1 fixes the known issue of release 1.0: at a skew of exactly 4
+beats between the streams, the leading stream was throttled once. Each skid
+buffer now holds 5 beats (SKID_DEPTH = 5, Berm-TXA specification, section
+Changes), so within a skew of 4 beats neither stream is ever throttled. The
+change is an ECO on the released top's routed database (run record "Release
+1.1: functional ECO on the released top"). The partitions, the outline, the
+pins and the clock tree of 1.0 are kept, and the top's GDS, netlist,
+parasitics, timing views and constraints are new. The Berm-TXA integration
+notes, section Changes in release 1.1, list what this means for the chip.
+
+Release 1.1 is not signed off. The ECO's own sign-off run (configuration
+``signoff/berm_txa_eco.toml``, on the working build of commit f945a8f)
+passed 30 checks and failed its own bound on cells added, and the project's
+flat timing of the ECO'd top misses by 0.019 ns (section Open items of
+release 1.1). ``make signoff`` on a clean clone and the sign-off command's
+release runs have not been run for 1.1, and no release commit is named
+yet.
+
+The fault, its test and its fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registered tready of a skid buffer falls when the beats in the buffer
+and in its boundary register could exceed SKID_DEPTH in the next cycle.
+With 4 entries and a lead of exactly 4 beats it fell in cycle 4, and beat r5
+of the leading stream was refused in cycle 5. The run ``+test=skew_full_rate``
+holds both streams paused with capture aligned, then runs them at the full
+rate with each stream 4 beats ahead in turn, and fails on any cycle in which
+a stream within the promised skew offers a beat with tready low. It fails on
+the 1.0 RTL in cycle 5 of each case (``make eco-test-fault``, run record
+"Stream skew fault of release 1.0") and passes on the patched copy
+(``make eco-tests``). A lead of 5 beats is now throttled once, as a lead of 4
+was in 1.0.
+
+The documents of 1.0 also gave the wrong cycle for CLEAR_POWER and
+CLEAR_COUNT written during a pass. The RTL is unchanged: such a clear acts
+in the second cycle after the pass's last cycle, after the pass's results
+are published, and ``+test=clear_timing`` checks the exact cycle.
+
+Figures of the ECO'd top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the ECO's own sign-off run and from the project's own
+checks on the same build (run record "Release 1.1: functional ECO on the
+released top"). The partitions are those of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - berm_txa, release 1.1
+     - Limit or target
+   * - Sign-off command
+     - 30 checks pass, goals fail (cells added)
+     - SIGNOFF PASS
+   * - Worst setup and hold slack
+     - +0.104 ns, +0.085 ns (estimate)
+     - at least 0
+   * - Flat timing, func setup and hold
+     - -0.019 ns at slow, hold passes
+     - at least 0
+   * - Start cells moved, cells removed
+     - 0, 1,451
+     - 0, at most 1,561
+   * - Cells added, nets rerouted
+     - 2,525, 5,715
+     - at most 2,466, at most 7,934
+   * - Clock slew at the typical corner
+     - 130.7 ps
+     - at most 150 ps
+   * - Static IR drop, DC electromigration
+     - 0.048% (estimate), 17.2%
+     - 1.0%, 100%
+   * - Rule compliance
+     - 0, 0, 0
+     - 0
+   * - Scan chains
+     - 39 at the ports, longest 389 flops
+     - at most 400 flops
+   * - Power, sustained workload, typical corner
+     - 188.6 mW for the whole block (estimate)
+     - none
+
+Open items of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Item
+     - Figure and reason
+     - State
+   * - Cells added by the ECO
+     - 2,525 against the ECO's own bound of 2,466. The repairs of the new
+       logic added 296 hold buffers where the removed cones had 5.
+     - Open in the pending list; the cause is not traced
+   * - Flat timing of the ECO'd top
+     - func setup -0.019 ns at the slow corner, u_fit_seq.power_clear to
+       the enable of u_power_acc.u_gate_first, a path the ECO did not
+       rebuild. The sign-off command's slack of the top passes.
+     - Open in the pending list; the cause is not traced
+   * - Release runs
+     - ``make signoff`` on a clean clone and the release runs of the three
+       configurations
+     - Not run
+   * - Five top mutants survive, as in 1.0
+     - The draw of the patched copy gives the same five survivors
+     - As in 1.0
+
 Release 1.0
 -----------
 

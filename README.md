@@ -16,17 +16,30 @@ Floorplan of the top level (`make floorplan-picture-berm_txa`, commit 72ed102).
 
 ## Status
 
-**Status: signed off at commit 66a6b71.** `make signoff` on a clean clone of
-66a6b71 gave SIGNOFF PASS for the partition `txa_order` (29 checks) and for
-the top level `berm_txa` (30 checks, the signed-off partition read as a
-black box for DRC and LVS), and every own check of the project passed at
-both levels: floorplan and scan targets, rule compliance (no exception to
+**Release 1.0 is signed off at commit 66a6b71.** `make signoff` on a clean
+clone of 66a6b71 gave SIGNOFF PASS for the partition `txa_order` (29 checks)
+and for the top level `berm_txa` (30 checks, the signed-off partition read
+as a black box for DRC and LVS), and every own check of the project passed
+at both levels: floorplan and scan targets, rule compliance (no exception to
 any of the three rules), clock figures at every corner and mode,
 electromigration, TopMetal2 spacing, flat timing across the hierarchy, scan
-shift, the four-state check and equivalence. `signoff/pending` is empty.
-The runs that closed the top's clock wiring are in
-`runs/clock_wiring_closure.rst`, and the whole run in
+shift, the four-state check and equivalence. The runs that closed the top's
+clock wiring are in `runs/clock_wiring_closure.rst`, and the whole run in
 `runs/signoff_closure.rst`.
+
+**Release 1.1** is release 1.0 with one functional ECO on the top level:
+skid buffers of 5 beats, so that a skew of 4 beats between the streams is
+never throttled (section Release 1.1 below). **It is not
+signed off.** The ECO's own sign-off run on the working build of commit
+f945a8f passed 30 checks, among them equivalence, the frozen table, slack
+(setup +0.104 ns, hold +0.085 ns), clocks, DRC and LVS, and failed one: its
+own bound on cells added (2,525 against 2,466). Of the project's own checks
+on the ECO'd top, all passed but flat timing (func setup -0.019 ns on a path
+that the ECO did not rebuild). Both misses stand in `signoff/pending`.
+`make signoff` on a clean clone and the release runs of release 1.1 were
+not run yet.
+
+`signoff/pending` holds the two misses of release 1.1 and nothing of 1.0.
 
 Five top-level mutants survive the sign-off command's draw, which catches
 28 of 30 over all modules and 17 of 20 in control logic. The list below
@@ -77,6 +90,55 @@ refused in cycle 5. Leads of 0 to 3 beats are never throttled. The test case
 the 1.0 RTL in `make eco-test-fault` (`runs/stream_skew_fault.rst`). Release
 1.1 fixes it with SKID_DEPTH = 5, as an ECO on the released top.
 
+## Release 1.1
+
+Release 1.1 fixes the known issue of 1.0. The RTL change is one constant,
+SKID_DEPTH = 5 (`eco/skid_depth.patch`, with its reason in the Berm-TXA
+specification, section Changes), and the tests that show the fault and its
+fix are the patch `eco/stream_skew_test.patch`. make applies both to a copy
+in `build/eco/src`, so the repository's RTL, testbench and flow stay those
+of release 1.0 and `make signoff` still rebuilds and signs off 1.0. The ECO
+is the stage `flow/berm_txa_eco/eco.tcl` on the released top's final
+database, and it has its own sign-off configuration,
+`signoff/berm_txa_eco.toml`, with the same locked limits and a frozen table
+(`signoff/berm_txa_eco.frozen.toml`, written by make). The partitions keep
+their 1.0 layout. The run record `runs/eco_release_1_1.rst` says how the
+changed cones are found and placed, what failed on the way, and gives the
+figures below.
+
+![Area that the ECO touched](doc/images/berm_txa_eco_area.png)
+
+The middle 90% of the ECO's new cells, highlighted (`make eco-picture`, commit a852d71).
+
+Figures of the ECO'd top come from its own sign-off run on the working
+build of commit f945a8f (`runs/eco_release_1_1.rst`), against the targets
+of the frozen table and release 1.0's figures:
+
+| Figure | Target | Release 1.0 | Release 1.1 | State |
+|---|---|---|---|---|
+| Start cells moved | 0 | | 0 | met |
+| Cells removed | at most 1,561 (the plan's dead cells) | | 1,451 | met |
+| Cells added | at most 2,466 (the plan's cells x 1.42, and leaf buffers) | | 2,525 | missed, pending |
+| Nets rerouted | at most 7,934 | | 5,715 | met |
+| Ports, pins, pin order, outline, clock tree | unchanged but the listed cells | | unchanged | met |
+| Setup slack, slow | at least 0 | +0.328 ns | +0.104 ns | met |
+| Hold slack, fast | at least 0 | +0.085 ns | +0.085 ns | met |
+| Flat timing, func setup | at least 0 | +0.132 ns | -0.019 ns | missed, pending |
+| Clock slew, typical | at most 150 ps | | 130.7 ps | met |
+| Rule compliance | no exception | 0, 0, 0 | 0, 0, 0 | met |
+| IR drop, EM | 1.0% top, LEF limits | 0.048%, 16.1% | 0.048%, 17.2% | met |
+| Scan chains | at most 400 flops | longest 355 | longest 389 | met |
+| Equivalence, DRC, LVS | proved, clean | | proved, clean, clean | met |
+| Mutants, coverage | 85%/70%, 90% | 28/30, 17/20; 99.7%, 98.9% | the same | met |
+| Power, workload | | 187.2 mW | 188.6 mW | estimate |
+
+The interface now also states the exact cycle in which CLEAR_POWER and
+CLEAR_COUNT act, which release 1.0 documented wrongly; the RTL is
+unchanged there, and `+test=clear_timing` checks it. `make handoff` builds
+the views of release 1.1: the ECO'd top from `build/berm_txa_eco` with the
+partitions of 1.0, and Liberty views of the shift mode beside the functional
+ones.
+
 ## Targets and results
 
 Figures come from `make signoff SIGNOFF_RUN_FLAGS=--record` on a clean
@@ -88,7 +150,7 @@ project's own checks), unless a row names another run. The run records in
 |---|---|---|---|
 | Core clock | 156.25 MHz (6.4 ns), slow corner, 5% OCV | setup +0.187 ns (partition), +0.328 ns (top), both modes and all corners pass | met |
 | Hold | 50 ps uncertainty, slow and fast | +0.103 ns (partition), +0.085 ns (top) | met |
-| Flat timing across the hierarchy | setup and hold, slow and fast | func setup +0.039 ns, fast hold +0.089 ns; bridge axi_clk to core_clk setup +1.054 ns, hold +0.164 ns | met |
+| Flat timing across the hierarchy | setup and hold, slow and fast | func setup +0.132 ns, fast hold +0.076 ns; bridge axi_clk to core_clk setup +1.117 ns, hold +0.100 ns, on the sign-off command's parasitics (run record "Flat timing on the sign-off parasitics", the build of 66a6b71's design); the flow's own extraction had given +0.039 and +0.089 ns at 66a6b71 | met |
 | Size | about 135,000 cells, 21 SRAMs | 4 x 20,402 + 47,057 synthesized cells (sign-off count, SRAMs and partitions included at the top), 21 SRAMs | TAPS 3 chosen from the count |
 | Outline | landscape about 1.6:1, within 7 mm2; die area goal 4,800,000 um2 (top), 760,000 um2 (partition) | 2,728.96 x 1,754 um, 4,786,596 um2, 1.56:1; partition 656 x 1,149.4 um, 754,006 um2 | met |
 | Starting utilization | 62% | partition 61.4%, top 62.4% at placement | met |
@@ -125,18 +187,25 @@ checks on each final database (macros, supplies, routing, slack in every
 mode and corner, unconstrained endpoints, constraints that match nothing).
 It then proves the last netlist equal to the RTL and runs the scan shift
 simulation and the four-state check, each with a bad input, and shows the
-flow's stop on low clock wiring rejecting a bad input. A CI run on a clean
-clone of 646625a took 23 minutes.
+flow's stop on low clock wiring rejecting a bad input. For release 1.1 it
+also runs the new testbench runs on the 1.0 RTL, where the skew run must
+fail, and on the patched copy, the ECO stage with its route check and the
+check of the committed frozen table, the sign-off command's source and
+layout checks of the ECO's configuration, and the equivalence of the ECO'd
+top with the patched RTL. A CI run on a clean clone of a852d71 took CI_MINUTES minutes.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make finish` | Both levels to GDS, partition views included |
-| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off of each level and the project's own checks, with one line for each. A row of `signoff/pending` whose own check passed fails the run; `SIGNOFF_RUN_FLAGS=--record` records the figures in `runs/signoff.csv` |
+| `make signoff` | Everything from a clean checkout to GDS, the release 1.1 ECO included, then the whole sign-off of the partition, the released top and the ECO'd top and the project's own checks of each, with one line for each. A row of `signoff/pending` whose own check passed fails the run; `SIGNOFF_RUN_FLAGS=--record` records the figures in `runs/signoff.csv` |
 | `make signoff-pending-bad-input` | Shows that the pending-row check rejects a stale row in a copy of the list |
-| `make handoff` | GDS, LEF, Liberty of both modes, netlist, SPEF, SDC, pin order and rule-compliance report of each level in `build/handoff/`. `HANDOFF_TOP_BUILD` (default `build/berm_txa`) names the top's build folder, and the top's compliance report comes from the check named after that folder (`rule-compliance-berm_txa`) |
+| `make handoff` | GDS, LEF, Liberty of both modes, netlist, SPEF, SDC, pin order and rule-compliance report of each level in `build/handoff/`. `HANDOFF_TOP_BUILD` (default `build/berm_txa_eco`, release 1.1) names the top's build folder, and the top's compliance report comes from the check named after that folder (`rule-compliance-berm_txa_eco`) |
 | `make proofs` | The SymbiYosys proofs of the testbench's equivalent mutants |
+| `make eco-route`, `make finish-berm_txa_eco` | The release 1.1 ECO on the released top, and its GDS, parasitics, constraints and reference netlist in `build/berm_txa_eco/` |
+| `make eco-tests`, `make eco-test-fault` | The new testbench runs on the patched copy, and the skew run failing on the 1.0 RTL |
+| `make eco-frozen-table`, `make eco-picture` | Rewrite `signoff/berm_txa_eco.frozen.toml` from the ECO's build, and draw the touched area into `doc/images/` |
 | `make picture-LEVEL` | Layout pictures of a level |
 | `make doc-pictures` | Floorplan and routed pictures of both levels, stamped with the commit, copied into `doc/images/` (one level: `make floorplan-picture-LEVEL`, `make routed-picture-LEVEL`) |
 
@@ -152,9 +221,10 @@ for `make proofs`, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | `tb/` | Top-level testbench, the bit-true reference model and the mutant proofs |
 | `doc/` | Specification, interface, physical plan, design review, integration notes |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | Flow library and the per-level setup, floorplan, clock and ECO scripts |
+| `flow/` | Flow library, the per-level setup, floorplan, clock and ECO scripts, and the release 1.1 ECO stage (`flow/berm_txa_eco/`) |
 | `tools/` | Tool bindings: synthesis script, make include, hooks, versions |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `scripts/` | The project's own checks |
 | `runs/` | Table of runs, run records and the recorded sign-off figures |
 | `tests/cases/` | Test inputs that the project writes |
+| `eco/` | The patches of release 1.1: the RTL change and the new testbench runs |
