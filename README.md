@@ -108,7 +108,7 @@ figures below.
 
 ![Area that the ECO touched](doc/images/berm_txa_eco_area.png)
 
-The middle 90% of the ECO's new cells, highlighted (`make eco-picture`, commit a852d71).
+The middle 90% of the ECO's new cells, highlighted (`make eco-picture`, commit d4e15f7).
 
 Figures of the ECO'd top come from its own sign-off run on the working
 build of commit f945a8f (`runs/eco_release_1_1.rst`), against the targets
