@@ -99,8 +99,10 @@ Open items of release 1.1
      - State
    * - Cells added by the ECO
      - 2,525 against the ECO's own bound of 2,466. The repairs of the new
-       logic added 296 hold buffers where the removed cones had 5.
-     - Open in the pending list; the cause is not traced
+       logic added 296 hold buffers where the removed cones had 5, because
+       the new leaf buffers hang on far parent nets and clock the new
+       registers up to 0.42 ns late.
+     - Open in the pending list
    * - Flat timing of the ECO'd top
      - func setup -0.019 ns at the slow corner, u_fit_seq.power_clear to
        the enable of u_power_acc.u_gate_first, a path the ECO did not

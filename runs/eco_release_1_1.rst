@@ -152,9 +152,14 @@ buffers and 28 fanout buffers, and the repairs added 320 inverter and buffer
 pairs, 296 hold buffers, 189 fanout buffers and 35 others. The removed cones
 had held 5 hold buffers. The new registers' clocks arrive up to 0.42 ns
 after the mean of the core clock (port skew in the shift mode, 2.776 ns
-against 2.357 ns at slow), which is the first suspect for the hold repair;
-it was not traced in this session. A trial with buf_2 copies as new leaf
-buffers, four registers each, added 322 hold buffers and was dropped.
+against 2.357 ns at slow). A probe of the final database traced why: the
+28 new leaf buffers stand a median 595 um (263 to 1,665 um) from the driver
+of the parent net that they hang on, because the stage picks the parent of
+the nearest leaf of the right depth, and that parent's driver can be far
+from the leaf. The long trunk wire clocks the new registers late, and the
+paths into them then needed hold buffers. The next step is to pick the
+parent by the distance of its own driver. A trial with buf_2 copies as new
+leaf buffers, four registers each, added 322 hold buffers and was dropped.
 
 Timing and other figures, release 1.0 (make signoff at 66a6b71) against the
 ECO'd top:
@@ -251,8 +256,8 @@ What was not done
 - The cells_added goal is missed by 59 cells, and the ECO's flat timing
   misses by 0.019 ns; both stand in the pending list, so release 1.1 is not
   signed off.
-- The cause of the 296 hold buffers and of the flat-timing miss is not
-  traced.
+- The flat-timing miss is not traced. The hold buffers are traced to the
+  late clock of the new registers (above) but not fixed.
 - The frozen check compares placement, clock tree, pins and outline only;
   the start nets whose loads the ECO moved onto new buffers keep their
   drivers but not their wiring, and the check has no figure for them.
