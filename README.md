@@ -192,7 +192,7 @@ also runs the new testbench runs on the 1.0 RTL, where the skew run must
 fail, and on the patched copy, the ECO stage with its route check and the
 check of the committed frozen table, the sign-off command's source and
 layout checks of the ECO's configuration, and the equivalence of the ECO'd
-top with the patched RTL. A CI run on a clean clone of a852d71 took CI_MINUTES minutes.
+top with the patched RTL. A CI run on a clean clone of a852d71 took 26 minutes (46 steps).
 
 Other targets:
 
