@@ -65,13 +65,33 @@ $(ECO_BUILD)/reference.v: $$(call sums,flow/berm_txa_eco/cones.py $(BUILD)/berm_
 	  --plan $(@D)/reference/plan.tcl --report $(@D)/reference/plan.rpt --prediction $(@D)/reference/prediction.json \
 	  --reference $@ 2>&1 | tee $(@D)/logs/reference.log
 
+# Clock arrival of the released top's leaves, on its own extraction
+$(ECO_BUILD)/leaf_arrivals.tsv: $$(call sums,flow/berm_txa_eco/leaf_arrivals.tcl $(BUILD)/berm_txa/final.odb \
+  $(BUILD)/berm_txa/final_slow.spef $(SDC_berm_txa) flow/lib/common.tcl)
+	@mkdir -p $(@D)/logs
+	$(call level_env,berm_txa) FLOW_BUILD=$(ECO_BUILD) FLOW_ECO_START=$(BUILD)/berm_txa/final.odb \
+	  FLOW_ECO_START_SPEF=$(BUILD)/berm_txa/final_slow.spef FLOW_ECO_LEAF_ARRIVALS=$@ \
+	  $(PNR_RUN) flow/berm_txa_eco/leaf_arrivals.tcl 2>&1 | tee $(@D)/logs/leaf_arrivals.log
+
 # The ECO stage on the released top's final database
 ECO_HOOKS := $(wildcard $(FLOW_HOOKS)/eco/*.tcl)
-$(ECO_BUILD)/final.odb: $$(call sums,$(ECO_BUILD)/eco_plan.tcl flow/berm_txa_eco/eco.tcl $(BUILD)/berm_txa/final.odb \
-  $(SDC_berm_txa) $$(call block_tcl,berm_txa) $(LIB_TCL) $(ECO_HOOKS))
+$(ECO_BUILD)/route.odb: $$(call sums,$(ECO_BUILD)/eco_plan.tcl $(ECO_BUILD)/leaf_arrivals.tsv flow/berm_txa_eco/eco.tcl \
+  $(BUILD)/berm_txa/final.odb $(SDC_berm_txa) $$(call block_tcl,berm_txa) $(LIB_TCL) $(ECO_HOOKS))
 	$(call level_env,berm_txa) FLOW_BUILD=$(ECO_BUILD) FLOW_ECO_START=$(BUILD)/berm_txa/final.odb \
-	  FLOW_ECO_START_SCAN=$(BUILD)/berm_txa/reports/scan_chains.rpt \
+	  FLOW_ECO_START_SCAN=$(BUILD)/berm_txa/reports/scan_chains.rpt FLOW_ECO_LEAF_ARRIVALS=$(ECO_BUILD)/leaf_arrivals.tsv \
 	  $(PNR_RUN) flow/berm_txa_eco/eco.tcl 2>&1 | tee $(@D)/logs/eco.log
+
+# Parasitics of the routed ECO, and the closure stage on them, which writes
+# the final database
+$(ECO_BUILD)/route_slow.spef $(ECO_BUILD)/route_typ.spef $(ECO_BUILD)/route_fast.spef &: \
+  $$(call sums,$(ECO_BUILD)/route.odb $(LIB_TCL))
+	$(call level_env,berm_txa) FLOW_BUILD=$(ECO_BUILD) FLOW_EXTRACT_STAGE=route \
+	  $(PNR_RUN) flow/lib/extract.tcl 2>&1 | tee $(ECO_BUILD)/logs/extract_route.log
+
+$(ECO_BUILD)/final.odb: $$(call sums,$(ECO_BUILD)/route.odb $(ECO_BUILD)/route_slow.spef $(ECO_BUILD)/route_fast.spef \
+  flow/berm_txa_eco/closure.tcl $(SDC_berm_txa) constraints/berm_txa.shift.sdc $$(call block_tcl,berm_txa) $(LIB_TCL))
+	$(call level_env,berm_txa) FLOW_BUILD=$(ECO_BUILD) \
+	  $(PNR_RUN) flow/berm_txa_eco/closure.tcl 2>&1 | tee $(ECO_BUILD)/logs/closure.log
 
 .PHONY: eco-plan eco-route
 eco-plan: $(ECO_BUILD)/eco_plan.tcl

@@ -17,6 +17,24 @@ set eco_bin_size 10.0
 # it. One joined 43 um away raised that leaf's clock slew to 170 ps at the
 # typical corner, over the 150 ps limit.
 set eco_leaf_reach 25.0
+
+# New registers without a leaf in reach share a new leaf buffer with the
+# waiting registers within this distance of the first of them.
+set eco_group_reach 40.0
+
+# A new register joins an existing leaf only where that leaf's clock arrives
+# within this much of the clock of the released registers around it.
+set eco_arrival_tolerance 0.04
+
+# A new leaf buffer hangs on the parent net whose leaves' clock arrival comes
+# nearest the clock of the released registers around the new registers. The
+# distance to the nearest leaf of that parent, which is the length of the
+# new leaf net, counts in at this many ns per um. The first ECO took the
+# parent of the nearest leaf of the right depth: the new leaves then stood a
+# median 595 um from their parents' drivers, the new registers were clocked
+# up to 0.42 ns late at the slow corner, and the repairs added 296 hold
+# buffers.
+set eco_parent_ns_per_um 0.0002
 set eco_leaf_buffers {}
 set eco_bin_fill 0.92
 set eco_bin_reach 150
@@ -40,6 +58,16 @@ set eco_weak_clock_drivers {sg13g2_buf_1}
 # registers spread over 120 um gave 170 ps of clock slew at the typical
 # corner, over the 150 ps limit.
 set eco_leaf_buffer sg13g2_buf_4
+
+# A new leaf buffer stands beside the sibling leaf buffer of its parent net,
+# so that the parent's wiring, and the clock of the released registers on
+# it, stay nearly as they were; its own leaf net runs to the new registers.
+# The first placement at the new registers stretched each parent net by 300
+# to 650 um: the sibling leaves' registers were clocked later, and the
+# repairs added about 250 hold buffers on paths into them. A leaf net longer
+# than this many um gets this stronger buffer, for the clock slew limit.
+set eco_long_leaf 150.0
+set eco_long_leaf_buffer sg13g2_buf_8
 set chain_limit $scan_chain_limit
 
 flow_step "reading the released design"
@@ -106,10 +134,36 @@ foreach inst [$block getInsts] {
   incr start_cells
 }
 puts "start cells without fill: $start_cells"
+set start_nets [dict create]
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] 1
+}
 
 # Timing of the released design on the router's estimate, for comparison
 estimate_parasitics -placement
 flow_report_timing eco_start
+
+# Clock arrival of each leaf net of the released tree at the slow corner, on
+# the released top's extraction (flow/berm_txa_eco/leaf_arrivals.tcl). New
+# registers are clocked from a branch whose leaves arrive as their
+# neighbours' do.
+set leaf_arrival [dict create]
+set arrivals_in [open [flow_env FLOW_ECO_LEAF_ARRIVALS]]
+while {[gets $arrivals_in line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  lassign [split $line \t] name sinks arrival
+  if {![string is double -strict $arrival]} {
+    error "unparsed leaf arrival line: $line"
+  }
+  dict set leaf_arrival $name $arrival
+}
+close $arrivals_in
+if {[dict size $leaf_arrival] == 0} {
+  error "no leaf arrivals read"
+}
+puts "leaf nets with an arrival: [dict size $leaf_arrival]"
 
 # Leave room on the lower layers as the routing stage does.
 foreach {layer adjustment} $route_layer_adjustments {
@@ -714,7 +768,28 @@ set leaf_depth [dict create]
 foreach leaf $leaves {
   dict set leaf_depth [$leaf getName] [eco_clock_depth $leaf]
 }
+# Mean clock arrival of the eight released registers nearest a point
+proc eco_target_arrival {point} {
+  set ranked {}
+  foreach flop $::core_flops {
+    lappend ranked [list [eco_distance $point [eco_inst_center $flop]] $flop]
+  }
+  set sum 0.0
+  set count 0
+  foreach item [lrange [lsort -integer -index 0 $ranked] 0 7] {
+    set net [[[lindex $item 1] findITerm CLK] getNet]
+    if {[dict exists $::leaf_arrival [$net getName]]} {
+      set sum [expr {$sum + [dict get $::leaf_arrival [$net getName]]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no clock arrival near [flow_um [lindex $point 0]] [flow_um [lindex $point 1]]"
+  }
+  return [expr {$sum / $count}]
+}
 set reach [flow_dbu $eco_leaf_reach]
+set group_reach [flow_dbu $eco_group_reach]
 set clock_joins {}
 set waiting {}
 set wanted_depth [dict create]
@@ -729,9 +804,12 @@ foreach inst $new_flops {
     }
   }
   set depth [dict get $leaf_depth [[[$nearest_flop findITerm CLK] getNet] getName]]
+  set target [eco_target_arrival $point]
   set best ""
   foreach leaf $leaves {
-    if {[eco_sinks $leaf] >= $fanout_limit || [dict get $leaf_depth [$leaf getName]] != $depth} {
+    if {[eco_sinks $leaf] >= $fanout_limit || [dict get $leaf_depth [$leaf getName]] != $depth ||
+        ![dict exists $leaf_arrival [$leaf getName]] ||
+        abs([dict get $leaf_arrival [$leaf getName]] - $target) > $eco_arrival_tolerance} {
       continue
     }
     set distance [eco_distance $point [eco_net_driver_point $leaf]]
@@ -761,7 +839,7 @@ while {[llength $waiting] > 0} {
   set group {}
   foreach item [lsort -integer -index 0 $ranked] {
     set candidate [lindex $item 1]
-    if {[llength $group] < $fanout_limit && [lindex $item 0] <= $reach &&
+    if {[llength $group] < $fanout_limit && [lindex $item 0] <= $group_reach &&
         [dict get $wanted_depth [$candidate getName]] == $group_depth} {
       lappend group $candidate
     }
@@ -781,7 +859,9 @@ while {[llength $waiting] > 0} {
     incr sum_y $y
   }
   set center [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-  set ranked {}
+  set target [eco_target_arrival $center]
+  # Leaves of each parent net that may take one more leaf
+  set parent_leaves [dict create]
   foreach leaf $leaves {
     set driver [eco_net_driver $leaf]
     set parent [[$driver findITerm A] getNet]
@@ -790,21 +870,49 @@ while {[llength $waiting] > 0} {
         [[[eco_net_driver $parent] getMaster] getName] in $eco_weak_clock_drivers} {
       continue
     }
-    lappend ranked [list [eco_distance $center [eco_inst_center $driver]] $driver $parent]
+    dict lappend parent_leaves [$parent getName] $leaf
+  }
+  set ranked {}
+  dict for {parent_name parent_leaf_list} $parent_leaves {
+    set sum 0.0
+    set count 0
+    set nearest ""
+    foreach leaf $parent_leaf_list {
+      if {[dict exists $leaf_arrival [$leaf getName]]} {
+        set sum [expr {$sum + [dict get $leaf_arrival [$leaf getName]]}]
+        incr count
+      }
+      set driver [eco_net_driver $leaf]
+      set distance [eco_distance $center [eco_inst_center $driver]]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $driver
+        set nearest_distance $distance
+      }
+    }
+    if {$count == 0} {
+      continue
+    }
+    set arrival [expr {$sum / $count}]
+    set cost [expr {abs($arrival - $target) + $eco_parent_ns_per_um * [flow_um $nearest_distance]}]
+    lappend ranked [list $cost $nearest [[$nearest findITerm A] getNet] $arrival $nearest_distance]
   }
   if {[llength $ranked] == 0} {
     error "no parent clock net has room for a new leaf buffer"
   }
-  lassign [lindex [lsort -integer -index 0 $ranked] 0] distance model parent
+  lassign [lindex [lsort -real -index 0 $ranked] 0] cost model parent parent_arrival distance
   incr leaf_buffers
   set leaf_master [$model getMaster]
   if {[[$model getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
     set leaf_master [$db findMaster $eco_leaf_buffer]
   }
+  if {[flow_um $distance] > $eco_long_leaf &&
+      [[$model getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+    set leaf_master [$db findMaster $eco_long_leaf_buffer]
+  }
   set buffer [odb::dbInst_create $block $leaf_master clkbuf_leaf_eco${leaf_buffers}_core_clk]
   set leaf_net [odb::dbNet_create $block clknet_leaf_eco${leaf_buffers}_core_clk]
   $leaf_net setSigType CLOCK
-  $buffer setLocation {*}$center
+  $buffer setLocation {*}[eco_inst_center $model]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $parent
   [$buffer findITerm X] connect $leaf_net
@@ -819,8 +927,9 @@ while {[llength $waiting] > 0} {
     lappend clock_joins [list [$inst getName] [$leaf_net getName] \
       [format %.1f [flow_um [eco_distance $center [eco_inst_center $inst]]]]]
   }
-  puts "leaf buffer [$buffer getName] ([$leaf_master getName]) on [$parent getName], beside [$model getName]:\
-    [llength $group] registers"
+  puts [format "leaf buffer %s (%s) on %s, beside %s %.1f um away: %d registers, clock arrival %.3f ns\
+    at the parent's leaves against %.3f ns around them" [$buffer getName] [$leaf_master getName] [$parent getName] \
+    [$model getName] [flow_um $distance] [llength $group] $parent_arrival $target]
 }
 flow_report eco.clock_joins.rpt [concat [list "register leaf_net distance_um"] $clock_joins]
 
@@ -1107,13 +1216,29 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The released nets that the ECO did not touch are held too. With them free,
+# the hold repair on the router's estimate buffered 142 endpoints of released
+# logic (the error path, the result read-out, the receive buffer's SRAM
+# inputs) with 159 buffers, where the released top met hold at sign-off with
+# +0.085 ns. What still fails on the extracted wires is left to the closure
+# stage (flow/berm_txa_eco/closure.tcl).
 set held_clock_nets {}
+set held_start_nets 0
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+  if {[$net isDoNotTouch]} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK" ||
+      ([dict exists $start_nets [$net getName]] && ![dict exists $touched [$net getName]])} {
     $net setDoNotTouch 1
     lappend held_clock_nets $net
+    if {[$net getSigType] ne "CLOCK"} {
+      incr held_start_nets
+    }
   }
 }
+puts "held in the repair: [llength $held] start cells, [llength $held_clock_nets] nets of which $held_start_nets\
+  untouched released signal nets"
 global_route -start_incremental
 repair_design -cap_margin $eco_limit_margin -slew_margin $eco_limit_margin
 repair_timing -setup -setup_margin $eco_functional_setup_margin
@@ -1196,10 +1321,10 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-flow_step "final reports"
+flow_step "reports of the routed ECO"
 estimate_parasitics -global_routing
-flow_report_placement final
-flow_report_timing final
-flow_report_clocks final
-check_antennas -report_file $flow_reports/final.antennas.rpt
-flow_write_stage final
+flow_report_placement route
+flow_report_timing route
+flow_report_clocks route
+check_antennas -report_file $flow_reports/route.antennas.rpt
+flow_write_stage route
