@@ -79,38 +79,65 @@ registers (scan twins of the synthesized flops), connects them, places each
 new cell at the median of the pins on its nets, and spreads them over 10 um
 bins with free area before legalization. Repeaters of the old cones that a
 new cell joins stay, so that their wires across the partitions are reused
-(110 of them). The other 1,451 cells of the plan are removed. The new
-registers join leaf buffers of the depth that their nearest start register
-has, within 25 um, or a new leaf buffer (28 of them, sg13g2_buf_4) on the
-parent net of the nearest leaf of that depth, never on a parent driven by a
-buf_1. They are
-stitched into chains 26 and 27 (389 flops each, at most 400), and the new
-logic is repaired with every start cell untouched, at placement and again on
-the global routes, loads and slews with a margin of 20%. The patched copy
-is synthesized for a 5.44 ns core clock, because the new cones can't be
-sized once they sit between locked cells. The touched nets lose their wires and are routed again;
-two of them, which found no free TopMetal1 track over u_order3, are routed
-again below TopMetal1 through the channel. Antenna repair, the stop on clock
-trunk wiring below Metal4, fill and the writing of DEF, netlist and GDS
-follow as in the released stages.
+(110 of them). The other 1,451 cells of the plan are removed.
+
+The new registers are clocked as follows. A register joins a leaf buffer
+with room of the depth that its nearest start register has, within 25 um,
+where that leaf's clock arrives within 0.04 ns of the mean arrival of the
+eight released registers nearest it. The others are grouped (up to eight
+within 40 um) and get a new leaf buffer each (22 of them). Its parent is
+the clock net with room, at the right depth and not driven by a buf_1,
+whose leaves' mean arrival comes nearest that of the released registers
+around the group, with 0.0002 ns added per um from the group to the
+parent's nearest leaf. The arrivals are those of the released top's own
+extraction at the slow corner (``flow/berm_txa_eco/leaf_arrivals.tcl``,
+written to ``build/berm_txa_eco/leaf_arrivals.tsv``; 0.93 to 2.57 ns over
+the 378 leaves, where the router's estimate from placement gave every leaf
+1.92 to 2.00 ns). The new leaf buffer stands beside that nearest leaf, so
+that the parent net keeps its extent, and its own leaf net runs to the
+group: a copy of that leaf's buffer, at least sg13g2_buf_4, and
+sg13g2_buf_8 for a leaf net over 150 um.
+
+The new registers are stitched into chains 26 and 27 (389 flops each, at
+most 400), and the new logic is repaired with every start cell untouched, at
+placement and again on the global routes, loads and slews with a margin of
+20%. On the global routes the released nets that the ECO did not touch are
+held as well. The patched copy is synthesized for a 5.44 ns core clock,
+because the new cones can't be sized once they sit between locked cells.
+The touched nets lose their wires and are routed again; nets that find no
+free TopMetal1 track over a partition are routed again below TopMetal1
+through the channel. Antenna repair, the stop on clock trunk wiring below
+Metal4 and fill follow as in the released stages, and the stage writes the
+routed database ``route.odb``.
+
+The closure stage, ``flow/berm_txa_eco/closure.tcl``, reads ``route.odb``
+with its own extraction at slow and fast in both modes, holds every cell in
+place and unchanged and every clock net, and repairs setup and hold with the
+released flow's margins (0.03 and 0.05 ns) by new buffers alone. It then
+routes the changed nets, repairs antennas, fills, and writes the final
+database. DEF, netlist, parasitics, constraints and GDS follow from it as in
+the released stages.
 
 Figures
 -------
 
 The ECO's own sign-off run, ``signoff run signoff/berm_txa_eco.toml -j 10
---record`` on the working build of commit f945a8f (the ECO stage, its
-views and the reference netlist rebuilt by make), passed 30 checks and
-failed one: the goal on cells added. DRC took 27 minutes of it.
+--record`` on the working build of commit b4b0f49 (the ECO stage, the
+closure stage, their views and the reference netlist rebuilt by make),
+passed every check but one item: the goals check failed only on the pending
+row of cells added, which nothing failed under any more (the row is now
+removed). DRC took 38 minutes of it.
 
 ::
 
   PASS  equiv        6 of 6 items passed
-  PASS  frozen       7 of 7 items passed
   PASS  slack        48 of 48 items passed
   PASS  clocks       22 of 22 items passed
-  PASS  drc          3 of 3 items passed, 1637 s
-  FAIL  goals        5 of 6 items passed
-          fail cells_added: 2525 (at most 2466)
+  PASS  frozen       7 of 7 items passed
+  PASS  drc          3 of 3 items passed, 2252 s
+  FAIL  goals        6 of 7 items passed, 0 s
+          fail pending/cells_added: nothing fails under the pending row
+          berm_txa_eco:goals:cells_added: remove the row
   SIGNOFF FAIL berm_txa_eco (not signed off): 30 passed; failed: goals
 
 Frozen figures against the ECO's own targets (the bounds are derived in
@@ -138,28 +165,51 @@ its synthesis, plus one leaf buffer a new register):
      - at most 1,561
      - met
    * - cells_added
-     - 2,525
+     - 2,170
      - at most 2,466
-     - missed by 59
+     - met
    * - nets_rerouted
-     - 5,715
+     - 5,053
      - at most 7,934
      - met
 
-Of the 2,525 cells added, 1,559 came from the patched synthesis (some of
-its 1,617 were removed or merged by the repairs), 70 are registers, 28 leaf
-buffers and 28 fanout buffers, and the repairs added 320 inverter and buffer
-pairs, 296 hold buffers, 189 fanout buffers and 35 others. The removed cones
-had held 5 hold buffers. The new registers' clocks arrive up to 0.42 ns
-after the mean of the core clock (port skew in the shift mode, 2.776 ns
-against 2.357 ns at slow). A probe of the final database traced why: the
-28 new leaf buffers stand a median 595 um (263 to 1,665 um) from the driver
-of the parent net that they hang on, because the stage picks the parent of
-the nearest leaf of the right depth, and that parent's driver can be far
-from the leaf. The long trunk wire clocks the new registers late, and the
-paths into them then needed hold buffers. The next step is to pick the
-parent by the distance of its own driver. A trial with buf_2 copies as new
-leaf buffers, four registers each, added 322 hold buffers and was dropped.
+Of the 2,172 cells that the final DEF holds beyond the start's (fill left
+out; the sign-off command counts 2,170), 1,600 are the patched synthesis's
+cones and the stage's own fanout buffers, 70 registers and 22 leaf buffers;
+the repairs added 230 rebuffer cells, 134 fanout buffers, 88 hold buffers
+(3 at placement, 40 on the global routes, 45 in the closure stage) and 28
+others. The first build of the stage (commit f945a8f) had added 2,525 cells,
+296 of them hold buffers, for three causes, each traced on the routed
+database with the probes named here:
+
+- Its 28 new leaf buffers hung on the parent of the nearest leaf of the
+  right depth. The leaves of those parents arrive up to 0.1 ns later at the
+  fast corner than the registers around the new ones, since the nearest
+  leaf can belong to another branch. The parent is now chosen by arrival.
+- The new leaf buffers stood at the new registers, a median 595 um (263 to
+  1,665 um) from their parents' drivers, which stretched the parent nets and
+  clocked the sibling leaves later. With the leaf buffer beside a sibling,
+  the hold buffers of the global-route repair fell from 253 to 159.
+- The global-route repair worked on every endpoint. Its estimate is
+  pessimistic on the released logic: 142 endpoints of the error path, the
+  result read-out and the receive buffer's SRAM inputs took 159 buffers,
+  where the released top met hold at sign-off with +0.085 ns. With the
+  untouched released nets held there, it added 40.
+
+One path then missed hold on the flow's extraction of the routed ECO:
+u_result_read.req_seen to the scan input of u_fit_seq.published_shift[6],
+-0.016 ns at fast (+0.14 ns in release 1.0). Its launch register's clock
+came 0.13 ns earlier, because its leaf hangs on clknet_7_10__f_core_clk, a
+1,650 um parent net that took four new leaf buffers and was routed again
+with another shape. The closure stage added 45 hold buffers for it and the
+paths under the 0.05 ns margin. The flat-timing miss of the first build
+(u_fit_seq.power_clear to the enable of u_power_acc.u_gate_first, -0.019
+ns) had the same kind of cause: the launch register's leaf hangs on
+clknet_7_38__f_core_clk, which took a new leaf 491 um from its driver: the
+leaf's registers are clocked at 2.40 ns at slow in release 1.0 (the flow's
+extraction, ``build/berm_txa_eco/leaf_arrivals.tsv``) and the launch came at
+2.73 ns in the first build (the sign-off parasitics). On this build that
+path is not among the failing ones, and flat timing passes.
 
 Timing and other figures, release 1.0 (make signoff at 66a6b71) against the
 ECO'd top:
@@ -172,28 +222,31 @@ ECO'd top:
      - berm_txa_eco (1.1)
    * - Setup slack, slow, func
      - +0.328 ns
-     - +0.104 ns
+     - +0.201 ns
    * - Hold slack, fast
      - +0.085 ns
      - +0.085 ns
-   * - core_clk skew, slow (sign-off)
-     - 0.663 ns
-     - 0.629 ns
+   * - Flat timing, func setup at slow and hold at fast, on the sign-off parasitics
+     - +0.132 ns, +0.076 ns
+     - +0.133 ns, +0.076 ns
+   * - core_clk port skew, shift mode, slow (sign-off)
+     -
+     - 0.256 ns (first build 0.419 ns)
    * - Clock slew at the typical corner
      -
-     - 130.7 ps (limit 150)
+     - 119.7 ps (limit 150)
    * - Cell area
      - 818,387 um2
-     - 832,579 um2
+     - 829,720 um2
    * - Static IR drop, VDD
      - 0.048%
      - 0.048%
    * - Power, workload, typical
      - 187.2 mW
-     - 188.6 mW
+     - 188.7 mW
    * - DC electromigration, highest share
      - 16.1%
-     - 17.2%
+     - 17.0%
    * - Coverage, lines and branches
      - 99.7%, 98.9%
      - 99.7%, 98.9%
@@ -207,17 +260,13 @@ ECO'd top:
      - 0, 0, clean, clean
      - 0, 0, clean, clean
 
-Own checks on the ECO'd top, run by make on the same build: rule compliance
-with no exception to any of the three rules (256 trunk nets; the longest
-accepted pin access is 1.72 um on Metal3 of clknet_7_57__f_core_clk at a new
-leaf buffer, 1.44 um beyond its pin), floorplan and scan targets, clock
-figures at every corner and mode, electromigration, TopMetal2 spacing, scan
-shift through all 39 chains, the four-state check on the patched RTL and the
-ECO netlist, equivalence of the final netlist with the patched RTL (with
-its bad input found), and ``make eco-tests`` all passed. Flat timing
-failed: func setup -0.019 ns at the slow corner on u_fit_seq.power_clear to
-the enable of u_power_acc.u_gate_first, a path that the ECO did not
-rebuild.
+Own checks on the ECO'd top, run by make on the same build, all passed: the
+frozen table equal to the one built, floorplan and scan targets, rule
+compliance with no exception to any of the three rules, clock figures at
+every corner and mode, electromigration, TopMetal2 spacing, flat timing
+across the hierarchy on the sign-off run's parasitics, scan shift through
+all 39 chains, the four-state check on the patched RTL and the ECO netlist,
+and equivalence of the final netlist with the patched RTL.
 
 The earlier attempts, each read at sign-off or at the flow's estimate:
 
@@ -242,23 +291,28 @@ The earlier attempts, each read at sign-off or at the flow's estimate:
    * - Patched synthesis as the equivalence reference
      - 207 registers undecided
      - ECO reference netlist, 6 of 6 proved in 2 minutes
-   * - New cells bound at 2,466
-     - 2,525
-     - open (pending list)
+   * - New leaf buffers on the parent of the nearest leaf, at the registers
+     - 2,525 cells added (bound 2,466), 296 hold buffers; flat setup -0.019 ns
+     - parent by extracted arrival, leaf beside a sibling
+   * - Parent by the router's placement estimate of arrival
+     - every leaf 1.92 to 2.00 ns, so distance chose; 275 hold buffers on the global routes
+     - arrivals from the released top's extraction (253)
+   * - Global-route repair on every endpoint
+     - 159 hold buffers on released logic
+     - untouched released nets held, closure stage on the extraction
 
 
 What was not done
 -----------------
 
-- ``make signoff`` on a clean clone, and the sign-off command's release runs
-  of the three configurations, were not run for release 1.1. The figures
-  above come from the working build.
-- The cells_added goal is missed by 59 cells, and the ECO's flat timing
-  misses by 0.019 ns; both stand in the pending list, so release 1.1 is not
-  signed off.
-- The flat-timing miss is not traced. The hold buffers are traced to the
-  late clock of the new registers (above) but not fixed.
+- The figures above come from the working build of b4b0f49. ``make
+  signoff`` on a clean clone of the release commit and the sign-off
+  command's release runs are recorded in the run record "Release 1.1".
 - The frozen check compares placement, clock tree, pins and outline only;
   the start nets whose loads the ECO moved onto new buffers keep their
   drivers but not their wiring, and the check has no figure for them.
-
+- Rerouting a parent clock net with a new leaf moves the clock of its other
+  leaves (0.13 ns at fast on clknet_7_10__f_core_clk). The stage does not
+  keep the released wiring of those nets; the closure stage and the flat
+  timing catch what it costs, and the arrivals of the released registers
+  are not compared before and after by any check of the project.

@@ -14,7 +14,7 @@ berm_txa,synth_cells,47057
 berm_txa,timed_endpoints,31747
 berm_txa,wire_length_um,3.6684e+06
 berm_txa_eco,bench_fit_cycles,1035
-berm_txa_eco,cell_area_um2,832579
+berm_txa_eco,cell_area_um2,829720
 berm_txa_eco,core_area_um2,4.75541e+06
 berm_txa_eco,die_area_um2,4.7866e+06
 berm_txa_eco,excepted_endpoints,12
@@ -22,11 +22,11 @@ berm_txa_eco,exceptions,10
 berm_txa_eco,hold_slack_ns,0.084574
 berm_txa_eco,max_delays_ns,27.2
 berm_txa_eco,period_ns,6.4
-berm_txa_eco,power_mw,188.587
-berm_txa_eco,setup_slack_ns,0.104261
+berm_txa_eco,power_mw,188.664
+berm_txa_eco,setup_slack_ns,0.201124
 berm_txa_eco,synth_cells,47317
 berm_txa_eco,timed_endpoints,32167
-berm_txa_eco,wire_length_um,3.83412e+06
+berm_txa_eco,wire_length_um,3.83027e+06
 txa_order,bench_fit_cycles,1035
 txa_order,cell_area_um2,328405
 txa_order,core_area_um2,742471
