@@ -14,13 +14,13 @@ pins and the clock tree of 1.0 are kept, and the top's GDS, netlist,
 parasitics, timing views and constraints are new. The Berm-TXA integration
 notes, section Changes in release 1.1, list what this means for the chip.
 
-Release 1.1 is not signed off. The ECO's own sign-off run (configuration
-``signoff/berm_txa_eco.toml``, on the working build of commit f945a8f)
-passed 30 checks and failed its own bound on cells added, and the project's
-flat timing of the ECO'd top misses by 0.019 ns (section Open items of
-release 1.1). ``make signoff`` on a clean clone and the sign-off command's
-release runs have not been run for 1.1, and no release commit is named
-yet.
+The ECO's own sign-off run (configuration ``signoff/berm_txa_eco.toml``,
+on the working build of commit b4b0f49) passed every check of the sign-off
+command but for a pending row that nothing failed under any more, since
+removed, and every check of the project passed on the same build. The
+candidate release commit is 7daff17; its release run, ``make signoff`` with
+the sign-off command's release bars on a clean clone, had not ended when
+these notes were written, so release 1.1 is not yet declared signed off.
 
 The fault, its test and its fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -46,8 +46,8 @@ Figures of the ECO'd top
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures come from the ECO's own sign-off run and from the project's own
-checks on the same build (run record "Release 1.1: functional ECO on the
-released top"). The partitions are those of release 1.0.
+checks on the same build of b4b0f49 (run record "Release 1.1: functional
+ECO on the released top"). The partitions are those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -57,25 +57,25 @@ released top"). The partitions are those of release 1.0.
      - berm_txa, release 1.1
      - Limit or target
    * - Sign-off command
-     - 30 checks pass, goals fail (cells added)
+     - every check passes; goals failed only on the stale pending row
      - SIGNOFF PASS
    * - Worst setup and hold slack
-     - +0.104 ns, +0.085 ns (estimate)
+     - +0.201 ns, +0.085 ns (estimate)
      - at least 0
    * - Flat timing, func setup and hold
-     - -0.019 ns at slow, hold passes
+     - +0.133 ns at slow, +0.076 ns at fast
      - at least 0
    * - Start cells moved, cells removed
      - 0, 1,451
      - 0, at most 1,561
    * - Cells added, nets rerouted
-     - 2,525, 5,715
+     - 2,170, 5,053
      - at most 2,466, at most 7,934
    * - Clock slew at the typical corner
-     - 130.7 ps
+     - 119.7 ps
      - at most 150 ps
    * - Static IR drop, DC electromigration
-     - 0.048% (estimate), 17.2%
+     - 0.048% (estimate), 17.0%
      - 1.0%, 100%
    * - Rule compliance
      - 0, 0, 0
@@ -84,7 +84,7 @@ released top"). The partitions are those of release 1.0.
      - 39 at the ports, longest 389 flops
      - at most 400 flops
    * - Power, sustained workload, typical corner
-     - 188.6 mW for the whole block (estimate)
+     - 188.7 mW for the whole block (estimate)
      - none
 
 Open items of release 1.1
@@ -97,21 +97,15 @@ Open items of release 1.1
    * - Item
      - Figure and reason
      - State
-   * - Cells added by the ECO
-     - 2,525 against the ECO's own bound of 2,466. The repairs of the new
-       logic added 296 hold buffers where the removed cones had 5, because
-       the new leaf buffers hang on far parent nets and clock the new
-       registers up to 0.42 ns late.
-     - Open in the pending list
-   * - Flat timing of the ECO'd top
-     - func setup -0.019 ns at the slow corner, u_fit_seq.power_clear to
-       the enable of u_power_acc.u_gate_first, a path the ECO did not
-       rebuild. The sign-off command's slack of the top passes.
-     - Open in the pending list; the cause is not traced
-   * - Release runs
-     - ``make signoff`` on a clean clone and the release runs of the three
-       configurations
-     - Not run
+   * - Release run
+     - ``make signoff`` with the release bars on a clean clone of 7daff17
+     - Running when these notes were written
+   * - Clock of released registers beside new leaf buffers
+     - A parent clock net that takes a new leaf is routed again with another
+       shape, which moved the clock of its other leaves by up to 0.13 ns at
+       fast. The closure stage and the flat timing catch the cost; no check
+       compares the released registers' arrivals before and after.
+     - Known, met at sign-off
    * - Five top mutants survive, as in 1.0
      - The draw of the patched copy gives the same five survivors
      - As in 1.0

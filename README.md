@@ -29,17 +29,17 @@ clock wiring are in `runs/clock_wiring_closure.rst`, and the whole run in
 
 **Release 1.1** is release 1.0 with one functional ECO on the top level:
 skid buffers of 5 beats, so that a skew of 4 beats between the streams is
-never throttled (section Release 1.1 below). **It is not
-signed off.** The ECO's own sign-off run on the working build of commit
-f945a8f passed 30 checks, among them equivalence, the frozen table, slack
-(setup +0.104 ns, hold +0.085 ns), clocks, DRC and LVS, and failed one: its
-own bound on cells added (2,525 against 2,466). Of the project's own checks
-on the ECO'd top, all passed but flat timing (func setup -0.019 ns on a path
-that the ECO did not rebuild). Both misses stand in `signoff/pending`.
-`make signoff` on a clean clone and the release runs of release 1.1 were
-not run yet.
+never throttled (section Release 1.1 below). The ECO's own sign-off run on
+the working build of commit b4b0f49 passed every check of the sign-off
+command (equivalence, the frozen table with 2,170 cells added against its
+bound of 2,466, setup +0.201 ns, hold +0.085 ns, clocks, DRC, LVS) but for
+the pending row of cells added, which nothing failed under any more and
+which commit 7daff17 removes; every own check of the project passed on the
+same build, flat timing across the hierarchy included. **Release 1.1 is not
+declared signed off yet:** its release run, `make signoff` with the release
+bars on a clean clone of 7daff17, had not ended when this was written.
 
-`signoff/pending` holds the two misses of release 1.1 and nothing of 1.0.
+`signoff/pending` is empty.
 
 Five top-level mutants survive the sign-off command's draw, which catches
 28 of 30 over all modules and 17 of 20 in control logic. The list below
@@ -99,7 +99,8 @@ fix are the patch `eco/stream_skew_test.patch`. make applies both to a copy
 in `build/eco/src`, so the repository's RTL, testbench and flow stay those
 of release 1.0 and `make signoff` still rebuilds and signs off 1.0. The ECO
 is the stage `flow/berm_txa_eco/eco.tcl` on the released top's final
-database, and it has its own sign-off configuration,
+database, followed by a closure stage (`flow/berm_txa_eco/closure.tcl`) on
+its extracted routing, and it has its own sign-off configuration,
 `signoff/berm_txa_eco.toml`, with the same locked limits and a frozen table
 (`signoff/berm_txa_eco.frozen.toml`, written by make). The partitions keep
 their 1.0 layout. The run record `runs/eco_release_1_1.rst` says how the
@@ -108,29 +109,29 @@ figures below.
 
 ![Area that the ECO touched](doc/images/berm_txa_eco_area.png)
 
-The middle 90% of the ECO's new cells, highlighted (`make eco-picture`, commit d4e15f7).
+The middle 90% of the ECO's new cells, highlighted (`make eco-picture`, commit b4b0f49).
 
 Figures of the ECO'd top come from its own sign-off run on the working
-build of commit f945a8f (`runs/eco_release_1_1.rst`), against the targets
+build of commit b4b0f49 (`runs/eco_release_1_1.rst`), against the targets
 of the frozen table and release 1.0's figures:
 
 | Figure | Target | Release 1.0 | Release 1.1 | State |
 |---|---|---|---|---|
 | Start cells moved | 0 | | 0 | met |
 | Cells removed | at most 1,561 (the plan's dead cells) | | 1,451 | met |
-| Cells added | at most 2,466 (the plan's cells x 1.42, and leaf buffers) | | 2,525 | missed, pending |
-| Nets rerouted | at most 7,934 | | 5,715 | met |
+| Cells added | at most 2,466 (the plan's cells x 1.42, and leaf buffers) | | 2,170 | met |
+| Nets rerouted | at most 7,934 | | 5,053 | met |
 | Ports, pins, pin order, outline, clock tree | unchanged but the listed cells | | unchanged | met |
-| Setup slack, slow | at least 0 | +0.328 ns | +0.104 ns | met |
+| Setup slack, slow | at least 0 | +0.328 ns | +0.201 ns | met |
 | Hold slack, fast | at least 0 | +0.085 ns | +0.085 ns | met |
-| Flat timing, func setup | at least 0 | +0.132 ns | -0.019 ns | missed, pending |
-| Clock slew, typical | at most 150 ps | | 130.7 ps | met |
+| Flat timing, func setup and fast hold | at least 0 | +0.132 ns, +0.076 ns | +0.133 ns, +0.076 ns | met |
+| Clock slew, typical | at most 150 ps | | 119.7 ps | met |
 | Rule compliance | no exception | 0, 0, 0 | 0, 0, 0 | met |
-| IR drop, EM | 1.0% top, LEF limits | 0.048%, 16.1% | 0.048%, 17.2% | met |
+| IR drop, EM | 1.0% top, LEF limits | 0.048%, 16.1% | 0.048%, 17.0% | met |
 | Scan chains | at most 400 flops | longest 355 | longest 389 | met |
 | Equivalence, DRC, LVS | proved, clean | | proved, clean, clean | met |
 | Mutants, coverage | 85%/70%, 90% | 28/30, 17/20; 99.7%, 98.9% | the same | met |
-| Power, workload | | 187.2 mW | 188.6 mW | estimate |
+| Power, workload | | 187.2 mW | 188.7 mW | estimate |
 
 The interface now also states the exact cycle in which CLEAR_POWER and
 CLEAR_COUNT act, which release 1.0 documented wrongly; the RTL is
@@ -203,7 +204,7 @@ Other targets:
 | `make signoff-pending-bad-input` | Shows that the pending-row check rejects a stale row in a copy of the list |
 | `make handoff` | GDS, LEF, Liberty of both modes, netlist, SPEF, SDC, pin order and rule-compliance report of each level in `build/handoff/`. `HANDOFF_TOP_BUILD` (default `build/berm_txa_eco`, release 1.1) names the top's build folder, and the top's compliance report comes from the check named after that folder (`rule-compliance-berm_txa_eco`) |
 | `make proofs` | The SymbiYosys proofs of the testbench's equivalent mutants |
-| `make eco-route`, `make finish-berm_txa_eco` | The release 1.1 ECO on the released top, and its GDS, parasitics, constraints and reference netlist in `build/berm_txa_eco/` |
+| `make eco-route`, `make finish-berm_txa_eco` | The release 1.1 ECO on the released top (the ECO stage, then the closure stage on its extracted routing), and its GDS, parasitics, constraints and reference netlist in `build/berm_txa_eco/` |
 | `make eco-tests`, `make eco-test-fault` | The new testbench runs on the patched copy, and the skew run failing on the 1.0 RTL |
 | `make eco-frozen-table`, `make eco-picture` | Rewrite `signoff/berm_txa_eco.frozen.toml` from the ECO's build, and draw the touched area into `doc/images/` |
 | `make picture-LEVEL` | Layout pictures of a level |
