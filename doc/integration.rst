@@ -29,7 +29,11 @@ released top's routed database. For the chip:
 
 - The outline, the pins and their order, the LEF abstract's pins and
   obstructions, the supply pins and the free TopMetal1 tracks are those of
-  1.0. No start cell moved, and the clock tree keeps every buffer of 1.0.
+  1.0. No start cell moved, and the clock tree keeps every buffer of 1.0
+  and gains 22 leaf buffers for the new registers. The core_clk insertion
+  delay at the ports stays within the same limits (port skew 0.16 ns in the
+  functional mode and 0.26 ns in the shift mode at slow, from the ECO's
+  sign-off run on the build of b4b0f49).
 - The partitions are those of 1.0, with the same GDS, LEF and views.
 - The GDS, netlist, SPEF, timing views and constraints of berm_txa are new,
   built from the ECO'd top (``build/berm_txa_eco``). Reload all of them.

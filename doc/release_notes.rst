@@ -14,13 +14,13 @@ pins and the clock tree of 1.0 are kept, and the top's GDS, netlist,
 parasitics, timing views and constraints are new. The Berm-TXA integration
 notes, section Changes in release 1.1, list what this means for the chip.
 
-The ECO's own sign-off run (configuration ``signoff/berm_txa_eco.toml``,
-on the working build of commit b4b0f49) passed every check of the sign-off
-command but for a pending row that nothing failed under any more, since
-removed, and every check of the project passed on the same build. The
-candidate release commit is 7daff17; its release run, ``make signoff`` with
-the sign-off command's release bars on a clean clone, had not ended when
-these notes were written, so release 1.1 is not yet declared signed off.
+Release 1.1 is signed off. The release commit is 7daff17. Its release run,
+``make signoff`` with the sign-off command's release bars on a clean clone,
+gave SIGNOFF PASS for the partition, the released top and the ECO'd top
+(configuration ``signoff/berm_txa_eco.toml``, 32 checks, the frozen table
+and the ECO's goals included), with figures equal to those recorded, and
+every check of the project passed at each level (run record "Release
+1.1").
 
 The fault, its test and its fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -56,8 +56,8 @@ ECO on the released top"). The partitions are those of release 1.0.
    * - Figure
      - berm_txa, release 1.1
      - Limit or target
-   * - Sign-off command
-     - every check passes; goals failed only on the stale pending row
+   * - Sign-off command, release bars
+     - SIGNOFF PASS, 32 checks (release run of 7daff17)
      - SIGNOFF PASS
    * - Worst setup and hold slack
      - +0.201 ns, +0.085 ns (estimate)
@@ -97,9 +97,6 @@ Open items of release 1.1
    * - Item
      - Figure and reason
      - State
-   * - Release run
-     - ``make signoff`` with the release bars on a clean clone of 7daff17
-     - Running when these notes were written
    * - Clock of released registers beside new leaf buffers
      - A parent clock net that takes a new leaf is routed again with another
        shape, which moved the clock of its other leaves by up to 0.13 ns at

@@ -306,8 +306,8 @@ What was not done
 -----------------
 
 - The figures above come from the working build of b4b0f49. ``make
-  signoff`` on a clean clone of the release commit and the sign-off
-  command's release runs are recorded in the run record "Release 1.1".
+  signoff`` with the release bars on a clean clone of the release commit
+  7daff17 rebuilt the same layout and passed (run record "Release 1.1").
 - The frozen check compares placement, clock tree, pins and outline only;
   the start nets whose loads the ECO moved onto new buffers keep their
   drivers but not their wiring, and the check has no figure for them.

@@ -27,3 +27,6 @@ release_1_0,2c558bb,txa_order,signoff,0.187,0.000,0.103,,0,328405,61.4,release_1
 release_1_0,2c558bb,berm_txa,signoff,0.328e,0.000e,0.085e,,0,818387,62.4,release_1_0
 eco_release_1_1,f945a8f,berm_txa_eco,signoff,0.104e,0.000e,0.085e,,0,832579,63.2,eco_release_1_1
 eco_release_1_1,b4b0f49,berm_txa_eco,signoff,0.201e,0.000e,0.085e,,0,829720,63.2,eco_release_1_1
+release_1_1,7daff17,txa_order,signoff,0.187,0.000,0.103,,0,328405,61.4,release_1_1
+release_1_1,7daff17,berm_txa,signoff,0.328e,0.000e,0.085e,,0,818387,62.4,release_1_1
+release_1_1,7daff17,berm_txa_eco,signoff,0.201e,0.000e,0.085e,,0,829720,63.2,release_1_1

@@ -27,17 +27,17 @@ shift, the four-state check and equivalence. The runs that closed the top's
 clock wiring are in `runs/clock_wiring_closure.rst`, and the whole run in
 `runs/signoff_closure.rst`.
 
-**Release 1.1** is release 1.0 with one functional ECO on the top level:
-skid buffers of 5 beats, so that a skew of 4 beats between the streams is
-never throttled (section Release 1.1 below). The ECO's own sign-off run on
-the working build of commit b4b0f49 passed every check of the sign-off
-command (equivalence, the frozen table with 2,170 cells added against its
-bound of 2,466, setup +0.201 ns, hold +0.085 ns, clocks, DRC, LVS) but for
-the pending row of cells added, which nothing failed under any more and
-which commit 7daff17 removes; every own check of the project passed on the
-same build, flat timing across the hierarchy included. **Release 1.1 is not
-declared signed off yet:** its release run, `make signoff` with the release
-bars on a clean clone of 7daff17, had not ended when this was written.
+**Release 1.1 is signed off at its release commit 7daff17.** It is release
+1.0 with one functional ECO on the top level: skid buffers of 5 beats, so
+that a skew of 4 beats between the streams is never throttled (section
+Release 1.1 below). `make signoff` with the sign-off command's release bars
+on a clean clone of 7daff17 gave SIGNOFF PASS for all three configurations,
+the partition, the released top and the ECO'd top (32 checks, the frozen
+table and the ECO's goals included: 2,170 cells added against its bound of
+2,466, no start cell moved), with figures equal to those recorded, and every
+own check of the project passed at each level (`runs/release_1_1.rst`). The
+ECO'd top's figures come from its sign-off run on the build of b4b0f49,
+whose DEF the release run rebuilt with the same checksum.
 
 `signoff/pending` is empty.
 
@@ -193,7 +193,7 @@ also runs the new testbench runs on the 1.0 RTL, where the skew run must
 fail, and on the patched copy, the ECO stage with its route check and the
 check of the committed frozen table, the sign-off command's source and
 layout checks of the ECO's configuration, and the equivalence of the ECO'd
-top with the patched RTL. A CI run on a clean clone of a852d71 took 26 minutes (46 steps).
+top with the patched RTL. A CI run on a clean clone of 7daff17 took 37 minutes (46 steps, all passed), beside a release run on the same machine.
 
 Other targets:
 
