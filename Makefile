@@ -109,7 +109,7 @@ level_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SDC=$(SDC_$(1)) \
 VIEW_TCL := flow/lib/timing_view.tcl
 LIB_TCL := $(filter-out flow/lib/picture.tcl flow/lib/count_cells.tcl flow/lib/top_abstract.tcl $(VIEW_TCL), \
   $(wildcard flow/lib/*.tcl)) $(wildcard $(FLOW_HOOKS)/*.tcl)
-block_tcl = flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/clock.tcl
+block_tcl = flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/clock_tree.tcl)
 
 # Content stamps. A stage depends on the stamps of its inputs, and a stamp
 # is rewritten only when its file's checksum changes, so a stage is redone

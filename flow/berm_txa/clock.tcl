@@ -9,12 +9,18 @@ set_wire_rc -clock -layers {Metal4 Metal5}
 # may hold more than eight. Slew and skew are aimed at the slow corner.
 set clock_cluster_size 8
 
+# Build trees from buffers and inverters of drive 4 and up. The weaker ones
+# drove several buffers with edges of 0.29 to 0.32 ns at the slow corner,
+# over the clock-path transition limit, since the tree builder aims its slew
+# at the register pins only.
+set clock_buffer_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+
 # The trunks cross the die, and an unbuffered run of 750 fF left the far
 # end of one with 0.9 ns of slew and the reset synchronizer's clock 0.3 ns
 # late at sign-off. A buffer every 200 um keeps each run short.
 set clock_buffer_distance 200
 set clock_max_slew 0.20
-set clock_max_skew 0.20
+set clock_max_skew 0.15
 
 # axi_clk and core_clk are timed together at the bridge. The core leaves there
 # come late (trunk to the S band and the partitions' own trees), so axi_clk's
@@ -40,3 +46,17 @@ set eco_setup_margin 0.03
 # needs its width and double spacing free (1.14 um), so the router can land
 # the access via up to three tracks off the pin.
 set clock_pin_access 1.44
+
+# core_clk trunk (clock_tree.tcl). Repeaters stand at most 200 um apart in
+# the bands. The crossing of the middle channel is one run, driven by the
+# strongest buffer, and the root stands in the N band above its mouth.
+set clock_trunk_cell sg13g2_buf_8
+set clock_tap_cell sg13g2_buf_8
+set clock_crossing_cell sg13g2_buf_16
+set clock_repeater_spacing 200.0
+set clock_root_drop 180.0
+set clock_crossing_nets {core_clk_crossing}
+
+# A clock gate whose registers span more than this along x gets a copy for
+# each such region.
+set clock_gate_reach 400.0

@@ -4,6 +4,8 @@ source flow/lib/common.tcl
 source flow/lib/padding.tcl
 source flow/lib/reports.tcl
 source flow/lib/clocks.tcl
+source flow/lib/macros.tcl
+source flow/lib/trunk.tcl
 source flow/$flow_level/setup.tcl
 
 flow_step "reading the placed design"
@@ -15,9 +17,17 @@ source flow/$flow_level/clock.tcl
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}
 flow_set_padding
 
+# Build a level's planned trunk first, where it has one, and legalize its
+# buffers before the tree builder places its own.
+if {[file exists flow/$flow_level/clock_tree.tcl]} {
+  flow_step "clock trunk"
+  source flow/$flow_level/clock_tree.tcl
+  detailed_placement
+}
+
 # build the trees
 flow_step "clock trees"
-set cts_args [list -sink_clustering_size $clock_cluster_size]
+set cts_args [list -sink_clustering_size $clock_cluster_size -buf_list $clock_buffer_cells]
 if {[info exists clock_buffer_distance]} {
   lappend cts_args -distance_between_buffers $clock_buffer_distance
 }

@@ -8,6 +8,12 @@ set_wire_rc -clock -layers {Metal4 Metal5}
 # The Liberty fanout limit of 8 binds clock nets too, so no cluster of sinks
 # may hold more than eight. Slew and skew are aimed at the slow corner.
 set clock_cluster_size 8
+
+# Build trees from buffers and inverters of drive 4 and up. The weaker ones
+# drove several buffers with edges of 0.29 to 0.32 ns at the slow corner,
+# over the clock-path transition limit, since the tree builder aims its slew
+# at the register pins only.
+set clock_buffer_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set clock_max_slew 0.20
 set clock_max_skew 0.15
 
@@ -31,3 +37,6 @@ set eco_setup_margin 0.03
 # needs its width and double spacing free (1.14 um), so the router can land
 # the access via up to three tracks off the pin.
 set clock_pin_access 1.44
+
+# The partition's tree has no planned crossing.
+set clock_crossing_nets {}
