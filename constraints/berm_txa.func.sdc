@@ -39,6 +39,9 @@ if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Clock-path transition limit
+set_max_transition -clock_path 0.25 [all_clocks]
+
 # Variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -422,6 +422,148 @@ The clock ports lie on Metal4 on the north edge and, like every side pin, on
 Metal3 on the west and east edges, where the wiring climbs to Metal4 within
 pin access. The clock pin of the partition is on Metal4.
 
+Clock-path transition limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints of both levels limit the slew at every pin of every clock
+tree to 0.25 ns in both modes (``set_max_transition -clock_path``). The
+figures below come from the slow-corner Liberty of the PDK's cells and SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Table and condition, slow corner
+     - ns
+   * - max_transition of the SRAM clock pin A_CLK, both macros
+     - 0.595
+   * - max_transition of the flop and clock gate clock pins (the library
+       default)
+     - 2.507
+   * - sg13g2_sdfrbpq_1 CLK to Q at 23.4 fF, clock slew 0.097, 0.174 and
+       0.329 ns
+     - 0.435, 0.469, 0.522
+   * - sg13g2_sdfrbpq_1 setup of D at 0.019 ns data slew, clock slew 0.019
+       and 0.516 ns
+     - 0.318, 0.222
+   * - SRAM A_CLK to A_DOUT at 5.1 fF, clock slew 0.192 and 0.350 ns
+     - 5.202, 5.246
+   * - Minimum pulse width at 0.25 ns clock slew: flop, clock gate
+       (sg13g2_slgcp_1), SRAM
+     - 0.46, 0.59, 0.40
+   * - sg13g2_buf_8 rise_transition at 0.097 ns input slew, load 1 fF and
+       187 fF
+     - 0.025, 0.162
+   * - sg13g2_buf_16 rise_transition at 0.097 ns input slew, load 1 fF and
+       374 fF
+     - 0.025, 0.163
+   * - sg13g2_buf_2 and sg13g2_buf_1 rise_transition at 33 fF (eight flop
+       clock pins and 60 um of wire)
+     - 0.12, 0.22
+
+The SRAM's 0.595 ns is the lowest limit of any clock pin. A slower clock edge
+costs the launching flop about 0.34 ns of clock-to-output for each ns of
+slew, and the capturing flop gives back about 0.19 ns of setup. Between a
+pin at 0.10 ns and one at 0.25 ns that is about 0.05 ns. The SRAM
+read access grows by 0.03 ns over the 0.15 ns clock slew that the read-path
+budget assumes (section Timing budgets), out of its 0.46 ns. The pulse widths
+stay far below the half period of 3.2 ns, so the period does not bind the
+limit.
+
+The limit must also be one that the trees meet at the slow corner. A trunk
+repeater (sg13g2_buf_8) every 200 um drives 37 fF of Metal4 (the flow's
+0.166 fF/um, times 1.12 for maximum RC) and two buf_8 inputs of 8 fF. Its
+output slew is 0.064 ns and the wire adds less than 0.01 ns, so the trunk
+runs at about 0.07 ns. The leaves set the slew of the trees: a cluster of
+eight flops reaches about 0.12 ns on sg13g2_buf_2 and 0.22 ns on sg13g2_buf_1.
+The flow's own extraction takes vias at a tenth of their resistance in the
+technology LEF, so it underrates these slews. The partition of release 1.1,
+built to a tree aim of 0.20 ns, reaches 0.231 ns on the flow's extraction and
+0.257 ns on sign-off's, at the input of a buffer of its first level. You must
+therefore aim the tree builder below the limit. A limit of 0.20 ns would
+leave no room for that aim, and 0.25 ns keeps the costs above small.
+
+The trunk's crossing from the N band to the S band is the one long wire that
+cannot be repeated, because the middle channel holds no rows. It is one
+segment of about 1,160 um on Metal4 with a double-width rule (0.40 um),
+driven by an sg13g2_buf_16 at the channel's mouth in the N band and received
+at the edge of the S band. Its far-end slew at the slow corner with maximum
+RC is estimated as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Value
+   * - Wire resistance: 0.71 ohm/um at minimum width, vias included (sign-off's
+       extraction of the release 1.1 root net, 2,192 ohm over 3.1 mm), halved
+       for double width, and 40 ohm of vias at the ends
+     - 452 ohm
+   * - Wire capacitance: 0.166 fF/um times 1.12
+     - 0.216 pF
+   * - Receiver input (sg13g2_buf_16)
+     - 0.016 pF
+   * - Driver output slew (sg13g2_buf_16 at 0.232 pF, input slew 0.10 to
+       0.17 ns)
+     - 0.110 to 0.112 ns
+   * - Elmore delay to the far end, R (C/2 + C receiver)
+     - 0.056 ns
+   * - Slew of the wire alone, 20% to 80% of a single pole (ln 4 times the
+       Elmore delay)
+     - 0.078 ns
+   * - Far-end slew, root sum of squares of driver and wire
+     - 0.136 ns
+
+The same calculation gives 0.63 ns for the unbuffered root net of release 1.1
+(sg13g2_inv_16 driving 2,192 ohm and 0.36 pF to two sg13g2_inv_8), where the
+clock-figures check measures 0.568 ns on sign-off's parasitics, so the
+estimate errs on the high side by about a tenth. The crossing therefore meets
+the limit with about 0.11 ns to spare. At minimum width it would reach 0.19 ns,
+so the double-width rule is what gives that margin. The clock-figures check
+prints the slew at the receiver's input (``core_clk_crossing_receiver/A``).
+
+Clock targets
+~~~~~~~~~~~~~
+
+The targets below are late arrivals of the rising edge without derate, on the
+parasitics of each level's sign-off run, judged at the slow corner in the
+functional mode. The checks print the same figures at the other corners and
+in the shift mode without judging them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 18 22
+
+   * - Target
+     - Sinks
+     - Spread
+     - Check
+   * - Partition clock pins
+     - core_clk of u_order1, u_order3, u_order5 and u_order7
+     - 0.05 ns
+     - clock figures of the top
+   * - Top registers
+     - The top's own core_clk flops and its five SRAMs
+     - 0.30 ns
+     - clock figures of the top
+   * - Partition registers
+     - The partition's flops and its four SRAMs
+     - 0.20 ns
+     - clock figures of the partition
+   * - Partition crossings
+     - Each register pair whose path passes a partition pin, one end in the
+       top and the other in a partition
+     - 0.20 ns between capture and launch
+     - flat timing
+
+The partition's figure is provisional. It equals the skew budget of the
+crossings below, and it is replaced by a figure derived from the partition's
+tree of release 1.2 once that tree is built. Clock gates take their enables
+upstream of their registers, so pairs captured by a clock gate are listed by
+the flat timing check without being judged, and their setup and hold are
+timed there as for any path.
+
 Timing budgets
 --------------
 
