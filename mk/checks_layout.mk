@@ -15,7 +15,6 @@ check_blocks_berm_txa = --lef $(BUILD)/txa_order/txa_order.lef --block txa_order
 # Corners and modes of the timing checks
 CHECK_CORNERS := slow fast
 CHECK_MODES := func shift
-check_spef = $(BUILD)/$(1)/final_$(VIEW_CORNER_$(2)).spef
 flat_libs = $(call cell_corner_lib,$(1)) \
   $(foreach macro,$(MACROS_berm_txa),$(call sram_corner_lib,$(macro),$(1)))
 
@@ -118,25 +117,41 @@ flat-timing-bad-input:
 	$(call flat_env,func) python3 scripts/flat_timing_bad_input.py --run "$(PNR_RUN) scripts/flat_timing.tcl" \
 	  --build $(LAYOUT_CHECKS)/bad/flat_timing tests/cases/flat_timing_*.case
 
-# Utilization, latency, skew and clock-pin slew of one level at each corner
-# and mode, each in a session with that corner's views alone
+# Utilization, latency, spread and clock-pin slew of one level at each
+# corner and mode, each in a session with that corner's views alone. The
+# check reads the parasitics of the level's sign-off run, so these targets
+# build nothing: the run must exist, on the DEF that is there now.
+CLOCK_SIGNOFF_RUNS ?= $(BUILD)/signoff
+CLOCK_TARGET_CORNER := slow
+CLOCK_TARGET_MODE := func
+
+# Spread targets of core_clk, and the far-end pin of the top's crossing from
+# the N band to the S band
+clock_targets_txa_order := CLOCK_REGISTER_SPREAD=0.20 CLOCK_BLOCK_SPREAD= CLOCK_CROSSING_PIN=
+clock_targets_berm_txa := CLOCK_REGISTER_SPREAD=0.30 CLOCK_BLOCK_SPREAD=0.05 \
+  CLOCK_CROSSING_PIN=core_clk_crossing_receiver/A
+
 clock_env = CLOCK_LEVEL=$(1) CLOCK_CORNER=$(2) CLOCK_MODE=$(3) CLOCK_REPORTS=$(LAYOUT_CHECKS)/$(1)/clock \
   CLOCK_LEFS="$(call check_kit_lefs,$(1))" CLOCK_LIBS="$(call corner_libs,$(1),$(2))" \
-  CLOCK_DEF=$(BUILD)/$(1)/final.def CLOCK_SPEF=$(call check_spef,$(1),$(2)) CLOCK_SDC=constraints/$(1).$(3).sdc
+  CLOCK_DEF=$(BUILD)/$(1)/final.def CLOCK_SIGNOFF=$(CLOCK_SIGNOFF_RUNS)/$(1) \
+  CLOCK_SPEF=$(call signoff_spef,$(CLOCK_SIGNOFF_RUNS)/$(1),$(2)) CLOCK_SDC=constraints/$(1).$(3).sdc \
+  CLOCK_TARGET_CORNER=$(CLOCK_TARGET_CORNER) CLOCK_TARGET_MODE=$(CLOCK_TARGET_MODE) CLOCK_TARGET_CLOCK=core_clk \
+  $(clock_targets_$(1))
 
 define clock_targets
 .PHONY: clock-figures-$(1) clock-figures-bad-input-$(1)
-clock-figures-$(1): $(BUILD)/$(1)/final_slow.spef $(BUILD)/$(1)/final_fast.spef
-	@if [ -z "$$(strip $$(CHECK_CORNERS))" ] || [ -z "$$(strip $$(CHECK_MODES))" ]; then \
-	  echo "FAIL clock figures $(1): no corner or mode to run"; exit 1; fi
+clock-figures-$(1):
+	@if [ -z "$$(filter $(CLOCK_TARGET_CORNER),$$(CHECK_CORNERS))" ] || [ -z "$$(filter $(CLOCK_TARGET_MODE),$$(CHECK_MODES))" ]; then \
+	  echo "FAIL clock figures $(1): the targets' corner and mode, $(CLOCK_TARGET_CORNER) and $(CLOCK_TARGET_MODE), are not run"; \
+	  exit 1; fi
 	@failed=0; $$(foreach corner,$(CHECK_CORNERS),$$(foreach mode,$(CHECK_MODES),$$(call clock_env,$(1),$$(corner),$$(mode)) \
 	  $$(PNR_RUN) scripts/clock_figures.tcl || failed=$$$$((failed + 1));)) \
 	  echo "clock figures $(1): $$$$failed of the corner and mode runs failed"; [ $$$$failed -eq 0 ]
 
-clock-figures-bad-input-$(1): $(BUILD)/$(1)/final_slow.spef
-	$$(call clock_env,$(1),slow,func) python3 scripts/clock_figures_bad_input.py \
+clock-figures-bad-input-$(1):
+	$$(call clock_env,$(1),$(CLOCK_TARGET_CORNER),$(CLOCK_TARGET_MODE)) python3 scripts/clock_figures_bad_input.py \
 	  --run "$$(PNR_RUN) scripts/clock_figures.tcl" --build $(LAYOUT_CHECKS)/bad/clock_figures_$(1) \
-	  tests/cases/clock_figures_heavy_clock.case
+	  tests/cases/clock_figures_*.case
 endef
 $(foreach level,$(LAYOUT_CHECK_LEVELS),$(eval $(call clock_targets,$(level))))
 
