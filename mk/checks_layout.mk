@@ -107,7 +107,8 @@ flat_env = FLAT_MODE=$(1) FLAT_SDC=constraints/berm_txa.$(1).sdc FLAT_CORNERS="$
   FLAT_TOP_SPEF_FAST=$(call signoff_spef,$(FLAT_TOP_SIGNOFF),fast) \
   FLAT_BLOCK_SPEF_SLOW=$(call signoff_spef,$(FLAT_PARTITION_SIGNOFF),slow) \
   FLAT_BLOCK_SPEF_FAST=$(call signoff_spef,$(FLAT_PARTITION_SIGNOFF),fast) \
-  FLAT_BLOCK_INSTANCES="u_order1 u_order3 u_order5 u_order7" FLAT_BRIDGE="axi_clk core_clk"
+  FLAT_BLOCK_INSTANCES="u_order1 u_order3 u_order5 u_order7" FLAT_BRIDGE="axi_clk core_clk" \
+  FLAT_CROSSING_SKEW=0.20 FLAT_CROSSING_CORNER=slow FLAT_CROSSING_MODE=func
 
 flat-timing:
 	@failed=0; $(foreach mode,$(CHECK_MODES),$(call flat_env,$(mode)) $(PNR_RUN) scripts/flat_timing.tcl \

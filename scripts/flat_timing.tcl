@@ -253,4 +253,129 @@ foreach corner $corners {
   }
 }
 
+# Clock skew of the partition crossings: every register pair whose path
+# passes a partition pin, launched in the top and captured in a partition or
+# the reverse. Arrivals are late arrivals of the rising edge at the clock
+# pins, without derate. With the fast corner loaded too, the late arrival of
+# a clock pin is the slow corner's, because every delay is longer there.
+proc block_of {name instances} {
+  foreach instance $instances {
+    if {[string match "$instance/*" $name]} {
+      return $instance
+    }
+  }
+  return ""
+}
+
+proc pair_text {count noun figures} {
+  lassign $figures skew launch_name launch capture_name capture pin
+  return [format "%d %s, worst |capture - launch| %.3f ns: launch %s at %.3f ns, capture %s at %.3f ns, through %s" \
+            $count $noun $skew $launch_name $launch $capture_name $capture $pin]
+}
+
+if {[catch {
+  set budget [setting FLAT_CROSSING_SKEW]
+  set skew_corner [setting FLAT_CROSSING_CORNER]
+  set skew_mode [setting FLAT_CROSSING_MODE]
+  set instances [setting FLAT_BLOCK_INSTANCES]
+  if {$skew_corner ni $corners} {
+    error "the corner $skew_corner is not loaded"
+  }
+  unset_timing_derate
+  puts "== flat timing $mode: clock skew of the partition crossings at the $skew_corner corner, derates set to 1.0"
+
+  # List the register pairs through each partition pin
+  set most 1000
+  set pairs {}
+  set through 0
+  set skipped 0
+  foreach instance $instances {
+    foreach pin [get_pins $instance/*] {
+      set ends [find_timing_paths -through $pin -path_delay max -corner $skew_corner \
+                  -group_path_count 1000000 -endpoint_path_count $most -unique_paths_to_endpoint]
+      if {$ends ne {}} {
+        incr through
+      }
+      set per_end {}
+      foreach end $ends {
+        set start [get_property $end startpoint]
+        set finish [get_property $end endpoint]
+        dict incr per_end [get_full_name $finish]
+        if {[dict get $per_end [get_full_name $finish]] >= $most} {
+          error "[get_full_name $finish] has $most paths through [get_full_name $pin], so some pairs may be missing"
+        }
+        if {[get_property $start is_port] || [get_property $finish is_port]} {
+          incr skipped
+          continue
+        }
+        set launch_pin [get_pins -quiet -of_objects [get_property $start instance] -filter "is_register_clock"]
+        set capture_pin [get_property $end endpoint_clock_pin]
+        if {[llength $launch_pin] != 1 || $capture_pin eq ""} {
+          error "no single clock pin at [get_full_name $start] or [get_full_name $finish]"
+        }
+        set launch_block [block_of [get_full_name $launch_pin] $instances]
+        set capture_block [block_of [get_full_name $capture_pin] $instances]
+        if {$launch_block eq "" && $capture_block eq ""} {
+          error "[get_full_name $start] to [get_full_name $finish] passes [get_full_name $pin] with neither end in a partition"
+        }
+        if {$launch_block ne "" && $capture_block ne ""} {
+          set kind between
+        } elseif {[get_property [get_property $capture_pin instance] is_clock_gate]} {
+          set kind gates
+        } else {
+          set kind registers
+        }
+        set key "[get_full_name $launch_pin] [get_full_name $capture_pin]"
+        if {![dict exists $pairs $key]} {
+          dict set pairs $key [list $launch_pin $capture_pin [get_full_name $pin] $kind]
+        }
+      }
+    }
+  }
+
+  # Find the worst pair of each kind
+  set table [open $reports/$mode.crossing_skew.tsv w]
+  puts $table "launch\tcapture\tpin\tlaunch_ns\tcapture_ns\tskew_ns\tkind"
+  set counts {registers 0 gates 0 between 0}
+  set worst {registers {} gates {} between {}}
+  dict for {key pair} $pairs {
+    lassign $pair launch_pin capture_pin pin kind
+    set launch [get_property $launch_pin arrival_max_rise]
+    set capture [get_property $capture_pin arrival_max_rise]
+    set skew [expr {abs($capture - $launch)}]
+    dict incr counts $kind
+    puts $table [format "%s\t%s\t%s\t%.3f\t%.3f\t%.3f\t%s" [get_full_name $launch_pin] [get_full_name $capture_pin] \
+                   $pin $launch $capture $skew $kind]
+    if {[dict get $worst $kind] eq {} || $skew > [lindex [dict get $worst $kind] 0]} {
+      dict set worst $kind [list $skew [get_full_name $launch_pin] $launch [get_full_name $capture_pin] $capture $pin]
+    }
+  }
+  close $table
+
+  set name "$mode/$skew_corner/crossing_skew"
+  if {[dict get $counts registers] == 0} {
+    result 0 $name "no register pair between the top and a partition passes the partitions' pins ($skipped paths from or to ports)"
+  } else {
+    set skew [lindex [dict get $worst registers] 0]
+    set detail "[pair_text [dict get $counts registers] "register pairs through $through partition pins" \
+                   [dict get $worst registers]]; budget $budget ns"
+    if {$mode eq $skew_mode} {
+      result [expr {$skew <= $budget + 1e-9}] $name $detail
+    } else {
+      puts "NOT JUDGED  $name: $detail, judged in $skew_mode"
+    }
+  }
+
+  # Clock gates take their enables at the gate, upstream of their registers,
+  # so their pairs are listed apart and timed by the slack items above.
+  foreach {kind text} {gates "captured by a clock gate" between "from one partition to another"} {
+    if {[dict get $counts $kind] > 0} {
+      puts "NOTE  $name: [pair_text [dict get $counts $kind] "pairs $text" [dict get $worst $kind]], not judged"
+    }
+  }
+  puts "pairs written to $reports/$mode.crossing_skew.tsv"
+} message]} {
+  result 0 "$mode/crossing_skew" "could not run: $message"
+}
+
 finish

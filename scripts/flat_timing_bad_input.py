@@ -13,7 +13,13 @@ EDITS = {
     "missing_file": ("variable",),
     "drop_instance": ("instance",),
     "stale_run": ("run",),
+    "crossing_budget": (),
+    "loaded_clock_net": ("load_pf",),
 }
+# Skew budget of the control runs of the crossing cases, which no layout reaches
+OPEN_BUDGET_NS = 10.0
+WORST_PAIR = re.compile(r"worst \|capture - launch\| ([\d.]+) ns: launch (\S+) at ([\d.]+) ns, "
+                        r"capture (\S+) at ([\d.]+) ns, through (\S+);")
 RUNS = ("top", "partition")
 
 
@@ -101,6 +107,65 @@ def stale_run(case, environment, build, name):
     return f"report.json of {copy} gives another checksum for {defs[0]}"
 
 
+def worst_pair(line):
+    match = WORST_PAIR.search(line.group(2))
+    if match is None:
+        raise RuntimeError(f"no worst pair in: {line.group(0)}")
+    skew, launch_pin, launch, capture_pin, capture, pin = match.groups()
+    return {"skew": float(skew), "launch_pin": launch_pin, "launch": float(launch),
+            "capture_pin": capture_pin, "capture": float(capture), "pin": pin}
+
+
+def crossing_case(case, command, environment, build, name, item):
+    """Run a control with an open budget, then the bad input built from its worst pair."""
+    control_env = dict(environment, FLAT_CROSSING_SKEW=str(OPEN_BUDGET_NS),
+                       FLAT_REPORTS=os.path.join(build, name, "control"))
+    code, output = run(command, control_env)
+    line = item_line(output, item)
+    if line is None or line.group(1) != "PASS":
+        raise RuntimeError(f"{item} does not pass with a budget of {OPEN_BUDGET_NS} ns: "
+                           f"{line.group(0) if line else 'no such item'}")
+    control = worst_pair(line)
+    print(f"control: budget {OPEN_BUDGET_NS} ns, exit {code}, {line.group(0)}", flush=True)
+
+    if case["edit"] == "crossing_budget":
+        budget = round(control["skew"] - 0.002, 3)
+        if budget <= 0:
+            raise RuntimeError(f"the worst pair's skew of {control['skew']} ns leaves no budget below it")
+        print(f"case {name}: budget {budget} ns, just under the worst pair's {control['skew']:.3f} ns", flush=True)
+        code, output = run(command, dict(environment, FLAT_CROSSING_SKEW=str(budget),
+                                         FLAT_REPORTS=os.path.join(build, name, "bad")))
+        after = item_line(output, item)
+        ok = (code != 0 and after is not None and after.group(1) == "FAIL"
+              and worst_pair(after)["launch_pin"] == control["launch_pin"]
+              and worst_pair(after)["capture_pin"] == control["capture_pin"])
+        return ok, code, after
+
+    # Load the clock net of the later end of the worst pair, so that its
+    # clock comes later still and the pair's skew grows.
+    later = "launch" if control["launch"] >= control["capture"] else "capture"
+    budget = round(control["skew"] + 0.05, 3)
+    sdc = os.path.join(build, f"{name}.sdc")
+    with open(sdc, "w") as stream:
+        stream.write(f"source {os.path.abspath(environment['FLAT_SDC'])}\n")
+        stream.write(f"set_load {case['load_pf']} [get_nets -of_objects [get_pins {{{control[later + '_pin']}}}]]\n")
+    print(f"case {name}: {case['load_pf']} pF on the clock net of {control[later + '_pin']} in {sdc}, "
+          f"budget {budget} ns", flush=True)
+    code, output = run(command, dict(environment, FLAT_CROSSING_SKEW=str(budget),
+                                     FLAT_REPORTS=os.path.join(build, name, "unloaded")))
+    before = item_line(output, item)
+    if before is None or before.group(1) != "PASS":
+        raise RuntimeError(f"{item} does not pass with a budget of {budget} ns before the load: "
+                           f"{before.group(0) if before else 'no such item'}")
+    print(f"before the load: exit {code}, {before.group(0)}", flush=True)
+    code, output = run(command, dict(environment, FLAT_CROSSING_SKEW=str(budget), FLAT_SDC=sdc,
+                                     FLAT_REPORTS=os.path.join(build, name, "bad")))
+    after = item_line(output, item)
+    ok = (code != 0 and after is not None and after.group(1) == "FAIL"
+          and worst_pair(after)["skew"] > budget)
+    return ok, code, after
+
+
 def run(command, environment):
     result = subprocess.run(command, capture_output=True, text=True, env=environment)
     output = result.stdout + result.stderr
@@ -146,21 +211,25 @@ def main():
         try:
             case = read_case(path)
             environment = dict(os.environ, FLAT_REPORTS=os.path.join(args.build, name))
-            change = globals()[case["edit"]](case, environment, args.build, name)
-            print(f"case {name}: {change}", flush=True)
-            if case["edit"] == "scale_capacitance":
-                item = f"{mode}/{case['corner']}/{case['expect']}"
+            if case["edit"] in ("crossing_budget", "loaded_clock_net"):
+                item = f"{mode}/{os.environ['FLAT_CROSSING_CORNER']}/{case['expect']}"
+                ok, code, after = crossing_case(case, command, environment, args.build, name, item)
             else:
-                item = f"{mode}/{case['expect']}"
-            before = item_line(baseline, item)
-            if before is None or before.group(1) != "PASS":
-                raise RuntimeError(f"{item} does not pass on the baseline: "
-                                   f"{before.group(0) if before else 'no such item'}")
-            code, output = run(command, environment)
-            after = item_line(output, item)
-            ok = code != 0 and after is not None and after.group(1) == "FAIL"
-            if ok and case["edit"] == "scale_capacitance":
-                ok = wns(after) < 0 and wns(after) < wns(before)
+                change = globals()[case["edit"]](case, environment, args.build, name)
+                print(f"case {name}: {change}", flush=True)
+                if case["edit"] == "scale_capacitance":
+                    item = f"{mode}/{case['corner']}/{case['expect']}"
+                else:
+                    item = f"{mode}/{case['expect']}"
+                before = item_line(baseline, item)
+                if before is None or before.group(1) != "PASS":
+                    raise RuntimeError(f"{item} does not pass on the baseline: "
+                                       f"{before.group(0) if before else 'no such item'}")
+                code, output = run(command, environment)
+                after = item_line(output, item)
+                ok = code != 0 and after is not None and after.group(1) == "FAIL"
+                if ok and case["edit"] == "scale_capacitance":
+                    ok = wns(after) < 0 and wns(after) < wns(before)
             detail = after.group(0) if after else f"no result for {item}"
             print(f"{'PASS' if ok else 'FAIL'}  {name}: exit {code}, {detail}", flush=True)
         except Exception as error:
