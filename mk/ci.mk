@@ -32,6 +32,7 @@ CI_STEPS := tool-versions \
   $(foreach level,$(LEVELS),check-floorplan-$(level) test-floorplan-cases-$(level)) \
   $(foreach level,$(LEVELS),route-check-$(level)) route-check-bad-input signoff-pending-bad-input clock-layers-bad-input \
   $(foreach level,$(LEVELS),signoff-layout-$(level)) \
+  $(foreach level,$(LEVELS),ci-clock-figures-bad-input-$(level)) \
   $(EQUIV_TARGET) equiv-bad-input scan-shift scan-shift-bad-input xcheck xcheck-bad-input \
   $(ECO_CI_STEPS)
 
@@ -134,3 +135,7 @@ SIGNOFF_JOBS ?= 8
 
 signoff-layout-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(SIGNOFF_LAYOUT_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_layout/$*
+
+# The clock figures' bad inputs on the parasitics of the layout sign-off above
+ci-clock-figures-bad-input-%:
+	$(MAKE) --no-print-directory clock-figures-bad-input-$* CLOCK_SIGNOFF_RUNS=$(BUILD)/signoff_layout
