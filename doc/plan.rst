@@ -479,8 +479,8 @@ eight flops reaches about 0.12 ns on sg13g2_buf_2 and 0.22 ns on sg13g2_buf_1.
 The flow's own extraction takes vias at a tenth of their resistance in the
 technology LEF, so it underrates these slews. The partition of release 1.1,
 built to a tree aim of 0.20 ns, reaches 0.231 ns on the flow's extraction and
-0.257 ns on sign-off's, at the input of a buffer of its first level. You must
-therefore aim the tree builder below the limit. A limit of 0.20 ns would
+0.257 ns on sign-off's. You must therefore aim the tree builder below the
+limit. A limit of 0.20 ns would
 leave no room for that aim, and 0.25 ns keeps the costs above small.
 
 The trunk's crossing from the N band to the S band is the one long wire that
