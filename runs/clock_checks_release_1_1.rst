@@ -104,8 +104,8 @@ flow's own extraction gives 0.231 ns at a leaf buffer, because it takes vias
 at a tenth of the technology LEF's resistance. A tree aimed at 0.20 ns on the
 flow's extraction therefore lands above 0.25 ns at sign-off.
 
-The sign-off command's electrical check passed the partition with the limit
-in place. OpenROAD, the timer that sign-off runs, reported no clock pin over
+The sign-off command's electrical check passed both levels with the limit in
+place, the top with 97 clock pins over it at the slow corner. OpenROAD, the timer that sign-off runs, reported no clock pin over
 the limit in a separate session on the same files, and none with the limit
 lowered to 0.10 ns, where the router's timer lists 1,627 pins. The limit is held only
 by the clock-figures check, which make signoff runs at every corner and mode.
