@@ -393,13 +393,87 @@ Clocks
      - 8.0 ns
      - fe_clk forwarded through txa_clock_forward at the east end
 
-core_clk enters at x = 1,364.64 um, the centre of the north edge. The clock
-stage builds its tree from the port on Metal4 and Metal5, with a buffer at
-least every 200 um, because an unbuffered run across the die reaches its far
-end with a slew that the flow's timing underrates. The four partition clock
-pins are leaves of the top's tree, which is balanced against the internal
-latency of the partition that its timing view gives. The design review
-estimated 2.5 to 3 ns of insertion delay at the leaves.
+core_clk enters at x = 1,364.64 um, the centre of the north edge. Its tree
+at the top has a trunk that the clock stage builds from the floorplan by
+query (``flow/berm_txa/clock_tree.tcl``) and then holds, and two band trees
+that the tree builder grows on the trunk's taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Trunk cell
+     - Cell
+     - Place and load
+   * - core_clk_root
+     - sg13g2_buf_8
+     - N band, 180 um above the mouth of the middle channel, below the port.
+       Drives the north tap and the crossing driver.
+   * - core_clk_north
+     - sg13g2_buf_8
+     - Beside the root. Tap of the N band's tree.
+   * - core_clk_crossing_driver
+     - sg13g2_buf_16
+     - N band, at the mouth of the middle channel. Drives the crossing.
+   * - core_clk_crossing_receiver
+     - sg13g2_buf_16
+     - Top edge of the S band, below the middle channel. Drives the south
+       tap and the two branches of the distribution.
+   * - core_clk_south
+     - sg13g2_buf_8
+     - Beside the receiver. Tap of the S band's tree.
+   * - core_clk_partitions
+     - sg13g2_buf_8
+     - Beside the receiver. Tap of the distribution to the partitions.
+   * - core_clk_west_1 to _4, core_clk_east_1 to _4
+     - sg13g2_buf_8
+     - Top row of the S band, evenly spaced at most 200 um apart, from the
+       receiver to the point midway between the pins of u_order1 and
+       u_order3 (west) or u_order5 and u_order7 (east).
+   * - core_clk_u_orderN_1, _2
+     - sg13g2_buf_8
+     - From the branch point to the partition's clock pin, the last one
+       beside the pin, which it drives alone.
+
+The channels hold no rows (section Die and partitions), so the run from the
+N band to the S band cannot be repeated. It is one net, core_clk_crossing, of
+about 1,170 um on Metal4, with a non-default rule of twice the width and
+spacing on Metal4 and Metal5. Global routing takes it round a crowded
+channel if left to itself, so the routing stage gives it a straight guide
+down the middle channel and the detailed router lays it first. Its far-end
+slew is derived below (section Clock-path transition limit), and the
+clock-figures check reports it at core_clk_crossing_receiver/A.
+
+Each partition clock pin is reached from its tap through four
+repeaters to its branch point and two more to the pin, all sg13g2_buf_8, on
+1,023 um of wire. The four paths are the same cells on the same lengths, so
+the pins get the clock within what legal placement and routing add. They
+get it early by design, because the partition's own tree adds about 1 ns
+(the min_clock_tree_path and max_clock_tree_path of its timing view).
+
+A clock gate whose registers spread over more than 400 um along x gets one
+copy for each 400 um of that span, with the same clock, enable and test
+enable, placed at the middle of its share of the registers. The basis
+generator's output gate (u_gate_output) feeds registers along the S band
+toward all four partitions and gets three copies. No gated tree then runs
+the length of a band, as the chain of six sg13g2_buf_8 behind that gate did
+in release 1.1.
+
+The band trees use buffers and inverters of drive 4 and up, in clusters of
+at most eight sinks (the Liberty fanout limit), with a slew aim of 0.20 ns
+at the register pins and a skew limit of 0.15 ns. Drive 1 and 2 cells drove
+several buffers with edges of 0.29 to 0.32 ns in the first build, because
+the tree builder aims its slew at register pins only. The trunk, the port's
+net and the crossing are held, so the tree builder neither adds a root
+buffer nor rebuilds them.
+
+The tree builder balances registers that share paths, and few paths join
+the two bands, so it left their mean latencies up to 0.17 ns apart. The clock
+stage therefore balances the three taps itself. For each tap it takes the
+mean latency of the registers behind it without derate, counting at a
+partition pin the arrival plus the middle of the partition's clock tree
+path range at that pin's slew, and puts sg13g2_buf_4 cells in front of the
+earlier taps, one at a time and each timed, until they meet the latest.
 
 axi_clk has a local tree in the N band, whose own insertion delay would be
 about 0.6 ns. The transfers between axi_clk and core_clk are synchronous and

@@ -56,6 +56,12 @@ set clock_crossing_cell sg13g2_buf_16
 set clock_repeater_spacing 200.0
 set clock_root_drop 180.0
 set clock_crossing_nets {core_clk_crossing}
+set clock_crossing_layer Metal4
+
+# The taps of the two bands are delayed to the partitions' register latency
+# by buffers in front of them.
+set clock_tap_delay_cell sg13g2_buf_4
+set clock_tap_delay_limit 30
 
 # A clock gate whose registers span more than this along x gets a copy for
 # each such region.

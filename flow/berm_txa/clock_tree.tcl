@@ -68,10 +68,13 @@ $crossing_net rename core_clk_crossing
 set south_tap [flow_trunk_buffer core_clk_south $clock_tap_cell $channel_x [expr {$south_edge_y - $row_height}] \
   $south_sinks]
 
-# Matched distribution to the partitions: the west pair and the east pair
-# each get a branch buffer midway between their pins, and every pin then
-# has the same chain length and the same cells behind the receiver.
+# Matched distribution to the partitions, behind a tap of its own so that
+# their latency can be balanced against the bands' trees. The west pair and
+# the east pair each get a branch buffer midway between their pins, and
+# every pin then has the same chain length and the same cells behind the
+# tap.
 set distribution_y [expr {$south_edge_y + $row_height}]
+set partition_tap [flow_trunk_buffer core_clk_partitions $clock_tap_cell $channel_x $distribution_y $partition_pins]
 foreach side {west east} pair [list [lrange $partition_pins 0 1] [lrange $partition_pins 2 3]] {
   set pin_x [lmap iterm $pair {lindex [flow_pin_place $iterm] 0}]
   set branch_x [expr {([lindex $pin_x 0] + [lindex $pin_x 1]) / 2}]
@@ -99,4 +102,5 @@ foreach net $flow_trunk_nets {
     set_dont_touch [get_nets [$net getName]]
   }
 }
+set clock_taps [lmap tap [list $north_tap $south_tap $partition_tap] {$tap getName}]
 puts "core_clk trunk: [llength $flow_trunk_insts] buffers, crossing net [$crossing_net getName]"

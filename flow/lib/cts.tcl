@@ -35,6 +35,14 @@ flow_hook cts_setup
 clock_tree_synthesis {*}$cts_args
 flow_hook clock_tree
 
+# Bring the taps of a planned trunk to one register latency, the
+# partitions' included. The tree builder balances registers that share
+# paths only, and left the two bands' means 0.17 ns apart. The constraints
+# are read again below, which puts their derates back.
+if {[info exists clock_taps]} {
+  flow_balance_taps $clock_taps $clock_tap_delay_cell $clock_tap_delay_limit
+}
+
 # Give each clock that crosses to another synchronously the insertion delay
 # of that clock's registers at the crossing.
 estimate_parasitics -placement

@@ -5,6 +5,7 @@ source flow/lib/padding.tcl
 source flow/lib/reports.tcl
 source flow/lib/antennas.tcl
 source flow/lib/clocks.tcl
+source flow/lib/trunk.tcl
 source flow/$flow_level/setup.tcl
 
 flow_step "reading the clock tree database"
@@ -48,8 +49,21 @@ flow_step "antenna repair"
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 check_antennas -report_file $flow_reports/route.antennas.rpt
 
+# Lay each planned clock crossing on its straight way. Global routing takes
+# the double-width crossing round a crowded channel (2.8 mm in place of 1.2
+# mm), so the crossing gets a straight guide and is routed first, and the
+# nets around it make way.
+set crossing_route_args {}
+if {[llength $clock_crossing_nets] > 0} {
+  flow_step "straight guides of the planned clock crossings"
+  foreach name $clock_crossing_nets {
+    puts "$name: [flow_straight_guides $name $clock_crossing_layer] guides"
+  }
+  flow_hook crossing_route
+}
+
 flow_step "detailed route"
-detailed_route -output_drc $flow_reports/route.drc.rpt -verbose 1
+detailed_route {*}$crossing_route_args -output_drc $flow_reports/route.drc.rpt -verbose 1
 flow_antenna_rounds $antenna_cell $antenna_buffer $antenna_margin $antenna_rounds $flow_reports/route.drc.rpt \
   $flow_reports/route.antennas_routed.rpt
 flow_hook detailed_route

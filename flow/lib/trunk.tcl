@@ -129,3 +129,249 @@ proc flow_split_clock_gates {master reach} {
   }
   return $copies
 }
+
+# Return the lower edge of the gcell that holds a coordinate, and the edge
+# after it, from the grid that global routing left in the block.
+proc flow_gcell_span {lines value} {
+  set low [lindex $lines 0]
+  foreach line $lines {
+    if {$line > $value} {
+      return [list $low $line]
+    }
+    set low $line
+  }
+  error "coordinate $value lies beyond the routing grid"
+}
+
+# Give a two-pin net a straight route guide: the gcells of its two pins on
+# every layer up to the given one, and one column or row between them on
+# that layer. Any wire of the net is taken away, so that the next detailed
+# route lays it along the guide.
+proc flow_straight_guides {name top_layer} {
+  set block [flow_block]
+  set tech [[$block getDataBase] getTech]
+  set net [$block findNet $name]
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL" || $grid eq ""} {
+    error "straight guides for $name: no global routing grid"
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 2 || [llength [$net getBTerms]] != 0} {
+    error "straight guides for $name: the net must join exactly two instance pins"
+  }
+  set top [[$tech findLayer $top_layer] getRoutingLevel]
+  set layers {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top} {
+      lappend layers $layer
+    }
+  }
+  set cells {}
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend cells [concat [flow_gcell_span [$grid getGridX] $x] [flow_gcell_span [$grid getGridY] $y]]
+  }
+  $net clearGuides
+  foreach cell $cells {
+    lassign $cell x0 x1 y0 y1
+    foreach layer $layers {
+      odb::dbGuide_create $net $layer $layer [odb::Rect guide $x0 $y0 $x1 $y1] 0
+    }
+  }
+  lassign [lindex $cells 0] ax0 ax1 ay0 ay1
+  lassign [lindex $cells 1] bx0 bx1 by0 by1
+  set layer [$tech findLayer $top_layer]
+  odb::dbGuide_create $net $layer $layer [odb::Rect guide [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] \
+    [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]] 0
+  if {[$net getWire] ne "NULL" && [$net getWire] ne ""} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  return [llength [$net getGuides]]
+}
+
+# Return the register and macro clock pins behind an instance's output,
+# through buffers, inverters and clock gates.
+proc flow_tree_sinks {inst_name} {
+  set sinks {}
+  set pending [get_nets -of_objects [get_pins -of_objects [get_cells $inst_name] -filter "direction==output"]]
+  set seen {}
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [get_full_name $net]]} {
+      continue
+    }
+    dict set seen [get_full_name $net] 1
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set inst [get_property $pin instance]
+      if {[get_property $inst is_clock_gate] || (![get_property $inst is_sequential] && ![get_property $inst is_macro]
+          && ![get_property $inst is_memory])} {
+        lappend pending {*}[get_nets -quiet -of_objects [get_pins -of_objects $inst -filter "direction==output"]]
+      } else {
+        lappend sinks $pin
+      }
+    }
+  }
+  return $sinks
+}
+
+# Return the mean late arrival of the rising edge at the given pins.
+proc flow_mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "inf" && $arrival ne "-inf" && $arrival > -1e9} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no arrival at any of [llength $pins] pins"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Return the value of a one-dimensional Liberty table of a pin's timing arc
+# at the given input slew, read from the Liberty file itself, since the
+# timer does not report the clock tree paths of a hardened block.
+proc flow_liberty_table {file pin timing_type slew} {
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set in_pin 0
+  set in_arc 0
+  set template ""
+  set values ""
+  foreach line $lines {
+    set line [string trim $line]
+    if {[regexp {^pin\("?([^")]+)"?\)} $line -> name]} {
+      set in_pin [expr {$name eq $pin}]
+    } elseif {$in_pin && [string match "timing_type : $timing_type;" $line]} {
+      set in_arc 1
+    } elseif {$in_arc && [regexp {^cell_rise\((\w+)\)} $line -> template]} {
+    } elseif {$in_arc && $template ne "" && [regexp {^values\("([^"]*)"} $line -> values]} {
+      break
+    }
+  }
+  if {$values eq ""} {
+    error "$file: no $timing_type table for pin $pin"
+  }
+  set index ""
+  set in_template 0
+  foreach line $lines {
+    set line [string trim $line]
+    if {[regexp {^lu_table_template\((\w+)\)} $line -> name]} {
+      set in_template [expr {$name eq $template}]
+    } elseif {$in_template && [regexp {^index_1\("([^"]*)"} $line -> index]} {
+      break
+    }
+  }
+  if {$index eq ""} {
+    error "$file: no index of template $template"
+  }
+  set index [split [string map {" " ""} $index] ,]
+  set values [split [string map {" " ""} $values] ,]
+  for {set i 1} {$i < [llength $index]} {incr i} {
+    if {$slew <= [lindex $index $i] || $i == [llength $index] - 1} {
+      set x0 [lindex $index [expr {$i - 1}]]
+      set x1 [lindex $index $i]
+      set y0 [lindex $values [expr {$i - 1}]]
+      set y1 [lindex $values $i]
+      return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+    }
+  }
+}
+
+# Return the middle of the clock tree path range that a hardened block's
+# slow-corner timing view gives at its clock pin, at the pin's slew. The
+# timer does not add it to the arrival at the pin.
+proc flow_block_internal_latency {pin} {
+  set inst [get_property $pin instance]
+  set cell [get_property $inst ref_name]
+  set liberty [lsearch -inline -glob [flow_env FLOW_LIBS_SLOW] */${cell}_slow.lib]
+  if {$liberty eq ""} {
+    error "no slow-corner timing view of $cell"
+  }
+  set name [get_property $pin lib_pin_name]
+  set slew [get_property $pin slew_max]
+  set early [flow_liberty_table $liberty $name min_clock_tree_path $slew]
+  set late [flow_liberty_table $liberty $name max_clock_tree_path $slew]
+  return [expr {($early + $late) / 2}]
+}
+
+# Return the mean latency of the registers behind a trunk cell: the arrival
+# at each register and SRAM clock pin, and at each hardened block's clock pin
+# the arrival plus the block's own latency.
+proc flow_tap_latency {tap} {
+  set sum 0.0
+  set count 0
+  foreach pin [flow_tree_sinks $tap] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "inf" || $arrival eq "-inf" || $arrival < -1e9} {
+      continue
+    }
+    set inst [get_property $pin instance]
+    if {[get_property $inst is_macro] && ![get_property $inst is_memory]} {
+      set arrival [expr {$arrival + [flow_block_internal_latency $pin]}]
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no register behind $tap"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Delay a tap of a planned trunk, one buffer at a time in front of it, until
+# the mean latency of the registers behind it meets the target. Each
+# buffer is timed before the next, and is held like the trunk.
+proc flow_delay_tap {tap target buffer_master limit} {
+  set mean [flow_tap_latency $tap]
+  set start $mean
+  set step 0.10
+  set added 0
+  while {$added < $limit && $mean + $step / 2 < $target} {
+    incr added
+    set tap_inst [[flow_block] findInst $tap]
+    set input_net [[$tap_inst findITerm A] getNet]
+    unset_dont_touch $tap
+    unset_dont_touch [get_nets [$input_net getName]]
+    set buffer [flow_trunk_buffer ${tap}_delay$added $buffer_master \
+      {*}[lmap value [$tap_inst getLocation] {flow_um $value}] [list [$tap_inst findITerm A]]]
+    foreach inst [list $tap [$buffer getName]] {
+      set_dont_touch $inst
+    }
+    foreach net [list $input_net [[$buffer findITerm X] getNet]] {
+      set_dont_touch [get_nets [$net getName]]
+    }
+    estimate_parasitics -placement
+    set step [expr {[flow_tap_latency $tap] - $mean}]
+    set mean [flow_tap_latency $tap]
+  }
+  puts [format "%s: %d buffers in front, register latency %.3f ns to %.3f ns, target %.3f ns" \
+    $tap $added $start $mean $target]
+  return $added
+}
+
+# Bring every tap of a planned trunk to the latest of their register
+# latencies, timed without derate.
+proc flow_balance_taps {taps buffer_master limit} {
+  foreach kind {-early -late} {
+    foreach delay {-cell_delay -net_delay} {
+      set_timing_derate $kind $delay 1.0
+    }
+  }
+  estimate_parasitics -placement
+  set target -inf
+  foreach tap $taps {
+    set latency [flow_tap_latency $tap]
+    puts [format "%s: register latency %.3f ns" $tap $latency]
+    set target [expr {max($target, $latency)}]
+  }
+  foreach tap $taps {
+    flow_delay_tap $tap $target $buffer_master $limit
+  }
+}

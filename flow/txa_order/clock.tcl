@@ -40,3 +40,4 @@ set clock_pin_access 1.44
 
 # The partition's tree has no planned crossing.
 set clock_crossing_nets {}
+set clock_crossing_layer Metal4
