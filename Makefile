@@ -256,5 +256,3 @@ clean-level:
 # read the definitions above
 include mk/signoff.mk
 include mk/proofs.mk
-include mk/eco.mk
-include mk/eco_tests.mk

@@ -89,7 +89,9 @@
       "+test=reset_axi",
       "+test=align",
       "+test=align_full_rate",
-      "+test=regs"
+      "+test=regs",
+      "+test=skew_full_rate",
+      "+test=clear_timing"
     ]
   },
   "spec": "doc/spec.rst",

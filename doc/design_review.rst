@@ -10,8 +10,13 @@ calculations. Each finding was checked against the plan and the PDK files
 before the plan was fixed. Cases S1 to S5 come from a second review, of the
 stream and reset rules, and their fixes stand in the specification. Cases E1
 and E2 were found after release 1.0 and are fixed in release 1.1. The change
-of E1 has not had a review of its own; its argument is in the specification,
-section Changes.
+of E1 has not had a review of its own, and its argument is in the
+specification, section Changes. Cases C1 to C4 come from a review of the
+order for release 1.2, a re-spin of both levels with the clock trees of the
+plan, a clock-path transition limit and spare cells, with release 1.1 folded
+into the RTL. One reviewer read the order with the requirements and the
+project as it stood at release 1.1, and the order was fixed before the work
+on it began, so the Fix column of these rows gives the fixed order.
 
 In the Fix column, a section name without a document refers to the Berm-TXA
 specification. In the last column, a name in code type is a run of the
@@ -214,9 +219,11 @@ top-level testbench.
        tready falls in cycle 4 and the leading stream's beat is refused in
        cycle 5, against the promise of no throttling within a skew of 4.
      - serious
-     - SKID_DEPTH of 5 in release 1.1, by ECO (Changes).
-     - ``skew_full_rate``, which fails on release 1.0 (make eco-test-fault)
-       and passes on the patched copy (make eco-tests).
+     - SKID_DEPTH of 5 in release 1.1, by ECO, and in the RTL from release
+       1.2 on (Changes).
+     - ``skew_full_rate``. The faults check of the sign-off command plants
+       SKID_DEPTH = 4 (``tests/cases/fault_skid_depth_4.patch``) and must
+       see this run fail.
    * - E2
      - CLEAR_POWER or CLEAR_COUNT written during a pass was documented to act
        in cycle 0 of the next pass, but acts two cycles after the pass ends,
@@ -225,7 +232,73 @@ top-level testbench.
      - minor
      - The documents state the RTL's behaviour (Power sums); no RTL change,
        because the published results are the same.
-     - ``clear_timing``, with the exact cycle checked in make eco-tests.
+     - ``clear_timing``, with the exact cycle of every clear checked by the
+       probe in ``make clear-timing-probe``, which CI runs.
+   * - C1
+     - The order asked for clock trunk repeaters at most every 200 um down
+       the centre channel. The channels between the partitions hold no
+       rows, supply or placement, so the crossing from the N band to the S
+       band is one run of about 1,160 um on Metal4 or Metal5 that can't be
+       repeated, which is also why the root of release 1.1 has no buffer.
+       Its far-end slew at the slow corner with maximum RC is estimated at
+       0.2 to 0.3 ns at minimum width.
+     - serious
+     - The floorplan and grid stay. The crossing is one planned segment,
+       driven by the strongest clock buffer at the channel's mouth in the N
+       band into a receiver at the edge of the S band, on a double-width
+       non-default rule. Repeaters stand at the plan's spacing in both
+       bands, and the clock-path transition limit is derived so that the
+       crossing meets it.
+     - The clock-figures report at every corner and mode, which names the
+       crossing's far-end pin and its slew. make signoff fails on a pin over
+       the limit.
+   * - C2
+     - Spare flops off the scan chains fail the floorplan and scan check,
+       which fails every flop that no chain holds, and the plan asks for full
+       scan. Spares made after global placement come before the stitching,
+       whose walk from the clock root stops on a tied clock. One tie cell of
+       each polarity would drive 13 to 15 loads against the fanout limit of
+       8. The spares add about one point of utilization, to 62.4%.
+     - serious
+     - Spares are made after stitching, under one name prefix. The check
+       counts them apart and still fails a functional flop off a chain, and
+       full scan is defined over the functional flops. A tie cell drives at
+       most 8 loads, and utilization is reported with and without the
+       spares.
+     - The floorplan and scan check with its bad input of a functional flop
+       left off a chain, the electrical check of the sign-off command, and
+       the rule-compliance check.
+   * - C3
+     - Folding the fix of release 1.1 into the RTL drops the only runs that
+       showed ``skew_full_rate`` failing with SKID_DEPTH = 4 and checked the
+       cycle of each clear with the probe. The probe reads registers inside
+       the RTL, so it can't join the sign-off bench, which also runs on
+       netlists. Patches left in eco/ would be applied to sources that
+       already hold them.
+     - serious
+     - A fault in the top's sign-off configuration sets SKID_DEPTH to 4 and
+       must fail the bench, a CI target runs ``clear_timing`` with the probe
+       on the RTL, and every target, step, configuration and level of the
+       release 1.1 ECO is removed in the same change.
+     - The faults check of the sign-off command with
+       ``tests/cases/fault_skid_depth_4.patch``, and
+       ``make clear-timing-probe`` in CI (rows E1 and E2).
+   * - C4
+     - The clock targets of the order named sinks that one level's script
+       can't see. The spread between the top's and the partitions' leaves
+       needs the trees of both levels, and the top's registers and macros
+       include the partitions, which get their clock about 1.2 ns early by
+       design (1.63 ns in release 1.1). If the union of leaves were meant,
+       the partition's own skew of 0.218 ns would already be over the
+       plan's 0.20 ns budget for the crossings.
+     - serious
+     - Each target names its sinks and its script. The four partitions'
+       clock pins lie within 0.05 ns of each other, and the top's own
+       registers and five SRAMs within 0.30 ns, from the top's clock-figures
+       check. The crossing budget holds for each register pair,
+       abs(capture - launch) at the slow corner without derate, from flat
+       timing on the sign-off runs with the worst pair printed.
+     - The clock-figures and flat-timing reports of the release run.
 
 The first review also worked through the following and found them sound: the
 P and U parity of the loop and the update of n+5 in exactly 10 cycles, the
@@ -236,5 +309,13 @@ counts of each edge, the IR-drop split, the scan chains of a partition (five
 in the reviewed plan, six now) and the size of each level for sign-off on the
 build machine.
 
+The review of the release 1.2 order found these sound: the cell ceiling,
+since spares are placed and not synthesized, the transition limit of the
+SRAMs' clock pins (0.595 ns), the scan-shift mode on the same tree without a
+clock mux, chain lengths of about 357 flops of 400 after the fold, and the
+partition's worst tree slew in release 1.1 (0.231 ns).
+
 None of the covering runs and checks had been run when this table was
 written, because the RTL, the testbench and the flow were still in progress.
+Those of C1, C2 and C4 belong to the release 1.2 layout and had not run when
+their rows were added.

@@ -9,9 +9,10 @@ has its signal pins on the outline. Your routing can cross it only on
 the TopMetal1 tracks that it leaves free. The Berm-TXA interface stays the
 reference for the ports and registers.
 
-These notes describe release 1.1. It is release 1.0 with one functional
-ECO on the top level, and the section Changes in release 1.1 lists what
-differs for you.
+These notes describe release 1.1, the signed-off release at commit 7daff17.
+It is release 1.0 with one functional ECO on the top level, and the section
+Changes in release 1.1 lists what differs for you. The main branch now
+builds release 1.2, a re-spin that is not yet signed off.
 
 A figure below names the run that made it. "make signoff at 66a6b71" is the
 whole sign-off of both levels from a clean clone of that commit (run record
@@ -141,10 +142,11 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views of both levels from their final layouts
-and copies them to ``build/handoff/LEVEL/``. The top's views come from the
-ECO'd top of release 1.1 in ``build/berm_txa_eco`` (``HANDOFF_TOP_BUILD``
-names another build folder, such as ``build/berm_txa`` for release 1.0). For the chip you need those of
-berm_txa. You need the netlist and SPEF files of txa_order as well when you
+and copies them to ``build/handoff/LEVEL/``. The top's views come from
+``build/berm_txa`` (``HANDOFF_TOP_BUILD`` names another build folder, such
+as that of an ECO). The views of release 1.1 are built on a clean clone of
+its release commit 7daff17, where they come from the ECO'd top in
+``build/berm_txa_eco``. For the chip you need those of berm_txa. You need the netlist and SPEF files of txa_order as well when you
 time or simulate the block flat.
 
 .. list-table::

@@ -474,3 +474,6 @@ Release 1.1 also states when CLEAR_POWER and CLEAR_COUNT act (section Power
 sums). The RTL is unchanged in this respect; release 1.0 gave cycle 0 of the
 next pass, which holds only when that pass starts at once.
 
+Release 1.2 carries SKID_DEPTH = 5 in the RTL, where release 1.1 applied it
+as a patch to a copy of the release 1.0 sources. Its function is that of
+release 1.1.

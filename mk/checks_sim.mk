@@ -1,4 +1,4 @@
-# Scan shift simulation and four-state reset check
+# Scan shift, four-state and clear timing simulations
 
 CHECKS_SIM_BUILD = $(BUILD)/checks_sim
 
@@ -84,3 +84,36 @@ xcheck-bad-input:
 	if [ $$count -eq 0 ]; then echo "XCHECK BAD INPUT FAIL: no case"; exit 1; fi; \
 	if [ -n "$$failed" ]; then echo "XCHECK BAD INPUT FAIL:$$failed"; exit 1; fi; \
 	echo "XCHECK BAD INPUT PASS: $$count of $$count rejected"
+
+# clear_timing with the probe of the clear registers. The probe reads
+# registers inside the design, so the sign-off bench, which also runs on
+# netlists, goes without it and checks only what the ports show.
+CLEAR_PROBE_BUILD = $(CHECKS_SIM_BUILD)/clear_probe
+CLEAR_PROBE_SEED ?= 1
+bench_files = python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+  print("\n".join(design["files"] + design["bench"]["files"]))' $(1)
+
+.PHONY: clear-timing-probe
+
+# The run must end with BENCH PASS and judge the exact cycle of every clear.
+clear-timing-probe:
+	@mkdir -p $(CLEAR_PROBE_BUILD)
+	@{ printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS_berm_txa); $(call bench_files,designs/berm_txa.json); \
+	  echo tb/txa_clear_probe.sv; } > $(CLEAR_PROBE_BUILD)/files.f
+	@log=$(CLEAR_PROBE_BUILD)/clear_timing.log; started=$$(date +%s); \
+	echo "clear-timing-probe: running clear_timing with the probe, seed $(CLEAR_PROBE_SEED)"; \
+	$(call SIM_BENCH,berm_txa_tb,$(CLEAR_PROBE_BUILD)/files.f) +test=clear_timing +seed=$(CLEAR_PROBE_SEED) \
+	  +clear_probe > $$log 2>&1; \
+	status=$$?; \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1); \
+	cycles=$$(grep -c '^CHECK clear_cycle_[0-9]* ok' $$log); \
+	echo "clear-timing-probe: $${verdict:-no verdict}, exit $$status, $$cycles clear cycles judged,\
+	  $$(( $$(date +%s) - started )) s, log $$log"; \
+	grep -E '^(FAIL|NOTE) ' $$log | head -n 10 | sed 's/^/  /'; \
+	if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -qx 'BENCH FAIL' $$log && \
+	   [ $$cycles -gt 0 ] && grep -q '^CHECK clear_probe ok' $$log && grep -q '^CHECK clear_strobes ok' $$log && \
+	   ! grep -q '^NOTE clear_timing' $$log; then \
+	  echo "CLEAR TIMING PASS: every clear acted in its cycle"; \
+	else \
+	  echo "CLEAR TIMING FAIL: see $$log"; exit 1; \
+	fi

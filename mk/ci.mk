@@ -19,22 +19,15 @@ PARTITION_LEF := $(BUILD)/txa_order/txa_order.lef
 floorplan_lefs_txa_order :=
 floorplan_lefs_berm_txa := --lef $(PARTITION_LEF)
 
-# Release 1.1: the new testbench runs on both copies, the ECO stage on the
-# released top, its checks and the sign-off of its sources and layout
-ECO_CI_STEPS := eco-test-fault eco-tests eco-route route-check-berm_txa_eco eco-frozen-check \
-  signoff-sources-berm_txa_eco signoff-layout-berm_txa_eco equiv-berm_txa_eco
-
 # Steps of one CI run, each a target below
 CI_STEPS := tool-versions \
-  $(foreach level,$(LEVELS),signoff-sources-$(level)) \
+  $(foreach level,$(LEVELS),signoff-sources-$(level)) clear-timing-probe \
   $(foreach level,$(LEVELS),$(foreach stage,$(FLOW_STAGES),$(stage)-$(level))) \
   $(foreach level,$(LEVELS),signoff-early-$(level)) \
   $(foreach level,$(LEVELS),check-floorplan-$(level) test-floorplan-cases-$(level)) \
   $(foreach level,$(LEVELS),route-check-$(level)) route-check-bad-input signoff-pending-bad-input clock-layers-bad-input \
   $(foreach level,$(LEVELS),signoff-layout-$(level)) \
-  $(EQUIV_TARGET) equiv-bad-input scan-shift scan-shift-bad-input xcheck xcheck-bad-input \
-  $(ECO_CI_STEPS)
-
+  $(EQUIV_TARGET) equiv-bad-input scan-shift scan-shift-bad-input xcheck xcheck-bad-input
 
 .PHONY: ci checks
 
@@ -65,16 +58,16 @@ ci:
 checks: $(foreach level,$(LEVELS),check-floorplan-$(level) test-floorplan-cases-$(level))
 
 # Steps of one level: sign-off of the sources (lock, design description,
-# testbench, coverage and mutants), constraints and taps on the placed
-# database, the floorplan and scan targets on it, and the bad inputs that the
-# floorplan check must reject
+# testbench, coverage, mutants and the planted faults), constraints and taps
+# on the placed database, the floorplan and scan targets on it, and the bad
+# inputs that the floorplan check must reject
 define level_checks
 .PHONY: signoff-sources-$(1) signoff-early-$(1) check-floorplan-$(1) test-floorplan-cases-$(1)
 
 # Give the step 8 cores. The mutants take most of its time, and with fewer
 # cores the top's draw alone takes a third of the CI budget.
 signoff-sources-$(1):
-	$$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench,coverage,mutants -j 8
+	$$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench,coverage,mutants,faults -j 8
 
 signoff-early-$(1):
 	$$(SIGNOFF) run signoff/$(1).toml --early $$(call placed_def,$(1))
@@ -88,13 +81,6 @@ test-floorplan-cases-$(1):
 	  tests/cases/floorplan_*.case
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))
-
-# The ECO's sources are the patched copy, which has no layout stages of its
-# own, so its sign-off of the sources leaves out the mutants, which make
-# signoff draws.
-.PHONY: signoff-sources-berm_txa_eco
-signoff-sources-berm_txa_eco: $(BUILD)/eco/src/.applied
-	$(SIGNOFF) run signoff/berm_txa_eco.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff_sources/berm_txa_eco
 
 # Router violations and negative slack of each routed level, held to the
 # pending list, and a bad input that the check must reject

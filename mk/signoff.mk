@@ -1,8 +1,7 @@
 # Sign-off of every level and the hand-off views
 
-# Levels in order: the partition, the released top of 1.0 and the ECO'd top
-# of release 1.1, which starts from the released top's final database
-SIGNOFF_LEVELS := txa_order berm_txa berm_txa_eco
+# Levels in order, the partition first
+SIGNOFF_LEVELS := txa_order berm_txa
 HANDOFF_LEVELS := txa_order berm_txa
 SIGNOFF_JOBS ?= $(THREADS)
 # Extra flags of each whole run, such as --record
@@ -101,8 +100,8 @@ HANDOFF := $(BUILD)/handoff
 
 # Build folder of the top whose views are handed off, such as an ECO's. Its
 # rule-compliance report comes from the check named after the folder
-# (rule-compliance-berm_txa_eco for build/berm_txa_eco).
-HANDOFF_TOP_BUILD ?= $(BUILD)/berm_txa_eco
+# (rule-compliance-berm_txa for build/berm_txa).
+HANDOFF_TOP_BUILD ?= $(BUILD)/berm_txa
 handoff_build_txa_order := $(BUILD)/txa_order
 handoff_build_berm_txa := $(patsubst %/,%,$(HANDOFF_TOP_BUILD))
 handoff_check = $(notdir $(handoff_build_$(1)))

@@ -71,3 +71,9 @@ reason = "registers are 32-bit words, so address bits 1:0 are ignored, and no re
 what = "constant_output"
 names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "the slave answers OKAY (00) or SLVERR (10) only, never EXOKAY or DECERR, so bit 0 of each response is always 0"
+
+# Skid buffers of 4 beats throttle a stream that leads by exactly 4 beats,
+# which only skew_full_rate shows.
+[[fault]]
+patch = "tests/cases/fault_skid_depth_4.patch"
+fails = "bench:run/test=skew_full_rate"

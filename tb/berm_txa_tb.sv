@@ -521,6 +521,33 @@ module berm_txa_tb;
     return count;
   endfunction
 
+  // Skew cases. The interface promises that within a skew of 4 beats neither
+  // stream is ever throttled.
+  localparam int PROMISED_SKEW = 4;
+  bit skew_armed = 1'b0;
+  bit skew_rx_leads = 1'b0;
+  longint skew_start = 0;
+  int skew_ref_base = 0;
+  int skew_rx_base = 0;
+  int skew_refused[2] = '{0, 0};
+
+  // report a stream that offers a beat while its tready is low
+  function automatic void skew_refuse(input bit rx);
+    skew_refused[rx]++;
+    if (skew_refused[0] + skew_refused[1] <= 20)
+      $display("FAIL skew_tready: %s tvalid high and tready low in core cycle %0d (cycle %0d of the case), %s leading by %0d beats, %0d ref and %0d rx beats taken",
+               stream_name[rx], core_cycle, core_cycle - skew_start, stream_name[skew_rx_leads],
+               PROMISED_SKEW, ref_source.taken - skew_ref_base, rx_source.taken - skew_rx_base);
+  endfunction
+
+  always @(posedge core_clk) begin
+    #(CONTROL_POINT);
+    if (skew_armed) begin
+      if (s_ref_tvalid === 1'b1 && s_ref_tready !== 1'b1) skew_refuse(1'b0);
+      if (s_rx_tvalid === 1'b1 && s_rx_tready !== 1'b1) skew_refuse(1'b1);
+    end
+  end
+
   // ------------------------------------------------------------------
   // Passes and results
   // ------------------------------------------------------------------
@@ -2539,6 +2566,413 @@ module berm_txa_tb;
     core_wait(40);
   endtask
 
+  // ------------------------------------------------------------------
+  // skew_full_rate: each stream leading by the promised skew at the full rate
+  // ------------------------------------------------------------------
+
+  task automatic test_skew_full_rate();
+    int mu[4] = '{3, 4, 5, 6};
+    int shift[4] = '{0, 1, 3, 5};
+    txa_pass_record expected;
+    logic [31:0] status;
+    string name;
+
+    signal.levels = 4;
+    signal.rms = 0.25;
+    signal.noise_rms = 0.003;
+    signal.b_re[0][0] = 0.92;
+    signal.b_im[0][0] = 0.04;
+    signal.b_re[0][1] = 0.05;
+    signal.b_re[1][0] = -0.12;
+    start_up(64);
+    watchdog_cycles = 20000;
+    configure(mu, shift, 1'b1, 1'b1);
+    set_irq_enable(32'h1 << IRQ_PASS);
+    align_on_preamble("skew_alignment");
+
+    for (int turn = 0; turn < 2; turn++) begin
+      skew_rx_leads = turn;
+      name = $sformatf("skew_%s_leading", stream_name[turn]);
+      step($sformatf("%s leading by %0d beats at the full rate, both streams paused before", stream_name[turn],
+                     PROMISED_SKEW));
+
+      // start aligned, with both streams paused and every beat paired
+      core_wait(8);
+      reg_read(REG_STATUS, status);
+      check(status[STATUS_ALIGNED] === 1'b1 && ref_source.pending() == 0 && rx_source.pending() == 0 &&
+            ref_source.taken == rx_source.taken && s_ref_tready === 1'b1 && s_rx_tready === 1'b1,
+            {name, "_start"}, $sformatf("STATUS 0x%08h, %0d ref and %0d rx beats taken, tready %b %b", status,
+                                        ref_source.taken, rx_source.taken, s_ref_tready, s_rx_tready));
+
+      // one block, the leading stream from cycle 0 and the other from cycle 4
+      skew_refused = '{0, 0};
+      skew_ref_base = ref_source.taken;
+      skew_rx_base = rx_source.taken;
+      skew_start = core_cycle + 1;
+      skew_armed = 1'b1;
+      rx_offset = turn ? -PROMISED_SKEW : PROMISED_SKEW;
+      begin_block(expected);
+      for (int i = 0; i < 2 * BLOCK && (ref_source.pending() > 0 || rx_source.pending() > 0); i++) core_wait(1);
+      core_wait(4);
+      skew_armed = 1'b0;
+      check(ref_source.pending() == 0 && rx_source.pending() == 0, {name, "_drained"},
+            $sformatf("%0d ref and %0d rx beats still queued", ref_source.pending(), rx_source.pending()));
+      check(skew_refused[0] == 0 && skew_refused[1] == 0, {name, "_tready"},
+            $sformatf("%0d ref and %0d rx cycles with tvalid high and tready low over %0d beats a stream",
+                      skew_refused[0], skew_refused[1], BLOCK));
+
+      // the first pass after the skew
+      finish_block(name, expected, 1'b1);
+    end
+    rx_offset = 0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // clear_timing: the cycle in which CLEAR_POWER and CLEAR_COUNT act
+  // ------------------------------------------------------------------
+
+  bit clear_probe_wanted = 1'b0;
+  longint block_queued[$];
+  longint command_issued[$];
+  int expected_pass_count = 0;
+
+  // Queue one block at the full rate and remember its first cycle
+  task automatic clear_block(output txa_pass_record expected);
+    block_queued.push_back(core_cycle + 1);
+    begin_block(expected);
+  endtask
+
+  // Write CMD and remember the cycle of the AXI edge that issued it
+  task automatic clear_command(input logic [2:0] bits);
+    axil_result_t result;
+    axil.write(REG_CMD, 32'(bits), 4'hF, result);
+    command_issued.push_back(result.issued);
+    if (!result.done || result.resp !== RESP_OKAY) begin
+      access_errors++;
+      $display("FAIL register_write: CMD <= 0x%0h: done %0b resp %b", bits, result.done, result.resp);
+    end
+  endtask
+
+  // Compare the published power sums and POWER_SAMPLES with a pass record
+  task automatic check_power(input string name, input txa_pass_record expected);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] samples;
+    int bad;
+    bad = 0;
+    for (int s = 0; s < SUMS; s++) begin
+      reg_read(power_lo_addr(s), low);
+      reg_read(power_hi_addr(s), high);
+      if ({high, low} !== expected.acc[s]) begin
+        bad++;
+        if (bad <= 3)
+          $display("  %s: power sum %0d reads 0x%08h_%08h, model 0x%016h", name, s, high, low, expected.acc[s]);
+      end
+    end
+    reg_read(REG_POWER_SAMPLES, samples);
+    check(bad == 0 && samples === expected.samples, name,
+          $sformatf("POWER_SAMPLES %0d, model %0d from %0d of its passes, %0d power sums differ", samples,
+                    expected.samples, expected.samples / (BLOCK - TAPS + 1), bad));
+  endtask
+
+  task automatic expect_pass_count(input string name);
+    reg_expect(REG_PASS_COUNT, 32'(expected_pass_count), 32'hFFFF_FFFF, name);
+  endtask
+
+  // Wait until STATUS shows the fit busy
+  task automatic wait_busy(input string name);
+    logic [31:0] status;
+    for (int i = 0; i < 400; i++) begin
+      reg_read(REG_STATUS, status);
+      if (status[STATUS_BUSY] === 1'b1) break;
+    end
+    check(status[STATUS_BUSY] === 1'b1, name, $sformatf("STATUS 0x%08h", status));
+  endtask
+
+  // The cycle in which a command that reached the core in cycle reached
+  // must act: the second cycle after it if the fit is idle in the cycle after
+  // it, else the second cycle after that pass's last cycle, or -1 while that
+  // pass runs
+  function automatic longint clear_due(input longint reached);
+    foreach (probe_pass_start[p]) begin
+      if (probe_pass_start[p] <= reached + 1 && (p >= probe_pass_last.size() || reached + 1 <= probe_pass_last[p]))
+        return p < probe_pass_last.size() ? probe_pass_last[p] + 2 : -1;
+    end
+    return reached + 2;
+  endfunction
+
+  // Where a cycle lies against the passes, in words
+  function automatic string pass_place(input longint cycle);
+    string place;
+    place = "";
+    foreach (probe_pass_start[p]) begin
+      if (cycle >= probe_pass_start[p] && (p >= probe_pass_last.size() || cycle <= probe_pass_last[p]))
+        return p >= probe_pass_last.size() || cycle + 3 <= probe_pass_last[p] ?
+               $sformatf("cycle %0d of pass %0d", cycle - probe_pass_start[p], p + 1) :
+               cycle == probe_pass_last[p] ? $sformatf("the last cycle of pass %0d", p + 1) :
+               $sformatf("%0d before the last cycle of pass %0d", probe_pass_last[p] - cycle, p + 1);
+      if (p < probe_pass_last.size() && cycle > probe_pass_last[p] && cycle <= probe_pass_last[p] + 3)
+        place = $sformatf(", %0d after the last cycle of pass %0d", cycle - probe_pass_last[p], p + 1);
+      if (cycle >= probe_pass_start[p] - 3 && cycle < probe_pass_start[p])
+        place = {place, $sformatf(", %0d before cycle 0 of pass %0d", probe_pass_start[p] - cycle, p + 1)};
+    end
+    return {"idle", place};
+  endfunction
+
+  // First strobe after a cycle, or -1
+  function automatic longint strobe_after(input longint strobes[$], input longint cycle);
+    foreach (strobes[i])
+      if (strobes[i] > cycle) return strobes[i];
+    return -1;
+  endfunction
+
+  // Judge every recorded command against the rule, and every strobe against the commands
+  task automatic check_clear_cycles();
+    longint due;
+    longint power_at;
+    longint count_at;
+    longint due_power[$];
+    longint due_count[$];
+    bit power_ok;
+    bit count_ok;
+    string what;
+
+    foreach (probe_pass_start[p])
+      if (p < probe_pass_last.size())
+        check(probe_pass_last[p] - probe_pass_start[p] == EXPECTED_FIT_CYCLES, $sformatf("clear_pass_%0d_window", p + 1),
+              $sformatf("cycle 0 in core cycle %0d, last cycle %0d, %0d cycles after it", probe_pass_start[p],
+                        probe_pass_last[p], probe_pass_last[p] - probe_pass_start[p]));
+    check(probe_write_cycle.size() == command_issued.size(), "clear_commands_seen",
+          $sformatf("%0d CMD writes reached the core, %0d were written", probe_write_cycle.size(),
+                    command_issued.size()));
+
+    foreach (probe_write_cycle[k]) begin
+      due = clear_due(probe_write_cycle[k]);
+      power_at = strobe_after(probe_power_clear, probe_write_cycle[k]);
+      count_at = strobe_after(probe_count_clear, probe_write_cycle[k]);
+      power_ok = !probe_write_bits[k][CMD_CLEAR_POWER] || (due >= 0 && power_at == due);
+      count_ok = !probe_write_bits[k][CMD_CLEAR_COUNT] || (due >= 0 && count_at == due);
+      if (probe_write_bits[k][CMD_CLEAR_POWER]) due_power.push_back(due);
+      if (probe_write_bits[k][CMD_CLEAR_COUNT]) due_count.push_back(due);
+      what = probe_write_bits[k][CMD_CLEAR_POWER] && probe_write_bits[k][CMD_CLEAR_COUNT] ? "CLEAR_POWER and CLEAR_COUNT" :
+             probe_write_bits[k][CMD_CLEAR_POWER] ? "CLEAR_POWER" : "CLEAR_COUNT";
+      check(power_ok && count_ok, $sformatf("clear_cycle_%0d", k + 1),
+            $sformatf("%s reached the core in core cycle %0d (%s), acted in %0d and %0d, due %0d", what,
+                      probe_write_cycle[k], pass_place(probe_write_cycle[k]),
+                      probe_write_bits[k][CMD_CLEAR_POWER] ? power_at : -1,
+                      probe_write_bits[k][CMD_CLEAR_COUNT] ? count_at : -1, due));
+    end
+
+    // no strobe without a command, one strobe for commands that meet
+    due_power = due_power.unique();
+    due_count = due_count.unique();
+    check(due_power.size() == probe_power_clear.size() && due_count.size() == probe_count_clear.size(),
+          "clear_strobes", $sformatf("%0d CLEAR_POWER and %0d CLEAR_COUNT strobes for %0d and %0d due cycles",
+                                     probe_power_clear.size(), probe_count_clear.size(), due_power.size(),
+                                     due_count.size()));
+    check(probe_effect_errors == 0, "clear_effect",
+          $sformatf("%0d strobes left sums or the pass count other than zero", probe_effect_errors));
+  endtask
+
+  // Issue a command so that it reaches the core in cycle target, which must
+  // suit the phase of the AXI edges
+  task automatic clear_command_at(input logic [2:0] bits, input longint target, input int latency);
+    while (next_axi_edge(core_cycle) + latency < target) core_wait(1);
+    clear_command(bits);
+  endtask
+
+  // Start the next block a cycle later where needed, so that a command can
+  // reach the core at offset from its pass's cycle 0. A command leaves at an
+  // AXI edge, and those fall on odd core cycles.
+  task automatic align_block_phase(input longint offset, input int latency, input int start_delay);
+    if ((core_cycle + 1 + start_delay + offset - latency) % 2 == 0) core_wait(1);
+  endtask
+
+  task automatic test_clear_timing();
+    int mu[4] = '{3, 4, 5, 6};
+    int shift[4] = '{0, 1, 3, 5};
+    txa_pass_record expected;
+    txa_pass_record following;
+    logic [31:0] status;
+    longint target;
+    longint offset;
+    int latency;
+    int start_delay;
+    int sweep_first;
+    int start_offsets[$];
+    int end_offsets[$];
+    string name;
+
+    signal.levels = 4;
+    signal.rms = 0.25;
+    signal.noise_rms = 0.003;
+    signal.b_re[0][0] = 0.92;
+    signal.b_im[0][0] = 0.04;
+    signal.b_re[0][1] = 0.05;
+    signal.b_re[1][0] = -0.12;
+    clear_probe_wanted = $test$plusargs("clear_probe");
+    start_up(64);
+    watchdog_cycles = 40000;
+    configure(mu, shift, 1'b1, 1'b1);
+    set_irq_enable(32'h1 << IRQ_PASS);
+    align_on_preamble("clear_alignment");
+    if (clear_probe_wanted)
+      check(clear_probe_present, "clear_probe", "the run asks for the probe of the design's clear registers");
+
+    step("pass 1, then CLEAR_COUNT alone while the fit is idle");
+    clear_block(expected);
+    wait_pass("clear_pass_1_end");
+    check_power("clear_pass_1_power", expected);
+    expected_pass_count = 1;
+    expect_pass_count("clear_pass_1_count");
+    clear_command(3'b1 << CMD_CLEAR_COUNT);
+    expected_pass_count = 0;
+    expect_pass_count("clear_count_idle");
+
+    step("pass 2 adds to the sums, then CLEAR_POWER alone while the fit is idle");
+    clear_block(expected);
+    wait_pass("clear_pass_2_end");
+    check_power("clear_count_keeps_power", expected);
+    clear_command(3'b1 << CMD_CLEAR_POWER);
+    pending_clear_power = 1'b1;
+    expected_pass_count = 1;
+    expect_pass_count("clear_power_keeps_count");
+
+    step("pass 3 sums its own samples");
+    clear_block(expected);
+    wait_pass("clear_pass_3_end");
+    check_power("clear_power_idle", expected);
+    expected_pass_count = 2;
+    expect_pass_count("clear_pass_3_count");
+
+    step("pass 4: both clears written during the pass, the next block later");
+    clear_block(expected);
+    wait_busy("clear_pass_4_busy");
+    core_wait(200);
+    clear_command((3'b1 << CMD_CLEAR_POWER) | (3'b1 << CMD_CLEAR_COUNT));
+    expect_pass_count("clear_count_held_in_pass");
+    pending_clear_power = 1'b1;
+    wait_pass("clear_pass_4_end");
+    check_power("clear_pass_4_published", expected);
+    expected_pass_count = 0;
+    expect_pass_count("clear_count_after_pass");
+
+    step("pass 5 sums its own samples");
+    clear_block(expected);
+    wait_pass("clear_pass_5_end");
+    check_power("clear_power_after_pass", expected);
+    expected_pass_count = 1;
+    expect_pass_count("clear_pass_5_count");
+
+    step("passes 6 and 7 back to back, both clears written during pass 6");
+    clear_block(expected);
+    pending_clear_power = 1'b1;
+    clear_block(following);
+    wait_busy("clear_pass_6_busy");
+    core_wait(200);
+    clear_command((3'b1 << CMD_CLEAR_POWER) | (3'b1 << CMD_CLEAR_COUNT));
+    expect_pass_count("clear_count_held_before_next");
+    wait_pass("clear_pass_6_end");
+    reg_read(REG_STATUS, status);
+    check(status[STATUS_BUSY] === 1'b1, "clear_pass_7_at_once", $sformatf("STATUS 0x%08h after pass 6", status));
+    check_power("clear_pass_6_published", expected);
+    expected_pass_count = 0;
+    expect_pass_count("clear_count_before_next");
+    wait_pass("clear_pass_7_end");
+    check_power("clear_power_next_pass", following);
+    expected_pass_count = 1;
+    expect_pass_count("clear_pass_7_count");
+
+    if (!clear_probe_present) begin
+      $display("NOTE clear_timing: the exact cycles are not checked in this build, which has no probe of the design's clear registers");
+      return;
+    end
+
+    // Aim the next commands with the latencies seen so far: from the issuing
+    // AXI edge to the core, and from a block's first beat to its pass
+    latency = int'(probe_write_cycle[0] - command_issued[0]);
+    start_delay = int'(probe_pass_start[0] - block_queued[0]);
+    $display("  a command reaches the core %0d cycles after its AXI edge, a pass starts %0d cycles after its block",
+             latency, start_delay);
+    sweep_first = probe_write_cycle.size();
+
+    step("commands that reach the core 2, 1 and 0 cycles before a pass's cycle 0");
+    start_offsets = '{-2, -1, 0};
+    foreach (start_offsets[i]) begin
+      align_block_phase(start_offsets[i], latency, start_delay);
+      if (start_offsets[i] == -2) pending_clear_power = 1'b1;
+      clear_block(expected);
+      target = block_queued[block_queued.size() - 1] + start_delay + start_offsets[i];
+      clear_command_at((3'b1 << CMD_CLEAR_POWER) | (3'b1 << CMD_CLEAR_COUNT), target, latency);
+      if (start_offsets[i] != -2) pending_clear_power = 1'b1;
+      wait_pass($sformatf("clear_start_%0d_end", start_offsets[i]));
+      name = $sformatf("clear_start_%0d", start_offsets[i]);
+      check_power({name, "_power"}, expected);
+      expected_pass_count = start_offsets[i] == -2 ? 1 : 0;
+      expect_pass_count({name, "_count"});
+    end
+
+    step("commands that reach the core 1 before, in and 1 after a pass's last cycle");
+    end_offsets = '{-1, 0, 1};
+    foreach (end_offsets[i]) begin
+      offset = EXPECTED_FIT_CYCLES + end_offsets[i];
+      align_block_phase(offset, latency, start_delay);
+      clear_block(expected);
+      while (probe_pass_start.size() <= probe_pass_last.size()) core_wait(1);
+      target = probe_pass_start[probe_pass_start.size() - 1] + offset;
+      clear_command_at((3'b1 << CMD_CLEAR_POWER) | (3'b1 << CMD_CLEAR_COUNT), target, latency);
+      pending_clear_power = 1'b1;
+      wait_pass($sformatf("clear_end_%0d_end", end_offsets[i]));
+      core_wait(4);
+      name = $sformatf("clear_end_%0d", end_offsets[i]);
+      check_power({name, "_power"}, expected);
+      expected_pass_count = 0;
+      expect_pass_count({name, "_count"});
+    end
+
+    step("a command that reaches the core 1 after a pass's last cycle, the next pass starting at once");
+    offset = EXPECTED_FIT_CYCLES + 1;
+    align_block_phase(offset, latency, start_delay);
+    clear_block(expected);
+    clear_block(following);
+    while (probe_pass_start.size() <= probe_pass_last.size()) core_wait(1);
+    target = probe_pass_start[probe_pass_start.size() - 1] + offset;
+    clear_command_at((3'b1 << CMD_CLEAR_POWER) | (3'b1 << CMD_CLEAR_COUNT), target, latency);
+    pending_clear_power = 1'b1;
+    wait_pass("clear_next_first_end");
+    check_power("clear_next_first_power", expected);
+    expected_pass_count++;
+    expect_pass_count("clear_next_held_count");
+    wait_pass("clear_next_second_end");
+    core_wait(4);
+    check_power("clear_next_held_power", following);
+    expected_pass_count = 0;
+    expect_pass_count("clear_next_count");
+
+    // every aimed offset must have been reached
+    begin
+      int reached_start[$];
+      int reached_end[$];
+      for (int k = sweep_first; k < probe_write_cycle.size(); k++) begin
+        foreach (probe_pass_start[p]) begin
+          if (probe_write_cycle[k] - probe_pass_start[p] >= -2 && probe_write_cycle[k] - probe_pass_start[p] <= 0)
+            reached_start.push_back(int'(probe_write_cycle[k] - probe_pass_start[p]));
+          if (p < probe_pass_last.size() && probe_write_cycle[k] - probe_pass_last[p] >= -1 &&
+              probe_write_cycle[k] - probe_pass_last[p] <= 1)
+            reached_end.push_back(int'(probe_write_cycle[k] - probe_pass_last[p]));
+        end
+      end
+      reached_start = reached_start.unique();
+      reached_end = reached_end.unique();
+      check(reached_start.size() == 3 && reached_end.size() == 3, "clear_sweep_stimulus",
+            $sformatf("%0d of 3 offsets from cycle 0 and %0d of 3 offsets from the last cycle reached",
+                      reached_start.size(), reached_end.size()));
+    end
+
+    step("the cycle in which every command acted");
+    check_clear_cycles();
+  endtask
+
   bit setup_done = 1'b0;
 
   initial begin
@@ -2551,7 +2985,8 @@ module berm_txa_tb;
     $display("RUN test=%s seed=%0d core period %.2f ns, fe phase %.2f ns, TAPS %0d", test_name,
              seed, core_period, 0.37 + real'((seed * 2731) % 7000) / 1000.0, TAPS);
     setup_done = 1'b1;
-    if (test_name != "workload" && test_name != "paced" && test_name != "mer" && test_name != "hold" && test_name != "saturate" && test_name != "reset_core" && test_name != "reset_axi" && test_name != "align" && test_name != "align_full_rate" && test_name != "regs") begin
+    if (test_name != "workload" && test_name != "paced" && test_name != "mer" && test_name != "hold" && test_name != "saturate" && test_name != "reset_core" && test_name != "reset_axi" && test_name != "align" && test_name != "align_full_rate" && test_name != "regs" &&
+        test_name != "skew_full_rate" && test_name != "clear_timing") begin
       check(1'b0, "test_name", $sformatf("unknown test '%s'", test_name));
       finish_bench();
     end
@@ -2643,6 +3078,24 @@ module berm_txa_tb;
     wait (setup_done);
     if (test_name == "regs") begin
       test_regs();
+      finish_bench();
+    end
+  end
+
+  // run skew_full_rate
+  initial begin
+    wait (setup_done);
+    if (test_name == "skew_full_rate") begin
+      test_skew_full_rate();
+      finish_bench();
+    end
+  end
+
+  // run clear_timing
+  initial begin
+    wait (setup_done);
+    if (test_name == "clear_timing") begin
+      test_clear_timing();
       finish_bench();
     end
   end

@@ -57,6 +57,17 @@ package txa_tb_pkg;
   localparam int AXI_RESET_CYCLES = 4;
   localparam int FE_RESET_CYCLES = 4;
 
+  // Records of the clear timing probe, in core cycles of the bench. Only RTL
+  // runs that compile txa_clear_probe.sv fill them.
+  bit clear_probe_present = 1'b0;
+  longint probe_pass_start[$];
+  longint probe_pass_last[$];
+  longint probe_write_cycle[$];
+  logic [2:0] probe_write_bits[$];
+  longint probe_power_clear[$];
+  longint probe_count_clear[$];
+  int probe_effect_errors = 0;
+
   typedef struct packed {
     logic [31:0] data;
     logic [1:0] resp;
