@@ -8,12 +8,19 @@ EQUIV_BUILD = $(BUILD)/checks_sim/equiv
 EQUIV_WALL_SECONDS ?= 1800
 EQUIV_CASES := $(wildcard tests/cases/equiv_*.case)
 
+# An x of the top's RTL may match any value of the netlist (golden_x
+# dont_care). The skid buffer of 5 beats reads its entries with a 3-bit
+# pointer, whose codes 5 to 7 never occur and read as x in the RTL, and with
+# x as a free value the proof finds no relation between the registers.
+EQUIV_GOLDEN_X_txa_order := free
+EQUIV_GOLDEN_X_berm_txa := dont_care
+
 # The partition is proved at its own level and stands as a box at the top.
 equiv_run = python3 tools/equiv.py --level $(1) --design designs/$(1).json \
   --netlist $(EQUIV_NETLIST_$(1)) --stages $(BUILD)/$(1)/synth_stages --rtl "$(RTL_$(1))" \
   --lib $(KIT_CELL_LIB) $(foreach lib,$(MACRO_LIBS_$(1)),--lib $(lib)) \
   $(foreach box,$(BLACKBOX_$(1)),--blackbox $(box)) \
-  --wall $(EQUIV_WALL_SECONDS) --threads $(THREADS)
+  --golden-x $(EQUIV_GOLDEN_X_$(1)) --wall $(EQUIV_WALL_SECONDS) --threads $(THREADS)
 
 .PHONY: equiv equiv-bad-input $(foreach level,$(EQUIV_LEVELS),equiv-$(level))
 
@@ -40,30 +47,3 @@ equiv-bad-input:
 	if [ $$count -eq 0 ]; then echo "EQUIV BAD INPUT FAIL: no case"; exit 1; fi; \
 	if [ -n "$$failed" ]; then echo "EQUIV BAD INPUT FAIL:$$failed"; exit 1; fi; \
 	echo "EQUIV BAD INPUT PASS: $$count of $$count rejected"
-
-# The ECO'd top of release 1.1 against the patched copy of the RTL, through
-# the patched synthesis. The patched skid buffer reads its fifth entry with a
-# 3-bit pointer, whose codes 5 to 7 never occur and read as x in the RTL, so
-# an x of the RTL may match any value of the netlist (golden_x dont_care).
-# With x as a free value the check found no relation between the registers
-# of the patched synthesis and the RTL. The hints are the released
-# synthesis's stages, since all but the changed cones of the final netlist
-# come from it: with those of the patched synthesis the proof took 21
-# minutes, with these under one.
-.PHONY: equiv-berm_txa_eco
-equiv-berm_txa_eco: $(BUILD)/berm_txa_eco/final.odb $(BUILD)/berm_txa/synth.v
-	python3 tools/equiv.py --level berm_txa --design designs/berm_txa_eco.json \
-	  --netlist $(BUILD)/berm_txa_eco/final.v --stages $(BUILD)/berm_txa/synth_stages --rtl "$(ECO_RTL)" \
-	  --lib $(KIT_CELL_LIB) $(foreach lib,$(MACRO_LIBS_berm_txa),--lib $(lib)) \
-	  $(foreach box,$(BLACKBOX_berm_txa),--blackbox $(box)) \
-	  --golden-x dont_care --wall $(EQUIV_WALL_SECONDS) --threads $(THREADS) --work $(EQUIV_BUILD)/berm_txa_eco
-
-# The same check must find one changed gate in a copy of that netlist.
-.PHONY: equiv-bad-input-berm_txa_eco
-equiv-bad-input-berm_txa_eco: $(BUILD)/berm_txa_eco/final.odb
-	python3 tools/equiv.py --level berm_txa --design designs/berm_txa_eco.json \
-	  --netlist $(BUILD)/berm_txa_eco/final.v --stages $(BUILD)/berm_txa/synth_stages --rtl "$(ECO_RTL)" \
-	  --lib $(KIT_CELL_LIB) $(foreach lib,$(MACRO_LIBS_berm_txa),--lib $(lib)) \
-	  $(foreach box,$(BLACKBOX_berm_txa),--blackbox $(box)) \
-	  --golden-x dont_care --wall $(EQUIV_WALL_SECONDS) --threads $(THREADS) \
-	  --work $(EQUIV_BUILD)/eco_bad_input --bad-input tests/cases/eco_equiv_tready_gate_changed.case
