@@ -146,8 +146,9 @@ and copies them to ``build/handoff/LEVEL/``. The top's views come from
 ``build/berm_txa`` (``HANDOFF_TOP_BUILD`` names another build folder, such
 as that of an ECO). The views of release 1.1 are built on a clean clone of
 its release commit 7daff17, where they come from the ECO'd top in
-``build/berm_txa_eco``. For the chip you need those of berm_txa. You need the netlist and SPEF files of txa_order as well when you
-time or simulate the block flat.
+``build/berm_txa_eco``. For the chip you need those of berm_txa. You need
+the netlist and SPEF files of txa_order as well when you time or simulate
+the block flat.
 
 .. list-table::
    :header-rows: 1

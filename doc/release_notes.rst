@@ -1,6 +1,53 @@
 Berm-TXA release notes
 ======================
 
+Release 1.2, in progress
+------------------------
+
+Release 1.2 re-implements both levels from the RTL with the clock trees of
+the plan, a clock-path transition limit and spare cells for metal-only
+changes. Its function is that of release 1.1, whose fix it carries in the
+RTL (SKID_DEPTH = 5, Berm-TXA specification, section Changes). The main
+branch builds release 1.2, which is not signed off. Until it is, release
+1.1 at commit 7daff17 is the signed-off release.
+
+The fix of release 1.1 is folded into the sources as follows:
+
+- ``rtl/`` and ``tb/`` hold what the patches ``eco/skid_depth.patch`` and
+  ``eco/stream_skew_test.patch`` of release 1.1 held, and
+  ``skew_full_rate`` and ``clear_timing`` are runs of the sign-off bench.
+- The faults check of the sign-off command plants skid buffers of 4 beats
+  (``tests/cases/fault_skid_depth_4.patch``) and must see
+  ``skew_full_rate`` fail, as it failed on release 1.0.
+  ``make clear-timing-probe`` runs ``clear_timing`` with the probe of the
+  clear registers on the RTL, in CI.
+- The ECO of release 1.1 has left the main branch: its stage scripts,
+  sign-off configuration, frozen table, make targets (``eco-route``,
+  ``eco-tests``, ``eco-test-fault``, ``eco-frozen-table``, ``eco-picture``)
+  and CI steps. They stay at the release commit 7daff17, and the sections
+  below name them as they stood there.
+
+The run record "Release 1.1 folded into the RTL" gives the figures of the
+checks of the sources after the fold.
+
+Rebuilding a release
+~~~~~~~~~~~~~~~~~~~~
+
+A release is rebuilt from its release commit. Release 1.1 is commit
+7daff17, and release 1.0 is commit 2c558bb, whose figures are those of
+66a6b71. On a clean clone checked out at the release commit, run
+``make signoff``::
+
+    git clone REPOSITORY berm-txa-1.1
+    cd berm-txa-1.1
+    git checkout 7daff17
+    make signoff
+
+At 7daff17 this builds both levels of release 1.0 and the ECO'd top of
+release 1.1 and signs off all three configurations. Add
+``SIGNOFF_RUN_FLAGS=--release`` to judge the release bars, and run
+``make handoff`` for the views.
+
 Release 1.1
 -----------
 
@@ -83,9 +130,22 @@ ECO on the released top"). The partitions are those of release 1.0.
    * - Scan chains
      - 39 at the ports, longest 389 flops
      - at most 400 flops
+   * - Ports, pins, pin order, outline, clock tree
+     - unchanged but the cells that the frozen table lists
+     - unchanged
+   * - Equivalence, DRC, LVS
+     - proved, clean, clean
+     - proved, clean
+   * - Coverage and mutants
+     - as in release 1.0 (99.7% and 98.9%, 28 of 30 and 17 of 20)
+     - 90%, 85% and 70%
    * - Power, sustained workload, typical corner
      - 188.7 mW for the whole block (estimate)
      - none
+
+``make handoff`` at 7daff17 builds the views of release 1.1: the ECO'd top
+from ``build/berm_txa_eco`` with the partitions of release 1.0, and Liberty
+views of the shift mode beside the functional ones.
 
 Open items of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -286,6 +346,42 @@ No check fails and the pending list is empty. These items stand:
      - Flat timing checks the slack with the netlists and parasitics of
        the partitions. IR drop and power count each partition as one
        instance with the power of its own run.
+
+Surviving mutants of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five mutants of the top survive the sign-off command's draw, which catches
+28 of 30 over all modules and 17 of 20 in control logic. The list comes
+from ``signoff run signoff/berm_txa.toml --only mutants -j 4`` on 7007bc7,
+whose RTL and testbench are those of 66a6b71, and it gave the same counts
+as ``make signoff`` at 66a6b71. Every survivor is answered in the Berm-TXA
+testbench notes (``tb/README.rst``, section Surviving mutants). The
+sign-off command still counts all five, because its own proof cuts out the
+SRAMs and gives up on a mutant after about a minute.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Surviving mutant of the top
+     - Answer
+   * - Inverted clock at pin CLK of the error-operand gate of tap 1 in
+       u_order1 (txa_clock_gate line 10)
+     - Equivalent by ``txa_error_gate_proof.sby`` in ``make proofs``. The
+       proof is functional only, and the half-period path that the mutant
+       would create is not timed.
+   * - Product register of u_order7, tap 2, imaginary part, without reset
+       (txa_cmul line 192)
+     - Equivalent by ``txa_product_proof.sby``
+   * - read_hit[3] inverted in the enable of the upper SRAM of bank 1 in
+       u_order3 (txa_basis_buffer line 51)
+     - Equivalent by ``txa_enable_proof.sby``, which rests on
+       ``txa_bank_proof.sby``
+   * - The same read_hit[3] stuck at 1 in u_order5
+     - As above
+   * - s_axil_bvalid stuck at 0 where its handshake clears it (txa_regfile
+       line 262)
+     - Equivalent by its own text, because that line already assigns 0
 
 What sign-off doesn't cover
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
