@@ -27,6 +27,8 @@ All runs were made on 2026-12-25 on the sources of 35ed767, with 4 cores:
   lock,design,bench,coverage,mutants -j 4`` (4 minutes). The lock check
   gave N/A, because the working copy had no locked folder beside it. Both
   locked limits files were compared with ``cmp`` instead and are equal.
+- ``make proofs`` (10 minutes), whose six proofs of the surviving mutants
+  passed, each task that must fail failing.
 - ``make clear-timing-probe``, and the same target on a scratch copy of the
   sources whose fit sequencer makes an idle CLEAR_POWER act one cycle late.
 - The top's equivalence, on the synthesis of the same RTL from the release
