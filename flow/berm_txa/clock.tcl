@@ -8,6 +8,7 @@ set_wire_rc -clock -layers {Metal4 Metal5}
 # The Liberty fanout limit of 8 binds clock nets too, so no cluster of sinks
 # may hold more than eight. Slew and skew are aimed at the slow corner.
 set clock_cluster_size 8
+set clock_cluster_diameter 60
 
 # Build trees from buffers and inverters of drive 4 and up. The weaker ones
 # drove several buffers with edges of 0.29 to 0.32 ns at the slow corner,
@@ -20,7 +21,7 @@ set clock_buffer_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg1
 # late at sign-off. A buffer every 200 um keeps each run short.
 set clock_buffer_distance 200
 set clock_max_slew 0.20
-set clock_max_skew 0.15
+set clock_max_skew 0.08
 
 # axi_clk and core_clk are timed together at the bridge. The core leaves there
 # come late (trunk to the S band and the partitions' own trees), so axi_clk's
@@ -62,6 +63,12 @@ set clock_crossing_layer Metal4
 # by buffers in front of them.
 set clock_tap_delay_cell sg13g2_buf_4
 set clock_tap_delay_limit 30
+
+# On the routed design each buffer in front of a tap is counted as one step
+# of 0.125 ns, the delay that one added in the clock stage (slow corner).
+# Latencies there are read with the constraints' late derate taken out.
+set clock_tap_delay_step 0.125
+set clock_late_derate 1.05
 
 # A clock gate whose registers span more than this along x gets a copy for
 # each such region.

@@ -1,3 +1,12 @@
 # Top level: ECO edits
 
-# The top has no ECO edits, so this file changes nothing.
+# Bring the trunk's taps back to one register latency on the extracted
+# wires. Routing moved the bands' mean latencies up to 0.1 ns apart from
+# where the clock stage balanced them on estimated wires.
+source flow/lib/trunk.tcl
+set clock_taps {core_clk_north core_clk_south core_clk_partitions}
+set added [flow_rebalance_taps $clock_taps $clock_tap_delay_cell $clock_tap_delay_step $clock_late_derate]
+puts "tap buffers added on the extracted wires: $added"
+if {$added > 0} {
+  set eco_edits 1
+}

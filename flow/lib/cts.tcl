@@ -27,7 +27,8 @@ if {[file exists flow/$flow_level/clock_tree.tcl]} {
 
 # build the trees
 flow_step "clock trees"
-set cts_args [list -sink_clustering_size $clock_cluster_size -buf_list $clock_buffer_cells]
+set cts_args [list -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -buf_list $clock_buffer_cells]
 if {[info exists clock_buffer_distance]} {
   lappend cts_args -distance_between_buffers $clock_buffer_distance
 }

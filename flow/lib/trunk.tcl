@@ -303,8 +303,9 @@ proc flow_block_internal_latency {pin} {
 
 # Return the mean latency of the registers behind a trunk cell: the arrival
 # at each register and SRAM clock pin, and at each hardened block's clock pin
-# the arrival plus the block's own latency.
-proc flow_tap_latency {tap} {
+# the arrival plus the block's own latency. Arrivals are divided by the late
+# derate of the clock path, where the constraints set one.
+proc flow_tap_latency {tap {derate 1.0}} {
   set sum 0.0
   set count 0
   foreach pin [flow_tree_sinks $tap] {
@@ -312,6 +313,7 @@ proc flow_tap_latency {tap} {
     if {$arrival eq "" || $arrival eq "inf" || $arrival eq "-inf" || $arrival < -1e9} {
       continue
     }
+    set arrival [expr {$arrival / $derate}]
     set inst [get_property $pin instance]
     if {[get_property $inst is_macro] && ![get_property $inst is_memory]} {
       set arrival [expr {$arrival + [flow_block_internal_latency $pin]}]
@@ -374,4 +376,41 @@ proc flow_balance_taps {taps buffer_master limit} {
   foreach tap $taps {
     flow_delay_tap $tap $target $buffer_master $limit
   }
+}
+
+# Bring the taps of a routed trunk back to one register latency on the
+# extracted wires. Each tap behind the latest gets as many buffers in front
+# as its lag holds whole steps, where a step is the delay that one buffer
+# added in the clock stage. The caller routes the new cells. Returns the
+# number of buffers added.
+proc flow_rebalance_taps {taps buffer_master step derate} {
+  set latencies {}
+  foreach tap $taps {
+    dict set latencies $tap [flow_tap_latency $tap $derate]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $latencies]]
+  set added 0
+  foreach tap $taps {
+    set lag [expr {$target - [dict get $latencies $tap]}]
+    set count [expr {int(round($lag / $step))}]
+    puts [format "%s: register latency %.3f ns, %.3f ns behind the latest, %d buffers" \
+      $tap [dict get $latencies $tap] $lag $count]
+    set tap_inst [[flow_block] findInst $tap]
+    set first [llength [lsearch -all -glob [lmap inst [[flow_block] getInsts] {$inst getName}] ${tap}_delay*]]
+    for {set i 1} {$i <= $count} {incr i} {
+      set input_net [[$tap_inst findITerm A] getNet]
+      unset_dont_touch $tap
+      unset_dont_touch [get_nets [$input_net getName]]
+      set buffer [flow_trunk_buffer ${tap}_delay[expr {$first + $i}] $buffer_master \
+        {*}[lmap value [$tap_inst getLocation] {flow_um $value}] [list [$tap_inst findITerm A]]]
+      foreach inst [list $tap [$buffer getName]] {
+        set_dont_touch $inst
+      }
+      foreach net [list $input_net [[$buffer findITerm X] getNet]] {
+        set_dont_touch [get_nets [$net getName]]
+      }
+      incr added
+    }
+  }
+  return $added
 }

@@ -8,6 +8,7 @@ set_wire_rc -clock -layers {Metal4 Metal5}
 # The Liberty fanout limit of 8 binds clock nets too, so no cluster of sinks
 # may hold more than eight. Slew and skew are aimed at the slow corner.
 set clock_cluster_size 8
+set clock_cluster_diameter 60
 
 # Build trees from buffers and inverters of drive 4 and up. The weaker ones
 # drove several buffers with edges of 0.29 to 0.32 ns at the slow corner,
