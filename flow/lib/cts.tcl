@@ -24,6 +24,8 @@ if {[info exists clock_buffer_distance]} {
 flow_hook cts_setup
 clock_tree_synthesis {*}$cts_args
 flow_hook clock_tree
+# hold the spare flops now that the tree stands
+set_dont_touch [get_cells ${spare_prefix}*]
 
 # Give each clock that crosses to another synchronously the insertion delay
 # of that clock's registers at the crossing.

@@ -54,6 +54,11 @@ set chain_lines [flow_scan_stitch $scan_chain_shares $scan_chain_first $scan_cha
   $scan_band_height sg13g2_buf_2]
 flow_report scan_chains.rpt $chain_lines
 
+# Add the spare cells once the chains stand, since a flop with a tied clock
+# stops the stitching, and before legalization, so that they get padding.
+flow_step "spare cells"
+source flow/lib/spares.tcl
+
 flow_step "port buffers and design rule repair"
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

@@ -37,3 +37,10 @@ set scan_chain_shares {core_clk 6}
 set scan_chain_first 0
 set scan_chain_limit 400
 set scan_band_height 60.0
+
+# spare cells: the commonest functions of the synthesized partition, in
+# groups on a grid of about 200 um over the rows
+set spare_prefix spare_
+set spare_pitch {200.0 165.0}
+set spare_group {sg13g2_xnor2_1 2 sg13g2_a22oi_1 1 sg13g2_o21ai_1 1 sg13g2_a21oi_1 1 sg13g2_nand2_1 2
+  sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_buf_2 1 sg13g2_buf_4 1 sg13g2_mux2_1 1 sg13g2_sdfrbpq_1 2}
