@@ -20,6 +20,8 @@ TM1_OFFSET_UM = 1.64
 SITE_UM = 0.48
 CHAIN_LIMIT = 400
 CENTRE_TOLERANCE_UM = 13.12
+TIE_FANOUT = 8
+TIE_CELL = re.compile(r"^sg13g2_tie(hi|lo)$")
 
 LEVELS = {
     "txa_order": {
@@ -132,7 +134,7 @@ def check_outline(block, target, checks):
 
 # Utilization
 
-def check_utilization(block, target, checks):
+def check_utilization(block, target, spares, checks):
     # Rows are cut around macros where the flow keeps them out that way, and
     # an instance halo is taken out of the rows that it covers.
     halos = [halo_box(inst)[0] for inst in block.getInsts() if inst.getMaster().isBlock()]
@@ -146,12 +148,23 @@ def check_utilization(block, target, checks):
             if clipped[0] < clipped[2] and clipped[1] < clipped[3]:
                 covered.append(clipped)
         free += (box.xMax() - box.xMin()) * (box.yMax() - box.yMin()) - union_area(covered)
-    cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in std_cells(block))
+    # The target judges the design's own cells. Spare cells are placed for
+    # later ECOs and are counted beside it.
+    cell_area = 0
+    spare_area = 0
+    for inst in std_cells(block):
+        area = inst.getMaster().getWidth() * inst.getMaster().getHeight()
+        if spares.owns(inst):
+            spare_area += area
+        else:
+            cell_area += area
     utilization = 100.0 * cell_area / free if free > 0 else float("inf")
+    with_spares = 100.0 * (cell_area + spare_area) / free if free > 0 else float("inf")
     low = UTILIZATION_PCT - UTILIZATION_WINDOW_PCT
     high = UTILIZATION_PCT + UTILIZATION_WINDOW_PCT
-    detail = (f"{utilization:.1f}% ({um(block, um(block, cell_area)):.0f} um2 of cells over "
-              f"{um(block, um(block, free)):.0f} um2 of rows outside macros and their keep-outs), "
+    detail = (f"{utilization:.1f}% without spare cells, judged ({um(block, um(block, cell_area)):.0f} um2 of cells "
+              f"over {um(block, um(block, free)):.0f} um2 of rows outside macros and their keep-outs), "
+              f"{with_spares:.1f}% with the {um(block, um(block, spare_area)):.0f} um2 of spare cells; "
               f"target {UTILIZATION_PCT:.0f}% within {low:.0f} to {high:.0f}%")
     checks.result("utilization", low <= utilization <= high, detail)
 
@@ -539,6 +552,82 @@ def check_routing_settings(level, target, checks):
                   f"signals {signal[0]} to {signal[1]}, clocks {clock[0]} to {clock[1]}")
 
 
+# Spare cells
+
+class Spares:
+    """Cells under the spare prefix, with what keeps each from counting as tied off."""
+
+    def __init__(self, block, prefix):
+        self.prefix = prefix
+        self.cells = [inst for inst in block.getInsts()
+                      if prefix and inst.getName().startswith(prefix) and not inst.getMaster().isBlock()]
+        self.names = {inst.getName() for inst in self.cells}
+        self.problems = {}
+        self.ties = 0
+        self.most_loads = 0
+        for inst in self.cells:
+            problem = self.tie_problem(inst) if TIE_CELL.match(inst.getMaster().getName()) else \
+                self.spare_problem(inst)
+            if problem:
+                self.problems[inst.getName()] = problem
+
+    def owns(self, inst):
+        return inst.getName() in self.names
+
+    @staticmethod
+    def tied(net):
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        return not net.getBTerms() and len(drivers) == 1 and TIE_CELL.match(drivers[0].getInst().getMaster().getName())
+
+    def spare_problem(self, inst):
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            pin = iterm.getMTerm().getName()
+            net = iterm.getNet()
+            if iterm.isInputSignal():
+                if net is None:
+                    return f"{pin} is open"
+                if not self.tied(net):
+                    return f"{pin} is on {net.getName()}, not a tie net"
+            elif iterm.isOutputSignal() and net is not None:
+                if net.getBTerms() or len(list(net.getITerms())) > 1:
+                    return f"{pin} drives {net.getName()}"
+        return None
+
+    def tie_problem(self, inst):
+        self.ties += 1
+        for iterm in inst.getITerms():
+            if not iterm.isOutputSignal() or iterm.getNet() is None:
+                continue
+            net = iterm.getNet()
+            loads = [load for load in net.getITerms() if load.isInputSignal()]
+            self.most_loads = max(self.most_loads, len(loads))
+            foreign = [load for load in loads if not self.owns(load.getInst())]
+            if net.getBTerms() or foreign:
+                return f"{net.getName()} also reaches a functional pin"
+            if len(loads) > TIE_FANOUT:
+                return f"{net.getName()} has {len(loads)} loads, over {TIE_FANOUT}"
+        return None
+
+
+def check_spares(spares, checks):
+    if not spares.prefix:
+        checks.result("spare_cells", False, "the flow's settings give no spare_prefix")
+        return
+    kinds = {}
+    for inst in spares.cells:
+        kinds[inst.getMaster().getName()] = kinds.get(inst.getMaster().getName(), 0) + 1
+    listing = ", ".join(f"{count} {name.replace('sg13g2_', '')}" for name, count in sorted(kinds.items()))
+    problems = [f"{name}: {problem}" for name, problem in sorted(spares.problems.items())]
+    if not spares.cells:
+        problems.append(f"no cell named {spares.prefix}*")
+    detail = (f"{len(spares.cells)} cells named {spares.prefix}* ({listing}); inputs tied, outputs open, "
+              f"at most {spares.most_loads} loads on a tie cell (limit {TIE_FANOUT})")
+    checks.result("spare_cells", not problems, f"{len(problems)} spare cells not tied off, first {problems[:3]}"
+                  if problems else detail)
+
+
 # Scan chains
 
 class Netlist:
@@ -615,7 +704,7 @@ def trace_chain(netlist, start_net):
         found = netlist.successors([iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal()])
 
 
-def check_scan(block, target, checks):
+def check_scan(block, target, spares, checks):
     netlist = Netlist(block)
     scan_inputs = sorted((bterm for bterm in block.getBTerms() if base_name(bterm.getName()) == "scan_in"),
                          key=lambda bterm: int(re.search(r"\[(\d+)\]", bterm.getName()).group(1)))
@@ -661,18 +750,31 @@ def check_scan(block, target, checks):
             problems.append(f"chain {index} mixes clocks {sorted(map(str, domains))}")
         elif flops and domains != {planned}:
             problems.append(f"chain {index} runs on {domains.pop()}, planned {planned}")
+    # Full scan covers every functional flop. A spare flop stays off the
+    # chains, and counts apart only while its inputs are tied and its output
+    # is open.
     flops = [inst for inst in block.getInsts() if layout_db.FLOP.match(inst.getMaster().getName())]
-    plain = [inst.getName() for inst in flops if not layout_db.SCAN_FLOP.match(inst.getMaster().getName())]
-    loose = [inst.getName() for inst in flops
+    spare_flops = [inst for inst in flops if spares.owns(inst)]
+    live_spares = [f"{inst.getName()} ({spares.problems[inst.getName()]})" for inst in spare_flops
+                   if inst.getName() in spares.problems]
+    functional = [inst for inst in flops if not spares.owns(inst)]
+    plain = [inst.getName() for inst in functional if not layout_db.SCAN_FLOP.match(inst.getMaster().getName())]
+    loose = [inst.getName() for inst in functional
              if layout_db.SCAN_FLOP.match(inst.getMaster().getName()) and inst.getName() not in chained]
+    chained_spares = [inst.getName() for inst in spare_flops if inst.getName() in chained]
     if plain:
         problems.append(f"{len(plain)} flops are not scan flops, first {plain[:3]}")
     if loose:
-        problems.append(f"{len(loose)} scan flops are on no chain, first {loose[:3]}")
+        problems.append(f"{len(loose)} functional scan flops are on no chain, first {loose[:3]}")
+    if live_spares:
+        problems.append(f"{len(live_spares)} spare flops are not tied off, first {live_spares[:2]}")
+    if chained_spares:
+        problems.append(f"{len(chained_spares)} spare flops are on a chain, first {chained_spares[:3]}")
     if not scan_inputs:
         problems.append("the level has no scan_in ports")
     detail = (f"{len(scan_inputs)} chains, {len(chained)} flops, longest {max(lengths) if lengths else 0} "
-              f"(at most {CHAIN_LIMIT}), each on one clock")
+              f"(at most {CHAIN_LIMIT}), each on one clock; every one of the {len(functional)} functional flops "
+              f"is on a chain, and {len(spare_flops)} tied-off spare flops are not")
     checks.result("scan_chains", not problems, "; ".join(problems[:6]) + (f" and {len(problems) - 6} more"
                   if len(problems) > 6 else "") if problems else detail)
 
@@ -693,16 +795,23 @@ def main():
         checks.crash("read", error)
         return checks.finish()
 
+    try:
+        spares = Spares(block, flow_settings(args.level)[2].get("spare_prefix"))
+    except Exception as error:
+        checks.crash("spare_cells", error)
+        return checks.finish()
+
     steps = [
         ("outline", lambda: check_outline(block, target, checks)),
-        ("utilization", lambda: check_utilization(block, target, checks)),
+        ("utilization", lambda: check_utilization(block, target, spares, checks)),
         ("macros", lambda: check_macros(block, target, checks)),
         ("partition_row", lambda: check_partitions(block, target, checks)),
         ("pins", lambda: check_pins(block, target, checks)),
         ("routing_layers", lambda: check_routing_settings(args.level, target, checks)),
         ("tm1_reserved", lambda: check_tm1_reservation(block, target, checks)),
         ("padding", lambda: check_padding(block, target, checks)),
-        ("scan_chains", lambda: check_scan(block, target, checks)),
+        ("spare_cells", lambda: check_spares(spares, checks)),
+        ("scan_chains", lambda: check_scan(block, target, spares, checks)),
     ]
     for name, step in steps:
         try:
