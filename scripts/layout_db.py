@@ -38,6 +38,15 @@ def load(def_path, extra_lefs=()):
     return chip.getBlock()
 
 
+def spare_prefix(level):
+    """Name prefix of the spare cells, from the level's flow settings, or None."""
+    path = os.path.join("flow", level, "setup.tcl")
+    if not os.path.isfile(path):
+        return None
+    match = re.search(r"^\s*set\s+spare_prefix\s+(\S+)\s*$", open(path).read(), re.M)
+    return match.group(1) if match else None
+
+
 def signal_terms(master):
     return [term for term in master.getMTerms() if term.getSigType() not in ("POWER", "GROUND")]
 

@@ -235,7 +235,7 @@ def padded_masters(block, clock_cells):
     return clocked, five_pin
 
 
-def check_padding(block, clock_cells, report, checks):
+def check_padding(block, clock_cells, spare_prefix, report, checks):
     site = dbu(block, SITE_UM)
 
     # which masters are padded, and why
@@ -257,12 +257,18 @@ def check_padding(block, clock_cells, report, checks):
             continue
         box = inst.getBBox()
         rows.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), inst))
+    def spare(inst):
+        return bool(spare_prefix) and inst.getName().startswith(spare_prefix)
+
     exceptions = []
     count = 0
+    spares_padded = 0
+    spare_exceptions = 0
     for y, cells in sorted(rows.items()):
         cells.sort(key=lambda cell: cell[0])
         needs = [padded(cell[2].getMaster(), clock_cells) for cell in cells]
         count += sum(needs)
+        spares_padded += sum(1 for need, cell in zip(needs, cells) if need and spare(cell[2]))
         for index in range(len(cells) - 1):
             left_start, left_end, left = cells[index]
             right_start, right_end, right = cells[index + 1]
@@ -271,9 +277,27 @@ def check_padding(block, clock_cells, report, checks):
                 exceptions.append(f"{left.getName()} ({left.getMaster().getName()}) and {right.getName()} "
                                   f"({right.getMaster().getName()}) {um(block, gap):.2f} um apart at "
                                   f"({um(block, right_start):.3f}, {um(block, y):.3f})")
+                if (needs[index] and spare(left)) or (needs[index + 1] and spare(right)):
+                    spare_exceptions += 1
     report.section(f"Padding of one site ({SITE_UM} um)", exceptions)
+
+    # spare cells among those judged
+    if spare_prefix:
+        spares = [inst for inst in block.getInsts() if spare(inst)]
+        kinds = {}
+        for inst in spares:
+            kinds[inst.getMaster().getName()] = kinds.get(inst.getMaster().getName(), 0) + 1
+        spare_text = (f"{spares_padded} of the {len(spares)} spare cells ({spare_prefix}*) need padding and were "
+                      f"judged, {spare_exceptions} exceptions among them")
+        report.listing(f"Spare cells ({spare_prefix}*) by master",
+                       [f"{name}: {number}" for name, number in sorted(kinds.items())])
+    else:
+        spare_text = "the level's flow settings give no spare prefix, so no cell is counted as a spare"
+    report.line("Spare cells judged for padding", spare_text)
+    layout_db.progress(f"spare cells: {spare_text}")
     checks.result("padding", not exceptions,
-                  f"{len(exceptions)} neighbour pairs closer than one site, {count} cells that need padding")
+                  f"{len(exceptions)} neighbour pairs closer than one site, {count} cells that need padding, "
+                  f"{spares_padded} of them spare cells")
     return len(exceptions)
 
 
@@ -486,7 +510,7 @@ def main():
 
     layout_db.progress("padding")
     try:
-        check_padding(block, clock_cells, report, checks)
+        check_padding(block, clock_cells, layout_db.spare_prefix(args.level), report, checks)
     except Exception as error:
         checks.crash("padding", error)
 
