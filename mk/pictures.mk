@@ -9,9 +9,11 @@ ROUTED_PICTURE_WIDTH_berm_txa := 800
 # doc/images don't mark those drawn after them as dirty.
 PICTURE_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)$(if $(shell git status --porcelain --untracked-files=no 2>/dev/null),-dirty)
 
-.PHONY: doc-pictures $(addprefix floorplan-picture-,$(PICTURE_LEVELS)) $(addprefix routed-picture-,$(PICTURE_LEVELS))
+.PHONY: doc-pictures spares-pictures $(addprefix floorplan-picture-,$(PICTURE_LEVELS)) \
+  $(addprefix routed-picture-,$(PICTURE_LEVELS)) $(addprefix spares-picture-,$(PICTURE_LEVELS))
 $(foreach level,$(PICTURE_LEVELS),$(eval floorplan-picture-$(level): $(BUILD)/$(level)/floorplan_picture.png))
 $(foreach level,$(PICTURE_LEVELS),$(eval routed-picture-$(level): $(BUILD)/$(level)/routed_picture.png))
+$(foreach level,$(PICTURE_LEVELS),$(eval spares-picture-$(level): $(BUILD)/$(level)/spares_picture.png))
 
 # Floorplan: macros, regions, blockages, placed cells and pins from the placed
 # DEF, the bands from the floorplan DEF, and at the top the SRAMs inside the
@@ -41,3 +43,20 @@ doc-pictures: $(foreach level,$(PICTURE_LEVELS),$(BUILD)/$(level)/floorplan_pict
 	cp $(BUILD)/berm_txa/floorplan_picture.png doc/images/berm_txa_floorplan.png
 	cp $(BUILD)/txa_order/routed_picture.png doc/images/txa_order_routed.png
 	cp $(BUILD)/berm_txa/routed_picture.png doc/images/berm_txa_routed.png
+
+# Final layout without wiring, with the spare cells highlighted, checked
+# for the same reason as the routed picture
+SPARES_PICTURE_WIDTH_txa_order := 500
+SPARES_PICTURE_WIDTH_berm_txa := 1200
+
+$(BUILD)/%/spares_picture.png: $(BUILD)/%/final.odb flow/pictures/spares.tcl
+	rm -f $@
+	$(call level_env,$*) FLOW_PICTURE_DEF=$(BUILD)/$*/final.def FLOW_PICTURE=$@ \
+	  FLOW_PICTURE_WIDTH=$(SPARES_PICTURE_WIDTH_$*) FLOW_PICTURE_COMMIT="$(PICTURE_COMMIT)" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/pictures/spares.tcl 2>&1 | tee $(@D)/logs/spares_picture.log
+	test -s $@
+
+# Spare-cell pictures of both levels, copied into doc/images to be committed
+spares-pictures: $(foreach level,$(PICTURE_LEVELS),$(BUILD)/$(level)/spares_picture.png)
+	cp $(BUILD)/txa_order/spares_picture.png doc/images/txa_order_spares.png
+	cp $(BUILD)/berm_txa/spares_picture.png doc/images/berm_txa_spares.png
