@@ -113,6 +113,36 @@ foreach box $blocked {
     }
   }
 }
+array unset spare_rows
+array set spare_rows [array get spare_free]
+
+# Keep the rows in front of each SRAM's pin edge free of spares, 40 um deep,
+# which takes in the whole read channel of a partition's SRAM pair. The
+# read registers and the data-input repeaters stand there, and with a group
+# beside those repeaters the partition missed hold into an SRAM data input
+# by 0.021 ns at sign-off.
+set pin_clearance [flow_dbu 40.0]
+foreach macro [flow_macros_of $read_register_macros] {
+  set box [$macro getBBox]
+  set pin_y {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      lappend pin_y [[$iterm getBBox] yMin]
+    }
+  }
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[tcl::mathfunc::min {*}$pin_y] < $middle} {
+    set zone [list [$box xMin] [expr {[$box yMin] - $pin_clearance}] [$box xMax] [$box yMin]]
+  } else {
+    set zone [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $pin_clearance}]]
+  }
+  lassign [spare_bins_of {*}$zone] i0 i1 j0 j1
+  for {set j $j0} {$j <= $j1} {incr j} {
+    for {set i $i0} {$i <= $i1} {incr i} {
+      unset -nocomplain spare_free($i,$j)
+    }
+  }
+}
 
 # Add up the area of the globally placed cells in the bin of each centre.
 foreach inst [$block getInsts] {
@@ -334,9 +364,9 @@ foreach inst $created {
   dict incr kinds [[$inst getMaster] getName]
   set area [expr {$area + [flow_um [[$inst getMaster] getWidth]] * [flow_um [[$inst getMaster] getHeight]]}]
 }
-set farthest 0.0
-set farthest_at {}
-foreach key [array names spare_free] {
+set farthest {free 0.0 pins 0.0}
+set farthest_at {free {0 0} pins {0 0}}
+foreach key [array names spare_rows] {
   lassign [split $key ,] i j
   set x [expr {$core_x + ($i + 0.5) * $bin}]
   set y [expr {$core_y + ($j + 0.5) * $row_height}]
@@ -347,9 +377,10 @@ foreach key [array names spare_free] {
       set nearest $distance
     }
   }
-  if {$nearest > $farthest} {
-    set farthest $nearest
-    set farthest_at [list $x $y]
+  set kind [expr {[info exists spare_free($key)] ? "free" : "pins"}]
+  if {$nearest > [dict get $farthest $kind]} {
+    dict set farthest $kind $nearest
+    dict set farthest_at $kind [list $x $y]
   }
 }
 lappend lines "" "cells by master:"
@@ -360,8 +391,11 @@ lappend lines [format "  %-24s %5d in %d groups, %d grid points over macros left
   $group $skipped]
 lappend lines [format "spare cell area %.1f um2, %d cells held at once, %d flops held after the clock tree" $area \
   [llength $held] [expr {[llength $created] - [llength $held]}]]
-lappend lines [format "farthest row point from a group centre: %.1f um, at (%.1f, %.1f)" [flow_um $farthest] \
-  [flow_um [lindex $farthest_at 0]] [flow_um [lindex $farthest_at 1]]]
+foreach {kind text} {free "farthest row point from a group centre" pins "farthest in front of SRAM pins"} {
+  lassign [dict get $farthest_at $kind] x y
+  lappend lines [format "%s: %.1f um, at (%.1f, %.1f)" $text [flow_um [dict get $farthest $kind]] \
+    [flow_um $x] [flow_um $y]]
+}
 lappend lines [format "utilization at global placement: %.1f%% without the spares, %.1f%% with them" \
   $utilization_before [dict get [flow_utilization] utilization]]
 flow_report spares.rpt $lines
