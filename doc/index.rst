@@ -20,10 +20,11 @@ linear MER and nonlinear distortion.
      - Ports, registers, events and the outcome of requests that meet
    * - `Berm-TXA physical plan <plan.html>`__
      - Floorplan and its sizes, layers and power grid, clocks, timing budgets,
-       test and the manufacturability rules
+       test, the manufacturability rules and the spare cells
    * - `Berm-TXA integration notes <integration.html>`__
      - Hand-off views, pins, port timing, the clocks, resets and supplies
-       that the chip top provides, and scan
+       that the chip top provides, scan, and the spare cells for a metal-only
+       ECO
    * - `Berm-TXA design review <design_review.html>`__
      - The review findings, their fixes and the runs that cover them
    * - `Berm-TXA release notes <release_notes.html>`__

@@ -503,6 +503,52 @@ is tied to 0, A_DLY is tied to 1 and the bit mask A_BM to all ones. The
 SRAMs are not on the scan chains, and a memory test of the chip can't reach
 them through these pins.
 
+Spare cells
+-----------
+
+Both levels hold spare cells for a metal-only ECO, in groups of 22 cells
+spread over the standard-cell rows: 15 groups in each partition and 48 in
+the top, 16 of them along the N band and 32 along the S band. No point of
+the rows lies more than about 150 um from a group, apart from the rows up
+to 40 um in front of an SRAM's pins, which hold no spares. In a partition
+those are the two read channels of the SRAM column, whose far ends lie
+about 450 um from a group. A group holds
+two 2-input NANDs, two 2-input NORs, an AOI21, an OAI21, one or two AOI22s,
+one or two XNORs, two inverters, a buffer of each of two strengths
+(sg13g2_buf_2 and sg13g2_buf_4), a 2:1 mux, two reset scan flops
+(sg13g2_sdfrbpq_1) and its tie cells. The partition's groups hold two XNORs
+and one AOI22, the top's one XNOR and two AOI22s.
+
+Every spare is named ``spare_gNN_KIND_K``, where NN numbers the group and
+KIND is the cell without its ``sg13g2_`` prefix, for example
+``spare_g07_nand2_1_1``. Each tie cell drives one net named after it
+(``spare_g07_tielo_2_net``) with at most 8 loads. All spare inputs are tied
+low, apart from the flops' resets, which are on the group's sg13g2_tiehi.
+The outputs are open. The spare flops are outside the scan chains, with
+their clock, data and scan inputs tied low, and the block's full scan
+covers every functional flop. The spares are placed FIXED and marked
+dont_touch in the final database. ``build/LEVEL/reports/spares.rpt`` lists
+the groups with their places, and the final DEF gives every cell's place.
+
+A metal-only ECO reaches a spare as follows. You change the block at its own
+level, on its final database, and hand the chip a new GDS of it.
+
+1. Pick the nearest group that holds the functions that the change needs,
+   from the report or the DEF.
+2. Disconnect each input of the spare that you use from its tie net, and
+   connect it to the net that the change gives it. Connect the spare's
+   output to its load, which you disconnect from its old driver.
+3. Route only the changed nets: start an incremental global route, destroy
+   the wiring of each net whose pins changed, end the incremental global
+   route and run the detailed router on them.
+4. Leave every cell, fill included, where it stands, so that the base
+   layers stay those of the released GDS. A tie net that loses all of its
+   loads may stay as it is.
+
+The sign-off configuration of such an ECO holds the base layers with a
+[frozen] table (keep ``base_layers``), and the router can still move other
+nets near the changed ones, which the table's figures show.
+
 Power
 -----
 

@@ -506,10 +506,13 @@ SRAM is the shorter.
 Test
 ----
 
-The design has full scan. Flops are replaced by scan flops after the
-floorplan and stitched by location after the first global placement. A chain
-holds at most 400 flops and stays within one clock domain, and no lockup
-latch is needed.
+The design has full scan, which here means that every functional flop is on
+a chain. Flops are replaced by scan flops after the floorplan and stitched by
+location after the first global placement. A chain holds at most 400 flops
+and stays within one clock domain, and no lockup latch is needed. The spare
+flops (section Spare cells) are added after the stitching and stay outside
+the chains, with their clock and data inputs tied. The floorplan and scan
+check counts them apart and fails any other flop that is not on a chain.
 
 .. list-table::
    :header-rows: 1
@@ -600,6 +603,180 @@ and the cells with five or more signal pins in the cell LEF of the PDK. The
 rule-compliance report, which is part of the hand-off, gives the count of
 exceptions for each rule and level and lists the padded masters with their
 instance counts.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a fault found after tape-out can be
+mended by a change of the metal masks alone. The cells stand in groups on a
+grid over the rows of each level. Every group has its own tie cells, and
+the placement stage adds the groups right after the scan chains are
+stitched (``flow/lib/spares.tcl``, with the settings of each level in
+``flow/LEVEL/setup.tcl``). Every spare is named with the prefix ``spare_``.
+
+Group mix
+~~~~~~~~~
+
+The mix follows the synthesized netlist of each level. Seven functions and
+the flops make up about three quarters of the cells at both levels, and a
+group holds each of them. An XOR is built from an XNOR and an inverter, so
+it has no spare of its own. Buffers of two strengths serve a repair of slew
+or load, and the 2:1 mux, rare in synthesis, is the usual cell of an ECO
+that adds a select. The spare flop is the scan flop that the flow uses, so
+that an ECO can also put it on a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Share of the synthesized cells, txa_order
+     - Share, berm_txa
+     - Spares a group, txa_order
+     - Spares a group, berm_txa
+   * - XNOR2 (sg13g2_xnor2_1)
+     - 14.2%
+     - 8.2%
+     - 2
+     - 1
+   * - AOI22 (sg13g2_a22oi_1)
+     - 10.3%
+     - 12.0%
+     - 1
+     - 2
+   * - OAI21 (sg13g2_o21ai_1)
+     - 9.9%
+     - 10.4%
+     - 1
+     - 1
+   * - AOI21 (sg13g2_a21oi_1)
+     - 8.8%
+     - 7.6%
+     - 1
+     - 1
+   * - NAND2 (sg13g2_nand2_1)
+     - 8.9%
+     - 9.4%
+     - 2
+     - 2
+   * - NOR2 (sg13g2_nor2_1)
+     - 9.3%
+     - 8.6%
+     - 2
+     - 2
+   * - Inverter (sg13g2_inv_1)
+     - 7.3%
+     - 9.4%
+     - 2
+     - 2
+   * - Buffer (sg13g2_buf_2, sg13g2_buf_4)
+     - 1.9%
+     - 2.5%
+     - 1 + 1
+     - 1 + 1
+   * - 2:1 mux (sg13g2_mux2_1)
+     - under 0.1%
+     - under 0.1%
+     - 1
+     - 1
+   * - Reset flop (sg13g2_sdfrbpq_1)
+     - 9.2%
+     - 10.6%
+     - 2
+     - 2
+   * - Tie cells (sg13g2_tielo, sg13g2_tiehi)
+     -
+     -
+     - 5 + 1
+     - 5 + 1
+
+The shares come from the synthesized netlists of the build in the run
+record "Spare cells", whose logic cell counts are 20,026 in the partition
+and 45,891 in the top (``make counts``).
+
+Every input of a spare is tied low, except the reset of the spare flops,
+which is tied high, so that each group also offers a constant one to an
+ECO. A flop's clock, data, scan data and scan enable are all tied low, and
+its output is open like every spare output. The Liberty fanout limit of 8
+binds the tie cells too. The 37 inputs of a partition group that are tied
+low take five sg13g2_tielo (7 or 8 loads each), the 39 of a top group also
+five (up to 8), and the two resets one sg13g2_tiehi. A group of 22 cells
+covers about 310 um2.
+
+Grid
+~~~~
+
+Every point of the standard-cell area must lie within about 150 um of a
+group. The grid has as many columns across the core as come nearest a
+chosen pitch, and each band of rows gets as many rows of grid points as
+come nearest the other pitch. A cell of the grid, w by h, leaves every point
+within half its diagonal of a grid point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Pitch asked (x, y)
+     - Grid
+     - Half diagonal
+   * - txa_order
+     - 200 um, 165 um
+     - 3 columns 216.8 um apart, 7 rows 163.1 um apart over the core
+     - 135.6 um
+   * - berm_txa, S band
+     - 170 um, 185 um
+     - 16 columns 170.2 um apart, 2 rows 177.7 um apart
+     - 123.0 um
+   * - berm_txa, N band
+     - 170 um, 185 um
+     - 16 columns 170.2 um apart, 1 row at the middle of its 226.8 um
+     - 141.8 um
+
+The channels and the partitions hold no rows, so the top's grid has rows of
+points only in the N band and the S band. A group goes to the emptiest
+window of free rows whose centre lies within 15 um of its grid point, or
+further out in steps of 10 um up to half the smaller pitch. Free rows leave
+out the macros, their keep-outs, placement blockages and the pass-through
+fences, and the rows up to 40 um in front of an SRAM's pin edge. A grid
+point with no free row in reach gets no group. The shifts make the measured
+distance larger than the half diagonal. The placement stage reports the
+farthest row point from a group centre in ``build/LEVEL/reports/spares.rpt``.
+
+The rows in front of the SRAM pins are the one exception to the 150 um.
+They hold the read registers at the macro pins and the repeaters of the
+data inputs, where the read path leaves less than half a nanosecond and the
+SRAMs' hold times vary most with slew. In a first build with groups there,
+a group stood 14 um from the repeater of an SRAM data input, and the
+partition missed hold into that input by 0.021 ns at sign-off. The 40 um
+take in the whole read channel of a partition's SRAM pair (37.8 um), whose
+far end then lies about 450 um from a group. An ECO in a read channel
+therefore takes its spares from the groups below the SRAM column or in the
+strip west of it. At the top the strips above the four received-sample
+SRAMs and below the curve RAM stay within about 115 um of a group.
+
+Total
+~~~~~
+
+The partition holds 15 groups, 330 cells (240 spares and 90 tie cells), and
+the top 48 groups, 1,056 cells (768 and 288). That is 1.6% and 2.2% of the
+levels' synthesized cells, or 1.2% and 1.6% without the tie cells. The
+spares add about 0.9 points of utilization in the partition and 1.1 at the
+top. The starting
+utilization of 62% judges the design's own cells without the spares, and the
+floorplan and scan check prints both figures.
+
+Placement and holding
+~~~~~~~~~~~~~~~~~~~~~
+
+The groups are made after the scan chains are stitched, because the
+stitching traces every flop's clock to a port and stops on a tied clock.
+They are legalized at once with the padding of their masters (the flops and
+sg13g2_a22oi_1 are padded) and fixed in place, because the timing repair of
+the later stages places cells again, and it pulled the spares, which no
+timing path holds, into the corners of the die. The combinational spares
+and the tie cells are held from optimization at once. The spare flops are
+held only after the clock tree is built, because a held flop stops the tree
+builder. No later repair, buffer removal or fill removes or resizes them,
+and the router routes the tie nets and leaves the outputs open.
 
 Status
 ------

@@ -39,7 +39,8 @@ Table
      - Standard-cell area, without fill and decap cells
    * - utilization_pct
      - Standard-cell area over the core area outside the macros and their
-       keep-outs, as the floorplan check measures it
+       keep-outs, as the floorplan check measures it, without the spare
+       cells once a level has them
    * - record
      - File name of the run's record, or empty
 

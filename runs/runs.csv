@@ -30,3 +30,7 @@ eco_release_1_1,b4b0f49,berm_txa_eco,signoff,0.201e,0.000e,0.085e,,0,829720,63.2
 release_1_1,7daff17,txa_order,signoff,0.187,0.000,0.103,,0,328405,61.4,release_1_1
 release_1_1,7daff17,berm_txa,signoff,0.328e,0.000e,0.085e,,0,818387,62.4,release_1_1
 release_1_1,7daff17,berm_txa_eco,signoff,0.201e,0.000e,0.085e,,0,829720,63.2,release_1_1
+spare_cells_baseline,d877f93,txa_order,final,0.130,0.000,0.073,38,0,328405,61.4,spare_cells
+spare_cells_baseline,d877f93,berm_txa,final,0.039e,0.000e,0.077e,43,0,818387,62.4,spare_cells
+spare_cells,59a682c,txa_order,final,0.286,0.000,0.067,33,0,334100,61.6,spare_cells
+spare_cells,59a682c,berm_txa,final,0.036e,0.000e,0.092e,57,0,827524,62.2,spare_cells
