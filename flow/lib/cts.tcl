@@ -35,6 +35,8 @@ if {[info exists clock_buffer_distance]} {
 flow_hook cts_setup
 clock_tree_synthesis {*}$cts_args
 flow_hook clock_tree
+# hold the spare flops now that the tree stands
+set_dont_touch [get_cells ${spare_prefix}*]
 
 # Bring the taps of a planned trunk to one register latency, the
 # partitions' included. The tree builder balances registers that share
