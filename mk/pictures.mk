@@ -1,15 +1,17 @@
-# Floorplan and routed pictures of each level
+# Floorplan and routed pictures of each level, and the top's clock tree
 
 PICTURE_LEVELS := txa_order berm_txa
 FLOORPLAN_PICTURE_WIDTH := 800
 ROUTED_PICTURE_WIDTH_txa_order := 400
 ROUTED_PICTURE_WIDTH_berm_txa := 800
+CLOCK_TREE_PICTURE_WIDTH := 1000
 
 # The commit is read once, when make starts, so that the pictures copied into
 # doc/images don't mark those drawn after them as dirty.
 PICTURE_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)$(if $(shell git status --porcelain --untracked-files=no 2>/dev/null),-dirty)
 
-.PHONY: doc-pictures $(addprefix floorplan-picture-,$(PICTURE_LEVELS)) $(addprefix routed-picture-,$(PICTURE_LEVELS))
+.PHONY: doc-pictures clock-tree-picture $(addprefix floorplan-picture-,$(PICTURE_LEVELS)) \
+  $(addprefix routed-picture-,$(PICTURE_LEVELS))
 $(foreach level,$(PICTURE_LEVELS),$(eval floorplan-picture-$(level): $(BUILD)/$(level)/floorplan_picture.png))
 $(foreach level,$(PICTURE_LEVELS),$(eval routed-picture-$(level): $(BUILD)/$(level)/routed_picture.png))
 
@@ -35,9 +37,23 @@ $(BUILD)/%/routed_picture.png: $(BUILD)/%/final.odb flow/pictures/routed.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/pictures/routed.tcl 2>&1 | tee $(@D)/logs/routed_picture.log
 	test -s $@
 
+# Clock tree of the top: the core_clk trunk as routed, drawn over the
+# floorplan with the bands of the floorplan DEF
+clock-tree-picture: $(BUILD)/berm_txa/clock_tree_picture.png
+
+$(BUILD)/berm_txa/clock_tree_picture.png: $(BUILD)/berm_txa/final.odb $(BUILD)/berm_txa/floorplan.odb \
+  flow/pictures/clock_tree.py
+	$(OPENROAD_PYTHON) flow/pictures/clock_tree.py --def $(BUILD)/berm_txa/final.def \
+	  --floorplan-def $(BUILD)/berm_txa/floorplan.def \
+	  $(addprefix --lef ,$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(MACRO_LEFS_berm_txa) $(LAYOUT_LEFS_berm_txa)) \
+	  --clock core_clk --commit "$(PICTURE_COMMIT)" --width $(CLOCK_TREE_PICTURE_WIDTH) --output $@ 2>&1 \
+	  | tee $(@D)/logs/clock_tree_picture.log
+
 # Pictures of the documents, copied into doc/images to be committed
-doc-pictures: $(foreach level,$(PICTURE_LEVELS),$(BUILD)/$(level)/floorplan_picture.png $(BUILD)/$(level)/routed_picture.png)
+doc-pictures: $(foreach level,$(PICTURE_LEVELS),$(BUILD)/$(level)/floorplan_picture.png $(BUILD)/$(level)/routed_picture.png) \
+  $(BUILD)/berm_txa/clock_tree_picture.png
 	cp $(BUILD)/txa_order/floorplan_picture.png doc/images/txa_order_floorplan.png
 	cp $(BUILD)/berm_txa/floorplan_picture.png doc/images/berm_txa_floorplan.png
 	cp $(BUILD)/txa_order/routed_picture.png doc/images/txa_order_routed.png
 	cp $(BUILD)/berm_txa/routed_picture.png doc/images/berm_txa_routed.png
+	cp $(BUILD)/berm_txa/clock_tree_picture.png doc/images/berm_txa_clock_tree.png
