@@ -638,7 +638,7 @@ def main():
     ]
     if rule_widths:
         widths = ", ".join(f"{'/'.join(layers)} {width:.2f} um" for width, layers in rule_widths.items())
-        clock_entries.append((None, f"  wide rule {crossing_rule.getName()}: {widths}"))
+        clock_entries.append((None, f"  rule {crossing_rule.getName()}: {widths} wide"))
     for kind, (_, _, _, text) in enumerate(TRUNK_KINDS):
         members = [inst for inst in cells if kinds[inst.getName()] == kind]
         if members:
@@ -661,7 +661,8 @@ def main():
 
     # place the legend below the die in two columns
     legend_top = die.bottom - (PIN_DEPTH_PX + LINE_PX + 8) * scale
-    columns = [(die.left, floorplan_entries), (die.left + 0.36 * (die.width()), clock_entries)]
+    second = die.left + (max(len(label) for _, label in floorplan_entries) * CHAR_PX + 24 + 3 * CHAR_PX) * scale
+    columns = [(die.left, floorplan_entries), (second, clock_entries)]
     for left, entries in columns:
         for row, (layer, label) in enumerate(entries):
             y = legend_top - row * LINE_PX * scale - 7 * scale
@@ -707,7 +708,7 @@ def main():
             left = die.left + index * (inset_width + INSET_GAP_PX * scale)
             view = View(window, magnification, db.DPoint(left, inset_bottom))
             head = min((inst for inst, _ in group), key=cells.index)
-            picture.text(text_dark, f"{letters[index]}: around {head.getName()}, {magnification:.0f} x", left,
+            picture.text(text_dark, f"{letters[index]}: around {head.getName()}, x{magnification:.0f}", left,
                          inset_top + 4 * scale, db.DText.HAlignLeft, db.DText.VAlignBottom)
             draw(view)
             picture.shape(inset_layer, view.frame())
