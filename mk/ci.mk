@@ -104,13 +104,15 @@ route-check-bad-input:
 	  echo "FAIL route-check-bad-input: the check passed a violation left by the ECO stage"; exit 1; \
 	else echo "PASS route-check-bad-input: the check rejected the ECO stage's violation"; fi
 
-# The flow's stop on clock trunk wiring below Metal4, which must reject a
-# Metal3 wire added to the partition's final database
+# The flow's stop on clock trunk wiring off Metal4 and Metal5, which must
+# reject a Metal3 wire and a TopMetal1 wire added to the partition's final
+# database
 .PHONY: clock-layers-bad-input
 clock-layers-bad-input: $(BUILD)/txa_order/final.odb
 	@mkdir -p $(BUILD)/checks_layout
-	$(call level_env,txa_order) FLOW_BAD_INPUT_DIR=$(BUILD)/checks_layout/bad/clock_layers \
-	  $(PNR_RUN) scripts/clock_layers_bad_input.tcl 2>&1 | tee $(BUILD)/checks_layout/clock_layers_bad_input.log
+	$(foreach layer,Metal3 TopMetal1,$(call level_env,txa_order) FLOW_BAD_INPUT_DIR=$(BUILD)/checks_layout/bad/clock_layers \
+	  FLOW_BAD_LAYER=$(layer) $(PNR_RUN) scripts/clock_layers_bad_input.tcl 2>&1 \
+	  | tee $(BUILD)/checks_layout/clock_layers_bad_input_$(layer).log &&) true
 
 # The sign-off command's own checks on each level's final database: macros,
 # supply connections, open and shorted nets and the router's rules, slack in

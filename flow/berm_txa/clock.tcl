@@ -21,6 +21,9 @@ set clock_buffer_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg1
 # late at sign-off. A buffer every 200 um keeps each run short.
 set clock_buffer_distance 200
 set clock_max_slew 0.20
+
+# Trees are built with the data paths in view, which may spend skew on them.
+set clock_balance_only 0
 set clock_max_skew 0.08
 
 # axi_clk and core_clk are timed together at the bridge. The core leaves there
@@ -29,6 +32,7 @@ set clock_max_skew 0.08
 # the core registers of the bridge.
 set clock_balance {axi_clk core_clk u_core_bridge.*}
 set clock_delay_cell sg13g2_buf_2
+set clock_delay_spacing 8.0
 set clock_delay_limit 24
 set clock_fanout_limit 8
 
@@ -41,6 +45,10 @@ set hold_margin 0.10
 # picosecond short once the changed nets were timed again.
 set eco_hold_margin 0.05
 set eco_setup_margin 0.03
+
+# A second repair round runs where the first left a miss, as after the
+# top's tap buffers, which moved whole regions' clocks.
+set eco_repair_rounds 2
 
 # Trunk wiring below Metal4 stops the flow unless it is pin access: within
 # three Metal4 pitches of a pin on its net. The clock rule's Metal4 wire
@@ -73,3 +81,6 @@ set clock_late_derate 1.05
 # A clock gate whose registers span more than this along x gets a copy for
 # each such region.
 set clock_gate_reach 400.0
+
+# Regions of the S band's tree: 3, or 1 for one tree over the band
+set clock_south_regions 3

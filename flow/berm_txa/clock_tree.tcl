@@ -69,38 +69,89 @@ set south_tap [flow_trunk_buffer core_clk_south $clock_tap_cell $channel_x [expr
   $south_sinks]
 
 # Matched distribution to the partitions, behind a tap of its own so that
-# their latency can be balanced against the bands' trees. The west pair and
-# the east pair each get a branch buffer midway between their pins, and
-# every pin then has the same chain length and the same cells behind the
-# tap.
+# their latency can be balanced against the bands' trees.
 set distribution_y [expr {$south_edge_y + $row_height}]
 set partition_tap [flow_trunk_buffer core_clk_partitions $clock_tap_cell $channel_x $distribution_y $partition_pins]
-foreach side {west east} pair [list [lrange $partition_pins 0 1] [lrange $partition_pins 2 3]] {
-  set pin_x [lmap iterm $pair {lindex [flow_pin_place $iterm] 0}]
-  set branch_x [expr {([lindex $pin_x 0] + [lindex $pin_x 1]) / 2}]
-  flow_trunk_chain core_clk_$side $clock_trunk_cell $channel_x $branch_x $distribution_y $clock_repeater_spacing $pair
-  foreach iterm $pair x $pin_x {
-    set name [[$iterm getInst] getName]
-    flow_trunk_chain core_clk_${name} $clock_trunk_cell $branch_x $x $distribution_y $clock_repeater_spacing \
-      [list $iterm]
+flow_trunk_h core_clk $clock_trunk_cell $channel_x $distribution_y $clock_repeater_spacing $partition_pins \
+  [lmap iterm $partition_pins {[$iterm getInst] getName}]
+
+# Each band is cut into regions along x, and each region gets a driver at
+# its middle on which the tree builder grows one tree. Trees across a whole
+# band ran 15 to 20 cells deep and their register latencies spread 0.40 ns
+# once routed. The N band has four regions, one over each partition, whose
+# drivers its tap reaches by a matched distribution along the middle of the
+# band. The S band has three: the error path, the power accumulators,
+# capture and the basis generator fill its middle around the middle
+# channel, and a region edge there split their registers between two trees
+# and cost 0.15 ns of setup on the accumulators. Its regions end at the
+# channels beside u_order1 and u_order7, and the tap reaches the outer two
+# drivers by chains and the middle one directly.
+set partition_x [lmap iterm $partition_pins {lindex [flow_pin_place $iterm] 0}]
+set channel_edges {}
+foreach left [lrange $partitions 0 end-1] right [lrange $partitions 1 end] {
+  lappend channel_edges [expr {([flow_um [[$left getBBox] xMax]] + [flow_um [[$right getBBox] xMin]]) / 2}]
+}
+set north_regions [list $partition_x [lmap left [lrange $partition_x 0 end-1] right [lrange $partition_x 1 end] {
+  expr {($left + $right) / 2}}]]
+if {$clock_south_regions == 3} {
+  set south_regions [list [list [lindex $partition_x 0] $channel_x [lindex $partition_x end]] \
+    [list [lindex $channel_edges 0] [lindex $channel_edges end]]]
+} else {
+  set south_regions [list [list $channel_x] {}]
+}
+set region_taps {}
+foreach band {north south} tap [list $north_tap $south_tap] sinks [list $north_sinks $south_sinks] \
+    regions [list $north_regions $south_regions] \
+    band_y [list [expr {($north_mouth_y + $root_y) / 2}] [expr {$south_edge_y / 2}]] {
+  lassign $regions region_x region_edges
+  set groups [lrepeat [llength $region_x] {}]
+  foreach iterm $sinks {
+    set x [lindex [flow_pin_place $iterm] 0]
+    set region 0
+    foreach edge $region_edges {
+      if {$x > $edge} {
+        incr region
+      }
+    }
+    lset groups $region [concat [lindex $groups $region] [list $iterm]]
+  }
+  set drivers {}
+  set number 0
+  foreach group $groups x $region_x {
+    incr number
+    set driver [flow_trunk_buffer core_clk_${band}_$number $clock_tap_cell $x $band_y $group]
+    lappend region_taps $driver
+    lappend drivers [$driver findITerm A]
+    puts [format "core_clk %s region %d: %d sinks, driver at (%.1f, %.1f)" $band $number [llength $group] $x $band_y]
+  }
+  set tap_x [lindex [lmap value [$tap getLocation] {flow_um $value}] 0]
+  if {[llength $drivers] == 4} {
+    flow_trunk_h core_clk_$band $clock_trunk_cell $tap_x $band_y $clock_repeater_spacing $drivers {to1 to2 to3 to4}
+  } else {
+    foreach driver $drivers x $region_x number {1 2 3} {
+      if {abs($x - $tap_x) > $clock_repeater_spacing} {
+        flow_trunk_chain core_clk_${band}_to$number $clock_trunk_cell $tap_x $x $band_y $clock_repeater_spacing \
+          [list $driver]
+      }
+    }
   }
 }
 
 # Keep the trunk as built: the tree builder and the repairs leave cells and
 # nets alone once they are held, the port's net included, which would else
-# get a root buffer of its own. The nets of the two taps stay free, since
-# the tree builder grows the bands' trees on them.
+# get a root buffer of its own. The nets of the region drivers stay free,
+# since the tree builder grows the bands' trees on them.
 create_ndr -name core_clk_crossing -width {Metal4 *2 Metal5 *2} -spacing {Metal4 *2 Metal5 *2}
 assign_ndr -ndr core_clk_crossing -net [$crossing_net getName]
 foreach inst $flow_trunk_insts {
   set_dont_touch [$inst getName]
 }
 set_dont_touch [get_nets [[$port getNet] getName]]
-set tap_nets [lmap tap [list $north_tap $south_tap] {[[$tap findITerm X] getNet] getName}]
+set tap_nets [lmap tap $region_taps {[[$tap findITerm X] getNet] getName}]
 foreach net $flow_trunk_nets {
   if {[$net getName] ni $tap_nets} {
     set_dont_touch [get_nets [$net getName]]
   }
 }
-set clock_taps [lmap tap [list $north_tap $south_tap $partition_tap] {$tap getName}]
+set clock_taps [lmap tap [concat $region_taps [list $partition_tap]] {$tap getName}]
 puts "core_clk trunk: [llength $flow_trunk_insts] buffers, crossing net [$crossing_net getName]"

@@ -4,7 +4,12 @@
 # wires. Routing moved the bands' mean latencies up to 0.1 ns apart from
 # where the clock stage balanced them on estimated wires.
 source flow/lib/trunk.tcl
-set clock_taps {core_clk_north core_clk_south core_clk_partitions}
+set clock_taps {}
+foreach inst [[flow_block] getInsts] {
+  if {[regexp {^core_clk_(north_[0-9]+|south_[0-9]+|partitions)$} [$inst getName]]} {
+    lappend clock_taps [$inst getName]
+  }
+}
 set added [flow_rebalance_taps $clock_taps $clock_tap_delay_cell $clock_tap_delay_step $clock_late_derate]
 puts "tap buffers added on the extracted wires: $added"
 if {$added > 0} {

@@ -25,6 +25,10 @@ set antenna_rounds 3
 set antenna_block_cells {txa_order}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# Further router calls while violations are left. One TopMetal1 short at a
+# partition's edge outlived the router's own rounds in several top builds.
+set route_retries 2
+
 # ECO: modes timed beside func
 set eco_modes {shift constraints/berm_txa.shift.sdc}
 

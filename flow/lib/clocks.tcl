@@ -25,17 +25,33 @@ proc flow_mean_latency {clock pattern} {
 # Delay a clock's whole tree until its registers meet the reference clock's
 # registers that match the pattern. Buffers go in one by one at the clock's
 # root, each timed before the next, so the chain tracks the tree's own cells
-# at every corner.
-proc flow_balance_clock {clock reference pattern buffer_master limit} {
+# at every corner. They stand in a row from the port at the given spacing:
+# packed at the port, the router found no Metal4 access to one of their pins.
+proc flow_balance_clock {clock reference pattern buffer_master limit spacing} {
   set root [get_nets -of_objects [get_ports $clock]]
+  set port [[flow_block] findBTerm $clock]
+  set port_x [flow_um [expr {([[$port getBBox] xMin] + [[$port getBBox] xMax]) / 2}]]
+  set port_y [flow_um [expr {([[$port getBBox] yMin] + [[$port getBBox] yMax]) / 2}]]
+  set die [[flow_block] getDieArea]
+  set row_y [expr {$port_y > [flow_um [$die yMax]] / 2 ? $port_y - 20.0 : $port_y + 20.0}]
   set target [flow_mean_latency $reference $pattern]
   set own [flow_mean_latency $clock *]
   puts [format "%s: mean latency %.3f ns, %s at %s: %.3f ns" $clock $own $reference $pattern $target]
   set added 0
+  set chain {}
   while {$added < $limit} {
     incr added
     set name ${clock}_delay$added
-    set buffer [insert_buffer -net $root -buffer_cell $buffer_master -buffer_name $name -net_name ${name}_in]
+    # The new buffer follows the port, so the earlier ones move one place
+    # further along the row.
+    foreach earlier $chain {
+      lassign [$earlier getLocation] x y
+      $earlier setLocation [expr {$x + [flow_dbu $spacing]}] $y
+    }
+    set location [list [format %.2f [expr {$port_x + $spacing}]] [format %.2f $row_y]]
+    set buffer [insert_buffer -net $root -buffer_cell $buffer_master -location $location -buffer_name $name \
+      -net_name ${name}_in]
+    lappend chain [[flow_block] findInst [get_full_name $buffer]]
     if {$added == 1} {
       set first $buffer
     }
@@ -144,15 +160,18 @@ proc flow_is_repeater {master} {
   return [expr {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]] && $signals == 2}]
 }
 
-# Stop the flow on clock trunk wiring below Metal4 outside pin access. Wiring
-# counts as pin access inside the outline of a cell on the net, or within the
-# given distance of one of its pins, as the rule-compliance report counts it.
-proc flow_check_clock_layers {nets lowest pin_access report} {
+# Stop the flow on clock trunk wiring outside the allowed layers, away from
+# pin access. Wiring counts as pin access inside the outline of a cell on the
+# net, or within the given distance of one of its pins, as the rule-compliance
+# report counts it. Wiring above the highest layer is never pin access.
+proc flow_check_clock_layers {nets lowest highest pin_access report} {
   set block [flow_block]
   set tech [[$block getDataBase] getTech]
   set low [[$tech findLayer $lowest] getRoutingLevel]
+  set high [[$tech findLayer $highest] getRoutingLevel]
   set margin [flow_dbu $pin_access]
   set exceptions {}
+  set ::flow_clock_layer_nets {}
   set shape_count 0
   foreach name $nets {
     set net [$block findNet $name]
@@ -192,6 +211,12 @@ proc flow_check_clock_layers {nets lowest pin_access report} {
           set level [[$item getTechLayer] getRoutingLevel]
           set layer [[$item getTechLayer] getName]
         }
+        if {$level > $high || ([$item isVia] && [[$via getTopLayer] getRoutingLevel] > $high)} {
+          lappend ::flow_clock_layer_nets $name
+          lappend exceptions [format "%s: %s at (%.3f, %.3f) to (%.3f, %.3f), above %s" $name $layer \
+            [flow_um [$item xMin]] [flow_um [$item yMin]] [flow_um [$item xMax]] [flow_um [$item yMax]] $highest]
+          continue
+        }
         if {$level >= $low} {
           continue
         }
@@ -205,6 +230,7 @@ proc flow_check_clock_layers {nets lowest pin_access report} {
           }
         }
         if {!$inside} {
+          lappend ::flow_clock_layer_nets $name
           lappend exceptions [format "%s: %s at (%.3f, %.3f) to (%.3f, %.3f)" $name $layer \
             [flow_um [lindex $box 0]] [flow_um [lindex $box 1]] [flow_um [lindex $box 2]] [flow_um [lindex $box 3]]]
         }
@@ -212,17 +238,43 @@ proc flow_check_clock_layers {nets lowest pin_access report} {
     }
   }
   set out [open $report w]
-  puts $out "clock trunk wiring below $lowest outside pin access: [llength $exceptions] in [llength $nets] nets ($shape_count shapes)"
+  puts $out "clock trunk wiring below $lowest outside pin access or above $highest: [llength $exceptions] in [llength $nets] nets ($shape_count shapes)"
   foreach line $exceptions {
     puts $out "  $line"
   }
   close $out
-  puts "clock trunk wiring below $lowest outside pin access: [llength $exceptions] in [llength $nets] nets ($shape_count shapes)"
+  puts "clock trunk wiring below $lowest outside pin access or above $highest: [llength $exceptions] in [llength $nets] nets ($shape_count shapes)"
   if {[llength $exceptions] > 0} {
     foreach line [lrange $exceptions 0 9] {
       puts "  $line"
     }
-    error "clock trunk wiring below $lowest outside pin access, see $report"
+    error "clock trunk wiring below $lowest outside pin access or above $highest, see $report"
   }
 }
 
+
+# Check the trunk layers of the routed design. Nets with wiring off the
+# layers are routed again, first, from their guides, and the check is made
+# again; what is left stops the flow, with the database written to look at.
+proc flow_check_trunk_layers {report drc_report failed_db} {
+  set nets [flow_clock_trunk_nets]
+  if {![catch {flow_check_clock_layers $nets Metal4 Metal5 $::clock_pin_access $report}]} {
+    return 0
+  }
+  set ::first_nets [lsort -unique $::flow_clock_layer_nets]
+  flow_step "routing [llength $::first_nets] trunk nets again: $::first_nets"
+  foreach name $::first_nets {
+    set wire [[[flow_block] findNet $name] getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set ::first_route_args {}
+  flow_hook first_nets
+  detailed_route {*}$::first_route_args -output_drc $drc_report -verbose 1
+  if {[catch {flow_check_clock_layers $nets Metal4 Metal5 $::clock_pin_access $report} message]} {
+    write_db $failed_db
+    error $message
+  }
+  return [llength $::first_nets]
+}

@@ -143,3 +143,24 @@ proc flow_names {objects} {
   }
   return $names
 }
+
+# Return the number of violations in a detailed router's report.
+proc flow_route_violations {report} {
+  set channel [open $report]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+# Route again while the router's report still holds violations, up to the
+# given number of calls. Each call goes on from the wires of the last one
+# and can open knots that it left.
+proc flow_route_again {report tries} {
+  set count [flow_route_violations $report]
+  for {set try 1} {$count > 0 && $try <= $tries} {incr try} {
+    flow_step "$count router violations left, routing again ($try of $tries)"
+    detailed_route -output_drc $report -verbose 1
+    set count [flow_route_violations $report]
+  }
+  return $count
+}

@@ -19,10 +19,16 @@ flow_set_padding
 
 # Build a level's planned trunk first, where it has one, and legalize its
 # buffers before the tree builder places its own.
+# The copied clock gates are then fixed too: timing repair moves cells
+# freely, and moved 400 um from its registers a gate's tree crossed the
+# regions of the trunk.
 if {[file exists flow/$flow_level/clock_tree.tcl]} {
   flow_step "clock trunk"
   source flow/$flow_level/clock_tree.tcl
   detailed_placement
+  foreach inst [concat $flow_trunk_insts $flow_gate_copies] {
+    $inst setPlacementStatus FIRM
+  }
 }
 
 # build the trees
@@ -50,7 +56,7 @@ if {[info exists clock_taps]} {
 # of that clock's registers at the crossing.
 estimate_parasitics -placement
 foreach {clock reference pattern} $clock_balance {
-  flow_balance_clock $clock $reference $pattern $clock_delay_cell $clock_delay_limit
+  flow_balance_clock $clock $reference $pattern $clock_delay_cell $clock_delay_limit $clock_delay_spacing
 }
 
 # Read the constraints again behind the tree, so that the clocks are

@@ -36,10 +36,14 @@ set hold_slack [sta::worst_slack -min]
 set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
   [sta::max_fanout_violation_count]}]
 set rerouted 0
-if {$eco_edits || $setup_slack < 0 || $hold_slack < 0 || $limit_violations > 0} {
-  flow_step "repair round: setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns,\
+set round 0
+while {$round < $eco_repair_rounds && ($eco_edits || $setup_slack < 0 || $hold_slack < 0 || $limit_violations > 0)} {
+  incr round
+  flow_step "repair round $round: setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns,\
     $limit_violations slew, load and fanout violations"
-  remove_fillers
+  if {!$rerouted} {
+    remove_fillers
+  }
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
@@ -48,7 +52,13 @@ if {$eco_edits || $setup_slack < 0 || $hold_slack < 0 || $limit_violations > 0} 
   global_route -end_incremental
   detailed_route -output_drc $flow_reports/eco.drc.rpt -verbose 1
   set rerouted 1
-} else {
+  set eco_edits 0
+  set setup_slack [sta::worst_slack -max]
+  set hold_slack [sta::worst_slack -min]
+  set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
+    [sta::max_fanout_violation_count]}]
+}
+if {$round == 0} {
   flow_step "nothing to repair: setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns"
 }
 
@@ -62,17 +72,16 @@ if {[check_antennas] > 0} {
   set rerouted 1
 }
 if {$rerouted} {
+  flow_route_again $flow_reports/eco.drc.rpt $route_retries
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
 }
 
-# Stop on clock trunk wiring below Metal4, as after routing.
-if {[catch {flow_check_clock_layers [flow_clock_trunk_nets] Metal4 $clock_pin_access \
-  $flow_reports/final.clock_layers.rpt} message]} {
-  write_db $flow_build/final_clock_layers_failed.odb
-  error $message
-}
+# Route trunk nets with wiring off Metal4 and Metal5 once more, as after
+# routing, and stop if any is left.
+flow_check_trunk_layers $flow_reports/final.clock_layers.rpt $flow_reports/eco.drc.rpt \
+  $flow_build/final_clock_layers_failed.odb
 
 flow_step "final reports"
 flow_report_placement final

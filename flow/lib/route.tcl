@@ -53,27 +53,28 @@ check_antennas -report_file $flow_reports/route.antennas.rpt
 # the double-width crossing round a crowded channel (2.8 mm in place of 1.2
 # mm), so the crossing gets a straight guide and is routed first, and the
 # nets around it make way.
-set crossing_route_args {}
+set first_route_args {}
 if {[llength $clock_crossing_nets] > 0} {
   flow_step "straight guides of the planned clock crossings"
   foreach name $clock_crossing_nets {
     puts "$name: [flow_straight_guides $name $clock_crossing_layer] guides"
   }
-  flow_hook crossing_route
+  set first_nets $clock_crossing_nets
+  flow_hook first_nets
 }
 
 flow_step "detailed route"
-detailed_route {*}$crossing_route_args -output_drc $flow_reports/route.drc.rpt -verbose 1
+detailed_route {*}$first_route_args -output_drc $flow_reports/route.drc.rpt -verbose 1
 flow_antenna_rounds $antenna_cell $antenna_buffer $antenna_margin $antenna_rounds $flow_reports/route.drc.rpt \
   $flow_reports/route.antennas_routed.rpt
+flow_route_again $flow_reports/route.drc.rpt $route_retries
 flow_hook detailed_route
 
-# Stop on clock trunk wiring below Metal4, keeping the database to look at.
-if {[catch {flow_check_clock_layers [flow_clock_trunk_nets] Metal4 $clock_pin_access \
-  $flow_reports/route.clock_layers.rpt} message]} {
-  write_db $flow_build/route_clock_layers_failed.odb
-  error $message
-}
+# Route the trunk nets with wiring off Metal4 and Metal5 once more, first,
+# and stop if any is left, keeping the database to look at. A jog of 2 um
+# on Metal3 at a pin stood in one build where the last route had left it.
+flow_check_trunk_layers $flow_reports/route.clock_layers.rpt $flow_reports/route.drc.rpt \
+  $flow_build/route_clock_layers_failed.odb
 
 # Plain fill only: the kit's decap cells break Metal1 spacing.
 flow_step "fill"

@@ -101,6 +101,7 @@ proc flow_split_clock_gate {inst reach} {
     set copy [[flow_block] findInst $name]
     $copy setLocation [flow_dbu [expr {$sum_x / [llength $group]}]] [flow_dbu [expr {$sum_y / [llength $group]}]]
     $copy setPlacementStatus PLACED
+    lappend ::flow_gate_copies $copy
   }
   # Move the gate itself to the middle of the registers that it keeps.
   set group [lrange $loads 0 [expr {$size - 1}]]
@@ -111,12 +112,15 @@ proc flow_split_clock_gate {inst reach} {
     set sum_y [expr {$sum_y + [lindex $load 1]}]
   }
   $inst setLocation [flow_dbu [expr {$sum_x / [llength $group]}]] [flow_dbu [expr {$sum_y / [llength $group]}]]
+  lappend ::flow_gate_copies $inst
   return [expr {$regions - 1}]
 }
 
 # Copy every clock gate of the given master whose registers span more than
-# the reach along x.
+# the reach along x. The gates that were copied or moved are listed in
+# flow_gate_copies, so that the caller can fix them in place once legal.
 proc flow_split_clock_gates {master reach} {
+  set ::flow_gate_copies {}
   set copies 0
   foreach inst [[flow_block] getInsts] {
     if {[[$inst getMaster] getName] eq $master} {
@@ -413,4 +417,21 @@ proc flow_rebalance_taps {taps buffer_master step derate} {
     }
   }
   return $added
+}
+
+# Put a matched distribution from (x, y) to four pins sorted from west to
+# east: a chain to a branch point midway between each pair, then a chain
+# from there to each pin, with the last buffer beside the pin. Every pin
+# gets the same length of wire and the same cells behind the start. The
+# chain to each pin is named after its label.
+proc flow_trunk_h {prefix master x y spacing iterms labels} {
+  foreach side {west east} pair [list [lrange $iterms 0 1] [lrange $iterms 2 3]] \
+      names [list [lrange $labels 0 1] [lrange $labels 2 3]] {
+    set pin_x [lmap iterm $pair {lindex [flow_pin_place $iterm] 0}]
+    set branch_x [expr {([lindex $pin_x 0] + [lindex $pin_x 1]) / 2}]
+    flow_trunk_chain ${prefix}_$side $master $x $branch_x $y $spacing $pair
+    foreach iterm $pair pin $pin_x name $names {
+      flow_trunk_chain ${prefix}_$name $master $branch_x $pin $y $spacing [list $iterm]
+    }
+  }
 }

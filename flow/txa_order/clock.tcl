@@ -16,11 +16,15 @@ set clock_cluster_diameter 60
 # at the register pins only.
 set clock_buffer_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set clock_max_slew 0.20
-set clock_max_skew 0.15
+
+# Trees are built with the data paths in view, which may spend skew on them.
+set clock_balance_only 0
+set clock_max_skew 0.08
 
 # The partition has one clock, so no tree is delayed to meet another.
 set clock_balance {}
 set clock_delay_cell sg13g2_buf_2
+set clock_delay_spacing 8.0
 set clock_delay_limit 0
 
 # Hold repair keeps 0.1 ns in hand. The SRAMs' address and data inputs need
@@ -32,6 +36,10 @@ set hold_margin 0.10
 # picosecond short once the changed nets were timed again.
 set eco_hold_margin 0.05
 set eco_setup_margin 0.03
+
+# A second repair round runs where the first left a miss, as after the
+# top's tap buffers, which moved whole regions' clocks.
+set eco_repair_rounds 2
 
 # Trunk wiring below Metal4 stops the flow unless it is pin access: within
 # three Metal4 pitches of a pin on its net. The clock rule's Metal4 wire
