@@ -128,7 +128,9 @@ foreach band {north south} tap [list $north_tap $south_tap] sinks [list $north_s
   if {[llength $drivers] == 4} {
     flow_trunk_h core_clk_$band $clock_trunk_cell $tap_x $band_y $clock_repeater_spacing $drivers {to1 to2 to3 to4}
   } else {
-    foreach driver $drivers x $region_x number {1 2 3} {
+    set number 0
+    foreach driver $drivers x $region_x {
+      incr number
       if {abs($x - $tap_x) > $clock_repeater_spacing} {
         flow_trunk_chain core_clk_${band}_to$number $clock_trunk_cell $tap_x $x $band_y $clock_repeater_spacing \
           [list $driver]

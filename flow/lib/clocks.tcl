@@ -172,6 +172,7 @@ proc flow_check_clock_layers {nets lowest highest pin_access report} {
   set margin [flow_dbu $pin_access]
   set exceptions {}
   set ::flow_clock_layer_nets {}
+  set ::flow_clock_layer_boxes {}
   set shape_count 0
   foreach name $nets {
     set net [$block findNet $name]
@@ -213,6 +214,7 @@ proc flow_check_clock_layers {nets lowest highest pin_access report} {
         }
         if {$level > $high || ([$item isVia] && [[$via getTopLayer] getRoutingLevel] > $high)} {
           lappend ::flow_clock_layer_nets $name
+          lappend ::flow_clock_layer_boxes [list [$item xMin] [$item yMin] [$item xMax] [$item yMax]]
           lappend exceptions [format "%s: %s at (%.3f, %.3f) to (%.3f, %.3f), above %s" $name $layer \
             [flow_um [$item xMin]] [flow_um [$item yMin]] [flow_um [$item xMax]] [flow_um [$item yMax]] $highest]
           continue
@@ -231,6 +233,7 @@ proc flow_check_clock_layers {nets lowest highest pin_access report} {
         }
         if {!$inside} {
           lappend ::flow_clock_layer_nets $name
+          lappend ::flow_clock_layer_boxes $box
           lappend exceptions [format "%s: %s at (%.3f, %.3f) to (%.3f, %.3f)" $name $layer \
             [flow_um [lindex $box 0]] [flow_um [lindex $box 1]] [flow_um [lindex $box 2]] [flow_um [lindex $box 3]]]
         }
@@ -253,17 +256,92 @@ proc flow_check_clock_layers {nets lowest highest pin_access report} {
 }
 
 
-# Check the trunk layers of the routed design. Nets with wiring off the
-# layers are routed again, first, from their guides, and the check is made
-# again; what is left stops the flow, with the database written to look at.
+# Return the signal nets with wiring that comes within the given distance of
+# any of the boxes, in database units.
+proc flow_nets_near {boxes distance} {
+  set found {}
+  foreach net [[flow_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL" || $wire eq ""} {
+      continue
+    }
+    set reach [$wire getBBox]
+    if {$reach eq "NULL" || $reach eq ""} {
+      continue
+    }
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$reach xMin] <= $x1 + $distance && [$reach xMax] >= $x0 - $distance &&
+          [$reach yMin] <= $y1 + $distance && [$reach yMax] >= $y0 - $distance} {
+        lappend found [$net getName]
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# Check the trunk layers of the routed design. The nets with wiring off the
+# layers are routed again first, with the short nets around the offending
+# shapes taken up too, so that the router can give the clock net the Metal4
+# track over its pin; a plain second route laid the same jog again. The
+# check is then made again, and what is left stops the flow, with the
+# database written to look at.
 proc flow_check_trunk_layers {report drc_report failed_db} {
   set nets [flow_clock_trunk_nets]
   if {![catch {flow_check_clock_layers $nets Metal4 Metal5 $::clock_pin_access $report}]} {
     return 0
   }
   set ::first_nets [lsort -unique $::flow_clock_layer_nets]
-  flow_step "routing [llength $::first_nets] trunk nets again: $::first_nets"
-  foreach name $::first_nets {
+
+  # Move the cell whose pin the offending shape serves under the shape, so
+  # that the Metal4 track that the router reached lies over the pin, and
+  # take up the wires of all its nets.
+  set moved {}
+  foreach name $::flow_clock_layer_nets box $::flow_clock_layer_boxes {
+    lassign $box x0 y0 x1 y1
+    set nearest ""
+    set best inf
+    foreach iterm [[[flow_block] findNet $name] getITerms] {
+      set pin [$iterm getBBox]
+      set reach [expr {max(0, [$pin xMin] - $x1, $x0 - [$pin xMax]) + max(0, [$pin yMin] - $y1, $y0 - [$pin yMax])}]
+      if {$reach < $best} {
+        set best $reach
+        set nearest $iterm
+      }
+    }
+    set inst [$nearest getInst]
+    if {[$inst getPlacementStatus] ni {PLACED} || [$inst getName] in $moved} {
+      continue
+    }
+    set pin [$nearest getBBox]
+    set dx [expr {($x0 + $x1) / 2 - ([$pin xMin] + [$pin xMax]) / 2}]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $dx}] $y
+    lappend moved [$inst getName]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend ::first_nets [[$iterm getNet] getName]
+      }
+    }
+  }
+  if {[llength $moved] > 0} {
+    detailed_placement
+  }
+  set ::first_nets [lsort -unique $::first_nets]
+  set around {}
+  foreach name [flow_nets_near $::flow_clock_layer_boxes [flow_dbu 3.0]] {
+    set wire [[[flow_block] findNet $name] getWire]
+    if {$name ni $::first_nets && [flow_um [expr {[[$wire getBBox] dx] + [[$wire getBBox] dy]}]] < 100.0} {
+      lappend around $name
+    }
+  }
+  flow_step "routing [llength $::first_nets] nets again ($::first_nets), [llength $moved] cells moved ($moved),\
+    with [llength $around] nets around them"
+  foreach name [concat $::first_nets $around] {
     set wire [[[flow_block] findNet $name] getWire]
     if {$wire ne "NULL" && $wire ne ""} {
       odb::dbWire_destroy $wire
@@ -272,6 +350,7 @@ proc flow_check_trunk_layers {report drc_report failed_db} {
   set ::first_route_args {}
   flow_hook first_nets
   detailed_route {*}$::first_route_args -output_drc $drc_report -verbose 1
+  flow_route_again $drc_report $::route_retries
   if {[catch {flow_check_clock_layers $nets Metal4 Metal5 $::clock_pin_access $report} message]} {
     write_db $failed_db
     error $message
