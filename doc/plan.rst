@@ -411,29 +411,38 @@ that the tree builder grows on the trunk's taps.
        Drives the north tap and the crossing driver.
    * - core_clk_north
      - sg13g2_buf_8
-     - Beside the root. Tap of the N band's tree.
+     - Beside the root. Drives the distribution to the N band's four
+       region drivers.
    * - core_clk_crossing_driver
      - sg13g2_buf_16
      - N band, at the mouth of the middle channel. Drives the crossing.
    * - core_clk_crossing_receiver
      - sg13g2_buf_16
      - Top edge of the S band, below the middle channel. Drives the south
-       tap and the two branches of the distribution.
+       tap and the partitions' tap.
    * - core_clk_south
      - sg13g2_buf_8
-     - Beside the receiver. Tap of the S band's tree.
+     - Beside the receiver. Drives the distribution to the S band's four
+       region drivers.
    * - core_clk_partitions
      - sg13g2_buf_8
-     - Beside the receiver. Tap of the distribution to the partitions.
-   * - core_clk_west_1 to _4, core_clk_east_1 to _4
+     - Beside the receiver. Drives the distribution to the four partition
+       clock pins.
+   * - core_clk_north_1 to _4, core_clk_south_1 to _4
      - sg13g2_buf_8
-     - Top row of the S band, evenly spaced at most 200 um apart, from the
-       receiver to the point midway between the pins of u_order1 and
-       u_order3 (west) or u_order5 and u_order7 (east).
-   * - core_clk_u_orderN_1, _2
+     - Region drivers, at the middle of each band in y and under or over
+       each partition's clock pin in x. The tree builder grows one tree on
+       each.
+   * - Distribution repeaters (core_clk_west_*, core_clk_east_*,
+       core_clk_u_orderN_*, core_clk_north_west_*, core_clk_south_to2_* and
+       so on)
      - sg13g2_buf_8
-     - From the branch point to the partition's clock pin, the last one
-       beside the pin, which it drives alone.
+     - Evenly spaced, at most 200 um apart, from a tap to the branch point
+       midway between a pair of targets and from there to each target.
+   * - Tap delay buffers (core_clk_*_delay*)
+     - sg13g2_buf_4
+     - In front of a region driver or the partitions' tap, added by the
+       balancing below.
 
 The channels hold no rows (section Die and partitions), so the run from the
 N band to the S band cannot be repeated. It is one net, core_clk_crossing, of
@@ -447,33 +456,53 @@ clock-figures check reports it at core_clk_crossing_receiver/A.
 Each partition clock pin is reached from its tap through four
 repeaters to its branch point and two more to the pin, all sg13g2_buf_8, on
 1,023 um of wire. The four paths are the same cells on the same lengths, so
-the pins get the clock within what legal placement and routing add. They
+the pins get the clock within what legal placement and routing add.
+
+Each band is cut into regions along x, each with a driver of its own on
+which the tree builder grows one tree. A tree grown across a whole band ran
+15 to 20 cells deep from the tap, and its register latencies spread 0.40 ns
+once routed. The N band has four regions, one over each partition, and its
+tap reaches their drivers by the same kind of matched distribution along
+the middle of the band. The S band has three. The error path, the power
+accumulators, capture and the basis generator fill its middle around the
+middle channel, and a region edge there split their registers between two
+trees and cost up to 0.15 ns of setup on the accumulators. Its middle
+region therefore reaches from the channel beside u_order1 to the one beside
+u_order7, its driver stands beside the tap, and chains reach the drivers of
+the two outer regions. They
 get it early by design, because the partition's own tree adds about 1 ns
 (the min_clock_tree_path and max_clock_tree_path of its timing view).
 
-A clock gate whose registers spread over more than 400 um along x gets one
-copy for each 400 um of that span, with the same clock, enable and test
-enable, placed at the middle of its share of the registers. The basis
-generator's output gate (u_gate_output) feeds registers along the S band
-toward all four partitions and gets three copies. No gated tree then runs
-the length of a band, as the chain of six sg13g2_buf_8 behind that gate did
-in release 1.1.
+A clock gate whose registers spread over more than 400 um along x is moved
+to the middle of its registers and fixed there, so that its tree reaches
+both ways from the gate. The basis generator's output gate (u_gate_output)
+feeds registers along the S band toward all four partitions, and its tree
+no longer runs from one end, as the chain of six sg13g2_buf_8 behind it did
+in release 1.1. Copies of such gates, one for each 400 um of their span,
+were tried first: with 16 copies the equivalence check of the top found no
+answer in 20 minutes, where it proves the layout with the gates moved in 18
+s.
 
 The band trees use buffers and inverters of drive 4 and up, in clusters of
-at most eight sinks (the Liberty fanout limit), with a slew aim of 0.20 ns
-at the register pins and a skew limit of 0.15 ns. Drive 1 and 2 cells drove
+at most eight sinks (the Liberty fanout limit) and 60 um, with a slew aim
+of 0.20 ns at the register pins and a skew limit of 0.08 ns, and are built
+with the data paths in view. Trees balanced without them spread about as
+wide once routed and left the accumulators 0.24 ns short of setup. Drive 1 and 2 cells drove
 several buffers with edges of 0.29 to 0.32 ns in the first build, because
 the tree builder aims its slew at register pins only. The trunk, the port's
 net and the crossing are held, so the tree builder neither adds a root
 buffer nor rebuilds them.
 
 The tree builder balances registers that share paths, and few paths join
-the two bands, so it left their mean latencies up to 0.17 ns apart. The clock
-stage therefore balances the three taps itself. For each tap it takes the
-mean latency of the registers behind it without derate, counting at a
-partition pin the arrival plus the middle of the partition's clock tree
-path range at that pin's slew, and puts sg13g2_buf_4 cells in front of the
-earlier taps, one at a time and each timed, until they meet the latest.
+the regions, so it left their mean latencies up to 0.7 ns apart. The clock
+stage therefore balances the eight region drivers and the partitions' tap
+itself. For each it takes the mean latency of the registers behind it
+without derate, counting at a partition pin the arrival plus the middle of
+the partition's clock tree path range at that pin's slew, and puts
+sg13g2_buf_4 cells in front of the earlier ones, one at a time and each
+timed, until they meet the latest. Routing moves these means by up to 0.14
+ns, so the ECO stage of the top times them again on the extracted wires and
+adds the whole steps of 0.125 ns that each lag holds.
 
 axi_clk has a local tree in the N band, whose own insertion delay would be
 about 0.6 ns. The transfers between axi_clk and core_clk are synchronous and
@@ -631,9 +660,12 @@ in the shift mode without judging them.
      - 0.20 ns between capture and launch
      - flat timing
 
-The partition's figure is provisional. It equals the skew budget of the
-crossings below, and it is replaced by a figure derived from the partition's
-tree of release 1.2 once that tree is built. Clock gates take their enables
+The partition's figure is the skew budget of the crossings below. Its
+registers are timed against each other with their real arrivals, so the
+figure bounds no path of its own. It keeps any two of them no further apart
+than the two ends of a crossing may be, which holds the partition's share
+of every crossing pair to that budget as well. The partition's tree is
+built with a skew limit of 0.08 ns to meet it. Clock gates take their enables
 upstream of their registers, so pairs captured by a clock gate are listed by
 the flat timing check without being judged, and their setup and hold are
 timed there as for any path.

@@ -78,9 +78,12 @@ set clock_tap_delay_limit 30
 set clock_tap_delay_step 0.125
 set clock_late_derate 1.05
 
-# A clock gate whose registers span more than this along x gets a copy for
-# each such region.
+# A clock gate whose registers span more than this along x moves to the
+# middle of them, so that its tree reaches both ways. Copies by region are
+# not made: with 16 of them the equivalence check found no answer in 20
+# minutes, where it proves the layout with the gates moved in 18 s.
 set clock_gate_reach 400.0
+set clock_gate_copies 0
 
 # Regions of the S band's tree: 3, or 1 for one tree over the band
 set clock_south_regions 3

@@ -20,10 +20,11 @@ set south_edge_y [expr {$partition_bottom - $macro_halo_y - 2 * $row_height}]
 puts [format "middle channel %.2f to %.2f um, crossing from y %.2f to %.2f um" \
   $channel_west $channel_east $north_mouth_y $south_edge_y]
 
-# Copy the clock gates whose registers spread along a band, such as the
-# basis generator's output gate, whose registers feed all four partitions.
+# Move the clock gates whose registers spread along a band, such as the
+# basis generator's output gate, whose registers feed all four partitions,
+# to the middle of their registers.
 set copies [flow_split_clock_gates sg13g2_slgcp_1 $clock_gate_reach]
-puts "clock gate copies: $copies"
+puts "clock gates moved to their registers: [llength $flow_gate_copies], copies: $copies"
 
 # Sort the loads of the clock port: partition clock pins, and the top's own
 # sinks north and south of the partition row.

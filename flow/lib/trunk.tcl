@@ -12,13 +12,15 @@ proc flow_sta_pin {iterm} {
 }
 
 # Put one trunk buffer in front of the given load pins at a place in
-# microns. The buffer and the net that it drives take exactly the given
-# names, so that reports and checks can find them.
+# microns. The buffer takes exactly the given name, so that reports and
+# checks can find it, and the net that it drives the name with _out after
+# it. A net of the same name as a cell stops a Verilog reader of the
+# netlist.
 proc flow_trunk_buffer {name master x y iterms} {
   set pins [lmap iterm $iterms {flow_sta_pin $iterm}]
   set location [list [format %.2f $x] [format %.2f $y]]
-  insert_buffer -buffer_cell $master -load_pins $pins -location $location -buffer_name $name -net_name $name \
-    -load_pins_on_diff_nets
+  insert_buffer -buffer_cell $master -load_pins $pins -location $location -buffer_name $name \
+    -net_name ${name}_out -load_pins_on_diff_nets
   set block [flow_block]
   set net [[lindex $iterms 0] getNet]
   set inst [$net getFirstDriverInst]
@@ -28,8 +30,8 @@ proc flow_trunk_buffer {name master x y iterms} {
   if {[$inst getName] ne $name} {
     $inst rename $name
   }
-  if {[$net getName] ne $name} {
-    $net rename $name
+  if {[$net getName] ne "${name}_out"} {
+    $net rename ${name}_out
   }
   lappend ::flow_trunk_insts $inst
   lappend ::flow_trunk_nets $net
@@ -51,7 +53,9 @@ proc flow_trunk_chain {prefix master x0 x1 y spacing iterms} {
 # Copy a clock gate whose registers lie far apart, one copy for each region
 # of them along x, so that no gated tree runs the length of a band. Each copy
 # takes the gate's clock, enable and test enable, stands at the middle of
-# its registers and drives them alone. Returns the number of copies made.
+# its registers and drives them alone. Without copies (clock_gate_copies 0)
+# the gate alone moves to the middle of all its registers. Returns the
+# number of copies made.
 proc flow_split_clock_gate {inst reach} {
   set block [flow_block]
   set output [$inst findITerm GCLK]
@@ -66,6 +70,9 @@ proc flow_split_clock_gate {inst reach} {
   set regions [expr {int(ceil($span / $reach))}]
   if {$regions < 2} {
     return 0
+  }
+  if {!$::clock_gate_copies} {
+    set regions 1
   }
   set size [expr {int(ceil(double([llength $loads]) / $regions))}]
   set master [$inst getMaster]
@@ -127,6 +134,8 @@ proc flow_split_clock_gates {master reach} {
       set made [flow_split_clock_gate $inst $reach]
       if {$made > 0} {
         puts [format "%s: %d copies, one for each region of %.0f um" [$inst getName] $made $reach]
+      } elseif {$inst in $::flow_gate_copies} {
+        puts [format "%s: moved to the middle of its registers" [$inst getName]]
       }
       incr copies $made
     }
