@@ -67,6 +67,12 @@ set clock_root_drop 180.0
 set clock_crossing_nets {core_clk_crossing}
 set clock_crossing_layer Metal4
 
+# Global routing keeps a column of 12 um (about 25 Metal4 tracks) over the
+# crossing's pins and takes 4 tracks of it from the signal nets: the
+# double-width wire and its double spacing take 3.
+set clock_crossing_halfwidth 6.0
+set clock_crossing_share 0.16
+
 # The taps of the two bands are delayed to the partitions' register latency
 # by buffers in front of them.
 set clock_tap_delay_cell sg13g2_buf_4

@@ -29,6 +29,20 @@ flow_step "global route"
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Keep the tracks that each planned clock crossing will take out of global
+# routing, in a column over its two pins. The crossing is laid on a
+# straight guide after global routing (below), and where global routing
+# had filled those tracks, the nets that the crossing pushed out ended in
+# TopMetal1 shorts over the partitions that the router could not open.
+foreach name $clock_crossing_nets {
+  set box [[[flow_block] findNet $name] getTermBBox]
+  set column [list [expr {[flow_um [$box xMin]] - $clock_crossing_halfwidth}] [flow_um [$box yMin]] \
+    [expr {[flow_um [$box xMax]] + $clock_crossing_halfwidth}] [flow_um [$box yMax]]]
+  set adjustment [expr {[dict get $route_layer_adjustments $clock_crossing_layer] + $clock_crossing_share}]
+  set_global_routing_region_adjustment $column -layer $clock_crossing_layer -adjustment $adjustment
+  puts [format "%s: %s capacity cut by %.2f in {%s}" $name $clock_crossing_layer $adjustment $column]
+}
 global_route -congestion_report_file $flow_reports/route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 flow_report_timing route.global

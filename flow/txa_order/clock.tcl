@@ -50,3 +50,5 @@ set clock_pin_access 1.44
 # The partition's tree has no planned crossing.
 set clock_crossing_nets {}
 set clock_crossing_layer Metal4
+set clock_crossing_halfwidth 6.0
+set clock_crossing_share 0.16
