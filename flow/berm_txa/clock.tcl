@@ -67,11 +67,15 @@ set clock_root_drop 180.0
 set clock_crossing_nets {core_clk_crossing}
 set clock_crossing_layer Metal4
 
-# Global routing keeps a column of 12 um (about 25 Metal4 tracks) over the
-# crossing's pins and takes 4 tracks of it from the signal nets: the
-# double-width wire and its double spacing take 3.
+# Global routing can keep Metal4 tracks for the crossing in a column over
+# its pins. Taking 4 tracks of 25 there left 12 router violations at the
+# partitions' south edges in place of 4, so none are kept.
 set clock_crossing_halfwidth 6.0
-set clock_crossing_share 0.16
+set clock_crossing_share 0.0
+
+# The distribution to the partitions runs this far below the S band's top
+# edge.
+set clock_distribution_drop 30.0
 
 # The taps of the two bands are delayed to the partitions' register latency
 # by buffers in front of them.

@@ -70,8 +70,11 @@ set south_tap [flow_trunk_buffer core_clk_south $clock_tap_cell $channel_x [expr
   $south_sinks]
 
 # Matched distribution to the partitions, behind a tap of its own so that
-# their latency can be balanced against the bands' trees.
-set distribution_y [expr {$south_edge_y + $row_height}]
+# their latency can be balanced against the bands' trees. It runs some rows
+# below the S band's top edge: along the edge its wide Metal5 wires took the
+# places where signals over the partitions drop from TopMetal1, and the
+# router left shorts there.
+set distribution_y [expr {$south_edge_y - $clock_distribution_drop}]
 set partition_tap [flow_trunk_buffer core_clk_partitions $clock_tap_cell $channel_x $distribution_y $partition_pins]
 flow_trunk_h core_clk $clock_trunk_cell $channel_x $distribution_y $clock_repeater_spacing $partition_pins \
   [lmap iterm $partition_pins {[$iterm getInst] getName}]
