@@ -18,7 +18,6 @@ set side_pin_layer Metal3
 # routing
 set top_signal_layer TopMetal1
 set route_layer_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
-set channel_layer_adjustments {Metal2 0.05 Metal4 0.05}
 set antenna_cell sg13g2_antennanp
 set antenna_buffer sg13g2_buf_2
 set antenna_margin 10

@@ -6,7 +6,6 @@ source flow/lib/reports.tcl
 source flow/lib/antennas.tcl
 source flow/lib/clocks.tcl
 source flow/lib/trunk.tcl
-source flow/lib/macros.tcl
 source flow/$flow_level/setup.tcl
 
 flow_step "reading the clock tree database"
@@ -29,24 +28,6 @@ if {[llength $antenna_block_cells] > 0} {
 flow_step "global route"
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# The channels between hardened blocks hold no cells and no pin access, so
-# their lower vertical layers get back the capacity that the layer
-# adjustments keep for pin access. Without it the crossings between the
-# bands filled the TopMetal1 tracks over the partitions, and the router
-# left two nets on one track.
-if {[info exists channel_layer_adjustments]} {
-  set blocks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
-    [flow_macros_of $partition_cell]]
-  foreach left [lrange $blocks 0 end-1] right [lrange $blocks 1 end] {
-    set channel [list [flow_um [[$left getBBox] xMax]] [flow_um [[$left getBBox] yMin]] \
-      [flow_um [[$right getBBox] xMin]] [flow_um [[$right getBBox] yMax]]]
-    foreach {layer adjustment} $channel_layer_adjustments {
-      set_global_routing_region_adjustment $channel -layer $layer -adjustment $adjustment
-    }
-    puts "channel {$channel}: adjustments $channel_layer_adjustments"
-  }
 }
 
 # Keep the tracks that each planned clock crossing will take out of global
