@@ -9,16 +9,74 @@ has its signal pins on the outline. Your routing can cross it only on
 the TopMetal1 tracks that it leaves free. The Berm-TXA interface stays the
 reference for the ports and registers.
 
-These notes describe release 1.1, the signed-off release at commit 7daff17.
-It is release 1.0 with one functional ECO on the top level, and the section
-Changes in release 1.1 lists what differs for you. The main branch now
-builds release 1.2, a re-spin that is not yet signed off.
+These notes describe release 1.1, the signed-off release at commit 7daff17,
+and release 1.2, the re-spin that the main branch builds, which is not
+signed off (section Changes in release 1.2). Release 1.1 is release 1.0
+with one functional ECO on the top level, and the section Changes in
+release 1.1 lists what differs for you.
 
 A figure below names the run that made it. "make signoff at 66a6b71" is the
 whole sign-off of both levels from a clean clone of that commit (run record
 "Whole sign-off after the clock-wiring closure"). "The build of 66a6b71" is
 the flow's build of the same commit. Figures that rest
 on the abstract or timing views of the partition are marked as estimates.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 re-implements both levels from the RTL. Its function is that of
+release 1.1: the RTL carries the skid buffers of 5 beats that 1.1 added by
+ECO, and the testbench runs that show them. For the chip:
+
+- The outline, the pins and their order, the supply pins and the free
+  TopMetal1 tracks are those of 1.1. Every view of both levels is new,
+  because both levels were placed and routed again. Reload all of them.
+- The clock trees are new (Berm-TXA physical plan, section Clocks), so the
+  clock latencies that the timing views give at the clock pins change.
+  The table below gives them at the slow corner in the functional mode.
+- Both levels hold spare cells for metal-only ECOs (section Spare cells).
+  They are outside the scan chains and change no function.
+- The scan chains are stitched anew. Their count is unchanged (39 at the
+  top, 6 in the partition), and their lengths are those of the new build.
+- The constraints of both modes set a clock-path transition limit of
+  0.25 ns.
+
+The clock tree path of each clock port, as the top's timing views give it
+(min_clock_tree_path to max_clock_tree_path at the smallest input slew, in
+ns; 1.1 from its hand-off views, 1.2 from ``make handoff`` on the build of
+dc9ce45):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Port
+     - 1.1 slow
+     - 1.2 slow
+     - 1.1 fast
+     - 1.2 fast
+   * - core_clk
+     - 1.597 to 2.362
+     - 2.629 to 3.000
+     - 0.672 to 1.031
+     - 1.086 to 1.259
+   * - axi_clk
+     - 1.884 to 1.926
+     - 2.935 to 2.988
+     - 0.785 to 0.806
+     - 1.182 to 1.209
+   * - fe_clk
+     - 0.904 to 0.933
+     - 2.066 to 2.157
+     - 0.416 to 0.433
+     - 0.849 to 0.894
+
+The trees are later and narrower than in 1.1: the partitions' clock pins
+now get the clock from a matched distribution behind the crossing of the
+middle channel, and the top's trees are balanced to the partitions'
+register latency. The port budgets count from the mean clock arrival at the
+port registers, so they are unchanged, but your own tree must allow for
+the larger insertion delays where you balance it against the block.
 
 Changes in release 1.1
 ----------------------

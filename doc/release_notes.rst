@@ -1,8 +1,8 @@
 Berm-TXA release notes
 ======================
 
-Release 1.2, in progress
-------------------------
+Release 1.2, not signed off
+---------------------------
 
 Release 1.2 re-implements both levels from the RTL with the clock trees of
 the plan, a clock-path transition limit and spare cells for metal-only
@@ -10,6 +10,34 @@ changes. Its function is that of release 1.1, whose fix it carries in the
 RTL (SKID_DEPTH = 5, Berm-TXA specification, section Changes). The main
 branch builds release 1.2, which is not signed off. Until it is, release
 1.1 at commit 7daff17 is the signed-off release.
+
+``make signoff`` on a clean clone of dc9ce45, the design of release 1.2,
+gave SIGNOFF PASS for the partition and SIGNOFF FAIL for the top, whose
+routing and LVS checks found one TopMetal1 short between two signal nets
+over u_order3. Of the project's own checks, all pass but two at the top:
+the clock figures, where the top's registers and SRAMs spread 0.342 ns
+against the target of 0.30 ns, and flat timing, where one path of the error
+path misses setup by 0.090 ns. The three items stand in ``signoff/pending``.
+The release run with the sign-off command's release bars was not made. The
+run record "Sign-off of release 1.2 at dc9ce45" compares the figures with
+release 1.1, and "Clock trees of release 1.2" follows the builds of the
+trees and what each one changed.
+
+What changed, in short:
+
+- Clocks. The top's core_clk tree is a trunk built by script from the
+  floorplan: a root in the N band, the crossing of the middle channel as
+  one double-width net from an sg13g2_buf_16 to a receiver at the S band's
+  edge (far-end slew 0.106 ns, against 0.568 ns at the unbuffered root of
+  1.1), a matched distribution to the four partition clock pins (1.627 to
+  1.639 ns, against 0.953 to 1.278 ns), and regional trees in the bands,
+  balanced on the extracted wires. Every clock-tree pin of both levels is
+  within the new transition limit of 0.25 ns at every corner and mode.
+- Spare cells: 15 groups in each partition and 48 at the top, 22 cells a
+  group, outside the scan chains (integration notes, section Spare cells).
+- The placement stage gives back, for area, the slack that its repair wins
+  beyond its target, and the routing stages route trunk nets with wiring
+  off Metal4 and Metal5 again before they stop.
 
 The fix of release 1.1 is folded into the sources as follows:
 

@@ -34,3 +34,13 @@ spare_cells_baseline,d877f93,txa_order,final,0.130,0.000,0.073,38,0,328405,61.4,
 spare_cells_baseline,d877f93,berm_txa,final,0.039e,0.000e,0.077e,43,0,818387,62.4,spare_cells
 spare_cells,59a682c,txa_order,final,0.286,0.000,0.067,33,0,334100,61.6,spare_cells
 spare_cells,59a682c,berm_txa,final,0.036e,0.000e,0.092e,57,0,827524,62.2,spare_cells
+clock_tree_release_1_2,d458432,berm_txa,final,0.084,0.000,0.098,,,,,clock_tree_release_1_2
+clock_tree_release_1_2,b5d1bde,berm_txa,final,0.103,0.000,0.087,,0,,,clock_tree_release_1_2
+clock_tree_release_1_2,b557576,berm_txa,final,0.030,0.000,0.093,,1,,,clock_tree_release_1_2
+clock_tree_release_1_2,6a2e190,berm_txa,final,-0.146,,0.069,,1,,,clock_tree_release_1_2
+clock_tree_release_1_2,dc5d638,berm_txa,final,0.032,0.000,0.096,,0,,,clock_tree_release_1_2
+clock_tree_release_1_2,7008f20,berm_txa,final,0.040,0.000,0.093,,4,,,clock_tree_release_1_2
+clock_tree_release_1_2,7564576,berm_txa,route,,,,,12,,,clock_tree_release_1_2
+clock_tree_release_1_2,a11db13,berm_txa,final,-0.179,,0.070,,,,,clock_tree_release_1_2
+signoff_release_1_2,dc9ce45,txa_order,signoff,0.299,0.000,0.019,,0,336404,60.9,signoff_release_1_2
+signoff_release_1_2,dc9ce45,berm_txa,signoff,0.127e,0.000e,0.105e,,4,874047,62.9,signoff_release_1_2

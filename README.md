@@ -10,69 +10,67 @@ AXI4-Lite with an interrupt. The block is built for IHP SG13G2 at 156.25 MHz
 as a top level (`berm_txa`) with four copies of a hardened order partition
 (`txa_order`), 21 SRAMs in all.
 
-![Floorplan of the top level](doc/images/berm_txa_floorplan.png)
+![Routed top level](doc/images/berm_txa_routed.png)
 
-Floorplan of the top level (`make floorplan-picture-berm_txa`, commit 72ed102).
+Routed top level of release 1.2 (`make doc-pictures` on the build of dc9ce45; the clock tree is in `doc/images/berm_txa_clock_tree.png`).
 
 ## Status
 
-**Release 1.1, at commit 7daff17, is the signed-off release** until release
-1.2 is signed off. Its release run, `make signoff` with the sign-off
-command's release bars on a clean clone of 7daff17, gave SIGNOFF PASS for
-every configuration, and every own check of the project passed
-(`runs/release_1_1.rst`).
+**Release 1.1, at commit 7daff17, is the signed-off release.** Its release
+run gave SIGNOFF PASS for every configuration with every own check passing
+(`doc/release_notes.rst`, `runs/release_1_1.rst`).
 
-The main branch builds **release 1.2, a re-spin in progress** and not
-signed off. It re-implements both levels from the RTL with the clock trees
-of the plan, a clock-path transition limit and spare cells for metal-only
-changes, and carries the fix of release 1.1 (skid buffers of 5 beats) in
-the RTL itself, where release 1.1 applied it as an ECO on release 1.0. The
-release notes (`doc/release_notes.rst`) give the history of each release
-and what stands open.
+The main branch builds **release 1.2, which is not signed off.** It
+re-implements both levels from the RTL with the clock trees of the plan, a
+clock-path transition limit of 0.25 ns and spare cells for metal-only
+changes, and carries the fix of release 1.1 in the RTL. `make signoff` on a
+clean clone of dc9ce45 (the design of this commit) gave SIGNOFF PASS for
+the partition and SIGNOFF FAIL for the top, on one TopMetal1 short over
+u_order3; of the project's own checks, the top's clock figures (register
+spread 0.342 ns against 0.30) and flat timing (-0.090 ns of setup in the
+error path) fail. All three stand in `signoff/pending` with their causes
+(`runs/signoff_release_1_2.rst`, `runs/clock_tree_release_1_2.rst`).
 
-## Targets and results of release 1.1
+## Targets and results of release 1.2
 
-Release 1.1 is release 1.0 with one functional ECO on the top. The figures
-below come from `make signoff SIGNOFF_RUN_FLAGS=--record` on a clean clone
-of commit 66a6b71 (whole sign-off runs of both levels and the project's own
-checks), unless a row names another run, and hold for release 1.1 where the
-ECO left them unchanged. The ECO'd top's own figures, which differ in setup
-slack, flat timing, electromigration, scan-chain length and power, are in
-the release notes, section Release 1.1. The run records in `runs/` give the
-details. Release 1.2 has no figures yet.
+Figures come from `make signoff SIGNOFF_RUN_FLAGS=--record` on a clean
+clone of dc9ce45. Figures of the top that rest on the partition's timing
+views are estimates.
 
-| Target | Specification | Measured | State |
+| Target | Specification or plan | Measured | State |
 |---|---|---|---|
-| Core clock | 156.25 MHz (6.4 ns), slow corner, 5% OCV | setup +0.187 ns (partition), +0.328 ns (top), both modes and all corners pass | met |
-| Hold | 50 ps uncertainty, slow and fast | +0.103 ns (partition), +0.085 ns (top) | met |
-| Flat timing across the hierarchy | setup and hold, slow and fast | func setup +0.132 ns, fast hold +0.076 ns; bridge axi_clk to core_clk setup +1.117 ns, hold +0.100 ns, on the sign-off command's parasitics (run record "Flat timing on the sign-off parasitics", the build of 66a6b71's design); the flow's own extraction had given +0.039 and +0.089 ns at 66a6b71 | met |
-| Size | about 135,000 cells, 21 SRAMs | 4 x 20,402 + 47,057 synthesized cells (sign-off count, SRAMs and partitions included at the top), 21 SRAMs | TAPS 3 chosen from the count |
-| Outline | landscape about 1.6:1, within 7 mm2; die area goal 4,800,000 um2 (top), 760,000 um2 (partition) | 2,728.96 x 1,754 um, 4,786,596 um2, 1.56:1; partition 656 x 1,149.4 um, 754,006 um2 | met |
-| Starting utilization | 62% | partition 61.4%, top 62.4% at placement | met |
-| Channels | at most 30 um | 26.24 um | met |
-| Throughput | fit_cycles at most 1,040 | 1,035 (workload run) | met |
-| Coefficient loop | e(n) updates the prediction of n+5 | only an update delay of 5 matches the model (paced run) | met |
-| Router violations | none | 0 at both levels | met |
-| Clock wiring on Metal4/Metal5 | no exception | 0 at both levels (128 trunk nets in the partition, 256 at the top) | met |
-| One-site padding | no exception | 0 at both levels | met |
-| TopMetal1 one track in four free | no exception | 0 at both levels | met |
-| Static IR drop | 2.0% partition, 1.0% top | 0.040% and 0.048% (sign-off) | met |
-| DC electromigration | technology LEF limits | highest share 16.1% (top), 14.5% (partition) | met |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 exceptions | met |
-| DRC and LVS | clean | clean at both levels, the top with the signed-off partition as a black box | met |
-| Scan chains | at most 400 flops, one clock each | 39 chains at the top (longest 355), 6 in the partition; shift simulation passes | met |
-| Equivalence | netlist equal to the RTL | proved at both levels | met |
-| Coverage | 90% lines and branches | top 99.7% and 98.9%, partition 100% and 98.5% | met |
-| Mutants | 85% and 70% control | top 28 of 30 and 17 of 20, partition 29 of 30 and 19 of 20 | met, 5 top survivors, 4 shown equivalent by `make proofs` and 1 by its own text |
-| Power | (no limit) | 187 mW for the whole block, 32.5 mW a partition, workload at typical | estimate at the top, which counts each partition with its own run's figure |
+| Core clock, setup | 156.25 MHz, slow corner, 5% OCV | +0.299 ns (partition), +0.127 ns (top), both modes and all corners | met |
+| Hold | 50 ps uncertainty, slow and fast | +0.019 ns (partition), +0.105 ns (top) | met |
+| Flat timing across the hierarchy | setup and hold, slow and fast | setup -0.090 ns (error path of the top), fast hold +0.003 ns | open |
+| Clock-path transition limit | 0.25 ns at every tree pin, corner and mode | worst 0.214 ns (top), 0.215 ns (partition), both at slow | met |
+| Crossing from the N band to the S band | far-end slew within the limit | 0.106 ns at core_clk_crossing_receiver/A, 1,167 um on Metal4 | met |
+| Partition clock pins | within 0.05 ns | 1.627 to 1.639 ns | met |
+| Top registers and SRAMs | within 0.30 ns | 0.342 ns (2.755 to 3.097 ns) | open |
+| Partition registers and SRAMs | within 0.20 ns | 0.171 ns | met |
+| Partition crossing pairs | at most 0.20 ns apart | worst 0.180 ns of 1,246 pairs | met |
+| Size | about 135,000 cells, 21 SRAMs | 4 x 20,402 + 47,422 synthesized cells, 21 SRAMs; spare cells 4 x 330 + 1,056 apart | met |
+| Outline, channels | about 1.6:1, within 7 mm2; channels at most 30 um | 2,728.96 x 1,754 um, 4.79 mm2; 26.24 um | met |
+| Starting utilization | 62% | partition 60.9%, top 62.9% at placement without spares (61.8% and 64.0% with them) | met |
+| Throughput | fit_cycles at most 1,040 | 1,035 | met |
+| Router violations, DRC, LVS | none, clean | partition clean; top one TopMetal1 short (4 router markers) | open |
+| Manufacturability rules | no exception | 0, 0, 0 at both levels | met |
+| Static IR drop | 2.0% partition, 1.0% top | 0.047% and 0.049% | met |
+| DC electromigration, TopMetal2 spacing | LEF limits; TM2.bR | passed at both levels; 0 exceptions | met |
+| Scan | chains of at most 400 flops | 39 chains at the top (longest 360), shift simulation passes | met |
+| Equivalence, four-state check | netlist equal to the RTL | proved at both levels; passes | met |
+| Coverage, mutants | 90%; 85% and 70% | top 99.7%, 98.9%, 28 of 30 and 17 of 20 | met, 5 survivors answered in `tb/README.rst` |
+| Power | (no limit) | 34.4 mW a partition, 204.1 mW the top with its partitions, workload at typical | estimate |
 
 ## Closed and open
 
-Both levels of release 1.1 passed sign-off, and `signoff/pending` is empty.
-Five mutants of the top survive the sign-off command's draw (28 of 30 and
-17 of 20 caught). Four are shown equivalent by `make proofs` and one by its
-own text (`tb/README.rst`, section Surviving mutants). The work of release
-1.2 on the clock trees, the transition limit and the spare cells is open.
+Closed in release 1.2: the fold of release 1.1 into the RTL, the
+clock-path transition limit and its check, the planned core_clk trunk with
+the crossing and the matched distribution to the partitions, the spare
+cells at both levels, the partition's sign-off. Open: the three rows of
+`signoff/pending`, and with them the release run with the sign-off
+command's release bars, which was not made. Five mutants of the top survive
+the sign-off command's draw, as in release 1.1, each answered in
+`tb/README.rst`.
 
 RTL freeze is declared at commit 54e6b9c. An RTL change after it needs a
 reason from a report, a review or a failing test, named in its commit.
@@ -96,9 +94,8 @@ in every mode and corner, unconstrained endpoints, constraints that match
 nothing). It then proves the last netlist equal to the RTL and runs the scan
 shift simulation and the four-state check, each with a bad input, and shows
 the flow's stop on low clock wiring rejecting a bad input. `make -n ci`
-lists the steps. CI on a clean clone of 7daff17, with the steps of the
-release 1.1 ECO that main no longer has, took 37 minutes. The present step
-list has not been timed.
+lists the steps. CI on a clean clone of dc5d638 took 31 minutes beside a
+sign-off run on the same machine.
 
 Other targets:
 
