@@ -67,10 +67,31 @@ Builds
      - Gates moved to the middle of their registers in place of copies;
        trunk nets named apart from their cells; the placement stage gives
        back slack beyond its target for area
-     - see the release record
-     - see the release record
+     - 
+     - 
      -
      - +0.040, +0.093
+   * - 7564576
+     - Global routing keeps 4 Metal4 tracks for the crossing in a column
+       over its pins
+     -
+     -
+     -
+     - stopped: 12 router violations
+   * - dc9ce45
+     - The distribution to the partitions 30 um below the S band's top
+       edge; no tracks kept for the crossing
+     - 1.627 to 1.639 (sign-off)
+     - 2.755 to 3.097 (0.342, sign-off)
+     - 0.106 (sign-off)
+     - -0.014, +0.086
+   * - a11db13, reverted in eb777b0
+     - The channels give their Metal2 and Metal4 capacity back to global
+       routing
+     -
+     -
+     -
+     - -0.179, +0.070
 
 Causes and fixes
 ----------------
@@ -147,9 +168,17 @@ Metal5 once more before they stop. One TopMetal1 short at a partition's
 edge outlived the router's own rounds in three builds: the stages now call
 the router up to twice more while violations are left.
 
+The routing of the top is left with one TopMetal1 short over u_order3 at
+dc9ce45. The crossings between the bands fill the TopMetal1 tracks over
+the partitions since the crossing takes part of the middle channel, and
+each of the three routing changes tried after 7008f20 moved the shorts
+(4, 12, 8 router markers) rather than removing them. The short stands in
+``signoff/pending``.
+
 Not checked in these builds
 ---------------------------
 
 The flat timing of the crossing register pairs, the sign-off command's
 parasitics and the other corners and modes were not run on these working
-builds. The release run judges them.
+builds. The sign-off run of dc9ce45 judges them (run record "Sign-off of
+release 1.2 at dc9ce45").
