@@ -318,4 +318,11 @@ partition's worst tree slew in release 1.1 (0.231 ns).
 None of the covering runs and checks had been run when this table was
 written, because the RTL, the testbench and the flow were still in progress.
 Those of C1, C2 and C4 belong to the release 1.2 layout and had not run when
-their rows were added.
+their rows were added. In the sign-off run of dc9ce45 (run record "Sign-off
+of release 1.2 at dc9ce45") the clock figures gave 0.106 ns at the
+crossing's far end (C1); the floorplan and scan check passed, counting 96
+spare flops at the top and 30 in the partition apart, its spare-flop and
+functional-flop bad inputs were rejected in CI, and rule compliance showed
+no exception (C2); and the crossing register pairs came within 0.180 ns of
+the 0.20 ns budget, while the top's registers spread 0.342 ns against the
+target of 0.30 ns (C4).
