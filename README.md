@@ -108,7 +108,8 @@ Other targets:
 | `make handoff` | GDS, LEF, Liberty of both modes, netlist, SPEF, SDC, pin order and rule-compliance report of each level in `build/handoff/`. `HANDOFF_TOP_BUILD` (default `build/berm_txa`) names the top's build folder, and the top's compliance report comes from the check named after that folder |
 | `make proofs` | The SymbiYosys proofs of the testbench's equivalent mutants |
 | `make picture-LEVEL` | Layout pictures of a level |
-| `make doc-pictures` | Floorplan and routed pictures of both levels, stamped with the commit, copied into `doc/images/` (one level: `make floorplan-picture-LEVEL`, `make routed-picture-LEVEL`) |
+| `make doc-pictures` | Floorplan and routed pictures of both levels and the picture of the top's core_clk tree, stamped with the commit, copied into `doc/images/` (one level: `make floorplan-picture-LEVEL`, `make routed-picture-LEVEL`; the tree alone: `make clock-tree-picture`) |
+| `make spares-pictures` | Pictures of both levels with their spare cells highlighted, copied into `doc/images/` |
 
 A released version is rebuilt from its release commit, on a clean clone
 checked out at that commit:
