@@ -94,8 +94,8 @@ in every mode and corner, unconstrained endpoints, constraints that match
 nothing). It then proves the last netlist equal to the RTL and runs the scan
 shift simulation and the four-state check, each with a bad input, and shows
 the flow's stop on low clock wiring rejecting a bad input. `make -n ci`
-lists the steps. CI on a clean clone of dc5d638 took 31 minutes beside a
-sign-off run on the same machine.
+lists the steps. CI on a clean clone of 4f6ee50 passed 41 of 41 steps in
+25 minutes.
 
 Other targets:
 
