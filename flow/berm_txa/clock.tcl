@@ -40,21 +40,38 @@ set clock_fanout_limit 8
 # it, since their hold times at the fast corner vary most with input slew.
 set hold_margin 0.10
 
-# The ECO stage times extracted wires, so it keeps less in hand. Its setup
-# repair keeps a little too, because a repair aimed at zero left ends a
-# picosecond short once the changed nets were timed again.
+# The ECO stage times extracted wires, so it keeps less in hand for hold.
+# Its setup repair keeps 0.15 ns: at dc9ce45 the flat timing on the
+# sign-off parasitics read the top's worst path (u_error_path, err_im[0])
+# 0.2 ns later than the top's own sign-off timing, and the flow's extraction
+# read the top's worst slack 0.14 ns lower than sign-off.
 set eco_hold_margin 0.05
-set eco_setup_margin 0.03
+set eco_setup_margin 0.15
 
-# A second repair round runs where the first left a miss, as after the
-# top's tap buffers, which moved whole regions' clocks.
-set eco_repair_rounds 2
+# Further repair rounds run where the first left a miss, as after the top's
+# tap buffers, which moved whole regions' clocks.
+set eco_repair_rounds 3
+
+# The ECO stage evens out the routed trees before its repair rounds (tool
+# binding's hook eco_clock), aiming at 0.25 ns of skew and keeping a round
+# only where the worst slack gains. On the layout of dc9ce45 it took the
+# tool's core_clk skew from 0.383 to 0.352 ns and, with the repair rounds,
+# the flat timing's setup at the slow corner from -0.038 to +0.024 ns
+# (err_im[0], whose launching gate's tree stood 0.34 ns behind the
+# capturing one).
+set eco_clock_max_skew 0.25
+set eco_clock_rounds 3
 
 # Trunk wiring below Metal4 stops the flow unless it is pin access: within
 # three Metal4 pitches of a pin on its net. The clock rule's Metal4 wire
 # needs its width and double spacing free (1.14 um), so the router can land
 # the access via up to three tracks off the pin.
 set clock_pin_access 1.44
+
+# Rounds of that repair before the flow stops. A jog on Metal3 at a delay
+# buffer of axi_clk's chain outlived one round in a build whose setup repair
+# had filled the rows near the port.
+set clock_layer_attempts 3
 
 # core_clk trunk (clock_tree.tcl). Repeaters stand at most 200 um apart in
 # the bands. The crossing of the middle channel is one run, driven by the

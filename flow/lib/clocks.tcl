@@ -288,72 +288,76 @@ proc flow_nets_near {boxes distance} {
 # layers are routed again first, with the short nets around the offending
 # shapes taken up too, so that the router can give the clock net the Metal4
 # track over its pin; a plain second route laid the same jog again. The
-# check is then made again, and what is left stops the flow, with the
-# database written to look at.
+# check is then made again, up to clock_layer_attempts times, and what is
+# left stops the flow, with the database written to look at.
 proc flow_check_trunk_layers {report drc_report failed_db} {
   set nets [flow_clock_trunk_nets]
-  if {![catch {flow_check_clock_layers $nets Metal4 Metal5 $::clock_pin_access $report}]} {
-    return 0
-  }
-  set ::first_nets [lsort -unique $::flow_clock_layer_nets]
+  set rerouted 0
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {flow_check_clock_layers $nets Metal4 Metal5 $::clock_pin_access $report} message]} {
+      return $rerouted
+    }
+    if {$attempt > $::clock_layer_attempts} {
+      write_db $failed_db
+      error $message
+    }
+    flow_step "trunk wiring off Metal4 and Metal5, attempt $attempt of $::clock_layer_attempts"
+    set ::first_nets [lsort -unique $::flow_clock_layer_nets]
 
-  # Move the cell whose pin the offending shape serves under the shape, so
-  # that the Metal4 track that the router reached lies over the pin, and
-  # take up the wires of all its nets.
-  set moved {}
-  foreach name $::flow_clock_layer_nets box $::flow_clock_layer_boxes {
-    lassign $box x0 y0 x1 y1
-    set nearest ""
-    set best inf
-    foreach iterm [[[flow_block] findNet $name] getITerms] {
-      set pin [$iterm getBBox]
-      set reach [expr {max(0, [$pin xMin] - $x1, $x0 - [$pin xMax]) + max(0, [$pin yMin] - $y1, $y0 - [$pin yMax])}]
-      if {$reach < $best} {
-        set best $reach
-        set nearest $iterm
+    # Move the cell whose pin the offending shape serves under the shape, so
+    # that the Metal4 track that the router reached lies over the pin, and
+    # take up the wires of all its nets.
+    set moved {}
+    foreach name $::flow_clock_layer_nets box $::flow_clock_layer_boxes {
+      lassign $box x0 y0 x1 y1
+      set nearest ""
+      set best inf
+      foreach iterm [[[flow_block] findNet $name] getITerms] {
+        set pin [$iterm getBBox]
+        set reach [expr {max(0, [$pin xMin] - $x1, $x0 - [$pin xMax]) + max(0, [$pin yMin] - $y1, $y0 - [$pin yMax])}]
+        if {$reach < $best} {
+          set best $reach
+          set nearest $iterm
+        }
+      }
+      set inst [$nearest getInst]
+      if {[$inst getPlacementStatus] ni {PLACED} || [$inst getName] in $moved} {
+        continue
+      }
+      set pin [$nearest getBBox]
+      set dx [expr {($x0 + $x1) / 2 - ([$pin xMin] + [$pin xMax]) / 2}]
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $dx}] $y
+      lappend moved [$inst getName]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          lappend ::first_nets [[$iterm getNet] getName]
+        }
       }
     }
-    set inst [$nearest getInst]
-    if {[$inst getPlacementStatus] ni {PLACED} || [$inst getName] in $moved} {
-      continue
+    if {[llength $moved] > 0} {
+      detailed_placement
     }
-    set pin [$nearest getBBox]
-    set dx [expr {($x0 + $x1) / 2 - ([$pin xMin] + [$pin xMax]) / 2}]
-    lassign [$inst getLocation] x y
-    $inst setLocation [expr {$x + $dx}] $y
-    lappend moved [$inst getName]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-        lappend ::first_nets [[$iterm getNet] getName]
+    set ::first_nets [lsort -unique $::first_nets]
+    set around {}
+    foreach name [flow_nets_near $::flow_clock_layer_boxes [flow_dbu 3.0]] {
+      set wire [[[flow_block] findNet $name] getWire]
+      if {$name ni $::first_nets && [flow_um [expr {[[$wire getBBox] dx] + [[$wire getBBox] dy]}]] < 100.0} {
+        lappend around $name
       }
     }
-  }
-  if {[llength $moved] > 0} {
-    detailed_placement
-  }
-  set ::first_nets [lsort -unique $::first_nets]
-  set around {}
-  foreach name [flow_nets_near $::flow_clock_layer_boxes [flow_dbu 3.0]] {
-    set wire [[[flow_block] findNet $name] getWire]
-    if {$name ni $::first_nets && [flow_um [expr {[[$wire getBBox] dx] + [[$wire getBBox] dy]}]] < 100.0} {
-      lappend around $name
+    flow_step "routing [llength $::first_nets] nets again ($::first_nets), [llength $moved] cells moved ($moved),\
+      with [llength $around] nets around them"
+    foreach name [concat $::first_nets $around] {
+      set wire [[[flow_block] findNet $name] getWire]
+      if {$wire ne "NULL" && $wire ne ""} {
+        odb::dbWire_destroy $wire
+      }
     }
+    set ::first_route_args {}
+    flow_hook first_nets
+    detailed_route {*}$::first_route_args -output_drc $drc_report -verbose 1
+    flow_route_again $drc_report $::route_retries
+    set rerouted 1
   }
-  flow_step "routing [llength $::first_nets] nets again ($::first_nets), [llength $moved] cells moved ($moved),\
-    with [llength $around] nets around them"
-  foreach name [concat $::first_nets $around] {
-    set wire [[[flow_block] findNet $name] getWire]
-    if {$wire ne "NULL" && $wire ne ""} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  set ::first_route_args {}
-  flow_hook first_nets
-  detailed_route {*}$::first_route_args -output_drc $drc_report -verbose 1
-  flow_route_again $drc_report $::route_retries
-  if {[catch {flow_check_clock_layers $nets Metal4 Metal5 $::clock_pin_access $report} message]} {
-    write_db $failed_db
-    error $message
-  }
-  return [llength $::first_nets]
 }

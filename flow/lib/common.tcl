@@ -154,13 +154,102 @@ proc flow_route_violations {report} {
 
 # Route again while the router's report still holds violations, up to the
 # given number of calls. Each call goes on from the wires of the last one
-# and can open knots that it left.
+# and can open knots that it left. Where the violations left are shorts on
+# the top signal layer, a call first takes one net of each pair off that
+# layer (flow_mend_top_layer_shorts).
 proc flow_route_again {report tries} {
   set count [flow_route_violations $report]
   for {set try 1} {$count > 0 && $try <= $tries} {incr try} {
-    flow_step "$count router violations left, routing again ($try of $tries)"
-    detailed_route -output_drc $report -verbose 1
+    if {[flow_mend_top_layer_shorts $report]} {
+      flow_step "$count router violations left, shorts on $::top_signal_layer mended ($try of $tries)"
+    } else {
+      flow_step "$count router violations left, routing again ($try of $tries)"
+      detailed_route -output_drc $report -verbose 1
+    }
     set count [flow_route_violations $report]
   }
   return $count
+}
+
+# Pairs of nets shorted on one layer in a detailed router's report, as a
+# flat list {net net net net ...}.
+proc flow_route_shorts {report layer} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set pairs {}
+  foreach entry [regexp -all -inline {violation type: Short\s+srcs:[^\n]*\n\s*bbox = [^\n]*} $text] {
+    if {![regexp {on Layer (\S+)} $entry -> on_layer] || $on_layer ne $layer} {
+      continue
+    }
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $entry] {
+      lappend nets $name
+    }
+    if {[llength $nets] == 2} {
+      lappend pairs {*}$nets
+    }
+  }
+  return $pairs
+}
+
+# Worst setup slack at the pins of a net, or a large number where it has
+# no timed pin.
+proc flow_net_slack {net} {
+  set worst 1e9
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne ""} {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# Shorts on the top signal layer over the partitions are knots that the
+# router's own rounds do not open: both nets drop to the layer below at the
+# same track beside a partition's edge, and the long wire over the block is
+# outside every window that the router works on. Of each shorted pair, the
+# net with more setup slack is held below the top signal layer (the layer
+# range of each hold comes from the tool binding's hook hold_nets_below_top),
+# its wire is taken out, and global and detailed routing lay it again.
+# Returns 1 if it rerouted.
+proc flow_mend_top_layer_shorts {report} {
+  set block [flow_block]
+  set pairs [flow_route_shorts $report $::top_signal_layer]
+  set held {}
+  foreach {name_a name_b} $pairs {
+    set net_a [$block findNet $name_a]
+    set net_b [$block findNet $name_b]
+    if {$net_a eq "NULL" || $net_b eq "NULL"} {
+      puts "short between $name_a and $name_b: a net is not in the design, left to the router"
+      continue
+    }
+    set slack_a [flow_net_slack $net_a]
+    set slack_b [flow_net_slack $net_b]
+    set name [expr {$slack_a >= $slack_b ? $name_a : $name_b}]
+    puts [format "short on %s between %s (%.3f ns) and %s (%.3f ns): %s is held below it" \
+      $::top_signal_layer $name_a $slack_a $name_b $slack_b $name]
+    if {[lsearch -exact $held $name] < 0} {
+      lappend held $name
+    }
+  }
+  if {$held eq {}} {
+    return 0
+  }
+  global_route -start_incremental
+  set ::held_nets $held
+  flow_hook hold_nets_below_top
+  foreach name $held {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $report -verbose 1
+  return 1
 }

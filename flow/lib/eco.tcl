@@ -29,6 +29,10 @@ flow_report_timing eco.before
 set eco_edits 0
 source flow/$flow_level/eco.tcl
 
+# The tool binding may even out the routed clock trees here, where a level
+# sets eco_clock_max_skew; it sets eco_edits when it does.
+flow_hook eco_clock
+
 # Repair what still fails at either corner in any mode, then route the
 # changed nets again. Clean designs pass through unchanged.
 set setup_slack [sta::worst_slack -max]

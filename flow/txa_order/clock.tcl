@@ -47,6 +47,11 @@ set eco_repair_rounds 2
 # the access via up to three tracks off the pin.
 set clock_pin_access 1.44
 
+# Rounds of that repair before the flow stops. At the top, a jog on Metal3
+# at a delay buffer of axi_clk's chain outlived one round in a build whose
+# setup repair had filled the rows near the port.
+set clock_layer_attempts 3
+
 # The partition's tree has no planned crossing.
 set clock_crossing_nets {}
 set clock_crossing_layer Metal4
