@@ -336,6 +336,9 @@ proc flow_check_trunk_layers {report drc_report failed_db} {
       }
     }
     if {[llength $moved] > 0} {
+      # Fillers from an earlier stage leave no room to legalize the moved
+      # cells; the caller places the fill again.
+      remove_fillers
       detailed_placement
     }
     set ::first_nets [lsort -unique $::first_nets]

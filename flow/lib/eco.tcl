@@ -77,15 +77,20 @@ if {[check_antennas] > 0} {
 }
 if {$rerouted} {
   flow_route_again $flow_reports/eco.drc.rpt $route_retries
+}
+
+# Route trunk nets with wiring off Metal4 and Metal5 once more, as after
+# routing, and stop if any is left. The fill goes in after it, since its
+# repair moves cells.
+if {[flow_check_trunk_layers $flow_reports/final.clock_layers.rpt $flow_reports/eco.drc.rpt \
+  $flow_build/final_clock_layers_failed.odb]} {
+  set rerouted 1
+}
+if {$rerouted} {
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
 }
-
-# Route trunk nets with wiring off Metal4 and Metal5 once more, as after
-# routing, and stop if any is left.
-flow_check_trunk_layers $flow_reports/final.clock_layers.rpt $flow_reports/eco.drc.rpt \
-  $flow_build/final_clock_layers_failed.odb
 
 flow_step "final reports"
 flow_report_placement final
