@@ -62,6 +62,14 @@ set eco_repair_rounds 3
 set eco_clock_max_skew 0.25
 set eco_clock_rounds 3
 
+# The tree balancing extracts the wires at nominal RC for every corner, and
+# the repair rounds after it time those, while the slow corner's wires carry
+# 12% more capacitance. The load repair therefore keeps 11% of each
+# capacitance limit in hand (1 - 1/1.12): on the layout of 74ca1ae's flow,
+# one net (rebuffer3382) ended at 310.5 fF against the limit of 300 fF at
+# the slow corner in sign-off's electrical check.
+set eco_cap_margin 11
+
 # Trunk wiring below Metal4 stops the flow unless it is pin access: within
 # three Metal4 pitches of a pin on its net. The clock rule's Metal4 wire
 # needs its width and double spacing free (1.14 um), so the router can land

@@ -49,7 +49,7 @@ while {$round < $eco_repair_rounds && ($eco_edits || $setup_slack < 0 || $hold_s
     remove_fillers
   }
   global_route -start_incremental
-  repair_design
+  repair_design -cap_margin $eco_cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement

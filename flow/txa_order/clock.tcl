@@ -37,6 +37,10 @@ set hold_margin 0.10
 set eco_hold_margin 0.05
 set eco_setup_margin 0.03
 
+# The ECO stage's load repair keeps no share of the capacitance limits in
+# hand: it times the slow corner's own extracted wires.
+set eco_cap_margin 0
+
 # A second repair round runs where the first left a miss, as after the
 # top's tap buffers, which moved whole regions' clocks.
 set eco_repair_rounds 2
