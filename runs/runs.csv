@@ -44,3 +44,8 @@ clock_tree_release_1_2,7564576,berm_txa,route,,,,,12,,,clock_tree_release_1_2
 clock_tree_release_1_2,a11db13,berm_txa,final,-0.179,,0.070,,,,,clock_tree_release_1_2
 signoff_release_1_2,dc9ce45,txa_order,signoff,0.299,0.000,0.019,,0,336404,60.9,signoff_release_1_2
 signoff_release_1_2,dc9ce45,berm_txa,signoff,0.127e,0.000e,0.105e,,4,874047,62.9,signoff_release_1_2
+closure_trial_a,ee4c72e,berm_txa,final,-0.026,-0.026,0.086,,0,,,closure_release_1_2
+closure_trial_b,ee4c72e,berm_txa,cts,,,,,,,,closure_release_1_2
+closure_trial_c,ee4c72e,berm_txa,final,0.121,0.000,0.092,,0,,,closure_release_1_2
+closure_build_ee4c72e,ee4c72e,berm_txa,route,,,,,,,,closure_release_1_2
+closure_eco_74ca1ae,74ca1ae,berm_txa,final,0.108,0.000,0.092,,0,,,closure_release_1_2
