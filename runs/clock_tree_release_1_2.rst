@@ -130,8 +130,10 @@ accumulators, so the S band has three regions, with the middle one around
 the middle channel. Trees balanced without the data paths spread about as
 wide once routed (0.32 ns) and left the accumulators 0.24 ns short of
 setup, so the trees are built with the data paths in view. The S band's
-regions still spread 0.21 to 0.35 ns each, and with them the top misses
-its target of 0.30 ns.
+regions still spread 0.21 to 0.35 ns each, and with them the top missed
+its target of 0.30 ns at dc9ce45. The ECO stage now evens out the routed
+trees before its repair rounds, which brought the spread to 0.288 to 0.294
+ns in the trials that followed (run record "Closure of release 1.2").
 
 Gate copies. Timing repair in the clock stage moved one copied gate 400 um
 away from its registers, so its gated tree crossed regions, and fixing the
@@ -168,12 +170,14 @@ Metal5 once more before they stop. One TopMetal1 short at a partition's
 edge outlived the router's own rounds in three builds: the stages now call
 the router up to twice more while violations are left.
 
-The routing of the top is left with one TopMetal1 short over u_order3 at
+The routing of the top was left with one TopMetal1 short over u_order3 at
 dc9ce45. The crossings between the bands fill the TopMetal1 tracks over
 the partitions since the crossing takes part of the middle channel, and
 each of the three routing changes tried after 7008f20 moved the shorts
-(4, 12, 8 router markers) rather than removing them. The short stands in
-``signoff/pending``.
+(4, 12, 8 router markers) rather than removing them. The short stood in
+``signoff/pending`` until the routing stages learned to hold one net of such
+a pair below TopMetal1 and route it again (run record "Closure of release
+1.2").
 
 Not checked in these builds
 ---------------------------
