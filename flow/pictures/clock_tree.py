@@ -696,6 +696,7 @@ def main():
     # cells named in full and its wires named where they leave the window
     inset_top = bar_y - 2 * LINE_PX * scale
     inset_bottom = inset_top
+    captions = []
     if groups:
         inset_width = (die.width() - (len(groups) - 1) * INSET_GAP_PX * scale) / len(groups)
         inset_height = INSET_HEIGHT_PX * scale
@@ -708,8 +709,9 @@ def main():
             left = die.left + index * (inset_width + INSET_GAP_PX * scale)
             view = View(window, magnification, db.DPoint(left, inset_bottom))
             head = min((inst for inst, _ in group), key=cells.index)
-            picture.text(text_dark, f"{letters[index]}: around {head.getName()}, x{magnification:.0f}", left,
+            picture.text(text_dark, f"{letters[index]}, x{magnification:.0f}", left,
                          inset_top + 4 * scale, db.DText.HAlignLeft, db.DText.VAlignBottom)
+            captions.append(f"{letters[index]}: around {head.getName()}")
             draw(view)
             picture.shape(inset_layer, view.frame())
             for inst in cells:
@@ -732,6 +734,16 @@ def main():
                     text = f"{'from' if driver else 'to'} {label}"
                     if not picture.label(plate_layer, text_dark, leader_layer, text, anchor, view.frame()):
                         progress(f"no room in detail {letters[index]} for {text}")
+
+    # name the cell that each detail is centred on, three details a line,
+    # below the details, since their titles above them have room for the
+    # letter and the magnification only
+    for row in range(0, len(captions), 3):
+        inset_bottom -= LINE_PX * scale
+        picture.text(text_dark, ";  ".join(captions[row:row + 3]), die.left, inset_bottom,
+                     db.DText.HAlignLeft, db.DText.VAlignTop)
+    if captions:
+        inset_bottom -= LINE_PX * scale
 
     # frame the picture, give it a title and stamp the commit in its lower
     # right corner
