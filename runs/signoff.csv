@@ -1,18 +1,18 @@
 name,figure,value
 berm_txa,bench_fit_cycles,1035
-berm_txa,cell_area_um2,874047
+berm_txa,cell_area_um2,871574
 berm_txa,core_area_um2,4.75541e+06
 berm_txa,die_area_um2,4.7866e+06
 berm_txa,excepted_endpoints,12
 berm_txa,exceptions,10
-berm_txa,hold_slack_ns,0.105239
+berm_txa,hold_slack_ns,0.1031
 berm_txa,max_delays_ns,27.2
 berm_txa,period_ns,6.4
-berm_txa,power_mw,204.057
-berm_txa,setup_slack_ns,0.127324
+berm_txa,power_mw,202.938
+berm_txa,setup_slack_ns,0.196671
 berm_txa,synth_cells,47422
 berm_txa,timed_endpoints,32167
-berm_txa,wire_length_um,3.80643e+06
+berm_txa,wire_length_um,3.80708e+06
 berm_txa_eco,bench_fit_cycles,1035
 berm_txa_eco,cell_area_um2,829720
 berm_txa_eco,core_area_um2,4.75541e+06
