@@ -325,4 +325,9 @@ spare flops at the top and 30 in the partition apart, its spare-flop and
 functional-flop bad inputs were rejected in CI, and rule compliance showed
 no exception (C2); and the crossing register pairs came within 0.180 ns of
 the 0.20 ns budget, while the top's registers spread 0.342 ns against the
-target of 0.30 ns (C4).
+target of 0.30 ns (C4). In the sign-off run of 2b3446a, on the layout of
+41cb2ff (run record "Sign-off of release 1.2"), the crossing's far end had
+0.106 ns (C1), the floorplan and scan check and rule compliance passed as
+before (C2), and the crossing register pairs came within 0.168 ns, the
+partitions' clock pins within 0.006 ns and the top's registers and SRAMs
+within 0.294 ns (C4), each under its target.

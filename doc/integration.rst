@@ -9,11 +9,11 @@ has its signal pins on the outline. Your routing can cross it only on
 the TopMetal1 tracks that it leaves free. The Berm-TXA interface stays the
 reference for the ports and registers.
 
-These notes describe release 1.1, the signed-off release at commit 7daff17,
-and release 1.2, the re-spin that the main branch builds, which is not
-signed off (section Changes in release 1.2). Release 1.1 is release 1.0
-with one functional ECO on the top level, and the section Changes in
-release 1.1 lists what differs for you.
+These notes describe release 1.2, which the main branch builds and which
+is signed off on the layout of 41cb2ff (section Changes in release 1.2),
+and release 1.1 at commit 7daff17, the release before it. Release 1.1 is
+release 1.0 with one functional ECO on the top level, and the section
+Changes in release 1.1 lists what differs for you.
 
 A figure below names the run that made it. "make signoff at 66a6b71" is the
 whole sign-off of both levels from a clean clone of that commit (run record
@@ -44,7 +44,7 @@ ECO, and the testbench runs that show them. For the chip:
 The clock tree path of each clock port, as the top's timing views give it
 (min_clock_tree_path to max_clock_tree_path at the smallest input slew, in
 ns; 1.1 from its hand-off views, 1.2 from ``make handoff`` on the build of
-dc9ce45):
+41cb2ff):
 
 .. list-table::
    :header-rows: 1
@@ -57,19 +57,19 @@ dc9ce45):
      - 1.2 fast
    * - core_clk
      - 1.597 to 2.362
-     - 2.629 to 3.000
+     - 2.704 to 3.076
      - 0.672 to 1.031
-     - 1.086 to 1.259
+     - 1.097 to 1.273
    * - axi_clk
      - 1.884 to 1.926
-     - 2.935 to 2.988
+     - 2.933 to 2.987
      - 0.785 to 0.806
      - 1.182 to 1.209
    * - fe_clk
      - 0.904 to 0.933
-     - 2.066 to 2.157
+     - 1.932 to 2.059
      - 0.416 to 0.433
-     - 0.849 to 0.894
+     - 0.799 to 0.845
 
 The trees are later and narrower than in 1.1: the partitions' clock pins
 now get the clock from a matched distribution behind the crossing of the

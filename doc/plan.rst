@@ -502,7 +502,12 @@ the partition's clock tree path range at that pin's slew, and puts
 sg13g2_buf_4 cells in front of the earlier ones, one at a time and each
 timed, until they meet the latest. Routing moves these means by up to 0.14
 ns, so the ECO stage of the top times them again on the extracted wires and
-adds the whole steps of 0.125 ns that each lag holds.
+adds the whole steps of 0.125 ns that each lag holds. Within a region the
+gated subtrees still come out up to 0.35 ns apart once routed, so the ECO
+stage then evens out the routed trees, aiming at 0.25 ns and keeping only
+the changes that do not cost the worst slack, before its last timing
+repair. At 41cb2ff the top's registers and SRAMs spread 0.294 ns (run
+record "Sign-off of release 1.2").
 
 axi_clk has a local tree in the N band, whose own insertion delay would be
 about 0.6 ns. The transfers between axi_clk and core_clk are synchronous and

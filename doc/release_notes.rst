@@ -1,27 +1,29 @@
 Berm-TXA release notes
 ======================
 
-Release 1.2, not signed off
----------------------------
+Release 1.2
+-----------
 
 Release 1.2 re-implements both levels from the RTL with the clock trees of
 the plan, a clock-path transition limit and spare cells for metal-only
 changes. Its function is that of release 1.1, whose fix it carries in the
-RTL (SKID_DEPTH = 5, Berm-TXA specification, section Changes). The main
-branch builds release 1.2, which is not signed off. Until it is, release
-1.1 at commit 7daff17 is the signed-off release.
+RTL (SKID_DEPTH = 5, Berm-TXA specification, section Changes).
 
-``make signoff`` on a clean clone of dc9ce45, the design of release 1.2,
-gave SIGNOFF PASS for the partition and SIGNOFF FAIL for the top, whose
-routing and LVS checks found one TopMetal1 short between two signal nets
-over u_order3. Of the project's own checks, all pass but two at the top:
-the clock figures, where the top's registers and SRAMs spread 0.342 ns
-against the target of 0.30 ns, and flat timing, where one path of the error
-path misses setup by 0.090 ns. The three items stand in ``signoff/pending``.
-The release run with the sign-off command's release bars was not made. The
-run record "Sign-off of release 1.2 at dc9ce45" compares the figures with
-release 1.1, and "Clock trees of release 1.2" follows the builds of the
-trees and what each one changed.
+Release 1.2 is signed off on the layout of 41cb2ff. ``make signoff`` on a
+clean clone of 2b3446a, whose layout is that of 41cb2ff, gave SIGNOFF PASS
+for the partition and the top, with every check of the project passing and
+the pending list empty, and recorded its figures in ``runs/signoff.csv``
+(run record "Sign-off of release 1.2", which compares them with release 1.1
+and with the first sign-off run of the re-spin at dc9ce45). Nothing is open.
+
+The first sign-off run of the re-spin, at dc9ce45, had left one TopMetal1
+short over u_order3, a flat setup miss of 0.090 ns in the error path and a
+register spread of 0.342 ns at the top. The routing stages now take one net
+of each pair shorted on TopMetal1 below it and route it again, and the
+top's ECO stage evens out the routed clock trees before its last repair,
+keeps 0.15 ns of setup in hand and 11% of each capacitance limit (run record
+"Closure of release 1.2"). The top's figures moved to +0.197 ns of setup,
++0.025 ns of flat setup and a spread of 0.294 ns, with a clean router.
 
 What changed, in short:
 
@@ -29,15 +31,17 @@ What changed, in short:
   floorplan: a root in the N band, the crossing of the middle channel as
   one double-width net from an sg13g2_buf_16 to a receiver at the S band's
   edge (far-end slew 0.106 ns, against 0.568 ns at the unbuffered root of
-  1.1), a matched distribution to the four partition clock pins (1.627 to
-  1.639 ns, against 0.953 to 1.278 ns), and regional trees in the bands,
-  balanced on the extracted wires. Every clock-tree pin of both levels is
-  within the new transition limit of 0.25 ns at every corner and mode.
+  1.1), a matched distribution to the four partition clock pins (1.624 to
+  1.630 ns, against 0.953 to 1.278 ns), and regional trees in the bands,
+  balanced on the extracted wires and evened out once routed. Every
+  clock-tree pin of both levels is within the new transition limit of 0.25
+  ns at every corner and mode (worst 0.215 ns, in the partition at slow).
 - Spare cells: 15 groups in each partition and 48 at the top, 22 cells a
   group, outside the scan chains (integration notes, section Spare cells).
 - The placement stage gives back, for area, the slack that its repair wins
   beyond its target, and the routing stages route trunk nets with wiring
-  off Metal4 and Metal5 again before they stop.
+  off Metal4 and Metal5 again, up to three times, before they stop, and
+  mend shorts on TopMetal1 over the partitions.
 
 The fix of release 1.1 is folded into the sources as follows:
 

@@ -12,64 +12,60 @@ as a top level (`berm_txa`) with four copies of a hardened order partition
 
 ![Routed top level](doc/images/berm_txa_routed.png)
 
-Routed top level of release 1.2 (`make doc-pictures` on the build of dc9ce45; the clock tree is in `doc/images/berm_txa_clock_tree.png`).
+Routed top level of release 1.2 (`make doc-pictures` on the build of 41cb2ff; the clock tree is in `doc/images/berm_txa_clock_tree.png`).
 
 ## Status
 
-**Release 1.1, at commit 7daff17, is the signed-off release.** Its release
-run gave SIGNOFF PASS for every configuration with every own check passing
-(`doc/release_notes.rst`, `runs/release_1_1.rst`).
-
-The main branch builds **release 1.2, which is not signed off.** It
-re-implements both levels from the RTL with the clock trees of the plan, a
-clock-path transition limit of 0.25 ns and spare cells for metal-only
-changes, and carries the fix of release 1.1 in the RTL. `make signoff` on a
-clean clone of dc9ce45 (the design of this commit) gave SIGNOFF PASS for
-the partition and SIGNOFF FAIL for the top, on one TopMetal1 short over
-u_order3; of the project's own checks, the top's clock figures (register
-spread 0.342 ns against 0.30) and flat timing (-0.090 ns of setup in the
-error path) fail. All three stand in `signoff/pending` with their causes
-(`runs/signoff_release_1_2.rst`, `runs/clock_tree_release_1_2.rst`).
+**Release 1.2 is signed off on the layout of 41cb2ff.** `make signoff` on
+a clean clone of 2b3446a (whose layout is that of 41cb2ff) gave SIGNOFF
+PASS for the partition and the top, with every own check passing and
+`signoff/pending` empty (`runs/release_1_2.rst`). Release 1.2 re-implements
+both levels from the RTL with the clock trees of the plan, a clock-path
+transition limit of 0.25 ns and spare cells for metal-only changes, and
+carries the fix of release 1.1 in the RTL; its function is that of 1.1.
+The previous release, 1.1, is commit 7daff17. Release histories are in
+`doc/release_notes.rst`.
 
 ## Targets and results of release 1.2
 
 Figures come from `make signoff SIGNOFF_RUN_FLAGS=--record` on a clean
-clone of dc9ce45. Figures of the top that rest on the partition's timing
-views are estimates.
+clone of 2b3446a, whose layout is that of 41cb2ff. Figures of the top that
+rest on the partition's timing views are estimates.
 
 | Target | Specification or plan | Measured | State |
 |---|---|---|---|
-| Core clock, setup | 156.25 MHz, slow corner, 5% OCV | +0.299 ns (partition), +0.127 ns (top), both modes and all corners | met |
-| Hold | 50 ps uncertainty, slow and fast | +0.019 ns (partition), +0.105 ns (top) | met |
-| Flat timing across the hierarchy | setup and hold, slow and fast | setup -0.090 ns (error path of the top), fast hold +0.003 ns | open |
-| Clock-path transition limit | 0.25 ns at every tree pin, corner and mode | worst 0.214 ns (top), 0.215 ns (partition), both at slow | met |
+| Core clock, setup | 156.25 MHz, slow corner, 5% OCV | +0.299 ns (partition), +0.197 ns (top), both modes and all corners | met |
+| Hold | 50 ps uncertainty, slow and fast | +0.019 ns (partition), +0.103 ns (top) | met |
+| Flat timing across the hierarchy | setup and hold, slow and fast | setup +0.025 ns (error path of the top), fast hold +0.003 ns | met |
+| Clock-path transition limit | 0.25 ns at every tree pin, corner and mode | worst 0.204 ns (top), 0.215 ns (partition), both at slow | met |
 | Crossing from the N band to the S band | far-end slew within the limit | 0.106 ns at core_clk_crossing_receiver/A, 1,167 um on Metal4 | met |
-| Partition clock pins | within 0.05 ns | 1.627 to 1.639 ns | met |
-| Top registers and SRAMs | within 0.30 ns | 0.342 ns (2.755 to 3.097 ns) | open |
+| Partition clock pins | within 0.05 ns | 1.624 to 1.630 ns | met |
+| Top registers and SRAMs | within 0.30 ns | 0.294 ns (2.877 to 3.171 ns) | met |
 | Partition registers and SRAMs | within 0.20 ns | 0.171 ns | met |
-| Partition crossing pairs | at most 0.20 ns apart | worst 0.180 ns of 1,246 pairs | met |
+| Partition crossing pairs | at most 0.20 ns apart | worst 0.168 ns of 1,246 pairs | met |
 | Size | about 135,000 cells, 21 SRAMs | 4 x 20,402 + 47,422 synthesized cells, 21 SRAMs; spare cells 4 x 330 + 1,056 apart | met |
 | Outline, channels | about 1.6:1, within 7 mm2; channels at most 30 um | 2,728.96 x 1,754 um, 4.79 mm2; 26.24 um | met |
 | Starting utilization | 62% | partition 60.9%, top 62.9% at placement without spares (61.8% and 64.0% with them) | met |
 | Throughput | fit_cycles at most 1,040 | 1,035 | met |
-| Router violations, DRC, LVS | none, clean | partition clean; top one TopMetal1 short (4 router markers) | open |
+| Router violations, DRC, LVS | none, clean | clean at both levels | met |
 | Manufacturability rules | no exception | 0, 0, 0 at both levels | met |
 | Static IR drop | 2.0% partition, 1.0% top | 0.047% and 0.049% | met |
-| DC electromigration, TopMetal2 spacing | LEF limits; TM2.bR | passed at both levels; 0 exceptions | met |
+| DC electromigration, TopMetal2 spacing | LEF limits; TM2.bR | highest share 13.6% and 14.7% of a limit; 0 exceptions | met |
 | Scan | chains of at most 400 flops | 39 chains at the top (longest 360), shift simulation passes | met |
 | Equivalence, four-state check | netlist equal to the RTL | proved at both levels; passes | met |
 | Coverage, mutants | 90%; 85% and 70% | top 99.7%, 98.9%, 28 of 30 and 17 of 20 | met, 5 survivors answered in `tb/README.rst` |
-| Power | (no limit) | 34.4 mW a partition, 204.1 mW the top with its partitions, workload at typical | estimate |
+| Power | (no limit) | 34.4 mW a partition, 202.9 mW the top with its partitions, workload at typical | estimate |
 
 ## Closed and open
 
 Closed in release 1.2: the fold of release 1.1 into the RTL, the
 clock-path transition limit and its check, the planned core_clk trunk with
-the crossing and the matched distribution to the partitions, the spare
-cells at both levels, the partition's sign-off. Open: the three rows of
-`signoff/pending`, and with them the release run with the sign-off
-command's release bars, which was not made. Five mutants of the top survive
-the sign-off command's draw, as in release 1.1, each answered in
+the crossing and the matched distribution to the partitions, the four clock
+targets, the spare cells at both levels, and the sign-off of both levels
+with every own check. Nothing stands in `signoff/pending`. The release run
+with the sign-off command's release bars is recorded in
+`runs/release_1_2.rst` once made. Five mutants of the top survive the
+sign-off command's draw, as in release 1.1, each answered in
 `tb/README.rst`.
 
 RTL freeze is declared at commit 54e6b9c. An RTL change after it needs a
