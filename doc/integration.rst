@@ -9,8 +9,8 @@ has its signal pins on the outline. Your routing can cross it only on
 the TopMetal1 tracks that it leaves free. The Berm-TXA interface stays the
 reference for the ports and registers.
 
-These notes describe release 1.2, which the main branch builds and which
-is signed off on the layout of 41cb2ff (section Changes in release 1.2),
+These notes describe release 1.2, the signed-off release at commit
+8050d4b, whose layout is that of 41cb2ff (section Changes in release 1.2),
 and release 1.1 at commit 7daff17, the release before it. Release 1.1 is
 release 1.0 with one functional ECO on the top level, and the section
 Changes in release 1.1 lists what differs for you.

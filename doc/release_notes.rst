@@ -9,12 +9,17 @@ the plan, a clock-path transition limit and spare cells for metal-only
 changes. Its function is that of release 1.1, whose fix it carries in the
 RTL (SKID_DEPTH = 5, Berm-TXA specification, section Changes).
 
-Release 1.2 is signed off on the layout of 41cb2ff. ``make signoff`` on a
-clean clone of 2b3446a, whose layout is that of 41cb2ff, gave SIGNOFF PASS
-for the partition and the top, with every check of the project passing and
-the pending list empty, and recorded its figures in ``runs/signoff.csv``
-(run record "Sign-off of release 1.2", which compares them with release 1.1
-and with the first sign-off run of the re-spin at dc9ce45). Nothing is open.
+Release 1.2 is signed off. Its release commit is 8050d4b, and its layout
+and figures are those of 41cb2ff. ``make signoff`` on a clean clone of
+2b3446a, whose layout is that of 41cb2ff, gave SIGNOFF PASS for the
+partition and the top, with every check of the project passing and the
+pending list empty, and recorded its figures in ``runs/signoff.csv``. The
+release run, ``make signoff`` with the sign-off command's release bars on a
+clean clone of 8050d4b, gave SIGNOFF PASS at both levels with the same
+figures, and ``make handoff`` built every view of both levels (run record
+"Sign-off of release 1.2", which also compares the figures with release
+1.1 and with the first sign-off run of the re-spin at dc9ce45). Nothing is
+open.
 
 The first sign-off run of the re-spin, at dc9ce45, had left one TopMetal1
 short over u_order3, a flat setup miss of 0.090 ns in the error path and a
@@ -65,18 +70,19 @@ checks of the sources after the fold.
 Rebuilding a release
 ~~~~~~~~~~~~~~~~~~~~
 
-A release is rebuilt from its release commit. Release 1.1 is commit
-7daff17, and release 1.0 is commit 2c558bb, whose figures are those of
-66a6b71. On a clean clone checked out at the release commit, run
-``make signoff``::
+A release is rebuilt from its release commit. Release 1.2 is commit
+8050d4b, whose figures are those of 41cb2ff, release 1.1 is commit 7daff17,
+and release 1.0 is commit 2c558bb, whose figures are those of 66a6b71. On a
+clean clone checked out at the release commit, run ``make signoff``::
 
-    git clone REPOSITORY berm-txa-1.1
-    cd berm-txa-1.1
-    git checkout 7daff17
+    git clone REPOSITORY berm-txa-1.2
+    cd berm-txa-1.2
+    git checkout 8050d4b
     make signoff
 
-At 7daff17 this builds both levels of release 1.0 and the ECO'd top of
-release 1.1 and signs off all three configurations. Add
+At 8050d4b this builds both levels of release 1.2 and signs them off. At
+7daff17 it builds both levels of release 1.0 and the ECO'd top of release
+1.1 and signs off all three configurations. Add
 ``SIGNOFF_RUN_FLAGS=--release`` to judge the release bars, and run
 ``make handoff`` for the views.
 

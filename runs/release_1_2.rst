@@ -115,3 +115,26 @@ the worst fast hold inside a partition, at an SRAM's data input. The top's
 worst clock-pin slew is at clkbuf_2_0_0_core_clk_north_3_out/A in every
 corner. The electromigration figure is the highest share of a limit, on
 Metal1.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_RUN_FLAGS=--release SIGNOFF_JOBS=8 THREADS=4`` ran on
+a clean clone of the release commit 8050d4b, whose layout is that of
+41cb2ff, and then ``make handoff`` in the same clone. The build took 6
+minutes and the sign-off runs and own checks 24 minutes::
+
+  SIGNOFF PASS txa_order: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS berm_txa: 32 passed; not applicable: frozen, rebuilt
+  PASS  every own check of both levels, as in the record run
+  PASS  signoff/pending: no row of an own check that passed
+
+With the release bars, the record check compared each level's main figures
+with ``runs/signoff.csv`` and passed (15 and 16 items). The final DEF of
+each level equals that of the record run's clean clone of 2b3446a byte for
+byte. ``make handoff`` built the views of both levels in
+``build/handoff/``: GDS, LEF, Liberty of both modes at the three corners,
+netlist, SPEF of the three corners, SDC of both modes, pin order and the
+rule-compliance report.
+
+CI on a clean clone of 8050d4b passed 41 of 41 steps in 22 minutes.

@@ -51,3 +51,5 @@ closure_build_ee4c72e,ee4c72e,berm_txa,route,,,,,,,,closure_release_1_2
 closure_eco_74ca1ae,74ca1ae,berm_txa,final,0.108,0.000,0.092,,0,,,closure_release_1_2
 release_1_2,2b3446a,txa_order,signoff,0.299,0.000,0.019,,0,336404,60.9,release_1_2
 release_1_2,2b3446a,berm_txa,signoff,0.197e,0.000e,0.103e,,0,871574,62.9,release_1_2
+release_1_2_release_run,8050d4b,txa_order,signoff,0.299,0.000,0.019,,0,336404,60.9,release_1_2
+release_1_2_release_run,8050d4b,berm_txa,signoff,0.197e,0.000e,0.103e,,0,871574,62.9,release_1_2

@@ -28,7 +28,9 @@ two signal nets over u_order3, which the routing and LVS checks both report,
 and on two of the project's own checks. All three stand in
 ``signoff/pending`` with their causes. The run was started while the
 pending list was still empty, so the sign-off command printed FAIL where the
-rows now make it OPEN.
+rows now make it OPEN. The three items were settled in the commits up to
+41cb2ff (run record "Closure of release 1.2"), and the sign-off run of
+2b3446a passed both levels (run record "Sign-off of release 1.2").
 
 Figures against release 1.1
 ---------------------------

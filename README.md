@@ -16,10 +16,12 @@ Routed top level of release 1.2 (`make doc-pictures` on the build of 41cb2ff; th
 
 ## Status
 
-**Release 1.2 is signed off on the layout of 41cb2ff.** `make signoff` on
-a clean clone of 2b3446a (whose layout is that of 41cb2ff) gave SIGNOFF
-PASS for the partition and the top, with every own check passing and
-`signoff/pending` empty (`runs/release_1_2.rst`). Release 1.2 re-implements
+**Release 1.2 is signed off: its release commit is 8050d4b, and its
+layout and figures are those of 41cb2ff.** `make signoff` with the sign-off
+command's release bars on a clean clone of 8050d4b gave SIGNOFF PASS for
+the partition and the top, with every own check passing and
+`signoff/pending` empty, and the figures equal to those that the record run
+of 2b3446a wrote (`runs/release_1_2.rst`). Release 1.2 re-implements
 both levels from the RTL with the clock trees of the plan, a clock-path
 transition limit of 0.25 ns and spare cells for metal-only changes, and
 carries the fix of release 1.1 in the RTL; its function is that of 1.1.
@@ -62,11 +64,10 @@ Closed in release 1.2: the fold of release 1.1 into the RTL, the
 clock-path transition limit and its check, the planned core_clk trunk with
 the crossing and the matched distribution to the partitions, the four clock
 targets, the spare cells at both levels, and the sign-off of both levels
-with every own check. Nothing stands in `signoff/pending`. The release run
-with the sign-off command's release bars is recorded in
-`runs/release_1_2.rst` once made. Five mutants of the top survive the
-sign-off command's draw, as in release 1.1, each answered in
-`tb/README.rst`.
+with every own check, and the release run with the sign-off command's
+release bars. Nothing is open, and nothing stands in `signoff/pending`.
+Five mutants of the top survive the sign-off command's draw, as in release
+1.1, each answered in `tb/README.rst`.
 
 RTL freeze is declared at commit 54e6b9c. An RTL change after it needs a
 reason from a report, a review or a failing test, named in its commit.
@@ -90,8 +91,8 @@ in every mode and corner, unconstrained endpoints, constraints that match
 nothing). It then proves the last netlist equal to the RTL and runs the scan
 shift simulation and the four-state check, each with a bad input, and shows
 the flow's stop on low clock wiring rejecting a bad input. `make -n ci`
-lists the steps. CI on a clean clone of 4f6ee50 passed 41 of 41 steps in
-25 minutes.
+lists the steps. CI on a clean clone of 8050d4b passed 41 of 41 steps in
+22 minutes.
 
 Other targets:
 
@@ -110,13 +111,14 @@ Other targets:
 A released version is rebuilt from its release commit, on a clean clone
 checked out at that commit:
 
-    git clone REPOSITORY berm-txa-1.1
-    cd berm-txa-1.1
-    git checkout 7daff17
+    git clone REPOSITORY berm-txa-1.2
+    cd berm-txa-1.2
+    git checkout 8050d4b
     make signoff
 
-Release 1.1 is commit 7daff17, and release 1.0 is commit 2c558bb, whose
-figures are those of 66a6b71. Add `SIGNOFF_RUN_FLAGS=--release` to judge a
+Release 1.2 is commit 8050d4b, whose figures are those of 41cb2ff; release
+1.1 is commit 7daff17, and release 1.0 is commit 2c558bb, whose figures
+are those of 66a6b71. Add `SIGNOFF_RUN_FLAGS=--release` to judge a
 release with the sign-off command's release bars, and run `make handoff`
 for its views.
 
