@@ -256,3 +256,4 @@ clean-level:
 # read the definitions above
 include mk/signoff.mk
 include mk/proofs.mk
+include mk/power.mk

@@ -28,7 +28,7 @@ CI_STEPS := tool-versions \
   $(foreach level,$(LEVELS),route-check-$(level)) route-check-bad-input signoff-pending-bad-input clock-layers-bad-input \
   $(foreach level,$(LEVELS),signoff-layout-$(level)) \
   $(foreach level,$(LEVELS),ci-clock-figures-bad-input-$(level)) \
-  $(EQUIV_TARGET) equiv-bad-input scan-shift scan-shift-bad-input xcheck xcheck-bad-input
+  $(EQUIV_TARGET) equiv-bad-input scan-shift scan-shift-bad-input xcheck xcheck-bad-input power-split-bad-input
 
 .PHONY: ci checks
 
