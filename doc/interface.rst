@@ -273,7 +273,8 @@ write-one-to-clear register acts only on the bytes that wstrb enables.
 
 Registers marked (core) live in the core domain and are reached through the
 bridge. Every other register lives in the AXI domain and answers in the
-cycle after the address and data are both present.
+cycle after the address and data are both present. A read that arrives
+together with a write waits one cycle more (section Requests that meet).
 
 Events
 ------
@@ -325,6 +326,13 @@ Requests that meet
      - The event wins
    * - Write and read of one register in one cycle
      - The slave takes the write first; the read returns the new value
+   * - AWVALID, WVALID and ARVALID high in one axi_clk cycle, on registers
+       of the AXI domain
+     - The slave takes the write first, whether both name one register or
+       two. BVALID rises in the next cycle and RVALID one cycle after it, so
+       the read answers one cycle later than it would alone. The read returns
+       the registers as they are after the write. Both answers are legal
+       AXI4-Lite, and nothing is lost
    * - AXI access to a (core) register while the core is in reset
      - Waits until the core is out of reset, then completes normally
    * - Core reset while a (core) read or write is outstanding
