@@ -17,6 +17,10 @@ plan, a clock-path transition limit and spare cells, with release 1.1 folded
 into the RTL. One reviewer read the order with the requirements and the
 project as it stood at release 1.1, and the order was fixed before the work
 on it began, so the Fix column of these rows gives the fixed order.
+Cases P1 to P5 come from a review of the order for release 1.3, a power
+recovery at the function, timing and clock targets of release 1.2, and
+were fixed in the order in the same way. Case A1 was found by reading the
+register file against the interface during that release.
 
 In the Fix column, a section name without a document refers to the Berm-TXA
 specification. In the last column, a name in code type is a run of the
@@ -299,6 +303,63 @@ top-level testbench.
        abs(capture - launch) at the slow corner without derate, from flat
        timing on the sign-off runs with the worst pair printed.
      - The clock-figures and flat-timing reports of the release run.
+   * - P1
+     - Synthesis infers no clock gates, so an enable on a stage register
+       becomes a hold multiplexer and the flop still sees every edge. The
+       evaluator's 97 flops with an enable drew what the others drew.
+     - serious
+     - The gates go into the RTL through txa_clock_gate, with the test
+       enable on scan_en, and synthesis stays as it is (section Model
+       evaluator and the plan's clock sections).
+     - Equivalence of the top in the sign-off run, and the power split of
+       the run record "Power of release 1.3", which gives each unit's
+       gated and free flops before and after.
+   * - P2
+     - A gate on the whole evaluator would also stop the curve RAM's read
+       port and the clear after a core reset. The bridge ends a curve read
+       only on curve_rd_valid, so a read would hang, and the curves would
+       not read 0 after a reset.
+     - serious
+     - The point pipeline and the CORDIC alone are gated. The curve RAM,
+       its clock, its read register and the clear stay on the free clock.
+     - ``regs`` reads every curve word after reset (check reset_curve),
+       and ``hold`` reads curves while the evaluator writes them.
+   * - P3
+     - Area goals at release 1.2's figures left less room than one clock
+       gate, and two builds of the same RTL differed by 2,473 um2.
+     - moderate
+     - The goals allow 0.5% over release 1.2 (876,000 um2 at the top,
+       338,100 um2 in the partition, spare cells included).
+     - The goals check of the sign-off runs.
+   * - P4
+     - A goal left in the pending list makes the verdict SIGNOFF OPEN, and
+       the release bars then fail.
+     - moderate
+     - A goal missed after three attempts stays pending with its best
+       figure, the release run is made without the bars, and the README
+       and release notes say that 1.3 is not signed off.
+     - The release record of 1.3.
+   * - P5
+     - The power table of the order left out 14.7 mW of the top, and the
+       instance list alone can't split logic and tree cells by unit.
+     - moderate
+     - The split reads the final netlist too, and its total must agree
+       with the run's power_mw within 1%.
+     - ``scripts/power_split.py`` on each run of the record, and
+       ``make power-split-bad-input`` in CI.
+   * - A1
+     - With AWVALID, WVALID and ARVALID high in one axi_clk cycle on
+       registers of the AXI domain, the register file takes the write
+       first, so RVALID rises one cycle after BVALID. The interface said
+       that such a register answers in the cycle after its address is
+       present, and listed the write-first order only for one register.
+     - minor
+     - The interface states the order and the latency in section Requests
+       that meet. The behaviour is legal AXI4-Lite, loses nothing, and the
+       RTL is unchanged.
+     - Not covered: the bench checks values, not answer latency, and was
+       frozen for release 1.3 (testbench notes, "What the bench does not
+       check").
 
 The first review also worked through the following and found them sound: the
 P and U parity of the loop and the update of n+5 in exactly 10 cycles, the

@@ -794,7 +794,14 @@ register of the partition, and the reset pins of the flops then follow the
 reset ports. Each clock gate is an sg13g2_slgcp_1 inside txa_clock_gate,
 whose test enable is scan_en, and scan_en opens all of them during shift.
 Clock gates stand on the capture datapath (basis generator, received-buffer
-and basis-buffer writes) and on the fit datapath (taps, tap sum, error path).
+and basis-buffer writes, the skid-buffer entries and the discard and drop
+counters) and on the fit datapath (taps, tap sum, error path). From release
+1.3, gates also stop the evaluator's point pipeline and CORDIC between
+passes, and the read-out registers of the register file, the core bridge
+and the result read-out between accesses (run record "Power of release
+1.3"). The curve RAM, its read register and the clear after a core reset
+stay on the free clock, because a curve read ends only on its valid and the
+curves must read 0 after a reset.
 scan_en is distributed by a buffer tree. A scan shift simulation runs through
 each chain.
 
