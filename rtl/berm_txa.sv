@@ -559,6 +559,7 @@ module berm_txa
   txa_evaluator u_evaluator (
     .core_clk       (core_clk),
     .rst_n          (core_rst_sync_n),
+    .scan_en        (scan_en),
     .eval_start     (eval_start),
     .eval_shift     (eval_shift),
     .co_sum_re      (co_sum_re),

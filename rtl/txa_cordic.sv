@@ -15,7 +15,8 @@ module txa_cordic
   // magnitude and angle out
   output logic        out_valid,
   output logic [31:0] out_magnitude,
-  output logic [31:0] out_phase
+  output logic [31:0] out_phase,
+  output logic        busy
 );
 
   localparam int WIDTH = 34;
@@ -141,6 +142,9 @@ module txa_cordic
       end
     end
   end
+
+  // any vector in flight
+  assign busy = start_valid | (|stage_second) | (|stage_done);
 
   // result of the last stage
   assign out_valid = stage_done[STAGES-1];

@@ -5,6 +5,7 @@ module txa_evaluator
 (
   input  logic                   core_clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // start and coefficient sums
   input  logic                   eval_start,
@@ -36,6 +37,11 @@ module txa_evaluator
   localparam int SUM_W = TERM7_W + 2;
   localparam int SCALED_W = SUM_W + POINT_W - 1;
   localparam int FLOOR_W = SCALED_W - 6;
+
+  // gated clock of the point pipeline
+  logic               point_enable;
+  logic               point_clk;
+  logic               cordic_busy;
 
   // shifts of the published pass
   logic [SHIFT_W-1:0] shift1;
@@ -117,8 +123,21 @@ module txa_evaluator
   logic        read_issued;
   logic [63:0] ram_rdata;
 
+  // Stop the point pipeline and the CORDIC between passes. The enable holds
+  // while any point is in flight, so every register that it stops would load
+  // its own value or a value that no valid bit carries.
+  assign point_enable = eval_start | running | stage1_valid | stage2_valid | stage3_valid | stage4_valid
+                      | stage5_valid | stage6_valid | stage7_valid | y_valid | cordic_busy;
+
+  txa_clock_gate u_point_gate (
+    .clk         (core_clk),
+    .enable      (point_enable),
+    .test_enable (scan_en),
+    .gated_clk   (point_clk)
+  );
+
   // latch the shifts
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  always_ff @(posedge point_clk or negedge rst_n) begin
     if (!rst_n) begin
       shift1 <= '0;
       shift3 <= '0;
@@ -134,7 +153,7 @@ module txa_evaluator
 
   // Issue point n = i + 1 in two slots, the real part first. A new start
   // restarts the sequence and drops the points in flight.
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  always_ff @(posedge point_clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       point <= '0;
@@ -153,7 +172,7 @@ module txa_evaluator
   end
 
   // square of n, so a2 = 8 n^2
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  always_ff @(posedge point_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
       stage1_imag <= 1'b0;
@@ -170,7 +189,7 @@ module txa_evaluator
   // a4 = (a2 * a2) >> 15 = n^4 >> 9
   assign square_product = stage1_square * stage1_square;
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  always_ff @(posedge point_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage2_valid <= 1'b0;
       stage2_imag <= 1'b0;
@@ -189,7 +208,7 @@ module txa_evaluator
   // a6 = (a4 * a2) >> 15 = (a4 * n^2) >> 12, and the sums of this slot
   assign a4_product = stage2_a4 * stage2_square;
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  always_ff @(posedge point_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage3_valid <= 1'b0;
       stage3_imag <= 1'b0;
@@ -215,7 +234,7 @@ module txa_evaluator
 
   // Multiply the unshifted sums. (c << t) * a >> 15 equals c * a >> (15 - t)
   // exactly, and the product stays 43 bits wide.
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  always_ff @(posedge point_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage4_valid <= 1'b0;
       stage4_imag <= 1'b0;
@@ -236,7 +255,7 @@ module txa_evaluator
   // terms of H with the basis shift undone
   assign coef1 = stage4_imag ? co_sum_im[0] : co_sum_re[0];
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  always_ff @(posedge point_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage5_valid <= 1'b0;
       stage5_imag <= 1'b0;
@@ -257,7 +276,7 @@ module txa_evaluator
   end
 
   // H
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  always_ff @(posedge point_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage6_valid <= 1'b0;
       stage6_imag <= 1'b0;
@@ -274,7 +293,7 @@ module txa_evaluator
   // H * a >> 15 = H * n >> 6
   assign scaled = stage6_sum * $signed({1'b0, stage6_point});
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  always_ff @(posedge point_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage7_valid <= 1'b0;
       stage7_imag <= 1'b0;
@@ -297,7 +316,7 @@ module txa_evaluator
     end
   end
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  always_ff @(posedge point_clk or negedge rst_n) begin
     if (!rst_n) begin
       y_valid <= 1'b0;
       y_re <= '0;
@@ -314,7 +333,7 @@ module txa_evaluator
 
   // magnitude and phase
   txa_cordic u_cordic (
-    .core_clk      (core_clk),
+    .core_clk      (point_clk),
     .rst_n         (rst_n),
     .flush         (eval_start),
     .in_valid      (y_valid),
@@ -322,7 +341,8 @@ module txa_evaluator
     .in_z          (y_im),
     .out_valid     (point_valid),
     .out_magnitude (point_magnitude),
-    .out_phase     (point_phase)
+    .out_phase     (point_phase),
+    .busy          (cordic_busy)
   );
 
   // count the points written
