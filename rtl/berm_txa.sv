@@ -191,6 +191,7 @@ module berm_txa
   txa_regfile u_regfile (
     .axi_clk         (axi_clk),
     .rst_n           (axi_rst_sync_n),
+    .scan_en         (scan_en),
     .s_axil_awaddr   (s_axil_awaddr),
     .s_axil_awvalid  (s_axil_awvalid),
     .s_axil_awready  (s_axil_awready),
@@ -232,6 +233,7 @@ module berm_txa
   txa_core_bridge u_core_bridge (
     .core_clk        (core_clk),
     .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
     .br_req          (bridge_req),
     .br_write        (bridge_write),
     .br_addr         (bridge_addr),
@@ -260,6 +262,7 @@ module berm_txa
   txa_result_read u_result_read (
     .core_clk      (core_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
     .br_req        (bridge_req),
     .br_write      (bridge_write),
     .br_addr       (bridge_addr),
@@ -277,6 +280,7 @@ module berm_txa
   txa_capture u_capture (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
     .ref_tdata     (s_ref_tdata),
     .ref_tlast     (s_ref_tlast),
     .ref_tvalid    (s_ref_tvalid),

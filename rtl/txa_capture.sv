@@ -5,6 +5,7 @@ module txa_capture
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // reference stream
   input  logic [2*SAMPLE_W-1:0] ref_tdata,
@@ -91,6 +92,8 @@ module txa_capture
   logic [ADDR_W:0]       abandoned;
   logic [ADDR_W:0]       ref_discarded;
   logic [ADDR_W:0]       rx_discarded;
+  logic                  count_change;
+  logic                  count_clk;
 
   // add to a counter that saturates, after an optional clear
   function automatic logic [31:0] count_up(input logic [31:0] count, input logic clear,
@@ -104,6 +107,7 @@ module txa_capture
   txa_skid_buffer u_ref_skid (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .tdata      (ref_tdata),
     .tlast      (ref_tlast),
     .tvalid     (ref_tvalid),
@@ -117,6 +121,7 @@ module txa_capture
   txa_skid_buffer u_rx_skid (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .tdata      (rx_tdata),
     .tlast      (rx_tlast),
     .tvalid     (rx_tvalid),
@@ -268,16 +273,33 @@ module txa_capture
   assign ref_discarded = abandon ? abandoned : (ADDR_W + 1)'(ref_discard);
   assign rx_discarded = abandon ? abandoned : (ADDR_W + 1)'(rx_discard);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The counters change only on a clear, a drop or a discard, so their
+  // clock stops in every other cycle.
+  assign count_change = count_clear | drop | abandon | ref_discard | rx_discard;
+
+  txa_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_change),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_count <= '0;
       discard_ref <= '0;
       discard_rx <= '0;
-      ev_drop <= 1'b0;
     end else begin
       drop_count <= count_up(drop_count, count_clear, (ADDR_W + 1)'(drop));
       discard_ref <= count_up(discard_ref, count_clear, ref_discarded);
       discard_rx <= count_up(discard_rx, count_clear, rx_discarded);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_drop <= 1'b0;
+    end else begin
       ev_drop <= drop;
     end
   end

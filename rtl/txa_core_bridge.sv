@@ -5,6 +5,7 @@ module txa_core_bridge
 (
   input  logic                       core_clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   // requests from the register file
   input  logic                       br_req,
@@ -63,6 +64,8 @@ module txa_core_bridge
   logic                  snapshot_wait;
   logic                  snapshot_ready;
   logic [31:0]           curve_phase;
+  logic                  data_load;
+  logic                  data_clk;
   logic                  done_event;
   logic                  done_event_q;
   logic [3:0]            events;
@@ -136,7 +139,16 @@ module txa_core_bridge
   assign curve_rd_addr = read_addr[8:3];
 
   // read data and the latched phase half
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  assign data_load = phase_ready | direct_ready | snapshot_ready | curve_rd_valid;
+
+  txa_clock_gate u_data_gate (
+    .clk         (core_clk),
+    .enable      (data_load),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       br_rdata <= '0;
       curve_phase <= '0;

@@ -5,6 +5,7 @@ module txa_regfile
 (
   input  logic                  axi_clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // AXI4-Lite slave
   input  logic [AXI_ADDR_W-1:0] s_axil_awaddr,
@@ -138,6 +139,8 @@ module txa_regfile
   logic [31:0]           local_data;
   logic                  write_error;
   logic                  read_error;
+  logic                  access_load;
+  logic                  access_clk;
 
   // handshakes
   assign aw_fire = s_axil_awvalid & s_axil_awready;
@@ -166,20 +169,37 @@ module txa_regfile
     end
   end
 
+  // Registers that load only on a transfer, an access or a response take
+  // a gated clock, which stops between accesses.
+  assign access_load = aw_fire | w_fire | ar_fire | core_start | write_local | read_local | core_end;
+
+  txa_clock_gate u_access_gate (
+    .clk         (axi_clk),
+    .enable      (access_load),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
   // hold address and data until the access runs
   always_ff @(posedge axi_clk or negedge rst_n) begin
     if (!rst_n) begin
       aw_waiting <= 1'b0;
       w_waiting <= 1'b0;
       ar_waiting <= 1'b0;
+    end else begin
+      aw_waiting <= (aw_waiting | aw_fire) & ~write_go;
+      w_waiting <= (w_waiting | w_fire) & ~write_go;
+      ar_waiting <= (ar_waiting | ar_fire) & ~read_go;
+    end
+  end
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
       aw_addr_q <= '0;
       w_data_q <= '0;
       w_strb_q <= '0;
       ar_addr_q <= '0;
     end else begin
-      aw_waiting <= (aw_waiting | aw_fire) & ~write_go;
-      w_waiting <= (w_waiting | w_fire) & ~write_go;
-      ar_waiting <= (ar_waiting | ar_fire) & ~read_go;
       if (aw_fire) begin
         aw_addr_q <= s_axil_awaddr[AXI_ADDR_W-1:2];
       end
@@ -232,12 +252,18 @@ module txa_regfile
     if (!rst_n) begin
       core_busy <= 1'b0;
       br_req <= 1'b0;
+    end else begin
+      core_busy <= core_start | (core_busy & ~core_end);
+      br_req <= core_start;
+    end
+  end
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
       br_write <= 1'b0;
       br_addr <= '0;
       br_wdata <= '0;
     end else begin
-      core_busy <= core_start | (core_busy & ~core_end);
-      br_req <= core_start;
       if (core_start) begin
         br_write <= write_go;
         br_addr <= write_go ? write_addr : read_addr;
@@ -272,18 +298,27 @@ module txa_regfile
     if (!rst_n) begin
       s_axil_rvalid <= 1'b0;
       read_error <= 1'b0;
-      s_axil_rdata <= '0;
     end else begin
       if (read_local) begin
         s_axil_rvalid <= 1'b1;
         read_error <= 1'b0;
-        s_axil_rdata <= local_data;
       end else if (core_end & ~br_write) begin
         s_axil_rvalid <= 1'b1;
         read_error <= ~core_up;
-        s_axil_rdata <= br_rdata;
       end else if (r_fire) begin
         s_axil_rvalid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_axil_rdata <= '0;
+    end else begin
+      if (read_local) begin
+        s_axil_rdata <= local_data;
+      end else if (core_end & ~br_write) begin
+        s_axil_rdata <= br_rdata;
       end
     end
   end
@@ -308,7 +343,7 @@ module txa_regfile
 
   assign irq_clear = (write_local & ({write_addr, 2'b00} == REG_IRQ_STATUS) & write_strb[0]) ? write_data[3:0] : 4'h0;
 
-  always_ff @(posedge axi_clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl <= '0;
       mu <= MU_RESET;
@@ -317,8 +352,6 @@ module txa_regfile
       shift[2] <= '0;
       shift[3] <= '0;
       irq_enable <= '0;
-      irq_status <= '0;
-      irq <= 1'b0;
     end else begin
       if (write_local & ({write_addr, 2'b00} == REG_CTRL) & write_strb[0]) begin
         ctrl <= write_data[2:0];
@@ -340,7 +373,15 @@ module txa_regfile
       if (write_local & ({write_addr, 2'b00} == REG_IRQ_ENABLE) & write_strb[0]) begin
         irq_enable <= write_data[3:0];
       end
-      // an event wins over a clear in the same cycle
+    end
+  end
+
+  // an event wins over a clear in the same cycle
+  always_ff @(posedge axi_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_status <= '0;
+      irq <= 1'b0;
+    end else begin
       irq_status <= (irq_status & ~irq_clear) | ev_stretch;
       irq <= |(irq_status & irq_enable);
     end

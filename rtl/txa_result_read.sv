@@ -5,6 +5,7 @@ module txa_result_read
 (
   input  logic                   core_clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // requests from the register file
   input  logic                   br_req,
@@ -42,6 +43,7 @@ module txa_result_read
   logic [ACC_W-1:0]      power_word;
   logic [31:0]           power_high;
   logic [31:0]           selected;
+  logic                  result_clk;
 
   // decode the request address
   assign byte_addr = {br_addr, 2'b00};
@@ -95,15 +97,20 @@ module txa_result_read
 
   // Register the word and, on a low half, latch the high half of the same
   // sum, so that the two halves always belong together.
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  txa_clock_gate u_result_gate (
+    .clk         (core_clk),
+    .enable      (start_read),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_data <= '0;
       power_high <= '0;
     end else begin
-      if (start_read) begin
-        result_data <= selected;
-      end
-      if (start_read & is_power_low) begin
+      result_data <= selected;
+      if (is_power_low) begin
         power_high <= power_word[ACC_W-1:32];
       end
     end

@@ -5,6 +5,7 @@ module txa_skid_buffer
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // stream port
   input  logic [2*SAMPLE_W-1:0] tdata,
@@ -35,6 +36,7 @@ module txa_skid_buffer
   logic                                bypass;
   logic                                push;
   logic                                in_valid_next;
+  logic                                entry_clk;
 
   // advance a pointer around the buffer
   function automatic logic [PTR_W-1:0] next_ptr(input logic [PTR_W-1:0] ptr);
@@ -66,11 +68,19 @@ module txa_skid_buffer
     end
   end
 
-  // buffer entries
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Buffer entries. Aligned streams bypass the buffer, so its entries are
+  // clocked only in the cycles that push a beat.
+  txa_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry <= '0;
-    end else if (push) begin
+    end else begin
       entry[write_ptr] <= {in_last, in_data};
     end
   end
