@@ -9,13 +9,16 @@ module txa_sram_64x64 (
   output logic [63:0] rdata
 );
 
+  // Read only when enabled, and hold the data inputs at 0 unless writing.
+  // The macro draws power on every clock edge with its read enable high,
+  // and on every data-input edge, enabled or not.
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),
     .A_WEN       (write),
-    .A_REN       (~write),
+    .A_REN       (enable & ~write),
     .A_ADDR      (addr),
-    .A_DIN       (wdata),
+    .A_DIN       (wdata & {64{write}}),
     .A_DLY       (1'b1),
     .A_DOUT      (rdata),
     .A_BM        ({64{1'b1}}),
