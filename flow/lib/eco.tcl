@@ -29,8 +29,38 @@ flow_report_timing eco.before
 set eco_edits 0
 source flow/$flow_level/eco.tcl
 
+# Size up each tree cell whose loads see a slower clock edge than the
+# level's aim. The tree builder aims its slew at the register pins alone,
+# and this extraction reads edges a few percent faster than sign-off's.
+if {[info exists eco_clock_slew_aim]} {
+  set larger {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16}
+  foreach inst [[flow_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $larger $master]} {
+      continue
+    }
+    set net [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[$iterm isInputSignal] && $pin ne ""} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst > $eco_clock_slew_aim} {
+      puts "clock edge of [format %.3f $worst] ns behind [$inst getName]: $master to [dict get $larger $master]"
+      replace_cell [$inst getName] [dict get $larger $master]
+      set eco_edits 1
+    }
+  }
+}
+
 # The tool binding may even out the routed clock trees here, where a level
-# sets eco_clock_max_skew; it sets eco_edits when it does.
+# sets eco_clock_max_skew; it sets eco_edits when it does. A tree cell sized
+# up above leaves its registers early, and this evens them out again.
 flow_hook eco_clock
 
 # Repair what still fails at either corner in any mode, then route the
@@ -41,6 +71,9 @@ set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacita
   [sta::max_fanout_violation_count]}]
 set rerouted 0
 set round 0
+if {[info exists eco_power_recovery_margin]} {
+  set eco_edits 1
+}
 while {$round < $eco_repair_rounds && ($eco_edits || $setup_slack < 0 || $hold_slack < 0 || $limit_violations > 0)} {
   incr round
   flow_step "repair round $round: setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns,\
@@ -50,8 +83,15 @@ while {$round < $eco_repair_rounds && ($eco_edits || $setup_slack < 0 || $hold_s
   }
   global_route -start_incremental
   repair_design -cap_margin $eco_cap_margin
+
+  # Give the setup slack beyond a level's margin back as smaller cells, in
+  # the first round, where the level asks for it.
+  if {$round == 1 && [info exists eco_power_recovery_margin]} {
+    repair_timing -recover_power 100 -setup_margin $eco_power_recovery_margin
+  }
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
+
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $flow_reports/eco.drc.rpt -verbose 1

@@ -15,7 +15,7 @@ set clock_cluster_diameter 60
 # over the clock-path transition limit, since the tree builder aims its slew
 # at the register pins only.
 set clock_buffer_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
-set clock_max_slew 0.20
+set clock_max_slew 0.18
 
 # Trees are built with the data paths in view, which may spend skew on them.
 set clock_balance_only 0
@@ -36,6 +36,17 @@ set hold_margin 0.10
 # picosecond short once the changed nets were timed again.
 set eco_hold_margin 0.05
 set eco_setup_margin 0.03
+# Its first round gives the setup slack beyond 0.05 ns back as smaller
+# cells, since the partition's internal paths end the routing stage with
+# about 0.3 ns to spare and its cell area is held within 0.5% of release 1.2.
+set eco_power_recovery_margin 0.05
+# The ECO stage also sizes up any tree cell whose loads see clock edges over
+# 0.235 ns at the slow corner, where this extraction reads edges about 3%
+# faster than sign-off. A tree aimed at 0.20 ns left an sg13g2_buf_4 driving
+# four leaf buffers with 0.260 ns at sign-off, and sizing it up afterwards
+# moved its registers and an SRAM early enough to spread the partition's
+# clock by 0.206 ns, so the tree is aimed at 0.18 ns instead.
+set eco_clock_slew_aim 0.235
 
 # The ECO stage's load repair keeps no share of the capacitance limits in
 # hand: it times the slow corner's own extracted wires.
