@@ -41,12 +41,14 @@ set clock_fanout_limit 8
 set hold_margin 0.10
 
 # The ECO stage times extracted wires, so it keeps less in hand for hold.
-# Its setup repair keeps 0.15 ns: at dc9ce45 the flat timing on the
+# Its setup repair keeps 0.30 ns. At dc9ce45 the flat timing on the
 # sign-off parasitics read the top's worst path (u_error_path, err_im[0])
-# 0.2 ns later than the top's own sign-off timing, and the flow's extraction
-# read the top's worst slack 0.14 ns lower than sign-off.
+# 0.2 ns later than the top's own sign-off timing. With the evaluator behind
+# its clock gate, the flat timing read stage3_coef7 to stage4_product7 0.25
+# ns later than sign-off did (-0.027 against +0.220 ns), where a repair
+# aimed at 0.15 ns had stopped.
 set eco_hold_margin 0.05
-set eco_setup_margin 0.15
+set eco_setup_margin 0.30
 
 # Further repair rounds run where the first left a miss, as after the top's
 # tap buffers, which moved whole regions' clocks.
