@@ -77,3 +77,14 @@ reason = "the slave answers OKAY (00) or SLVERR (10) only, never EXOKAY or DECER
 [[fault]]
 patch = "tests/cases/fault_skid_depth_4.patch"
 fails = "bench:run/test=skew_full_rate"
+
+# Release 1.3 targets: workload power of the whole block with its partitions
+# at the typical corner, and cell area with the spare cells, at most 0.5%
+# over release 1.2's 871,574 um2 for the new clock gates and build spread
+[[goal]]
+figure = "power_mw"
+max = 188.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 876000

@@ -53,3 +53,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Release 1.3 targets: workload power at the typical corner, and cell area
+# with the spare cells, at most 0.5% over release 1.2's 336,404 um2
+[[goal]]
+figure = "power_mw"
+max = 33.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 338100
