@@ -11,7 +11,9 @@ reference for the ports and registers.
 
 These notes describe release 1.2, the signed-off release at commit
 8050d4b, whose layout is that of 41cb2ff (section Changes in release 1.2),
-and release 1.1 at commit 7daff17, the release before it. Release 1.1 is
+and release 1.1 at commit 7daff17, the release before it. Release 1.3, a
+power recovery on the layout of b0c6b63, is not signed off (section
+Changes in release 1.3). Release 1.1 is
 release 1.0 with one functional ECO on the top level, and the section
 Changes in release 1.1 lists what differs for you.
 
@@ -20,6 +22,44 @@ whole sign-off of both levels from a clean clone of that commit (run record
 "Whole sign-off after the clock-wiring closure"). "The build of 66a6b71" is
 the flow's build of the same commit. Figures that rest
 on the abstract or timing views of the partition are marked as estimates.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 has the function of release 1.2: the same ports, registers,
+answers and timing of every result, and the same testbench passes. It
+lowers the workload power at the typical corner from 202.9 to 176.5 mW for
+the whole block (34.4 to 33.0 mW a partition) with clock gates and SRAM
+enables (Berm-TXA release notes, release 1.3). It is not signed off, and
+four items are open (README). For the chip:
+
+- Every view of both levels is new. The outline, pins, pin order, supply
+  pins and free TopMetal1 tracks are those of 1.2.
+- The top holds seven more clock gates (sg13g2_slgcp_1), each opened by
+  scan_en in shift mode like the others. The scan chains are stitched anew;
+  their count is unchanged.
+- The clock tree paths of the top's timing views at the smallest input
+  slew, in ns, from ``make handoff`` on the build of b0c6b63 (1.2 in the
+  section below):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Port
+       - 1.3 slow
+       - 1.3 fast
+     * - core_clk
+       - 2.719 to 3.084
+       - 1.098 to 1.269
+     * - axi_clk
+       - 2.880 to 2.941
+       - 1.177 to 1.214
+     * - fe_clk
+       - 1.889 to 1.970
+       - 0.787 to 0.829
+
+  They moved by at most 0.09 ns from 1.2 (fe_clk at slow), so a tree
+  balanced against 1.2's views needs at most that much of change.
 
 Changes in release 1.2
 ----------------------

@@ -670,7 +670,13 @@ registers are timed against each other with their real arrivals, so the
 figure bounds no path of its own. It keeps any two of them no further apart
 than the two ends of a crossing may be, which holds the partition's share
 of every crossing pair to that budget as well. The partition's tree is
-built with a skew limit of 0.08 ns to meet it. Clock gates take their enables
+built with a skew limit of 0.08 ns to meet it, and from release 1.3 with a
+slew aim of 0.18 ns at its register pins. The tree builder aims its slew at
+register pins alone, and at 0.20 ns one of its buffers drove four leaf
+buffers with a 0.260 ns edge at the slow corner, over the clock-path limit.
+The ECO stage also sizes up any tree cell whose loads see edges over 0.235
+ns on its own extraction, and its first repair round gives the setup slack
+beyond 0.05 ns back as smaller cells. Clock gates take their enables
 upstream of their registers, so pairs captured by a clock gate are listed by
 the flat timing check without being judged, and their setup and hold are
 timed there as for any path.

@@ -264,3 +264,197 @@ The estimate for u_capture is low because one register group loads often
 entries (264 flops) and the three 32-bit counters load in under 5% of the
 cycles. A gate for each of those groups, rather than one for the unit, was
 therefore tried.
+
+Trials
+------
+
+Each trial built one level at 4 threads in a build folder of its own, from
+the databases of the release 1.2 run where its inputs allowed, and was
+judged with ``signoff run --only power,clocks,slack`` and, where it came
+close, the project's clock-figures check on that run. Power is the workload
+power at the typical corner; partition area is the cell area with spare
+cells, read from the flow's final cell report.
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+   * - Evaluator gate
+     - u_point_gate on the point pipeline and the CORDIC
+     - top's own cells 61.17 to 50.43 mW; u_evaluator 15.75 to 4.98 mW
+   * - Read-out and capture gates
+     - skid-buffer entries, capture counters, result read-out, bridge read
+       data
+     - top's own cells 50.43 to 45.21 mW; u_capture 5.49 to 2.30 mW
+   * - Register file gate
+     - u_access_gate, whole sign-off with release 1.2's partition
+     - 185.65 mW in all, SIGNOFF with goals met; flat setup -0.027 ns on
+       the evaluator's stage3_coef7 to stage4_product7, where sign-off read
+       +0.220 ns
+   * - Inverter-only tree
+     - top's clock cells limited to inverters
+     - stopped before routing: the gates had already met the top's goal
+
+.. list-table:: Partition
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+   * - Larger clusters
+     - cluster diameter 60 to 100 um
+     - 317 leaf drivers in place of 420, but sg13g2_buf_8 and buf_16 in
+       place of inv_4: clock power 4.57 to 4.73 mW, 34.50 mW, register
+       spread 0.201 ns
+   * - Power recovery after the tree
+     - repair_timing -recover_power at 0.25 and 0.05 ns of margin
+     - nothing at 0.25 ns; at 0.05 ns 526 cells smaller (-0.2% area),
+       34.42 mW, setup 0.142 ns
+   * - Power-priced placement
+     - placement and tree repair priced by the workload's port activity
+     - 35.24 mW, clock power 5.61 mW, setup 0.024 ns
+   * - Inverter-only tree
+     - clock cells limited to inv_4, inv_8 and inv_16
+     - 33.77 mW, clock power 3.87 mW; with the SRAM change below, a
+       clock-pin slew of 0.328 ns (limit 0.25) and a spread of 0.201 ns
+   * - Inverter-only tree, larger clusters
+     - as above with a diameter of 80 um
+     - slew 0.235 ns at a register at typical, setup -0.012 ns, 35.25 mW
+   * - SRAM read enable and data inputs
+     - A_REN only with A_MEN, A_DIN held at 0 unless writing
+     - SRAMs 3.72 to 0.92 mW; 32.06 mW with release 1.2's tree settings
+   * - Read enable alone
+     - the same without the data-input hold
+     - SRAMs 1.16 mW, 33.05 mW, cell area 341,380 um2
+   * - Data-input hold with power recovery
+     - both SRAM changes, power recovery in the ECO stage at 0.05 ns
+     - 31.99 mW, 337,575 um2, but 0.260 ns at one leaf buffer's input at
+       the slow corner, behind an sg13g2_buf_4 that drove four leaf
+       buffers
+   * - Inverter tree with a buffer root
+     - inv_4, inv_8, inv_16 and an sg13g2_buf_16 at the root
+     - 31.78 mW, 340,383 um2, sign-off setup -0.033 ns on the reset input
+       path, whose budget counts from the shorter tree
+   * - Inverters and sg13g2_buf_16
+     - clock cells inv_4, inv_8, inv_16 and buf_16
+     - 346,910 um2
+   * - Without sg13g2_buf_4
+     - clock cells of drive 8 and up, and inv_4
+     - 33.89 mW, 342,629 um2, slew 0.189 ns
+   * - Sharper tree
+     - slew aim 0.16 and 0.18 ns in place of 0.20 ns
+     - 0.16 ns: 32.98 mW, 340,146 um2; 0.18 ns: 33.02 mW, 339,621 um2,
+       slew 0.226 ns, spread 0.118 ns
+   * - Tree cell sized in the ECO stage
+     - the 0.20 ns tree with the driver of the slow net sized up, and the
+       routed tree evened out after it
+     - 337,404 um2, but the sized subtree came 0.1 ns early and the
+       registers spread 0.206 ns; the evening round was undone as worse
+
+The partition's area varied by about 3,000 um2 between builds with
+unchanged settings, most of it in the clock tree (8,600 um2 of buffers and
+inverters in 1.2, 10,100 to 11,600 um2 of buffers in the builds above) and
+in timing repair. Of the settings that kept the clock-path limit and the
+spread, the 0.18 ns aim gave the smallest area, so release 1.3 takes it
+and leaves the area goal open.
+
+Release 1.3
+-----------
+
+The build of b0c6b63 (both SRAM changes, all five gates, the 0.18 ns
+partition tree with power recovery, the top's repair at 0.30 ns), signed
+off with the goals of release 1.3.
+
+.. list-table:: Both levels
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Whole block, workload power
+     - 202.94 mW
+     - 176.45 mW (goal 188.0)
+   * - Top's own cells (without SRAMs and partitions)
+     - 61.17 mW
+     - 43.36 mW
+   * - Top's five SRAMs
+     - 4.15 mW
+     - 1.02 mW
+   * - Partition
+     - 34.40 mW
+     - 33.02 mW (goal 33.5)
+   * - Partition SRAMs
+     - 3.72 mW
+     - 0.92 mW
+   * - Partition clock tree
+     - 4.43 mW
+     - 5.59 mW
+   * - Top cell area with spare cells
+     - 871,574 um2
+     - 865,890 um2 (goal 876,000)
+   * - Partition cell area with spare cells
+     - 336,404 um2
+     - 339,620 um2 (goal 338,100, open)
+
+.. list-table:: Top units that changed (mW)
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.2
+     - Release 1.3
+   * - u_evaluator
+     - 15.75
+     - 4.78
+   * - u_capture
+     - 5.40
+     - 2.34
+   * - u_rx_buffer (its SRAMs 3.71 to 0.91)
+     - 5.93
+     - 3.02
+   * - u_regfile, u_core_bridge, u_result_read
+     - 1.94
+     - 0.69
+   * - top's clock tree in all
+     - 15.53
+     - 9.32
+   * - top's timing-repair buffers in all
+     - 6.86
+     - 6.13
+
+The partitions' own power is 33.02 mW, taken four times at the top. The
+tree behind the evaluator's gate draws 1.09 mW where 4.18 mW of tree
+served the evaluator in 1.2, and the evaluator's gated flops 1.86 mW where
+its free flops drew 9.99 mW. The repair buffers fell by 0.7 mW, 0.6 mW of it in
+u_power_acc.
+
+Checks of the build that miss, each listed in the pending list:
+
+.. code-block:: text
+
+   FAIL  goals: cell_area_um2: 3.3962e+05 (at most 3.381e+05)
+   FAIL  berm_txa/slow/func/core_clk/spread/registers: spread 0.308 ns over 4678 pins,
+         earliest 2.869 ns at u_core_reset.stage1, latest 3.176 ns at u_fit_seq.fit_cycles[6]
+   FAIL  func/slow/setup/all: WNS -0.079 ns, u_evaluator.stage3_coef7[2]$_DFF_PP0_/Q to
+         u_evaluator.stage4_product7[39]$_DFF_PP0_/D
+   FAIL  func/slow/crossing_skew: worst |capture - launch| 0.202 ns: launch
+         u_core_reset.stage2 at 2.879 ns, capture u_order3/rst_q at 3.081 ns
+
+The evaluator's launching register in that path hangs 1.03 ns below the
+gate's output through twelve tree levels, and the capturing register on
+another branch; the top's sign-off reads the path at +0.203 ns and the
+flat timing at -0.079 ns, which was not explained in this release. The
+early u_core_reset registers set both the spread and the crossing pair.
+Not tried for lack of time: a gate for the pipeline and another for the
+CORDIC, each with a shallower tree, and delaying the reset synchronizer's
+clock.
+
+Every other check passes at both levels: the sign-off command's checks
+other than the goals, the partition check of the top (levels, which counts
+the partition's open goal) and the comparison with the recorded figures of
+release 1.2, equivalence, the four-state check,
+scan shift on 39 chains, rule compliance, electromigration, TopMetal2
+spacing and the floorplan check. Coverage and mutant scores are at or
+above release 1.2's (top 28 of 30 and 17 of 20; partition 29 of 30 and 19
+of 20).

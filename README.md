@@ -12,62 +12,70 @@ as a top level (`berm_txa`) with four copies of a hardened order partition
 
 ![Routed top level](doc/images/berm_txa_routed.png)
 
-Routed top level of release 1.2 (`make doc-pictures` on the build of 41cb2ff; the clock tree is in `doc/images/berm_txa_clock_tree.png`).
+Routed top level of release 1.3 (`make doc-pictures` on the build of b0c6b63; the clock tree is in `doc/images/berm_txa_clock_tree.png`).
 
 ## Status
 
-**Release 1.2 is signed off: its release commit is 8050d4b, and its
-layout and figures are those of 41cb2ff.** `make signoff` with the sign-off
-command's release bars on a clean clone of 8050d4b gave SIGNOFF PASS for
-the partition and the top, with every own check passing and
-`signoff/pending` empty, and the figures equal to those that the record run
-of 2b3446a wrote (`runs/release_1_2.rst`). Release 1.2 re-implements
-both levels from the RTL with the clock trees of the plan, a clock-path
-transition limit of 0.25 ns and spare cells for metal-only changes, and
-carries the fix of release 1.1 in the RTL; its function is that of 1.1.
-The previous release, 1.1, is commit 7daff17. Release histories are in
+**Release 1.3 is not signed off, and release 1.2 (commit 8050d4b) remains
+the signed-off release.** Release 1.3 recovers power at the function of
+1.2: clock gates stop the evaluator between passes and the capture,
+read-out and register-file registers that load rarely, and the SRAMs read
+only when enabled and see data only when written. Its workload power is
+176.5 mW for the whole block and 33.0 mW a partition, against 202.9 and
+34.4 mW in 1.2, and both power goals are met. Four items stay open in
+`signoff/pending`: the partition's cell area is 339,620 um2 against its
+goal of 338,100 um2, the top's registers and SRAMs spread 0.308 ns against
+0.30 ns, the flat setup is -0.079 ns in the evaluator, and one crossing pair
+is 0.202 ns apart against 0.20 ns (`runs/power_release_1_3.rst`). The
+sign-off command therefore gives SIGNOFF OPEN, not SIGNOFF PASS, and
+`make signoff` lists those checks as failed. Release histories are in
 `doc/release_notes.rst`.
 
-## Targets and results of release 1.2
+## Targets and results of release 1.3
 
-Figures come from `make signoff SIGNOFF_RUN_FLAGS=--record` on a clean
-clone of 2b3446a, whose layout is that of 41cb2ff. Figures of the top that
-rest on the partition's timing views are estimates.
+Figures come from the sign-off runs of the build of b0c6b63 (run record
+"Power of release 1.3"), with the power and area goals of release 1.3 set
+in `signoff/berm_txa.toml` and `signoff/txa_order.toml`. Figures of the top
+that rest on the partition's timing views are estimates.
 
 | Target | Specification or plan | Measured | State |
 |---|---|---|---|
-| Core clock, setup | 156.25 MHz, slow corner, 5% OCV | +0.299 ns (partition), +0.197 ns (top), both modes and all corners | met |
-| Hold | 50 ps uncertainty, slow and fast | +0.019 ns (partition), +0.103 ns (top) | met |
-| Flat timing across the hierarchy | setup and hold, slow and fast | setup +0.025 ns (error path of the top), fast hold +0.003 ns | met |
-| Clock-path transition limit | 0.25 ns at every tree pin, corner and mode | worst 0.204 ns (top), 0.215 ns (partition), both at slow | met |
-| Crossing from the N band to the S band | far-end slew within the limit | 0.106 ns at core_clk_crossing_receiver/A, 1,167 um on Metal4 | met |
-| Partition clock pins | within 0.05 ns | 1.624 to 1.630 ns | met |
-| Top registers and SRAMs | within 0.30 ns | 0.294 ns (2.877 to 3.171 ns) | met |
-| Partition registers and SRAMs | within 0.20 ns | 0.171 ns | met |
-| Partition crossing pairs | at most 0.20 ns apart | worst 0.168 ns of 1,246 pairs | met |
-| Size | about 135,000 cells, 21 SRAMs | 4 x 20,402 + 47,422 synthesized cells, 21 SRAMs; spare cells 4 x 330 + 1,056 apart | met |
+| Workload power, whole block (goal) | at most 188.0 mW (1.2: 202.9 mW) | 176.5 mW, typical corner, four partitions counted with u_order1's activity | met |
+| Workload power, partition (goal) | at most 33.5 mW (1.2: 34.4 mW) | 33.0 mW | met |
+| Cell area with spare cells (goal) | at most 876,000 um2 (top), 338,100 um2 (partition) | 865,890 um2 and 339,620 um2 | top met, partition open |
+| Core clock, setup | 156.25 MHz, slow corner, 5% OCV | +0.064 ns (partition, input port path), +0.185 ns (top), both modes and all corners | met |
+| Hold | 50 ps uncertainty, slow and fast | +0.070 ns (partition), +0.101 ns (top) | met |
+| Flat timing across the hierarchy | setup and hold, slow and fast | setup -0.079 ns (u_evaluator.stage4_product7[39]), fast hold +0.053 ns | open |
+| Clock-path transition limit | 0.25 ns at every tree pin, corner and mode | worst 0.233 ns (top), 0.226 ns (partition), both at slow | met |
+| Crossing from the N band to the S band | far-end slew within the limit | 0.126 ns at core_clk_crossing_receiver/A | met |
+| Partition clock pins | within 0.05 ns | 1.641 to 1.655 ns | met |
+| Top registers and SRAMs | within 0.30 ns | 0.308 ns (2.869 to 3.176 ns) | open |
+| Partition registers and SRAMs | within 0.20 ns | 0.118 ns | met |
+| Partition crossing pairs | at most 0.20 ns apart | worst 0.202 ns of 1,246 pairs | open |
+| Size | about 135,000 cells, 21 SRAMs | 4 x 20,523 + 47,798 synthesized cells, 21 SRAMs; spare cells apart | met |
 | Outline, channels | about 1.6:1, within 7 mm2; channels at most 30 um | 2,728.96 x 1,754 um, 4.79 mm2; 26.24 um | met |
-| Starting utilization | 62% | partition 60.9%, top 62.9% at placement without spares (61.8% and 64.0% with them) | met |
+| Starting utilization | 62% | partition 61.4%, top 63.0% at placement without spares (62.3% and 64.1% with them) | met |
 | Throughput | fit_cycles at most 1,040 | 1,035 | met |
 | Router violations, DRC, LVS | none, clean | clean at both levels | met |
 | Manufacturability rules | no exception | 0, 0, 0 at both levels | met |
-| Static IR drop | 2.0% partition, 1.0% top | 0.047% and 0.049% | met |
-| DC electromigration, TopMetal2 spacing | LEF limits; TM2.bR | highest share 13.6% and 14.7% of a limit; 0 exceptions | met |
-| Scan | chains of at most 400 flops | 39 chains at the top (longest 360), shift simulation passes | met |
+| Static IR drop | 2.0% partition, 1.0% top | 0.054% and 0.052% | met |
+| DC electromigration, TopMetal2 spacing | LEF limits; TM2.bR | highest share 12.2% and 15.0% of a limit; 0 exceptions | met |
+| Scan | chains of at most 400 flops | 39 chains at the top, shift simulation passes | met |
 | Equivalence, four-state check | netlist equal to the RTL | proved at both levels; passes | met |
-| Coverage, mutants | 90%; 85% and 70% | top 99.7%, 98.9%, 28 of 30 and 17 of 20 | met, 5 survivors answered in `tb/README.rst` |
-| Power | (no limit) | 34.4 mW a partition, 202.9 mW the top with its partitions, workload at typical | estimate |
+| Coverage, mutants | 90%; 85% and 70% | top 99.7%, 98.7%, 28 of 30 and 17 of 20; partition 29 of 30 and 19 of 20 | met, survivors answered in `tb/README.rst` |
 
 ## Closed and open
 
-Closed in release 1.2: the fold of release 1.1 into the RTL, the
-clock-path transition limit and its check, the planned core_clk trunk with
-the crossing and the matched distribution to the partitions, the four clock
-targets, the spare cells at both levels, and the sign-off of both levels
-with every own check, and the release run with the sign-off command's
-release bars. Nothing is open, and nothing stands in `signoff/pending`.
-Five mutants of the top survive the sign-off command's draw, as in release
-1.1, each answered in `tb/README.rst`.
+Closed in release 1.3: the power split by unit and kind
+(`scripts/power_split.py`) and the register activity that chose the units
+to gate, the clock gates of the evaluator, capture, read-out and register
+file, the SRAM enables, both power goals and the top's area goal, and every
+target of release 1.2 but three. Open, each a row of
+`signoff/pending`: the partition's cell-area goal (its clock tree is aimed
+at sharper edges to hold the transition limit and takes about 3,000 um2
+more than in 1.2), the top's register spread (0.308 ns), the flat setup in
+the evaluator behind its clock gate (-0.079 ns) and one crossing pair
+(0.202 ns). The testbench was frozen for release 1.3 and is unchanged.
 
 RTL freeze is declared at commit 54e6b9c. An RTL change after it needs a
 reason from a report, a review or a failing test, named in its commit.
@@ -104,6 +112,7 @@ Other targets:
 | `make clear-timing-probe` | The testbench run `clear_timing` on the RTL with the probe, which checks the exact cycle of every CLEAR_POWER and CLEAR_COUNT |
 | `make handoff` | GDS, LEF, Liberty of both modes, netlist, SPEF, SDC, pin order and rule-compliance report of each level in `build/handoff/`. `HANDOFF_TOP_BUILD` (default `build/berm_txa`) names the top's build folder, and the top's compliance report comes from the check named after that folder |
 | `make proofs` | The SymbiYosys proofs of the testbench's equivalent mutants |
+| `make power-split-LEVEL`, `make register-activity-LEVEL` | Power of a level's sign-off run by unit and kind, and its registers' load fractions in the workload run, in `build/power/` (`POWER_SPLIT_RUN` names another build); `make power-split-bad-input` shows both reject bad inputs |
 | `make picture-LEVEL` | Layout pictures of a level |
 | `make doc-pictures` | Floorplan and routed pictures of both levels and the picture of the top's core_clk tree, stamped with the commit, copied into `doc/images/` (one level: `make floorplan-picture-LEVEL`, `make routed-picture-LEVEL`; the tree alone: `make clock-tree-picture`) |
 | `make spares-pictures` | Pictures of both levels with their spare cells highlighted, copied into `doc/images/` |
