@@ -12,7 +12,7 @@ as a top level (`berm_txa`) with four copies of a hardened order partition
 
 ![Routed top level](doc/images/berm_txa_routed.png)
 
-Routed top level of release 1.3 (`make doc-pictures` on the build of b0c6b63; the clock tree is in `doc/images/berm_txa_clock_tree.png`).
+Routed top level of release 1.3 (`make doc-pictures` at 191db8a, whose layout is that of b0c6b63; the clock tree is in `doc/images/berm_txa_clock_tree.png`).
 
 ## Status
 
