@@ -18,6 +18,8 @@ EDITS = {
 }
 # A limit that no clock tree reaches, for the runs that must pass
 OPEN_LIMIT_NS = 10.0
+# Least gap between two pin slews that the case of one slow pin splits
+SLEW_GAP_NS = 0.001
 SLEW = re.compile(r"^(PASS|FAIL)\s+\S+/(\S+)/clock_slew: worst ([\d.]+) ns at (\S+) \([^)]*\), (\d+) pins"
                   r"(?:, (\d+) over the limit of ([\d.]+) ns|(; the constraints set no clock-path transition limit))$",
                   re.M)
@@ -171,15 +173,23 @@ def main():
                     raise RuntimeError(f"{target} does not pass at 1 ps above its highest slew")
 
             if case["edit"] == "one_slow_pin":
-                limit = (slews[0] + slews[1]) / 2
+                # Take the first gap between the highest slews that is wider
+                # than the report's rounding, since pins on one net can read
+                # alike to a tenth of a picosecond.
+                gaps = [(upper, lower) for upper, lower in zip(slews, slews[1:]) if upper - lower >= SLEW_GAP_NS]
+                if not gaps:
+                    raise RuntimeError(f"{target} has no two pin slews {SLEW_GAP_NS} ns apart")
+                upper, lower = gaps[0]
+                limit = (upper + lower) / 2
                 sdc = os.path.join(args.build, f"{name}.sdc")
                 limited_sdc(unlimited, sdc, [open_limit, (f"[get_clocks {target}]", limit)])
-                print(f"case {name}: {target} limited to {limit:.4f} ns, between its two highest pin slews "
-                      f"{slews[0]:.4f} and {slews[1]:.4f} ns", flush=True)
+                expected = sum(1 for value in values if value >= upper)
+                print(f"case {name}: {target} limited to {limit:.4f} ns, between its pin slews "
+                      f"{upper:.4f} and {lower:.4f} ns, so that its {expected} slowest pins are over", flush=True)
                 code, items, others = run(command, dict(environment, CLOCK_SDC=sdc))
                 item = items.get(target)
                 ok = (code != 0 and item is not None and item["verdict"] == "FAIL"
-                      and item["over"] == values.count(slews[0]) and item["pin"] == reference[target]["pin"])
+                      and item["over"] == expected and item["pin"] == reference[target]["pin"])
             elif case["edit"] == "no_limit":
                 print(f"case {name}: {unlimited} sets no clock-path limit", flush=True)
                 code, items, others = run(command, dict(environment, CLOCK_SDC=unlimited))
