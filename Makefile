@@ -256,4 +256,5 @@ clean-level:
 # read the definitions above
 include mk/signoff.mk
 include mk/proofs.mk
+include mk/proofs_gating.mk
 include mk/power.mk

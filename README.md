@@ -112,6 +112,7 @@ Other targets:
 | `make clear-timing-probe` | The testbench run `clear_timing` on the RTL with the probe, which checks the exact cycle of every CLEAR_POWER and CLEAR_COUNT |
 | `make handoff` | GDS, LEF, Liberty of both modes, netlist, SPEF, SDC, pin order and rule-compliance report of each level in `build/handoff/`. `HANDOFF_TOP_BUILD` (default `build/berm_txa`) names the top's build folder, and the top's compliance report comes from the check named after that folder |
 | `make proofs` | The SymbiYosys proofs of the testbench's equivalent mutants |
+| `make proofs-gating` | SymbiYosys proofs that each unit given a clock gate in release 1.3 equals its release 1.2 version at its ports, each with a task that must fail (`tests/proofs/README.rst`; about 10 minutes, outside CI) |
 | `make power-split-LEVEL`, `make register-activity-LEVEL` | Power of a level's sign-off run by unit and kind, and its registers' load fractions in the workload run, in `build/power/` (`POWER_SPLIT_RUN` names another build); `make power-split-bad-input` shows both reject bad inputs |
 | `make picture-LEVEL` | Layout pictures of a level |
 | `make doc-pictures` | Floorplan and routed pictures of both levels and the picture of the top's core_clk tree, stamped with the commit, copied into `doc/images/` (one level: `make floorplan-picture-LEVEL`, `make routed-picture-LEVEL`; the tree alone: `make clock-tree-picture`) |
@@ -149,3 +150,4 @@ for `make proofs`, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | `scripts/` | The project's own checks |
 | `runs/` | Table of runs, run records and the recorded sign-off figures |
 | `tests/cases/` | Test inputs that the project writes, the planted faults among them |
+| `tests/proofs/` | Proofs of the clock gates of release 1.3 against release 1.2, with the generated copies of the 1.2 modules |
