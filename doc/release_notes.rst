@@ -10,6 +10,11 @@ unchanged. Release 1.3 is not signed off: the sign-off command gives
 SIGNOFF OPEN at both levels, with four items listed in the pending list,
 and release 1.2 (commit 8050d4b) remains the signed-off release.
 
+``make signoff`` with ``--record`` on a clean clone of e17dd87, whose flow
+inputs are those of the release, gave SIGNOFF OPEN at both levels with
+only the listed rows, and failed only the two own checks listed, and wrote
+``runs/signoff.csv`` (run record "Sign-off of release 1.3").
+
 Its workload power at the typical corner is 176.5 mW for the whole block
 and 33.0 mW a partition, against 202.9 and 34.4 mW in 1.2 and goals of
 188.0 and 33.5 mW. The figures come from the sign-off runs of the build of

@@ -55,3 +55,5 @@ release_1_2_release_run,8050d4b,txa_order,signoff,0.299,0.000,0.019,,0,336404,60
 release_1_2_release_run,8050d4b,berm_txa,signoff,0.197e,0.000e,0.103e,,0,871574,62.9,release_1_2
 power_release_1_3,b0c6b63,txa_order,signoff,0.064,0.000,0.070,,0,339621,61.4,power_release_1_3
 power_release_1_3,b0c6b63,berm_txa,signoff,0.185e,0.000e,0.101e,,0,865890,63.0,power_release_1_3
+release_1_3,e17dd87,txa_order,signoff,0.064,0.000,0.070,,0,339621,61.4,release_1_3
+release_1_3,e17dd87,berm_txa,signoff,0.185e,0.000e,0.101e,,0,865890,63.0,release_1_3

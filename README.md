@@ -28,7 +28,9 @@ goal of 338,100 um2, the top's registers and SRAMs spread 0.308 ns against
 0.30 ns, the flat setup is -0.079 ns in the evaluator, and one crossing pair
 is 0.202 ns apart against 0.20 ns (`runs/power_release_1_3.rst`). The
 sign-off command therefore gives SIGNOFF OPEN, not SIGNOFF PASS, and
-`make signoff` lists those checks as failed. Release histories are in
+`make signoff` lists those checks as failed. `make signoff` with
+`--record` on a clean clone of e17dd87 gave these figures again and wrote
+`runs/signoff.csv` (`runs/release_1_3.rst`). Release histories are in
 `doc/release_notes.rst`.
 
 ## Targets and results of release 1.3
