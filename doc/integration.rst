@@ -11,9 +11,9 @@ reference for the ports and registers.
 
 These notes describe release 1.2, the signed-off release at commit
 8050d4b, whose layout is that of 41cb2ff (section Changes in release 1.2),
-and release 1.1 at commit 7daff17, the release before it. Release 1.3, a
-power recovery on the layout of b0c6b63, is not signed off (section
-Changes in release 1.3). Release 1.1 is
+and release 1.1 at commit 7daff17, the release before it. Release 1.3 (commit
+0880053), a power recovery on the layout of b0c6b63, is not signed off
+(section Changes in release 1.3). Release 1.1 is
 release 1.0 with one functional ECO on the top level, and the section
 Changes in release 1.1 lists what differs for you.
 

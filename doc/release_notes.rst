@@ -6,7 +6,7 @@ Release 1.3
 
 Release 1.3 recovers power at the function of release 1.2. It
 re-implements both levels from the RTL, and the testbench is that of 1.2,
-unchanged. Release 1.3 is not signed off: the sign-off command gives
+unchanged. Release 1.3 is commit 0880053. It is not signed off: the sign-off command gives
 SIGNOFF OPEN at both levels, with four items listed in the pending list,
 and release 1.2 (commit 8050d4b) remains the signed-off release.
 

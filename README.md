@@ -16,8 +16,8 @@ Routed top level of release 1.3 (`make doc-pictures` at 191db8a, whose layout is
 
 ## Status
 
-**Release 1.3 is not signed off, and release 1.2 (commit 8050d4b) remains
-the signed-off release.** Release 1.3 recovers power at the function of
+**Release 1.3, commit 0880053, is not signed off, and release 1.2 (commit
+8050d4b) remains the signed-off release.** Release 1.3 recovers power at the function of
 1.2: clock gates stop the evaluator between passes and the capture,
 read-out and register-file registers that load rarely, and the SRAMs read
 only when enabled and see data only when written. Its workload power is
@@ -101,8 +101,8 @@ in every mode and corner, unconstrained endpoints, constraints that match
 nothing). It then proves the last netlist equal to the RTL and runs the scan
 shift simulation and the four-state check, each with a bad input, and shows
 the flow's stop on low clock wiring rejecting a bad input. `make -n ci`
-lists the steps. CI on a clean clone of 8050d4b passed 41 of 41 steps in
-22 minutes.
+lists the steps. CI on a clean clone of bdb4d38, whose flow and checks are
+those of release 1.3, passed 42 of 42 steps in 32 minutes.
 
 Other targets:
 
@@ -128,7 +128,9 @@ checked out at that commit:
     git checkout 8050d4b
     make signoff
 
-Release 1.2 is commit 8050d4b, whose figures are those of 41cb2ff; release
+Release 1.3 is commit 0880053, not signed off, whose figures are those of
+the record run of e17dd87. Release 1.2 is commit 8050d4b, whose figures
+are those of 41cb2ff; release
 1.1 is commit 7daff17, and release 1.0 is commit 2c558bb, whose figures
 are those of 66a6b71. Add `SIGNOFF_RUN_FLAGS=--release` to judge a
 release with the sign-off command's release bars, and run `make handoff`
