@@ -25,7 +25,13 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_DIR := $(KIT)/sg13g2_sram
 export KIT_TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 export KIT_CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-export KIT_CELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Standard-cell timing: the Liberty files that the sign-off command times
+# with, those of the flow's IHP SG13G2 platform (revision 0.1.3). The kit's
+# libs.ref holds revision 0.1.4, 2 to 4% slower on the paths compared: flat timing
+# on it read the evaluator's worst path 0.28 ns later than sign-off did
+# (run record "Timing libraries of release 1.3").
+CELL_LIB_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+export KIT_CELL_LIB := $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
 export KIT_RC_SCRIPT := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 export KIT_RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 PYTHON_EXE ?= /opt/eda/bin/python
@@ -49,7 +55,7 @@ SRAM_CORNER_fast := fast_1p32V_m55C
 VIEW_CORNER_slow := slow
 VIEW_CORNER_typical := typ
 VIEW_CORNER_fast := fast
-cell_corner_lib = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib
+cell_corner_lib = $(CELL_LIB_DIR)/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib
 sram_corner_lib = $(SRAM_DIR)/lib/$(1)_$(SRAM_CORNER_$(2)).lib
 partition_lib = $(BUILD)/txa_order/txa_order_$(VIEW_CORNER_$(1)).lib
 
