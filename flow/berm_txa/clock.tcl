@@ -46,7 +46,11 @@ set hold_margin 0.10
 # 0.2 ns later than the top's own sign-off timing. With the evaluator behind
 # its clock gate, the flat timing read stage3_coef7 to stage4_product7 0.25
 # ns later than sign-off did (-0.027 against +0.220 ns), where a repair
-# aimed at 0.15 ns had stopped.
+# aimed at 0.15 ns had stopped. The evaluator's gap came from the flat
+# timing reading the kit's Liberty revision 0.1.4 where sign-off reads 0.1.3
+# (run record "Timing libraries of release 1.3"; the earlier gap was not
+# traced again). Every step now reads 0.1.3, and the margin of 0.30 ns was
+# kept, not tried lower.
 set eco_hold_margin 0.05
 set eco_setup_margin 0.30
 
@@ -63,6 +67,17 @@ set eco_repair_rounds 3
 # capturing one).
 set eco_clock_max_skew 0.25
 set eco_clock_rounds 3
+
+# After that, the ECO stage puts one sg13g2_buf_4 (about 0.12 ns at the slow
+# corner) in front of the core_clk registers and SRAMs that arrive more than
+# 0.25 ns before the latest, one for each leaf net. With the flow on the
+# sign-off Liberty, the tree left 30 registers of the S band (u_capture's
+# skid inputs, u_fit_seq's y and mu registers) 0.1 ns below the rest, and
+# the registers spread 0.375 ns against the target of 0.30 ns (run record
+# "Timing libraries of release 1.3").
+set eco_spread_clocks {core_clk}
+set eco_spread_aim 0.25
+set eco_spread_cell sg13g2_buf_4
 
 # The tree balancing extracts the wires at nominal RC for every corner, and
 # the repair rounds after it time those, while the slow corner's wires carry

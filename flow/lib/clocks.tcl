@@ -364,3 +364,68 @@ proc flow_check_trunk_layers {report drc_report failed_db} {
     set rerouted 1
   }
 }
+
+# Put a buffer in front of the clock pins of a clock's registers and SRAMs
+# that arrive earlier than the latest of them by more than the aim, one
+# buffer for each leaf net, placed at the middle of the pins that it takes.
+# Arrivals are the slow corner's late ones with the given derate taken out.
+# Clock gates and partitions are left out, as the spread targets leave them
+# out. Each pin gets one buffer's delay at most, so a level's aim must exceed
+# that delay for no pin to end after the latest. Returns the number of
+# buffers.
+proc flow_raise_early_sinks {clock aim buffer_master derate} {
+  set block [flow_block]
+  set sinks {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock==1"] {
+    set inst [get_property $pin instance]
+    if {[get_property $inst is_clock_gate] || [get_property $inst is_macro] && ![get_property $inst is_memory]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      puts "$clock: no arrival at [get_full_name $pin] ($arrival), left out"
+      continue
+    }
+    lappend sinks [list [expr {$arrival / $derate}] $pin]
+  }
+  if {$sinks eq {}} {
+    error "no register clock pin of $clock has an arrival"
+  }
+  set sinks [lsort -real -index 0 $sinks]
+  set earliest [lindex $sinks 0 0]
+  set latest [lindex $sinks end 0]
+  set threshold [expr {$latest - $aim}]
+  puts [format "%s: %d register and SRAM clock pins from %.3f to %.3f ns, spread %.3f ns, aim %.3f ns" \
+          $clock [llength $sinks] $earliest $latest [expr {$latest - $earliest}] $aim]
+
+  # Early pins by leaf net
+  set early {}
+  foreach sink $sinks {
+    lassign $sink arrival pin
+    if {$arrival >= $threshold} {
+      break
+    }
+    dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set added 0
+  dict for {net pins} $early {
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [[$block findInst [get_full_name [get_property $pin instance]]] getLocation] px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set count [llength $pins]
+    set location [list [format %.2f [flow_um [expr {$x / $count}]]] [format %.2f [flow_um [expr {$y / $count}]]]]
+    incr added
+    set name ${clock}_raise$added
+    set buffer [insert_buffer -buffer_cell $buffer_master -load_pins $pins -location $location \
+      -buffer_name $name -net_name $name]
+    set out [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
+    $out setSigType CLOCK
+    puts [format "%s: %d clock pins of %s behind %s" $clock $count $net $name]
+  }
+  puts "$clock: $added buffers in front of early clock pins"
+  return $added
+}

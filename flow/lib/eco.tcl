@@ -63,6 +63,21 @@ if {[info exists eco_clock_slew_aim]} {
 # up above leaves its registers early, and this evens them out again.
 flow_hook eco_clock
 
+# Registers and SRAMs that the tree left early get a buffer's delay in front
+# of their clock pins, where a level sets eco_spread_aim. A leaf net that
+# now feeds such a buffer is trunk, so the routing settings are made again
+# to hold it on the trunk layers.
+if {[info exists eco_spread_aim]} {
+  set raised 0
+  foreach clock $eco_spread_clocks {
+    incr raised [flow_raise_early_sinks $clock $eco_spread_aim $eco_spread_cell $clock_late_derate]
+  }
+  if {$raised > 0} {
+    flow_hook route_setup
+    set eco_edits 1
+  }
+}
+
 # Repair what still fails at either corner in any mode, then route the
 # changed nets again. Clean designs pass through unchanged.
 set setup_slack [sta::worst_slack -max]
