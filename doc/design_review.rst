@@ -20,7 +20,8 @@ on it began, so the Fix column of these rows gives the fixed order.
 Cases P1 to P5 come from a review of the order for release 1.3, a power
 recovery at the function, timing and clock targets of release 1.2, and
 were fixed in the order in the same way. Case A1 was found by reading the
-register file against the interface during that release.
+register file against the interface during that release, and case A2 by
+tracing the gap between the flat timing and the top's sign-off timing.
 
 In the Fix column, a section name without a document refers to the Berm-TXA
 specification. In the last column, a name in code type is a run of the
@@ -360,6 +361,20 @@ top-level testbench.
      - Not covered: the bench checks values, not answer latency, and was
        frozen for release 1.3 (testbench notes, "What the bench does not
        check").
+   * - A2
+     - Synthesis, layout, the partition's timing views and the project's
+       own checks timed standard cells with the kit's Liberty revision
+       0.1.4, and the sign-off command with revision 0.1.3, whose cells
+       are 2 to 4% faster. Flat timing read the evaluator's worst path at
+       -0.079 ns where sign-off read +0.203 ns, and the flow repaired
+       against slower cells than sign-off judges.
+     - moderate
+     - Every step reads the Liberty files that sign-off reads. The design
+       is closed on revision 0.1.3; flat timing of its final layout on
+       0.1.4 reads -0.250 ns of setup and -0.017 ns of fast hold (run
+       record "Timing libraries of release 1.3").
+     - The flat-timing check, whose worst setup now equals the top's
+       sign-off slack within 1 ps.
 
 The first review also worked through the following and found them sound: the
 P and U parity of the loop and the update of n+5 in exactly 10 cycles, the

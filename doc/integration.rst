@@ -9,11 +9,10 @@ has its signal pins on the outline. Your routing can cross it only on
 the TopMetal1 tracks that it leaves free. The Berm-TXA interface stays the
 reference for the ports and registers.
 
-These notes describe release 1.2, the signed-off release at commit
-8050d4b, whose layout is that of 41cb2ff (section Changes in release 1.2),
-and release 1.1 at commit 7daff17, the release before it. Release 1.3 (commit
-0880053), a power recovery on the layout of b0c6b63, is not signed off
-(section Changes in release 1.3). Release 1.1 is
+These notes describe release 1.3, the signed-off release, whose figures
+are those of the record run of 00a114a (section Changes in release 1.3),
+release 1.2 at commit 8050d4b, whose layout is that of 41cb2ff (section
+Changes in release 1.2), and release 1.1 at commit 7daff17. Release 1.1 is
 release 1.0 with one functional ECO on the top level, and the section
 Changes in release 1.1 lists what differs for you.
 
@@ -28,19 +27,26 @@ Changes in release 1.3
 
 Release 1.3 has the function of release 1.2: the same ports, registers,
 answers and timing of every result, and the same testbench passes. It
-lowers the workload power at the typical corner from 202.9 to 176.5 mW for
-the whole block (34.4 to 33.0 mW a partition) with clock gates and SRAM
-enables (Berm-TXA release notes, release 1.3). It is not signed off, and
-four items are open (README). For the chip:
+lowers the workload power at the typical corner from 202.9 to 166.5 mW for
+the whole block (34.4 to 30.8 mW a partition) with clock gates and SRAM
+enables (Berm-TXA release notes, release 1.3). For the chip:
 
 - Every view of both levels is new. The outline, pins, pin order, supply
   pins and free TopMetal1 tracks are those of 1.2.
+- Both levels are timed with the standard-cell Liberty of the flow's IHP
+  SG13G2 platform (revision 0.1.3), which the sign-off command reads; 1.2
+  and the earlier views were made with the kit's libs.ref copies
+  (revision 0.1.4), 2 to 4% slower. On 0.1.4 the flat timing of this
+  layout reads -0.250 ns of setup at the slow corner and -0.017 ns of hold
+  at the fast corner (fe_in_data[62] into u_passthrough), so the block
+  meets its targets only on 0.1.3. Time the chip with the same revision,
+  or allow for the difference.
 - The top holds seven more clock gates (sg13g2_slgcp_1), each opened by
   scan_en in shift mode like the others. The scan chains are stitched anew;
   their count is unchanged.
 - The clock tree paths of the top's timing views at the smallest input
-  slew, in ns, from ``make handoff`` on the build of b0c6b63 (1.2 in the
-  section below):
+  slew, in ns, from ``make handoff`` on the build of 35d1ae7, whose layout
+  is that of the release (1.2 in the section below):
 
   .. list-table::
      :header-rows: 1
@@ -49,17 +55,19 @@ four items are open (README). For the chip:
        - 1.3 slow
        - 1.3 fast
      * - core_clk
-       - 2.719 to 3.084
-       - 1.098 to 1.269
+       - 2.446 to 2.716
+       - 1.006 to 1.113
      * - axi_clk
-       - 2.880 to 2.941
-       - 1.177 to 1.214
+       - 2.442 to 2.471
+       - 1.012 to 1.032
      * - fe_clk
-       - 1.889 to 1.970
-       - 0.787 to 0.829
+       - 1.357 to 1.370
+       - 0.568 to 0.572
 
-  They moved by at most 0.09 ns from 1.2 (fe_clk at slow), so a tree
-  balanced against 1.2's views needs at most that much of change.
+  They are up to 0.36 ns earlier than 1.2's at the slow corner (core_clk
+  2.704 to 3.076 ns there), from the faster Liberty and the partition's
+  shallower tree, so a chip tree balanced against 1.2's views must be
+  balanced again.
 
 Changes in release 1.2
 ----------------------

@@ -505,9 +505,14 @@ ns, so the ECO stage of the top times them again on the extracted wires and
 adds the whole steps of 0.125 ns that each lag holds. Within a region the
 gated subtrees still come out up to 0.35 ns apart once routed, so the ECO
 stage then evens out the routed trees, aiming at 0.25 ns and keeping only
-the changes that do not cost the worst slack, before its last timing
-repair. At 41cb2ff the top's registers and SRAMs spread 0.294 ns (run
-record "Sign-off of release 1.2").
+the changes that do not cost the worst slack. Last, it puts one
+sg13g2_buf_4 in front of the registers and SRAMs that still arrive more
+than 0.25 ns before the latest, one for each leaf net, and holds those leaf
+nets on the trunk layers, since they now feed a buffer; its last timing
+repair follows. At 41cb2ff the top's registers and SRAMs spread 0.294 ns
+(run record "Sign-off of release 1.2"); in release 1.3 the tree left them
+0.375 ns apart and the buffers brought that to 0.281 ns (run record "Timing
+libraries of release 1.3").
 
 axi_clk has a local tree in the N band, whose own insertion delay would be
 about 0.6 ns. The transfers between axi_clk and core_clk are synchronous and

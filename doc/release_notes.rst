@@ -6,26 +6,25 @@ Release 1.3
 
 Release 1.3 recovers power at the function of release 1.2. It
 re-implements both levels from the RTL, and the testbench is that of 1.2,
-unchanged. Release 1.3 is commit 0880053. It is not signed off: the sign-off command gives
-SIGNOFF OPEN at both levels, with four items listed in the pending list,
-and release 1.2 (commit 8050d4b) remains the signed-off release.
+unchanged. Release 1.3 is the commit that adds its records to 00a114a,
+and it is signed off: ``make signoff`` with
+``--record`` on a clean clone of 00a114a, whose flow inputs are those of
+the release, gave SIGNOFF PASS at both levels with every own check
+passing, and wrote ``runs/signoff.csv`` (run record "Sign-off
+of release 1.3"). An earlier commit, 0880053, was named release 1.3 while
+four items stood open; it is not signed off and is replaced.
 
-``make signoff`` with ``--record`` on a clean clone of e17dd87, whose flow
-inputs are those of the release, gave SIGNOFF OPEN at both levels with
-only the listed rows, and failed only the two own checks listed, and wrote
-``runs/signoff.csv`` (run record "Sign-off of release 1.3").
-
-Its workload power at the typical corner is 176.5 mW for the whole block
-and 33.0 mW a partition, against 202.9 and 34.4 mW in 1.2 and goals of
-188.0 and 33.5 mW. The figures come from the sign-off runs of the build of
-b0c6b63 (run record "Power of release 1.3", which gives the power of every
-unit and kind of cell before and after, and the trials that decided the
-changes).
+Its workload power at the typical corner is 166.5 mW for the whole block
+and 30.8 mW a partition, against 202.9 and 34.4 mW in 1.2 and goals of
+188.0 and 33.5 mW. Cell area with spare cells is 841,067 um2 at the top and
+334,200 um2 in the partition, against goals of 876,000 and 338,100 um2
+(run record "Power of release 1.3", which gives the power of every unit and
+kind of cell before and after, and the trials that decided the changes).
 
 What changed, in short:
 
 - Clock gates, each a txa_clock_gate with its test enable on scan_en: the
-  evaluator's point pipeline and CORDIC between passes (15.8 to 4.8 mW
+  evaluator's point pipeline and CORDIC between passes (15.8 to 4.6 mW
   with their tree), the capture's skid-buffer entries and counters, the
   result read-out and the core bridge's read data, and the register file's
   address, data, request, configuration and read-data registers. The curve
@@ -36,26 +35,29 @@ What changed, in short:
   Liberty charges the clock edges with the read enable high and every
   data-input edge, and the partition's four SRAMs fell from 3.72 to 0.92
   mW.
+- Every step times standard cells with the Liberty files that the sign-off
+  command reads, those of the flow's IHP SG13G2 platform (revision 0.1.3).
+  Until then synthesis, layout, the partition's views and the project's own
+  checks read the kit's revision 0.1.4, 2 to 4% slower, and the flat timing
+  read the evaluator's worst path 0.28 ns later than sign-off (run record
+  "Timing libraries of release 1.3"). The design is closed on 0.1.3; on
+  0.1.4 the flat timing of its final layout reads -0.250 ns of setup and
+  -0.017 ns of fast hold.
 - Partition layout: the tree is aimed at 0.18 ns at the register pins, the
   ECO stage sizes up any tree cell whose loads see edges over 0.235 ns, and
   its first repair round gives the setup slack beyond 0.05 ns back as
-  smaller cells. The top's ECO stage aims its setup repair at 0.30 ns.
+  smaller cells.
+- Top layout: the ECO stage aims its setup repair at 0.30 ns, and puts one
+  buffer in front of the core_clk registers and SRAMs that arrive more than
+  0.25 ns before the latest, which brought their spread from 0.375 to
+  0.281 ns.
 - The interface states that a read meeting a write of the AXI domain is
   answered one cycle after the write (section Requests that meet).
 
-Open in release 1.3:
-
-- The partition's cell area is 339,620 um2 against its goal of 338,100 um2
-  (1.2: 336,404 um2). The tree builder chose buffers on the new placement,
-  and the sharper tree that holds the clock-path limit takes about 3,000
-  um2 more than 1.2's. With the 1.2 aim the area was 337,575 um2, but one
-  tree net read 0.260 ns at sign-off.
-- The top's registers and SRAMs spread 0.308 ns against 0.30 ns.
-- Flat setup is -0.079 ns on the evaluator's stage3_coef7 to
-  stage4_product7 path, whose registers sit on different branches of the
-  deep tree behind the evaluator's clock gate; the top's own sign-off reads
-  +0.203 ns on it. One crossing pair, u_core_reset to u_order3's reset
-  register, is 0.202 ns apart against 0.20 ns.
+Weaknesses: the top's register spread leaves 0.019 ns to its target and
+the top's clock-path transition 0.004 ns to its limit; on the kit's
+Liberty revision 0.1.4 the release misses setup by 0.250 ns, fast hold by
+0.017 ns and one crossing pair by 0.003 ns.
 
 Release 1.2
 -----------

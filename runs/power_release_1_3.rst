@@ -458,3 +458,93 @@ scan shift on 39 chains, rule compliance, electromigration, TopMetal2
 spacing and the floorplan check. Coverage and mutant scores are at or
 above release 1.2's (top 28 of 30 and 17 of 20; partition 29 of 30 and 19
 of 20).
+
+Release 1.3 on the sign-off Liberty
+-----------------------------------
+
+The build above timed standard cells with the kit's Liberty revision 0.1.4,
+and sign-off with revision 0.1.3 (run record "Timing libraries of release
+1.3"). Every step now reads 0.1.3, and the top's ECO stage delays the
+registers that its tree leaves early. The build of 35d1ae7, whose flow
+inputs are those of the release, gave the figures below (power split and
+sign-off runs of that build; the four partitions counted with u_order1's
+activity as above).
+
+.. list-table:: Both levels
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Build of b0c6b63 (0.1.4)
+     - Release 1.3 (0.1.3)
+   * - Whole block, workload power
+     - 202.94 mW
+     - 176.45 mW
+     - 166.51 mW (goal 188.0)
+   * - Top's own cells (without SRAMs and partitions)
+     - 61.17 mW
+     - 43.36 mW
+     - 42.48 mW
+   * - Top's five SRAMs
+     - 4.15 mW
+     - 1.02 mW
+     - 1.02 mW
+   * - Partition
+     - 34.40 mW
+     - 33.02 mW
+     - 30.75 mW (goal 33.5)
+   * - Partition clock tree
+     - 4.43 mW
+     - 5.59 mW
+     - 3.54 mW
+   * - Partition SRAMs
+     - 3.72 mW
+     - 0.92 mW
+     - 0.92 mW
+   * - Top cell area with spare cells
+     - 871,574 um2
+     - 865,890 um2
+     - 841,067 um2 (goal 876,000)
+   * - Partition cell area with spare cells
+     - 336,404 um2
+     - 339,620 um2
+     - 334,200 um2 (goal 338,100)
+
+.. list-table:: Top units that changed (mW)
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.2
+     - Build of b0c6b63
+     - Release 1.3
+   * - u_evaluator
+     - 15.75
+     - 4.78
+     - 4.64
+   * - u_capture
+     - 5.40
+     - 2.34
+     - 2.44
+   * - u_rx_buffer
+     - 5.93
+     - 3.02
+     - 3.14
+   * - u_regfile, u_core_bridge, u_result_read
+     - 1.94
+     - 0.69
+     - 0.67
+   * - top's clock tree in all
+     - 15.53
+     - 9.32
+     - 9.62
+   * - top's timing-repair buffers in all
+     - 6.86
+     - 6.13
+     - 5.96
+
+Most of the partition's fall is its clock tree: on 0.1.3 the tree builder
+reached the 0.18 ns aim with 521 cells and a clock latency of 1.14 ns at
+the slow corner (the sign-off runs' clock_latency_ns), where the build of
+b0c6b63 had 1.52 ns.
+The partition's area goal, open in the build of b0c6b63, is met with
+3,900 um2 to spare.

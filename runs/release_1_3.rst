@@ -1,30 +1,42 @@
 Sign-off of release 1.3
 =======================
 
+Record run
+----------
+
 ``make signoff SIGNOFF_RUN_FLAGS=--record SIGNOFF_JOBS=8 THREADS=4`` ran on
-a clean clone of e17dd87, with an empty HOME, in 53 minutes. Its flow
-inputs equal those of b0c6b63 and of the release commit, which adds the
-corrected bad-input case of the clock-figures check, the gating proofs and
-these records. It rebuilt both levels from the RTL and gave the same
-figures as the build of b0c6b63 in the run record "Power of release 1.3",
-and wrote ``runs/signoff.csv``.
+a clean clone of 00a114a, with an empty HOME, in 51 minutes. It rebuilt
+both levels from the RTL on the sign-off Liberty (run record "Timing
+libraries of release 1.3"), with ``signoff/pending`` empty, and wrote
+``runs/signoff.csv``. Its layouts are those of the build of 35d1ae7 in that
+record (the same DEF checksums), and so are its figures.
 
 .. code-block:: text
 
-   SIGNOFF OPEN txa_order (not signed off): 28 passed; open: goals
-   SIGNOFF OPEN berm_txa (not signed off): 30 passed; open: levels
-   FAIL  clock-figures-berm_txa   (listed: spread 0.308 ns)
-   FAIL  flat-timing              (listed: setup -0.079 ns, crossing pair 0.202 ns)
-   PASS  check-floorplan, rule-compliance, em (both levels), clock-figures-txa_order,
-         tm2-spacing, scan-shift, xcheck, equiv, signoff/pending
-   signoff: 4 failed
+   SIGNOFF PASS txa_order: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS berm_txa: 31 passed; not applicable: frozen, rebuilt, record
+   PASS  txa_order: built, SIGNOFF PASS
+   PASS  berm_txa: built, SIGNOFF PASS
+   PASS  check-floorplan-txa_order, rule-compliance-txa_order, clock-figures-txa_order,
+         em-txa_order, check-floorplan-berm_txa, rule-compliance-berm_txa,
+         clock-figures-berm_txa, em-berm_txa, tm2-spacing, flat-timing, scan-shift,
+         xcheck, equiv
+   PASS  signoff/pending: no row of an own check that passed
+   signoff: 0 failed
 
-The four lines that make counts as failed are the two levels' SIGNOFF OPEN
-and the two own checks listed in the pending list. Release 1.3 is
-therefore not signed off. With goals listed as pending the sign-off
-command's release bars fail, so no run with ``--release`` was made, as the
-order of this release provides. No separate run was made on a clean clone
-of the release commit itself.
+Lines of the own checks that bound this release:
+
+.. code-block:: text
+
+   PASS  berm_txa/slow/func/core_clk/spread/registers: spread 0.281 ns over 4678 pins,
+         earliest 2.550 ns, latest 2.832 ns, target 0.3 ns
+   PASS  txa_order/slow/func/core_clk/spread/registers: spread 0.172 ns over 1877 pins, target 0.2 ns
+   PASS  func/slow/setup/all: WNS 0.122 ns, u_power_acc.third_q[9] to u_power_acc.second_acc[183]
+   PASS  func/fast/hold/all: WNS 0.081 ns, u_capture.u_ref_skid.in_data[6] to
+         u_capture.u_rx_skid.entry[102] (SCD)
+   PASS  func/slow/crossing_skew: 1246 register pairs through 916 partition pins,
+         worst |capture - launch| 0.173 ns; budget 0.20 ns
+   PASS  current_density: highest share 15.2% on Metal1 (top), 13.3% on Metal1 (partition)
 
 .. list-table::
    :header-rows: 1
@@ -34,30 +46,35 @@ of the release commit itself.
      - Release 1.3
    * - power_mw, whole block
      - 202.94
-     - 176.45 (goal 188.0)
+     - 166.51 (goal 188.0)
    * - power_mw, partition
      - 34.40
-     - 33.02 (goal 33.5)
+     - 30.75 (goal 33.5)
    * - cell_area_um2, top
      - 871,574
-     - 865,890 (goal 876,000)
+     - 841,067 (goal 876,000)
    * - cell_area_um2, partition
      - 336,404
-     - 339,621 (goal 338,100, open)
+     - 334,200 (goal 338,100)
    * - setup_slack_ns, top and partition
      - +0.197, +0.299
-     - +0.185, +0.064
+     - +0.123, +0.092
    * - hold_slack_ns, top and partition
      - +0.103, +0.019
-     - +0.101, +0.070
+     - +0.081, +0.086
    * - synthesized cells, top and partition
      - 47,422, 20,402
-     - 47,798, 20,523
+     - 47,071, 20,797
    * - wire length, top
      - 3.81 m
-     - 3.98 m
+     - 3.77 m
 
-CI on a clean clone of e17dd87 passed 41 of 42 steps in 33 minutes. The
-step that failed, the clock-figures bad inputs of the top, split two pin
-slews that read 0.2328 ns alike on three leaf buffers of one net, and is
-corrected in bdb4d38.
+The top's figures rest on the partition's timing views and are estimates,
+as in every release. Static IR drop is 0.041% at the top and 0.052% in the
+partition.
+
+Before this run, commit 0880053 had been named release 1.3 on the layout of
+b0c6b63, with four items open (the partition's area goal, the top's
+register spread, the flat setup and one crossing pair) and the verdict
+SIGNOFF OPEN at both levels. All four closed on the sign-off Liberty and
+the ECO stage's buffers for early registers. That commit is not signed off.

@@ -57,3 +57,8 @@ power_release_1_3,b0c6b63,txa_order,signoff,0.064,0.000,0.070,,0,339621,61.4,pow
 power_release_1_3,b0c6b63,berm_txa,signoff,0.185e,0.000e,0.101e,,0,865890,63.0,power_release_1_3
 release_1_3,e17dd87,txa_order,signoff,0.064,0.000,0.070,,0,339621,61.4,release_1_3
 release_1_3,e17dd87,berm_txa,signoff,0.185e,0.000e,0.101e,,0,865890,63.0,release_1_3
+timing_libraries_1_3,a0f3e37,txa_order,signoff,0.092,0.000,0.086,,0,334200,61.4,timing_libraries_1_3
+timing_libraries_1_3,a0f3e37,berm_txa,signoff,0.123e,0.000e,0.081e,,0,840693,62.6,timing_libraries_1_3
+timing_libraries_1_3_early_sinks,35d1ae7,berm_txa,signoff,0.123e,0.000e,0.081e,,0,841067,62.6,timing_libraries_1_3
+release_1_3_record,00a114a,txa_order,signoff,0.092,0.000,0.086,,0,334200,61.4,release_1_3
+release_1_3_record,00a114a,berm_txa,signoff,0.123e,0.000e,0.081e,,0,841067,62.6,release_1_3

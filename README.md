@@ -12,72 +12,80 @@ as a top level (`berm_txa`) with four copies of a hardened order partition
 
 ![Routed top level](doc/images/berm_txa_routed.png)
 
-Routed top level of release 1.3 (`make doc-pictures` at 191db8a, whose layout is that of b0c6b63; the clock tree is in `doc/images/berm_txa_clock_tree.png`).
+Routed top level of release 1.3 (`make doc-pictures` on the build of the record run of 00a114a; the clock tree is in `doc/images/berm_txa_clock_tree.png`).
 
 ## Status
 
-**Release 1.3, commit 0880053, is not signed off, and release 1.2 (commit
-8050d4b) remains the signed-off release.** Release 1.3 recovers power at the function of
-1.2: clock gates stop the evaluator between passes and the capture,
-read-out and register-file registers that load rarely, and the SRAMs read
-only when enabled and see data only when written. Its workload power is
-176.5 mW for the whole block and 33.0 mW a partition, against 202.9 and
-34.4 mW in 1.2, and both power goals are met. Four items stay open in
-`signoff/pending`: the partition's cell area is 339,620 um2 against its
-goal of 338,100 um2, the top's registers and SRAMs spread 0.308 ns against
-0.30 ns, the flat setup is -0.079 ns in the evaluator, and one crossing pair
-is 0.202 ns apart against 0.20 ns (`runs/power_release_1_3.rst`). The
-sign-off command therefore gives SIGNOFF OPEN, not SIGNOFF PASS, and
-`make signoff` lists those checks as failed. `make signoff` with
-`--record` on a clean clone of e17dd87 gave these figures again and wrote
-`runs/signoff.csv` (`runs/release_1_3.rst`). Release histories are in
-`doc/release_notes.rst`.
+**Release 1.3 is signed off.** `make signoff` with `--record` on a clean
+clone of 00a114a gave SIGNOFF PASS for the partition and the top, with
+every own check passing and `signoff/pending` empty, and wrote
+`runs/signoff.csv` (`runs/release_1_3.rst`). The release commit is the one that adds these records to 00a114a; the run with the sign-off command's release bars on it is named below once made. Release 1.3
+recovers power at the function of 1.2: clock gates stop the evaluator
+between passes and the capture, read-out and register-file registers that
+load rarely, and the SRAMs read only when enabled and see data only when
+written. Its workload power is 166.5 mW for the whole block and 30.8 mW a
+partition, against 202.9 and 34.4 mW in 1.2 and goals of 188.0 and
+33.5 mW. Every step of the flow now times standard cells with the Liberty
+files that the sign-off command reads (revision 0.1.3 of the flow's IHP
+SG13G2 platform, where the kit's libs.ref holds 0.1.4), which explained the
+gap between the flat timing and sign-off
+(`runs/timing_libraries_1_3.rst`). An earlier commit, 0880053, was named
+release 1.3 with four items open and is not signed off. Release histories
+are in `doc/release_notes.rst`.
 
 ## Targets and results of release 1.3
 
-Figures come from the sign-off runs of the build of b0c6b63 (run record
-"Power of release 1.3"), with the power and area goals of release 1.3 set
-in `signoff/berm_txa.toml` and `signoff/txa_order.toml`. Figures of the top
-that rest on the partition's timing views are estimates.
+Figures come from the record run of 00a114a (`runs/release_1_3.rst`) and
+its own checks, with the power and area goals of release 1.3 set in
+`signoff/berm_txa.toml` and `signoff/txa_order.toml`. Figures of the top
+that rest on the partition's timing views are estimates. Standard cells are
+timed with Liberty revision 0.1.3 throughout.
 
 | Target | Specification or plan | Measured | State |
 |---|---|---|---|
-| Workload power, whole block (goal) | at most 188.0 mW (1.2: 202.9 mW) | 176.5 mW, typical corner, four partitions counted with u_order1's activity | met |
-| Workload power, partition (goal) | at most 33.5 mW (1.2: 34.4 mW) | 33.0 mW | met |
-| Cell area with spare cells (goal) | at most 876,000 um2 (top), 338,100 um2 (partition) | 865,890 um2 and 339,620 um2 | top met, partition open |
-| Core clock, setup | 156.25 MHz, slow corner, 5% OCV | +0.064 ns (partition, input port path), +0.185 ns (top), both modes and all corners | met |
-| Hold | 50 ps uncertainty, slow and fast | +0.070 ns (partition), +0.101 ns (top) | met |
-| Flat timing across the hierarchy | setup and hold, slow and fast | setup -0.079 ns (u_evaluator.stage4_product7[39]), fast hold +0.053 ns | open |
-| Clock-path transition limit | 0.25 ns at every tree pin, corner and mode | worst 0.233 ns (top), 0.226 ns (partition), both at slow | met |
-| Crossing from the N band to the S band | far-end slew within the limit | 0.126 ns at core_clk_crossing_receiver/A | met |
-| Partition clock pins | within 0.05 ns | 1.641 to 1.655 ns | met |
-| Top registers and SRAMs | within 0.30 ns | 0.308 ns (2.869 to 3.176 ns) | open |
-| Partition registers and SRAMs | within 0.20 ns | 0.118 ns | met |
-| Partition crossing pairs | at most 0.20 ns apart | worst 0.202 ns of 1,246 pairs | open |
-| Size | about 135,000 cells, 21 SRAMs | 4 x 20,523 + 47,798 synthesized cells, 21 SRAMs; spare cells apart | met |
+| Workload power, whole block (goal) | at most 188.0 mW (1.2: 202.9 mW) | 166.5 mW, typical corner, four partitions counted with u_order1's activity | met |
+| Workload power, partition (goal) | at most 33.5 mW (1.2: 34.4 mW) | 30.8 mW | met |
+| Cell area with spare cells (goal) | at most 876,000 um2 (top), 338,100 um2 (partition) | 841,067 um2 and 334,200 um2 | met |
+| Core clock, setup | 156.25 MHz, slow corner, 5% OCV | +0.092 ns (partition), +0.123 ns (top), both modes and all corners | met |
+| Hold | 50 ps uncertainty, slow and fast | +0.086 ns (partition), +0.081 ns (top) | met |
+| Flat timing across the hierarchy | setup and hold, slow and fast | setup +0.122 ns (u_power_acc.second_acc[183]), fast hold +0.081 ns | met |
+| Clock-path transition limit | 0.25 ns at every tree pin, corner and mode | worst 0.246 ns (top), 0.200 ns (partition), both at slow | met |
+| Crossing from the N band to the S band | far-end slew within the limit | 0.132 ns at core_clk_crossing_receiver/A | met |
+| Partition clock pins | within 0.05 ns | 1.580 to 1.606 ns | met |
+| Top registers and SRAMs | within 0.30 ns | 0.281 ns (2.550 to 2.832 ns) | met |
+| Partition registers and SRAMs | within 0.20 ns | 0.172 ns | met |
+| Partition crossing pairs | at most 0.20 ns apart | worst 0.173 ns of 1,246 pairs | met |
+| Size | about 135,000 cells, 21 SRAMs | 4 x 20,797 + 47,071 synthesized cells, 21 SRAMs; spare cells apart | met |
 | Outline, channels | about 1.6:1, within 7 mm2; channels at most 30 um | 2,728.96 x 1,754 um, 4.79 mm2; 26.24 um | met |
-| Starting utilization | 62% | partition 61.4%, top 63.0% at placement without spares (62.3% and 64.1% with them) | met |
+| Starting utilization | 62% | partition 61.4%, top 62.6% at placement without spares (62.3% and 63.7% with them) | met |
 | Throughput | fit_cycles at most 1,040 | 1,035 | met |
 | Router violations, DRC, LVS | none, clean | clean at both levels | met |
 | Manufacturability rules | no exception | 0, 0, 0 at both levels | met |
-| Static IR drop | 2.0% partition, 1.0% top | 0.054% and 0.052% | met |
-| DC electromigration, TopMetal2 spacing | LEF limits; TM2.bR | highest share 12.2% and 15.0% of a limit; 0 exceptions | met |
+| Static IR drop | 2.0% partition, 1.0% top | 0.052% and 0.041% | met |
+| DC electromigration, TopMetal2 spacing | LEF limits; TM2.bR | highest share 13.3% (partition) and 15.2% (top) of a limit; 0 exceptions | met |
 | Scan | chains of at most 400 flops | 39 chains at the top, shift simulation passes | met |
 | Equivalence, four-state check | netlist equal to the RTL | proved at both levels; passes | met |
-| Coverage, mutants | 90%; 85% and 70% | top 99.7%, 98.7%, 28 of 30 and 17 of 20; partition 29 of 30 and 19 of 20 | met, survivors answered in `tb/README.rst` |
+| Coverage, mutants | 90%; 85% and 70% | top 99.7%, 98.7%, 28 of 30 and 17 of 20; partition 100%, 98.5%, 29 of 30 and 19 of 20 | met, survivors answered in `tb/README.rst` |
 
 ## Closed and open
 
 Closed in release 1.3: the power split by unit and kind
 (`scripts/power_split.py`) and the register activity that chose the units
 to gate, the clock gates of the evaluator, capture, read-out and register
-file, the SRAM enables, both power goals and the top's area goal, and every
-target of release 1.2 but three. Open, each a row of
-`signoff/pending`: the partition's cell-area goal (its clock tree is aimed
-at sharper edges to hold the transition limit and takes about 3,000 um2
-more than in 1.2), the top's register spread (0.308 ns), the flat setup in
-the evaluator behind its clock gate (-0.079 ns) and one crossing pair
-(0.202 ns). The testbench was frozen for release 1.3 and is unchanged.
+file, the SRAM enables, both power goals, both area goals, the flow on the
+sign-off Liberty, the ECO stage's buffers for early registers of the top,
+and every target of release 1.2. `signoff/pending` is empty.
+
+Open and weak, none of it a listed miss: the top's register spread leaves
+0.019 ns to its target and rests on one layer of buffers that the ECO stage
+puts in front of the early registers, and the top's clock-path transition
+leaves 0.004 ns to the limit; the design is closed on Liberty revision
+0.1.3, and the flat timing of its final layout on the kit's revision 0.1.4
+reads -0.250 ns of setup, -0.017 ns of fast hold and one crossing pair
+0.203 ns apart (`runs/timing_libraries_1_3.rst`);
+the partition's cell area varied by about 3,000 um2 between builds with the
+same settings (`runs/power_release_1_3.rst`). The testbench was frozen for
+release 1.3 and is unchanged.
 
 RTL freeze is declared at commit 54e6b9c. An RTL change after it needs a
 reason from a report, a review or a failing test, named in its commit.
@@ -101,8 +109,9 @@ in every mode and corner, unconstrained endpoints, constraints that match
 nothing). It then proves the last netlist equal to the RTL and runs the scan
 shift simulation and the four-state check, each with a bad input, and shows
 the flow's stop on low clock wiring rejecting a bad input. `make -n ci`
-lists the steps. CI on a clean clone of bdb4d38, whose flow and checks are
-those of release 1.3, passed 42 of 42 steps in 32 minutes.
+lists the steps. CI on a clean clone of bdb4d38 passed 42 of 42 steps in
+32 minutes; the flow of the release, which reads the sign-off Liberty, has
+not yet been through CI on a clean clone.
 
 Other targets:
 
@@ -128,9 +137,10 @@ checked out at that commit:
     git checkout 8050d4b
     make signoff
 
-Release 1.3 is commit 0880053, not signed off, whose figures are those of
-the record run of e17dd87. Release 1.2 is commit 8050d4b, whose figures
-are those of 41cb2ff; release
+Release 1.3 is the commit that adds its records to 00a114a, whose figures are those of the record run of
+00a114a; commit 0880053, an earlier release 1.3 that was not signed off, is
+replaced by it. Release 1.2 is commit 8050d4b, whose figures are those of
+41cb2ff; release
 1.1 is commit 7daff17, and release 1.0 is commit 2c558bb, whose figures
 are those of 66a6b71. Add `SIGNOFF_RUN_FLAGS=--release` to judge a
 release with the sign-off command's release bars, and run `make handoff`
@@ -140,7 +150,10 @@ The project needs these tools on the machine: the sign-off command
 `signoff`, the synthesis, place-and-route, simulation and equivalence tools
 named in `tools/README.rst` (which also says which tool runs each step),
 OpenROAD and KLayout for pictures and the GDS merge, Verilator, SymbiYosys
-for `make proofs`, and the IHP SG13G2 PDK under `$PDK_ROOT`.
+for `make proofs`, the IHP SG13G2 PDK under `$PDK_ROOT`, and the IHP SG13G2
+platform of OpenROAD-flow-scripts under `$FLOW_HOME`, whose standard-cell
+Liberty files (the ones that the sign-off command reads) and extraction
+rules the flow uses.
 
 | Folder | Contents |
 |---|---|
