@@ -9,8 +9,8 @@ has its signal pins on the outline. Your routing can cross it only on
 the TopMetal1 tracks that it leaves free. The Berm-TXA interface stays the
 reference for the ports and registers.
 
-These notes describe release 1.3, the signed-off release, whose figures
-are those of the record run of 00a114a (section Changes in release 1.3),
+These notes describe release 1.3, the signed-off release at commit
+e3743fc, whose figures are those of the record run of 00a114a (section Changes in release 1.3),
 release 1.2 at commit 8050d4b, whose layout is that of 41cb2ff (section
 Changes in release 1.2), and release 1.1 at commit 7daff17. Release 1.1 is
 release 1.0 with one functional ECO on the top level, and the section

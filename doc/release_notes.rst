@@ -6,12 +6,13 @@ Release 1.3
 
 Release 1.3 recovers power at the function of release 1.2. It
 re-implements both levels from the RTL, and the testbench is that of 1.2,
-unchanged. Release 1.3 is the commit that adds its records to 00a114a,
-and it is signed off: ``make signoff`` with
-``--record`` on a clean clone of 00a114a, whose flow inputs are those of
-the release, gave SIGNOFF PASS at both levels with every own check
-passing, and wrote ``runs/signoff.csv`` (run record "Sign-off
-of release 1.3"). An earlier commit, 0880053, was named release 1.3 while
+unchanged. Release 1.3 is commit e3743fc, and it is signed off:
+``make signoff`` with ``--record`` on a clean clone of 00a114a, whose flow
+inputs are those of the release, gave SIGNOFF PASS at both levels with
+every own check passing and wrote ``runs/signoff.csv``, and ``make
+signoff`` with ``--release`` on a clean clone of e3743fc gave SIGNOFF PASS
+at both levels under the release bars, with the same figures (run record
+"Sign-off of release 1.3"). An earlier commit, 0880053, was named release 1.3 while
 four items stood open; it is not signed off and is replaced.
 
 Its workload power at the typical corner is 166.5 mW for the whole block

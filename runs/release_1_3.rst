@@ -73,7 +73,31 @@ The top's figures rest on the partition's timing views and are estimates,
 as in every release. Static IR drop is 0.041% at the top and 0.052% in the
 partition.
 
-Before this run, commit 0880053 had been named release 1.3 on the layout of
+Release run
+-----------
+
+``make signoff SIGNOFF_RUN_FLAGS=--release SIGNOFF_JOBS=8 THREADS=4`` ran
+on a clean clone of e3743fc, the release commit, which adds these records
+and ``runs/signoff.csv`` to 00a114a, with an empty HOME, in 33 minutes. It
+rebuilt both levels with the same DEF checksums as the record run and
+compared its figures with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS txa_order: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS berm_txa: 32 passed; not applicable: frozen, rebuilt
+   PASS  record       16 of 16 items passed
+   PASS  levels       1 of 1 items passed
+   signoff: 0 failed (every own check passed, signoff/pending empty)
+
+Both reports carry ``"release": true``. CI (``make ci``) on another clean
+clone of e3743fc, run at the same time, passed 42 of 42 steps in 31
+minutes.
+
+Earlier release 1.3
+-------------------
+
+Before the record run, commit 0880053 had been named release 1.3 on the layout of
 b0c6b63, with four items open (the partition's area goal, the top's
 register spread, the flat setup and one crossing pair) and the verdict
 SIGNOFF OPEN at both levels. All four closed on the sign-off Liberty and

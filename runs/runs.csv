@@ -62,3 +62,5 @@ timing_libraries_1_3,a0f3e37,berm_txa,signoff,0.123e,0.000e,0.081e,,0,840693,62.
 timing_libraries_1_3_early_sinks,35d1ae7,berm_txa,signoff,0.123e,0.000e,0.081e,,0,841067,62.6,timing_libraries_1_3
 release_1_3_record,00a114a,txa_order,signoff,0.092,0.000,0.086,,0,334200,61.4,release_1_3
 release_1_3_record,00a114a,berm_txa,signoff,0.123e,0.000e,0.081e,,0,841067,62.6,release_1_3
+release_1_3_release,e3743fc,txa_order,signoff,0.092,0.000,0.086,,0,334200,61.4,release_1_3
+release_1_3_release,e3743fc,berm_txa,signoff,0.123e,0.000e,0.081e,,0,841067,62.6,release_1_3

@@ -16,10 +16,13 @@ Routed top level of release 1.3 (`make doc-pictures` on the build of the record 
 
 ## Status
 
-**Release 1.3 is signed off.** `make signoff` with `--record` on a clean
-clone of 00a114a gave SIGNOFF PASS for the partition and the top, with
-every own check passing and `signoff/pending` empty, and wrote
-`runs/signoff.csv` (`runs/release_1_3.rst`). The release commit is the one that adds these records to 00a114a; the run with the sign-off command's release bars on it is named below once made. Release 1.3
+**Release 1.3, commit e3743fc, is signed off.** `make signoff` with
+`--record` on a clean clone of 00a114a gave SIGNOFF PASS for the partition
+and the top, with every own check passing and `signoff/pending` empty, and
+wrote `runs/signoff.csv`. `make signoff` with `--release` on a clean clone
+of e3743fc, which adds those records, gave SIGNOFF PASS at both levels
+under the release bars, with the same layouts and figures and every own
+check passing (`runs/release_1_3.rst`). Release 1.3
 recovers power at the function of 1.2: clock gates stop the evaluator
 between passes and the capture, read-out and register-file registers that
 load rarely, and the SRAMs read only when enabled and see data only when
@@ -109,9 +112,8 @@ in every mode and corner, unconstrained endpoints, constraints that match
 nothing). It then proves the last netlist equal to the RTL and runs the scan
 shift simulation and the four-state check, each with a bad input, and shows
 the flow's stop on low clock wiring rejecting a bad input. `make -n ci`
-lists the steps. CI on a clean clone of bdb4d38 passed 42 of 42 steps in
-32 minutes; the flow of the release, which reads the sign-off Liberty, has
-not yet been through CI on a clean clone.
+lists the steps. CI on a clean clone of e3743fc, the release, passed 42
+of 42 steps in 31 minutes (run beside the release run).
 
 Other targets:
 
@@ -137,7 +139,7 @@ checked out at that commit:
     git checkout 8050d4b
     make signoff
 
-Release 1.3 is the commit that adds its records to 00a114a, whose figures are those of the record run of
+Release 1.3 is commit e3743fc, whose figures are those of the record run of
 00a114a; commit 0880053, an earlier release 1.3 that was not signed off, is
 replaced by it. Release 1.2 is commit 8050d4b, whose figures are those of
 41cb2ff; release
