@@ -22,7 +22,7 @@ and the top, with every own check passing and `signoff/pending` empty, and
 wrote `runs/signoff.csv`. `make signoff` with `--release` on a clean clone
 of e3743fc, which adds those records, gave SIGNOFF PASS at both levels
 under the release bars, with the same layouts and figures and every own
-check passing (`runs/release_1_3.rst`). Release 1.3
+check passing (run record "Sign-off of release 1.3" in `runs/`). Release 1.3
 recovers power at the function of 1.2: clock gates stop the evaluator
 between passes and the capture, read-out and register-file registers that
 load rarely, and the SRAMs read only when enabled and see data only when
@@ -32,13 +32,13 @@ partition, against 202.9 and 34.4 mW in 1.2 and goals of 188.0 and
 files that the sign-off command reads (revision 0.1.3 of the flow's IHP
 SG13G2 platform, where the kit's libs.ref holds 0.1.4), which explained the
 gap between the flat timing and sign-off
-(`runs/timing_libraries_1_3.rst`). An earlier commit, 0880053, was named
+(run record "Timing libraries of release 1.3"). An earlier commit, 0880053, was named
 release 1.3 with four items open and is not signed off. Release histories
 are in `doc/release_notes.rst`.
 
 ## Targets and results of release 1.3
 
-Figures come from the record run of 00a114a (`runs/release_1_3.rst`) and
+Figures come from the record run of 00a114a (run record "Sign-off of release 1.3" in `runs/`) and
 its own checks, with the power and area goals of release 1.3 set in
 `signoff/berm_txa.toml` and `signoff/txa_order.toml`. Figures of the top
 that rest on the partition's timing views are estimates. Standard cells are
@@ -85,9 +85,9 @@ puts in front of the early registers, and the top's clock-path transition
 leaves 0.004 ns to the limit; the design is closed on Liberty revision
 0.1.3, and the flat timing of its final layout on the kit's revision 0.1.4
 reads -0.250 ns of setup, -0.017 ns of fast hold and one crossing pair
-0.203 ns apart (`runs/timing_libraries_1_3.rst`);
+0.203 ns apart (run record "Timing libraries of release 1.3");
 the partition's cell area varied by about 3,000 um2 between builds with the
-same settings (`runs/power_release_1_3.rst`). The testbench was frozen for
+same settings (run record "Power of release 1.3"). The testbench was frozen for
 release 1.3 and is unchanged.
 
 RTL freeze is declared at commit 54e6b9c. An RTL change after it needs a
