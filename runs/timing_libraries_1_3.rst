@@ -39,8 +39,8 @@ revision (script kept outside the repository):
      - 5.631 ns
      - +0.203 ns
 
-Each cell of the path is slower in 0.1.4, the data path by 3.7% and the
-clock path by 2%. The whole gap of 0.28 ns is the revision. The top's
+On 0.1.4 the data path is 3.7% slower and the launching clock path 2%
+slower. The whole gap of 0.28 ns is the revision. The top's
 register spread read 0.308 ns on 0.1.4 and 0.286 ns on 0.1.3 on the same
 layout.
 
