@@ -9,8 +9,8 @@ puts "synthesis of $top into $out_dir"
 set_thread_count $::env(THREADS)
 
 # read libraries, standard cells first since they set the units
-read_liberty $::env(KIT_CELL_LIB)
-foreach lib $::env(FLOW_MACRO_LIBS) {
+foreach lib [concat $::env(KIT_CELL_LIB) $::env(FLOW_MACRO_LIBS)] {
+  puts "read liberty $lib"
   read_liberty $lib
 }
 read_lef $::env(KIT_TECH_LEF)
