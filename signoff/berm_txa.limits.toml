@@ -90,3 +90,20 @@ max = 1040
 [[goal]]
 figure = "die_area_um2"
 max = 4800000
+
+# Corners: standard cells timed with the kit's own Liberty files (libs.ref,
+# revision 0.1.4), which supersede the flow platform's older copies
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
