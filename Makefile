@@ -25,12 +25,13 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_DIR := $(KIT)/sg13g2_sram
 export KIT_TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 export KIT_CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-# Standard-cell timing: the Liberty files that the sign-off command times
-# with, those of the flow's IHP SG13G2 platform (revision 0.1.3). The kit's
-# libs.ref holds revision 0.1.4, 2 to 4% slower on the paths compared: flat timing
-# on it read the evaluator's worst path 0.28 ns later than sign-off did
-# (run record "Timing libraries of release 1.3").
-CELL_LIB_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+# Standard-cell timing: the kit's own Liberty files (libs.ref, revision 0.1.4,
+# November 2025), which the chip is timed with and which the sign-off
+# configurations name for each corner. Every step that times or sizes cells
+# reads them from here. Releases up to 1.3 read the flow platform's older copy
+# (revision 0.1.3), 2 to 4% faster (run record "Timing libraries of release
+# 1.3"). The extraction rules and the RC script stay the platform's.
+CELL_LIB_DIR := $(KIT)/sg13g2_stdcell/lib
 export KIT_CELL_LIB := $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
 export KIT_RC_SCRIPT := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 export KIT_RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
@@ -96,6 +97,13 @@ LAYOUT_CORNER_LIBS_berm_txa = $(call partition_lib,$(1))
 corner_libs = $(call cell_corner_lib,$(2)) \
   $(foreach macro,$(MACROS_$(1)),$(call sram_corner_lib,$(macro),$(2))) \
   $(call LAYOUT_CORNER_LIBS_$(1),$(2))
+
+# Every Liberty file that the flow reads, standard cells and SRAMs at every
+# corner. They are inputs of synthesis, of every layout stage and of the
+# partition's views, so that a change of library redoes the build from
+# synthesis, as a change of RTL does.
+STAGE_LIBS := $(foreach corner,$(CORNERS),$(call cell_corner_lib,$(corner)) \
+  $(foreach macro,$(SRAM_256X32) $(SRAM_64X64),$(call sram_corner_lib,$(macro),$(corner))))
 
 # Picture scales, in microns per pixel
 PICTURE_RESOLUTION_txa_order := 1.2
@@ -164,7 +172,7 @@ finish-%: $(BUILD)/%/final.gds $$(foreach corner,$$(CORNERS),$(BUILD)/%/final_$$
 picture-%: $(BUILD)/%/place.png $(BUILD)/%/final.png ;
 
 # Synthesis
-$(BUILD)/%/synth.v: $$(call sums,$$(RTL_$$*) $$(SDC_$$*) $(SYNTH_SCRIPT))
+$(BUILD)/%/synth.v: $$(call sums,$$(RTL_$$*) $$(SDC_$$*) $(SYNTH_SCRIPT) $(STAGE_LIBS))
 	@mkdir -p $(@D)/reports $(@D)/logs
 	$(call level_env,$*) $(SYNTH_RUN) 2>&1 | tee $(@D)/logs/synth.log
 
@@ -175,39 +183,39 @@ $(BUILD)/cell_counts.txt: $(BUILD)/txa_order/synth.v $(BUILD)/berm_txa/synth.v f
 
 # Floorplan, grid and pins
 $(BUILD)/%/floorplan.odb: $$(call sums,$(BUILD)/$$*/synth.v $$(SDC_$$*) $$(LAYOUT_LEFS_$$*) $$(LAYOUT_LIBS_$$*) \
-  $$(call block_tcl,$$*) $(LIB_TCL))
+  $$(call block_tcl,$$*) $(LIB_TCL) $(STAGE_LIBS))
 	$(call level_env,$*) $(PNR_RUN) flow/lib/floorplan.tcl 2>&1 | tee $(@D)/logs/floorplan.log
 
 # Scan flops in place of plain ones
-$(BUILD)/%/scan.odb: $$(call sums,$(BUILD)/$$*/floorplan.odb $(LIB_TCL))
+$(BUILD)/%/scan.odb: $$(call sums,$(BUILD)/$$*/floorplan.odb $(LIB_TCL) $(STAGE_LIBS))
 	$(call level_env,$*) $(PNR_RUN) flow/lib/scan.tcl 2>&1 | tee $(@D)/logs/scan.log
 
 # Placement, with the chains stitched after global placement
-$(BUILD)/%/place.odb: $$(call sums,$(BUILD)/$$*/scan.odb $$(SDC_$$*) $$(LAYOUT_LIBS_$$*) $$(call block_tcl,$$*) $(LIB_TCL))
+$(BUILD)/%/place.odb: $$(call sums,$(BUILD)/$$*/scan.odb $$(SDC_$$*) $$(LAYOUT_LIBS_$$*) $$(call block_tcl,$$*) $(LIB_TCL) $(STAGE_LIBS))
 	$(call level_env,$*) $(PNR_RUN) flow/lib/place.tcl 2>&1 | tee $(@D)/logs/place.log
 
 # Clock trees, with timing repair at the slow and fast corners
-$(BUILD)/%/cts.odb: $$(call sums,$(BUILD)/$$*/place.odb $$(SDC_$$*) $$(call block_tcl,$$*) $(LIB_TCL) \
+$(BUILD)/%/cts.odb: $$(call sums,$(BUILD)/$$*/place.odb $$(SDC_$$*) $$(call block_tcl,$$*) $(LIB_TCL) $(STAGE_LIBS) \
   $$(foreach corner,$$(CORNERS),$$(call LAYOUT_CORNER_LIBS_$$*,$$(corner))))
 	$(call level_env,$*) $(PNR_RUN) flow/lib/cts.tcl 2>&1 | tee $(@D)/logs/cts.log
 
 # Global and detailed routing, antenna repair and fill
-$(BUILD)/%/route.odb: $$(call sums,$(BUILD)/$$*/cts.odb $$(call block_tcl,$$*) $(LIB_TCL))
+$(BUILD)/%/route.odb: $$(call sums,$(BUILD)/$$*/cts.odb $$(call block_tcl,$$*) $(LIB_TCL) $(STAGE_LIBS))
 	$(call level_env,$*) $(PNR_RUN) flow/lib/route.tcl 2>&1 | tee $(@D)/logs/route.log
 
 # Parasitics of the routed design, for the ECO stage
 $(BUILD)/%/route_slow.spef $(BUILD)/%/route_typ.spef $(BUILD)/%/route_fast.spef &: \
-  $$(call sums,$(BUILD)/$$*/route.odb $(LIB_TCL))
+  $$(call sums,$(BUILD)/$$*/route.odb $(LIB_TCL) $(STAGE_LIBS))
 	$(call level_env,$*) FLOW_EXTRACT_STAGE=route $(PNR_RUN) flow/lib/extract.tcl 2>&1 | tee $(@D)/logs/extract_route.log
 
 # Last repairs on the routed design, which writes the final database
 $(BUILD)/%/final.odb: $$(call sums,$(BUILD)/$$*/route.odb $(BUILD)/$$*/route_slow.spef $(BUILD)/$$*/route_fast.spef \
-  flow/$$*/eco.tcl $$(call block_tcl,$$*) $(LIB_TCL))
+  flow/$$*/eco.tcl $$(call block_tcl,$$*) $(LIB_TCL) $(STAGE_LIBS))
 	$(call level_env,$*) $(PNR_RUN) flow/lib/eco.tcl 2>&1 | tee $(@D)/logs/eco.log
 
 # Parasitics of the final design, one file for each corner
 $(BUILD)/%/final_slow.spef $(BUILD)/%/final_typ.spef $(BUILD)/%/final_fast.spef &: \
-  $$(call sums,$(BUILD)/$$*/final.odb $(LIB_TCL))
+  $$(call sums,$(BUILD)/$$*/final.odb $(LIB_TCL) $(STAGE_LIBS))
 	$(call level_env,$*) FLOW_EXTRACT_STAGE=final $(PNR_RUN) flow/lib/extract.tcl 2>&1 | tee $(@D)/logs/extract_final.log
 
 # Constraints of the final design as the router read them
@@ -224,11 +232,11 @@ $(BUILD)/%/final.gds: $$(call sums,$(BUILD)/$$*/final.odb flow/lib/merge_gds.py 
 # Partition views for the top level: the LEF abstract, and a timing view of
 # each corner, written in a session of its own so that no corner's delays
 # leak into another's view
-$(PARTITION_LEF): $(call sums,$(BUILD)/txa_order/final.odb $(LIB_TCL))
+$(PARTITION_LEF): $(call sums,$(BUILD)/txa_order/final.odb $(LIB_TCL) $(STAGE_LIBS))
 	$(call level_env,txa_order) $(PNR_RUN) flow/lib/abstract.tcl 2>&1 | tee $(BUILD)/txa_order/logs/abstract.log
 
 $(BUILD)/txa_order/txa_order_%.lib: $$(call sums,$(BUILD)/txa_order/final.odb $(BUILD)/txa_order/final_$$*.spef \
-  $(SDC_txa_order) $(LIB_TCL) $(VIEW_TCL))
+  $(SDC_txa_order) $(LIB_TCL) $(STAGE_LIBS) $(VIEW_TCL))
 	$(call level_env,txa_order) FLOW_VIEW_CORNER=$* $(PNR_RUN) flow/lib/timing_view.tcl 2>&1 | tee $(BUILD)/txa_order/logs/view_$*.log
 
 # Layout pictures, drawn by OpenROAD from the DEF
@@ -246,7 +254,7 @@ stage_inputs = $(RTL_$(1)) $(SDC_$(1)) $(BUILD)/$(1)/synth.v $(LAYOUT_LEFS_$(1))
   $(foreach stage,floorplan scan place cts route final,$(BUILD)/$(1)/$(stage).odb) \
   $(foreach corner,slow typ fast,$(BUILD)/$(1)/route_$(corner).spef $(BUILD)/$(1)/final_$(corner).spef)
 SUM_FILES := $(sort $(foreach level,txa_order berm_txa,$(call stage_inputs,$(level))) \
-  $(SYNTH_SCRIPT) $(LIB_TCL) $(VIEW_TCL) flow/lib/merge_gds.py flow/lib/write_sdc.tcl $(PARTITION_VIEWS))
+  $(SYNTH_SCRIPT) $(STAGE_LIBS) $(LIB_TCL) $(VIEW_TCL) flow/lib/merge_gds.py flow/lib/write_sdc.tcl $(PARTITION_VIEWS))
 
 $(call sums,$(filter-out /%,$(SUM_FILES))): $(SUMS)/%.md5: % FORCE
 	$(write_sum)

@@ -176,7 +176,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_targets,$(level))))
 # Functional timing views of the top, each corner in a session of its own as
 # for the partition, with the partition's views inside
 $(handoff_build_berm_txa)/berm_txa_%.lib: $$(call sums,$(handoff_build_berm_txa)/final.odb \
-  $(handoff_build_berm_txa)/final_$$*.spef $(SDC_berm_txa) $(PARTITION_LIBS) $(LIB_TCL) $(VIEW_TCL))
+  $(handoff_build_berm_txa)/final_$$*.spef $(SDC_berm_txa) $(PARTITION_LIBS) $(LIB_TCL) $(STAGE_LIBS) $(VIEW_TCL))
 	$(call level_env,berm_txa) FLOW_BUILD=$(handoff_build_berm_txa) FLOW_VIEW_CORNER=$* \
 	  $(PNR_RUN) flow/lib/timing_view.tcl 2>&1 | tee $(handoff_build_berm_txa)/logs/view_$*.log
 
@@ -191,7 +191,7 @@ top_shift_libs = FLOW_LIBS_SLOW="$(call shift_corner_libs,slow)" FLOW_LIBS_TYPIC
   FLOW_LIBS_FAST="$(call shift_corner_libs,fast)"
 
 $(call partition_shift_lib,%): $$(call sums,$(BUILD)/txa_order/final.odb $(BUILD)/txa_order/final_$$*.spef \
-  constraints/txa_order.shift.sdc $(LIB_TCL) $(VIEW_TCL))
+  constraints/txa_order.shift.sdc $(LIB_TCL) $(STAGE_LIBS) $(VIEW_TCL))
 	@mkdir -p $(@D)/logs
 	$(call level_env,txa_order) FLOW_SDC=constraints/txa_order.shift.sdc FLOW_VIEW_MODE=shift FLOW_VIEW_CORNER=$* \
 	  $(PNR_RUN) flow/lib/timing_view.tcl 2>&1 | tee $(@D)/logs/view_shift_$*.log
@@ -199,7 +199,7 @@ $(call partition_shift_lib,%): $$(call sums,$(BUILD)/txa_order/final.odb $(BUILD
 
 $(handoff_build_berm_txa)/berm_txa_shift_%.lib: $$(call sums,$(handoff_build_berm_txa)/final.odb \
   $(handoff_build_berm_txa)/final_$$*.spef constraints/berm_txa.shift.sdc $$(call partition_shift_lib,$$*) \
-  $(LIB_TCL) $(VIEW_TCL))
+  $(LIB_TCL) $(STAGE_LIBS) $(VIEW_TCL))
 	@mkdir -p $(@D)/logs
 	$(call level_env,berm_txa) FLOW_BUILD=$(handoff_build_berm_txa) $(top_shift_libs) \
 	  FLOW_SDC=constraints/berm_txa.shift.sdc FLOW_VIEW_MODE=shift FLOW_VIEW_CORNER=$* \
