@@ -271,4 +271,5 @@ clean-level:
 include mk/signoff.mk
 include mk/proofs.mk
 include mk/proofs_gating.mk
+include mk/proofs_skid.mk
 include mk/power.mk

@@ -110,8 +110,9 @@ the pending-row check of `make signoff`, and the sign-off command's layout
 and timing checks on each final database (macros, supplies, routing, slack
 in every mode and corner, unconstrained endpoints, constraints that match
 nothing). It then proves the last netlist equal to the RTL and runs the scan
-shift simulation and the four-state check, each with a bad input, and shows
-the flow's stop on low clock wiring rejecting a bad input. `make -n ci`
+shift simulation and the four-state check, each with a bad input, proves
+the skid buffer's pointers in range with a bad input, and shows the flow's
+stop on low clock wiring rejecting a bad input. `make -n ci`
 lists the steps. CI on a clean clone of e3743fc, the release, passed 42
 of 42 steps in 31 minutes (run beside the release run).
 
@@ -126,6 +127,7 @@ Other targets:
 | `make handoff` | GDS, LEF, Liberty of both modes, netlist, SPEF, SDC, pin order and rule-compliance report of each level in `build/handoff/`. `HANDOFF_TOP_BUILD` (default `build/berm_txa`) names the top's build folder, and the top's compliance report comes from the check named after that folder |
 | `make proofs` | The SymbiYosys proofs of the testbench's equivalent mutants |
 | `make proofs-gating` | SymbiYosys proofs that each unit given a clock gate in release 1.3 equals its release 1.2 version at its ports, each with a task that must fail (`tests/proofs/README.rst`; about 10 minutes, outside CI) |
+| `make proofs-skid` | SymbiYosys proof that both pointers of the skid buffer stay below SKID_DEPTH and its fill level at most SKID_DEPTH from reset, at the package's depth and at 3 and 6, with a task that must fail (`tests/proofs/README.rst`; about 1 s, in CI) |
 | `make power-split-LEVEL`, `make register-activity-LEVEL` | Power of a level's sign-off run by unit and kind, and its registers' load fractions in the workload run, in `build/power/` (`POWER_SPLIT_RUN` names another build); `make power-split-bad-input` shows both reject bad inputs |
 | `make picture-LEVEL` | Layout pictures of a level |
 | `make doc-pictures` | Floorplan and routed pictures of both levels and the picture of the top's core_clk tree, stamped with the commit, copied into `doc/images/` (one level: `make floorplan-picture-LEVEL`, `make routed-picture-LEVEL`; the tree alone: `make clock-tree-picture`) |
@@ -169,4 +171,4 @@ rules the flow uses.
 | `scripts/` | The project's own checks |
 | `runs/` | Table of runs, run records and the recorded sign-off figures |
 | `tests/cases/` | Test inputs that the project writes, the planted faults among them |
-| `tests/proofs/` | Proofs of the clock gates of release 1.3 against release 1.2, with the generated copies of the 1.2 modules |
+| `tests/proofs/` | Proofs of the clock gates of release 1.3 against release 1.2, with the generated copies of the 1.2 modules, and the proof of the skid buffer's pointer range |
