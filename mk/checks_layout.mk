@@ -22,8 +22,8 @@ flat_libs = $(call cell_corner_lib,$(1)) \
   flat-timing flat-timing-bad-input
 
 # Every layout check of the routed levels, and the bad inputs that each must reject
-checks-layout: $(foreach level,$(LAYOUT_CHECK_LEVELS),rule-compliance-$(level) em-$(level) clock-figures-$(level)) \
-  tm2-spacing flat-timing
+checks-layout: $(foreach level,$(LAYOUT_CHECK_LEVELS),rule-compliance-$(level) em-$(level) clock-figures-$(level) \
+  liberty-check-$(level)) tm2-spacing flat-timing
 
 # Rule compliance: the routed DEF of a level, or with -placed the placed one,
 # where the clock wiring rule can't be checked
@@ -156,7 +156,33 @@ clock-figures-bad-input-$(1):
 endef
 $(foreach level,$(LAYOUT_CHECK_LEVELS),$(eval $(call clock_targets,$(level))))
 
+# Liberty files that each step of the flow read against those of the level's
+# sign-off run, at every corner by path and checksum. At the top the
+# partition's timing views are traced to the steps that wrote them. These
+# targets build nothing: the logs and the runs must exist.
+LIBERTY_SIGNOFF_RUNS ?= $(BUILD)/signoff
+liberty_args_txa_order =
+liberty_args_berm_txa = --partition-build $(BUILD)/txa_order --partition-signoff-run $(LIBERTY_SIGNOFF_RUNS)/txa_order
+
+define liberty_targets
+.PHONY: liberty-check-$(1)
+liberty-check-$(1):
+	python3 scripts/check_liberty.py --level $(1) --build $(BUILD)/$(1) \
+	  --signoff-run $$(LIBERTY_SIGNOFF_RUNS)/$(1) $$(liberty_args_$(1))
+endef
+$(foreach level,$(LAYOUT_CHECK_LEVELS),$(eval $(call liberty_targets,$(level))))
+
+# Copies of the partition's logs that the check must fail: a read of the flow
+# platform's older standard cells, a view log dated before its view, and no
+# placement log
+.PHONY: liberty-check-bad-input
+liberty-check-bad-input:
+	python3 scripts/check_liberty_bad_input.py --level txa_order --build $(BUILD)/txa_order \
+	  --signoff-run $(LIBERTY_SIGNOFF_RUNS)/txa_order --scratch $(LAYOUT_CHECKS)/bad/liberty \
+	  tests/cases/liberty_*.case
+
 # The bad inputs of every check above
 .PHONY: checks-layout-bad-inputs
 checks-layout-bad-inputs: $(foreach level,$(LAYOUT_CHECK_LEVELS),rule-compliance-bad-input-$(level) \
-  em-bad-input-$(level) clock-figures-bad-input-$(level)) tm2-spacing-bad-input flat-timing-bad-input
+  em-bad-input-$(level) clock-figures-bad-input-$(level)) tm2-spacing-bad-input flat-timing-bad-input \
+  liberty-check-bad-input

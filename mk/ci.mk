@@ -27,8 +27,9 @@ CI_STEPS := tool-versions \
   $(foreach level,$(LEVELS),check-floorplan-$(level) test-floorplan-cases-$(level)) \
   $(foreach level,$(LEVELS),route-check-$(level)) route-check-bad-input signoff-pending-bad-input clock-layers-bad-input \
   $(foreach level,$(LEVELS),signoff-layout-$(level)) \
+  $(foreach level,$(LEVELS),ci-liberty-check-$(level)) ci-liberty-check-bad-input \
   $(foreach level,$(LEVELS),ci-clock-figures-bad-input-$(level)) \
-  $(EQUIV_TARGET) equiv-bad-input scan-shift scan-shift-bad-input xcheck xcheck-bad-input power-split-bad-input
+  $(EQUIV_TARGET) equiv-bad-input scan-shift scan-shift-bad-input xcheck xcheck-bad-input proofs-skid power-split-bad-input
 
 .PHONY: ci checks
 
@@ -123,6 +124,11 @@ SIGNOFF_JOBS ?= 8
 
 signoff-layout-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(SIGNOFF_LAYOUT_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_layout/$*
+
+# The Liberty check of each level and its bad input on the timing scripts of
+# the layout sign-off above
+ci-liberty-check-%:
+	$(MAKE) --no-print-directory liberty-check-$* LIBERTY_SIGNOFF_RUNS=$(BUILD)/signoff_layout
 
 # The clock figures' bad inputs on the parasitics of the layout sign-off above
 ci-clock-figures-bad-input-%:

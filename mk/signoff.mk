@@ -12,9 +12,9 @@ SIGNOFF_PENDING := signoff/pending
 # Own checks of each level, in order. Those of the top also read the
 # partition, and the electromigration check reads the level's whole run.
 SIGNOFF_CHECKS_txa_order := check-floorplan-txa_order rule-compliance-txa_order clock-figures-txa_order \
-  em-txa_order
+  em-txa_order liberty-check-txa_order
 SIGNOFF_CHECKS_berm_txa := check-floorplan-berm_txa rule-compliance-berm_txa clock-figures-berm_txa \
-  em-berm_txa tm2-spacing flat-timing scan-shift xcheck $(EQUIV_TARGET)
+  em-berm_txa liberty-check-berm_txa tm2-spacing flat-timing scan-shift xcheck $(EQUIV_TARGET)
 
 # The checks read the final netlists, and the clock figures take every
 # corner of the sign-off, where the other timing checks take slow and fast.
