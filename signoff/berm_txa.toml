@@ -82,12 +82,16 @@ reason = "the slave answers OKAY (00) or SLVERR (10) only, never EXOKAY or DECER
 patch = "tests/cases/fault_skid_depth_4.patch"
 fails = "bench:run/test=skew_full_rate"
 
-# Release 1.3 targets: workload power of the whole block with its partitions
+# Release 1.4 targets: workload power of the whole block with its partitions
 # at the typical corner, and cell area with the spare cells, at most 0.5%
-# over release 1.2's 871,574 um2 for the new clock gates and build spread
+# over release 1.2's 871,574 um2. The power goal is release 1.3's 188.0 mW
+# restated for Liberty revision 0.1.4: release 1.3's own layout read
+# 167.500 mW on 0.1.4 against 166.514 mW on 0.1.3 (ratio 1.00592, run record
+# "Release 1.3 on Liberty revision 0.1.4"), and 188.0 x 1.00592 is rounded
+# down to 189.1 mW.
 [[goal]]
 figure = "power_mw"
-max = 188.0
+max = 189.1
 
 [[goal]]
 figure = "cell_area_um2"

@@ -58,11 +58,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# Release 1.3 targets: workload power at the typical corner, and cell area
-# with the spare cells, at most 0.5% over release 1.2's 336,404 um2
+# Release 1.4 targets: workload power at the typical corner, and cell area
+# with the spare cells, at most 0.5% over release 1.2's 336,404 um2. The
+# power goal is release 1.3's 33.5 mW restated for Liberty revision 0.1.4:
+# release 1.3's own layout read 31.744 mW on 0.1.4 against 30.753 mW on
+# 0.1.3 (ratio 1.03220, run record "Release 1.3 on Liberty revision 0.1.4"),
+# and 33.5 x 1.03220 is rounded down to 34.5 mW.
 [[goal]]
 figure = "power_mw"
-max = 33.5
+max = 34.5
 
 [[goal]]
 figure = "cell_area_um2"
