@@ -45,12 +45,44 @@ proc flow_read_liberty {} {
   }
 }
 
+# Wire and via RC for estimates and extraction: the platform's script, then
+# each cut layer's resistance in the database as the technology LEF gives
+# it, for extraction. The script leaves vias at a tenth of the LEF's values
+# or less, while sign-off extracts with the LEF's. A long net of the top
+# read 1.1 kohm against sign-off's 2.6 kohm, and met setup by 0.15 ns where
+# sign-off missed it by 0.08 ns.
+proc flow_read_rc {} {
+  source $::env(KIT_RC_SCRIPT)
+  set lef [open $::env(KIT_TECH_LEF)]
+  set layer ""
+  set cut 0
+  set found 0
+  while {[gets $lef line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+      incr found
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+      set cut 0
+    }
+  }
+  close $lef
+  if {$found == 0} {
+    error "no cut layer resistance found in $::env(KIT_TECH_LEF)"
+  }
+}
+
 # Open the database that the previous stage saved.
 proc flow_read_stage {stage} {
   read_db $::flow_build/$stage.odb
   flow_read_liberty
   read_sdc $::flow_sdc
-  source $::env(KIT_RC_SCRIPT)
+  flow_read_rc
 }
 
 # Read the timing views of several corners, each from its own list in the
@@ -76,7 +108,7 @@ proc flow_open_stage {stage corners tree_built} {
   flow_read_corners $corners
   read_db $::flow_build/$stage.odb
   read_sdc $::flow_sdc
-  source $::env(KIT_RC_SCRIPT)
+  flow_read_rc
 }
 
 # Time a further mode beside the functional one, at the given corners, each

@@ -35,6 +35,9 @@ if {[file exists flow/$flow_level/clock_tree.tcl]} {
 flow_step "clock trees"
 set cts_args [list -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -buf_list $clock_buffer_cells]
+if {[info exists clock_sink_buffer]} {
+  lappend cts_args -sink_clustering_buffer $clock_sink_buffer
+}
 if {[info exists clock_buffer_distance]} {
   lappend cts_args -distance_between_buffers $clock_buffer_distance
 }

@@ -7,6 +7,7 @@ flow_step "reading the $stage database"
 flow_read_lefs
 read_db $flow_build/$stage.odb
 flow_read_liberty
+flow_read_rc
 
 # Extract with the kit's rules at nominal RC. This session writes no
 # database, because extraction drops the router's patches.

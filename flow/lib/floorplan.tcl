@@ -12,7 +12,7 @@ flow_read_liberty
 read_verilog $flow_build/synth.v
 link_design $flow_level
 read_sdc $flow_sdc
-source $::env(KIT_RC_SCRIPT)
+flow_read_rc
 
 flow_step "floorplan of $flow_level"
 source flow/$flow_level/floorplan.tcl

@@ -8,7 +8,15 @@ set_wire_rc -clock -layers {Metal4 Metal5}
 # The Liberty fanout limit of 8 binds clock nets too, so no cluster of sinks
 # may hold more than eight. Slew and skew are aimed at the slow corner.
 set clock_cluster_size 8
-set clock_cluster_diameter 60
+set clock_cluster_diameter 80
+
+# Drive the sink clusters with inverters. On Liberty revision 0.1.4, whose
+# input capacitance ranges make inverters look heavier, the tree builder
+# chose sg13g2_buf_8 for every leaf: 519 buffers of 11,600 um2 and 1.45 ns
+# of latency, against 6,800 um2 and 1.1 ns of mostly sg13g2_inv_4 on 0.1.3.
+# Named here, inverters bring the tree back to 7,900 um2 and 1.16 ns, and
+# the wider clusters fill more of them up to the fanout limit.
+set clock_sink_buffer {sg13g2_inv_4 sg13g2_inv_8}
 
 # Build trees from buffers and inverters of drive 4 and up. The weaker ones
 # drove several buffers with edges of 0.29 to 0.32 ns at the slow corner,
