@@ -64,3 +64,5 @@ release_1_3_record,00a114a,txa_order,signoff,0.092,0.000,0.086,,0,334200,61.4,re
 release_1_3_record,00a114a,berm_txa,signoff,0.123e,0.000e,0.081e,,0,841067,62.6,release_1_3
 release_1_3_release,e3743fc,txa_order,signoff,0.092,0.000,0.086,,0,334200,61.4,release_1_3
 release_1_3_release,e3743fc,berm_txa,signoff,0.123e,0.000e,0.081e,,0,841067,62.6,release_1_3
+library_0_1_4,e3743fc,txa_order,signoff,-0.224,-2.083,0.011,,,,,library_0_1_4
+library_0_1_4,e3743fc,berm_txa,signoff,-0.249e,-13.984e,-0.017e,,,,,library_0_1_4

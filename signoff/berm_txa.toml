@@ -86,12 +86,12 @@ fails = "bench:run/test=skew_full_rate"
 # at the typical corner, and cell area with the spare cells, at most 0.5%
 # over release 1.2's 871,574 um2. The power goal is release 1.3's 188.0 mW
 # restated for Liberty revision 0.1.4: release 1.3's own layout read
-# 167.500 mW on 0.1.4 against 166.514 mW on 0.1.3 (ratio 1.00592, run record
-# "Release 1.3 on Liberty revision 0.1.4"), and 188.0 x 1.00592 is rounded
-# down to 189.1 mW.
+# 171.461 mW on 0.1.4, with each partition at its own 0.1.4 figure, against
+# 166.514 mW on 0.1.3 (ratio 1.02971, run record "Release 1.3 on Liberty
+# revision 0.1.4"), and 188.0 x 1.02971 is rounded down to 193.5 mW.
 [[goal]]
 figure = "power_mw"
-max = 189.1
+max = 193.5
 
 [[goal]]
 figure = "cell_area_um2"
