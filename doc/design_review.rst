@@ -22,6 +22,12 @@ recovery at the function, timing and clock targets of release 1.2, and
 were fixed in the order in the same way. Case A1 was found by reading the
 register file against the interface during that release, and case A2 by
 tracing the gap between the flat timing and the top's sign-off timing.
+Cases L1 to L5 come from a review of the order for release 1.4, which
+closes both levels again on the kit's Liberty revision 0.1.4, and were
+fixed in the order before the work began, as P1 to P5 were. Case A3 sums up
+the gap between the Liberty files of the flow, of sign-off and of the chip
+over releases 1.0 to 1.3, and case A4 follows a synthesis warning on the
+read of the skid buffer.
 
 In the Fix column, a section name without a document refers to the Berm-TXA
 specification. In the last column, a name in code type is a run of the
@@ -375,6 +381,100 @@ top-level testbench.
        record "Timing libraries of release 1.3").
      - The flat-timing check, whose worst setup now equals the top's
        sign-off slack within 1 ps.
+   * - L1
+     - Changing the Makefile's Liberty folder rebuilt nothing, because the
+       make rules of synthesis, the layout stages and the partition's views
+       tracked only RTL, SDC and Tcl files. A baseline in release 1.3's
+       build folder would have timed the top with partition views written
+       on revision 0.1.3.
+     - serious
+     - Every Liberty file that the flow reads, standard cells and SRAMs at
+       every corner, is a tracked input of synthesis, of each layout stage
+       and of the views (STAGE_LIBS in the Makefile, f241714). The baseline
+       wrote the partition's views again on 0.1.4 (run record "Release 1.3
+       on Liberty revision 0.1.4").
+     - The Liberty check of row L2, and the baseline's run record, in which
+       the log of each view names the kit's files.
+   * - L2
+     - Sign-off read the 256x32 SRAM's views from the kit but the 64x64
+       SRAM's from the flow platform's copy, which writes one number
+       (max_capacitance) in another format. A check of the standard-cell
+       files alone would pass a build whose macro views differ, and a check
+       of every file would fail a correct build.
+     - serious
+     - The sign-off configurations name each SRAM's Liberty files in the
+       kit by corner under its [[macro]] (88a5524). The Liberty check
+       compares every file of every corner with those of the sign-off run
+       by path and checksum, and traces the partition's generated views to
+       the step that wrote them (b89bdcd).
+     - ``make liberty-check-LEVEL`` in ``make signoff`` and in CI, with
+       ``make liberty-check-bad-input``.
+   * - L3
+     - The partition's power goal of release 1.3, 33.5 mW, was set on the
+       tables of revision 0.1.3, and the same layout reads 3.2% more on
+       0.1.4. Kept as it stood, the goal would tighten the budget unseen.
+     - serious
+     - Each level's goal is restated by the measured ratio of its own 1.3
+       layout on the two revisions, with the run named beside it, and
+       rounded down: 34.5 mW for the partition (1.03220) and 193.5 mW for
+       the whole block (1.02971), whose ratio counts each partition at its
+       own figure on 0.1.4 (48a8034, cbffd12). The area goals stay.
+     - The run record "Release 1.3 on Liberty revision 0.1.4", section
+       Power.
+   * - L4
+     - A release run again beside the development checkout is compared
+       with the new locked limits, which time the cells at locked corners
+       on 0.1.4, and fails the lock check. Given those limits instead,
+       release 1.3 would be timed on 0.1.4, where it fails.
+     - serious
+     - A release is rebuilt in a clone of its own and judged by its own
+       configurations and locked limits. The README names the revision that
+       each release was signed off on.
+     - The README, section Using the repository, on rebuilding a release.
+   * - L5
+     - The locked pending row ``*`` would let a lost bench run, mutant
+       score or equivalence proof stand as a listed row, and the verdict
+       SIGNOFF OPEN would accept it.
+     - serious
+     - The locked pending list of release 1.4 allows only rows of the
+       slack, clocks, electrical, goals and record checks, the top's levels
+       check, the project's own checks flat-timing, clock-figures-LEVEL and
+       rule-compliance-LEVEL, and rows that report a fault of the sign-off
+       command ('tool:').
+     - The sign-off command's lock check (``signoff lock``), which compares
+       the project's pending rows with the locked list.
+   * - A3
+     - Up to release 1.3 the standard-cell Liberty of sign-off differed
+       from that of the flow or from that of the chip. Until a0f3e37 the
+       flow read the kit's revision 0.1.4 while sign-off read the flow
+       platform's 0.1.3. From a0f3e37, in release 1.3, both read 0.1.3,
+       while the chip is timed with 0.1.4. On 0.1.4 the layouts of release
+       1.3 miss setup by 0.224 ns in the partition and 0.249 ns at the top,
+       and fast hold by 0.017 ns at the top.
+     - serious
+     - Release 1.4 reads 0.1.4 everywhere. One Makefile variable,
+       CELL_LIB_DIR, names the standard-cell files of every step
+       (f241714), and the locked corners of both levels name the kit's
+       files (88a5524).
+     - The Liberty check, with its bad input of a view's log that names the
+       platform's 0.1.3 file. The figures on 0.1.4 are those of the run
+       record "Release 1.3 on Liberty revision 0.1.4".
+   * - A4
+     - Synthesis warns that the skid buffer's read of entry[read_ptr] can
+       pass the end of its 5-entry array, whose pointers are 3 bits wide.
+       The netlist may give any value there, and the equivalence check
+       treats that x as free.
+     - minor
+     - Settled by proof, and the RTL is unchanged.
+       txa_skid_buffer_pointer_proof (d545d01) shows by k-induction from
+       reset that both pointers stay below SKID_DEPTH and the fill level at
+       most SKID_DEPTH, at a depth of 5 and also of 3 and 6. A copy whose
+       read pointer wraps one entry late fails in step 17. The bound holds
+       only from reset. A scan load can leave a pointer at 5 to 7 until the
+       next core reset. The proof covers the RTL, and the netlist is held
+       to the RTL by the equivalence check (Unit proofs, section Skid
+       buffer pointer proof).
+     - ``make proofs-skid`` in CI, with its task that must fail.
 
 The first review also worked through the following and found them sound: the
 P and U parity of the loop and the update of n+5 in exactly 10 cycles, the
@@ -407,3 +507,7 @@ target of 0.30 ns (C4). In the sign-off run of 2b3446a, on the layout of
 before (C2), and the crossing register pairs came within 0.168 ns, the
 partitions' clock pins within 0.006 ns and the top's registers and SRAMs
 within 0.294 ns (C4), each under its target.
+
+The covering runs of L1 to L5, A3 and A4 are the commits and runs named in
+their rows. The sign-off of release 1.4 had not run when these rows were
+added.

@@ -133,8 +133,9 @@ Other targets:
 | `make doc-pictures` | Floorplan and routed pictures of both levels and the picture of the top's core_clk tree, stamped with the commit, copied into `doc/images/` (one level: `make floorplan-picture-LEVEL`, `make routed-picture-LEVEL`; the tree alone: `make clock-tree-picture`) |
 | `make spares-pictures` | Pictures of both levels with their spare cells highlighted, copied into `doc/images/` |
 
-A released version is rebuilt from its release commit, on a clean clone
-checked out at that commit:
+A released version is rebuilt from its release commit, in a clone of its
+own checked out at that commit, and is judged by that commit's sign-off
+configurations and locked limits:
 
     git clone REPOSITORY berm-txa-1.2
     cd berm-txa-1.2
@@ -150,14 +151,39 @@ are those of 66a6b71. Add `SIGNOFF_RUN_FLAGS=--release` to judge a
 release with the sign-off command's release bars, and run `make handoff`
 for its views.
 
+Don't rebuild a release beside this checkout. There the lock check compares
+it with the locked limits of release 1.4 and fails it, and with those limits
+copied in, release 1.3 would be timed on Liberty revision 0.1.4, where it
+fails (run record "Release 1.3 on Liberty revision 0.1.4"). Each release
+reads the standard-cell Liberty below:
+
+| Release | Sign-off reads | The flow reads |
+|---|---|---|
+| 1.0 (2c558bb), 1.1 (7daff17), 1.2 (8050d4b) | flow platform, revision 0.1.3 | kit's `libs.ref`, revision 0.1.4 |
+| 1.3 (e3743fc) | flow platform, revision 0.1.3 | flow platform, revision 0.1.3 |
+| 1.4 (this branch) | kit's `libs.ref`, revision 0.1.4 | kit's `libs.ref`, revision 0.1.4 |
+
 The project needs these tools on the machine: the sign-off command
 `signoff`, the synthesis, place-and-route, simulation and equivalence tools
 named in `tools/README.rst` (which also says which tool runs each step),
-OpenROAD and KLayout for pictures and the GDS merge, Verilator, SymbiYosys
-for `make proofs`, the IHP SG13G2 PDK under `$PDK_ROOT`, and the IHP SG13G2
-platform of OpenROAD-flow-scripts under `$FLOW_HOME`, whose standard-cell
-Liberty files (the ones that the sign-off command reads) and extraction
-rules the flow uses.
+OpenROAD and KLayout for pictures and the GDS merge, Verilator, and
+SymbiYosys for the proofs. It reads the IHP SG13G2 PDK under `$PDK_ROOT` and
+the IHP SG13G2 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and
+takes these files from them:
+
+| Files | Taken from |
+|---|---|
+| Standard-cell Liberty, every corner | kit, `libs.ref/sg13g2_stdcell/lib` (revision 0.1.4) |
+| SRAM Liberty, every corner | kit, `libs.ref/sg13g2_sram/lib` |
+| Technology and standard-cell LEF | kit, `libs.ref/sg13g2_stdcell/lef` |
+| SRAM LEF and GDS, standard-cell GDS | kit, `libs.ref` |
+| KLayout technology and layer map | kit, `libs.tech/klayout/tech` |
+| Extraction rules (`IHP_rcx_patterns.rules`) and RC script (`setRC.tcl`) | platform, `$FLOW_HOME/platforms/ihp-sg13g2` |
+
+The RC script sets wire and via resistance for estimates and extraction.
+Its via values are a tenth of the technology LEF's or less, so the flow
+then gives each via layer the resistance of the technology LEF, which
+sign-off extracts with (`flow_read_rc` in `flow/lib/common.tcl`).
 
 | Folder | Contents |
 |---|---|
