@@ -115,7 +115,7 @@ level_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SDC=$(SDC_$(1)) \
   FLOW_MACRO_LEFS="$(MACRO_LEFS_$(1))" FLOW_MACRO_LIBS="$(MACRO_LIBS_$(1))" \
   FLOW_LAYOUT_LEFS="$(LAYOUT_LEFS_$(1))" FLOW_LAYOUT_LIBS="$(LAYOUT_LIBS_$(1))" \
   FLOW_LIBS_SLOW="$(call corner_libs,$(1),slow)" FLOW_LIBS_TYPICAL="$(call corner_libs,$(1),typical)" \
-  FLOW_LIBS_FAST="$(call corner_libs,$(1),fast)" THREADS=$(THREADS)
+  FLOW_LIBS_FAST="$(call corner_libs,$(1),fast)" THREADS=$(THREADS) FLOW_PNR_RUN="$(PNR_RUN)"
 
 # Stage scripts, with the hooks that they source, and the block files that
 # each one reads. The timing-view script is left out, because only the views

@@ -7,6 +7,24 @@ source flow/lib/antennas.tcl
 source flow/lib/clocks.tcl
 source flow/$flow_level/setup.tcl
 
+# Extract the design as it stands and time every scene on it. Without this
+# the rounds and the final reports time the nets that the ECO routed again
+# on their global routes: one such net in the partition took a detour of
+# 989 um for 272 um, and sign-off read -0.288 ns where the flow read
+# +0.084 ns. Extraction runs in a session of its own on a copy of the
+# database, because it drops the router's patches.
+proc flow_eco_extract {label} {
+  flow_step "extraction after routing ($label)"
+  write_db $::flow_build/eco_round.odb
+  exec env FLOW_EXTRACT_STAGE=eco_round {*}[flow_env FLOW_PNR_RUN] flow/lib/extract.tcl >@ stdout 2>@ stderr
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::flow_build/eco_round_$corner.spef
+    foreach {mode sdc} $::eco_modes {
+      read_spef -name ${mode}_$corner $::flow_build/eco_round_$corner.spef
+    }
+  }
+}
+
 flow_step "reading the routed design and its parasitics"
 flow_open_stage route {slow fast} 1
 source flow/$flow_level/clock.tcl
@@ -105,13 +123,20 @@ while {$round < $eco_repair_rounds && ($eco_edits || $setup_slack < 0 || $hold_s
     repair_timing -recover_power 100 -setup_margin $eco_power_recovery_margin
   }
   repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
+
+  # Repair hold only where an endpoint is short of the margin. Called on a
+  # design that meets it, the repair pads narrow endpoints all the same: in
+  # the partition 165 buffers took the worst hold from 0.055 to 0.068 ns.
+  if {[sta::worst_slack -min] < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
 
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $flow_reports/eco.drc.rpt -verbose 1
   set rerouted 1
   set eco_edits 0
+  flow_eco_extract $round
   set setup_slack [sta::worst_slack -max]
   set hold_slack [sta::worst_slack -min]
   set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
@@ -145,6 +170,10 @@ if {$rerouted} {
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
+}
+
+if {$rerouted} {
+  flow_eco_extract final
 }
 
 flow_step "final reports"
