@@ -36,6 +36,14 @@ set clock_delay_spacing 8.0
 set clock_delay_limit 24
 set clock_fanout_limit 8
 
+# The clock stage takes out the buffers that setup repair added on the
+# placement's estimates and buffers anew on the built tree. On Liberty
+# revision 0.1.4 the repair after the tree kept all 9,200 of them, where on
+# 0.1.3 it had rebuilt them, and global routing overflowed on 852 edges
+# with 5.23 m of wire. Buffered anew, the top kept 5,700 repair buffers,
+# 40,000 um2 less cell area, 438 congested edges and 4.92 m of wire.
+set clock_stage_rebuffer 1
+
 # Hold repair keeps 0.1 ns in hand. The SRAMs' address and data inputs need
 # it, since their hold times at the fast corner vary most with input slew.
 set hold_margin 0.10
@@ -68,13 +76,15 @@ set eco_repair_rounds 3
 set eco_clock_max_skew 0.25
 set eco_clock_rounds 3
 
-# After that, the ECO stage puts one sg13g2_buf_4 (about 0.12 ns at the slow
-# corner) in front of the core_clk registers and SRAMs that arrive more than
-# 0.25 ns before the latest, one for each leaf net. With the flow on the
-# sign-off Liberty, the tree left 30 registers of the S band (u_capture's
-# skid inputs, u_fit_seq's y and mu registers) 0.1 ns below the rest, and
-# the registers spread 0.375 ns against the target of 0.30 ns (run record
-# "Timing libraries of release 1.3").
+# The ECO stage first brings the trunk's taps together on the extracted
+# wires (eco.tcl), counting each tap's earliest and latest registers, since
+# the region trees spread 0.17 to 0.29 ns each on Liberty revision 0.1.4.
+# It then puts one sg13g2_buf_4 (about 0.12 ns at the slow corner) in front
+# of the core_clk registers that still arrive more than 0.25 ns before the
+# latest, one for each leaf net, as a repair. SRAMs get none (clocks.tcl).
+# In the build of the release 1.4 flow, the taps left the registers spread
+# 0.314 ns on the flow's extraction, and 13 such buffers took that to
+# 0.255 ns at sign-off against the target of 0.30 ns.
 set eco_spread_clocks {core_clk}
 set eco_spread_aim 0.25
 set eco_spread_cell sg13g2_buf_4

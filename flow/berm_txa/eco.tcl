@@ -1,8 +1,8 @@
 # Top level: ECO edits
 
-# Bring the trunk's taps back to one register latency on the extracted
-# wires. Routing moved the bands' mean latencies up to 0.1 ns apart from
-# where the clock stage balanced them on estimated wires.
+# Bring the trunk's taps together on the extracted wires. Routing moved the
+# bands' mean latencies up to 0.17 ns apart from where the clock stage
+# balanced them on estimated wires.
 source flow/lib/trunk.tcl
 set clock_taps {}
 foreach inst [[flow_block] getInsts] {

@@ -27,7 +27,13 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Further router calls while violations are left. One TopMetal1 short at a
 # partition's edge outlived the router's own rounds in several top builds.
-set route_retries 2
+set route_retries 3
+
+# Each detailed route ends after 20 iterations. On Liberty revision 0.1.4
+# 50 to 150 TopMetal1 shorts at the partitions' edges outlived the router's
+# own rounds, and each call ran all its iterations (6 to 10 minutes) before
+# the mend of those shorts (flow_route_again) cleared them in seconds.
+set route_end_iterations 20
 
 # ECO: modes timed beside func
 set eco_modes {shift constraints/berm_txa.shift.sdc}

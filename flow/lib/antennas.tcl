@@ -60,7 +60,7 @@ proc flow_antenna_rounds {cell_name buffer_name margin rounds drc_report antenna
     flow_step "antenna round $round: $violations nets over the ratio"
     repair_antennas $cell_name -ratio_margin $margin
     check_placement -verbose
-    detailed_route -output_drc $drc_report -verbose 1
+    detailed_route {*}[flow_route_limit] -output_drc $drc_report -verbose 1
     set violations [check_antennas -report_file $antenna_report]
   }
   if {$violations > 0} {
@@ -68,7 +68,7 @@ proc flow_antenna_rounds {cell_name buffer_name margin rounds drc_report antenna
     global_route -start_incremental
     flow_antenna_cells_at_pins $cell_name $buffer_name $antenna_report
     global_route -end_incremental
-    detailed_route -output_drc $drc_report -verbose 1
+    detailed_route {*}[flow_route_limit] -output_drc $drc_report -verbose 1
     set violations [check_antennas]
   }
   check_antennas -report_file $antenna_report

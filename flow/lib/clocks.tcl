@@ -359,26 +359,28 @@ proc flow_check_trunk_layers {report drc_report failed_db} {
     }
     set ::first_route_args {}
     flow_hook first_nets
-    detailed_route {*}$::first_route_args -output_drc $drc_report -verbose 1
+    detailed_route {*}$::first_route_args {*}[flow_route_limit] -output_drc $drc_report -verbose 1
     flow_route_again $drc_report $::route_retries
     set rerouted 1
   }
 }
 
-# Put a buffer in front of the clock pins of a clock's registers and SRAMs
-# that arrive earlier than the latest of them by more than the aim, one
+# Put a buffer in front of the clock pins of a clock's registers that
+# arrive earlier than the latest of them by more than the aim, one
 # buffer for each leaf net, placed at the middle of the pins that it takes.
 # Arrivals are the slow corner's late ones with the given derate taken out.
 # Clock gates and partitions are left out, as the spread targets leave them
-# out. Each pin gets one buffer's delay at most, so a level's aim must exceed
-# that delay for no pin to end after the latest. Returns the number of
-# buffers.
+# out. SRAMs are left out too, because their read paths bind: a buffer in
+# front of the curve RAM's clock pin, with the pin's slow edge, took its
+# read data 0.32 ns later and failed setup by 0.19 ns. Each pin gets one
+# buffer's delay at most, so a level's aim must exceed that delay for no pin
+# to end after the latest. Returns the number of buffers.
 proc flow_raise_early_sinks {clock aim buffer_master derate} {
   set block [flow_block]
   set sinks {}
   foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock==1"] {
     set inst [get_property $pin instance]
-    if {[get_property $inst is_clock_gate] || [get_property $inst is_macro] && ![get_property $inst is_memory]} {
+    if {[get_property $inst is_clock_gate] || [get_property $inst is_macro] || [get_property $inst is_memory]} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
@@ -395,7 +397,7 @@ proc flow_raise_early_sinks {clock aim buffer_master derate} {
   set earliest [lindex $sinks 0 0]
   set latest [lindex $sinks end 0]
   set threshold [expr {$latest - $aim}]
-  puts [format "%s: %d register and SRAM clock pins from %.3f to %.3f ns, spread %.3f ns, aim %.3f ns" \
+  puts [format "%s: %d register clock pins from %.3f to %.3f ns, spread %.3f ns, aim %.3f ns" \
           $clock [llength $sinks] $earliest $latest [expr {$latest - $earliest}] $aim]
 
   # Early pins by leaf net

@@ -196,11 +196,20 @@ proc flow_route_again {report tries} {
       flow_step "$count router violations left, shorts on $::top_signal_layer mended ($try of $tries)"
     } else {
       flow_step "$count router violations left, routing again ($try of $tries)"
-      detailed_route -output_drc $report -verbose 1
+      detailed_route {*}[flow_route_limit] -output_drc $report -verbose 1
     }
     set count [flow_route_violations $report]
   }
   return $count
+}
+
+# Arguments of every detailed route: an iteration limit, where a level sets
+# one.
+proc flow_route_limit {} {
+  if {[info exists ::route_end_iterations]} {
+    return [list -droute_end_iter $::route_end_iterations]
+  }
+  return {}
 }
 
 # Pairs of nets shorted on one layer in a detailed router's report, as a
@@ -282,6 +291,6 @@ proc flow_mend_top_layer_shorts {report} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $report -verbose 1
+  detailed_route {*}[flow_route_limit] -output_drc $report -verbose 1
   return 1
 }

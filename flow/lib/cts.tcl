@@ -70,6 +70,35 @@ read_sdc $flow_sdc
 estimate_parasitics -placement
 flow_report_timing cts.tree
 
+# Take out the buffers that setup repair added on the placement's estimates,
+# where a level asks, so that the repair on the built tree buffers the paths
+# that still need it anew
+if {[info exists clock_stage_rebuffer] && $clock_stage_rebuffer} {
+  set names {}
+  foreach inst [[flow_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+
+    # keep a buffer at a port, which the port buffering put there and setup
+    # repair renamed
+    set at_port 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]] > 0} {
+        set at_port 1
+      }
+    }
+    if {!$at_port} {
+      lappend names [$inst getName]
+    }
+  }
+  flow_step "removing [llength $names] buffers of the placement's setup repair"
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+}
+
 flow_step "timing repair"
 repair_design
 repair_timing -setup

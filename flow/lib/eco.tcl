@@ -133,7 +133,7 @@ while {$round < $eco_repair_rounds && ($eco_edits || $setup_slack < 0 || $hold_s
 
   detailed_placement
   global_route -end_incremental
-  detailed_route -output_drc $flow_reports/eco.drc.rpt -verbose 1
+  detailed_route {*}[flow_route_limit] -output_drc $flow_reports/eco.drc.rpt -verbose 1
   set rerouted 1
   set eco_edits 0
   flow_eco_extract $round

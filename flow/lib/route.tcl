@@ -78,7 +78,7 @@ if {[llength $clock_crossing_nets] > 0} {
 }
 
 flow_step "detailed route"
-detailed_route {*}$first_route_args -output_drc $flow_reports/route.drc.rpt -verbose 1
+detailed_route {*}$first_route_args {*}[flow_route_limit] -output_drc $flow_reports/route.drc.rpt -verbose 1
 flow_antenna_rounds $antenna_cell $antenna_buffer $antenna_margin $antenna_rounds $flow_reports/route.drc.rpt \
   $flow_reports/route.antennas_routed.rpt
 flow_route_again $flow_reports/route.drc.rpt $route_retries

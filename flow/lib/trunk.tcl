@@ -391,23 +391,76 @@ proc flow_balance_taps {taps buffer_master limit} {
   }
 }
 
-# Bring the taps of a routed trunk back to one register latency on the
-# extracted wires. Each tap behind the latest gets as many buffers in front
-# as its lag holds whole steps, where a step is the delay that one buffer
-# added in the clock stage. The caller routes the new cells. Returns the
-# number of buffers added.
+# Bring the taps of a routed trunk together on the extracted wires, so that
+# the arrivals behind all of them span the least time. Each tap gets a whole
+# number of buffers in front, a step being the delay that one buffer added
+# in the clock stage. The counts start from the lag of each tap's mean
+# behind the latest mean, and one buffer more or less at a tap is kept
+# while it narrows the span, because a tap with a wide spread of its own
+# sets the span by its earliest or latest pins rather than by its mean. The
+# caller routes the new cells. Returns the number of buffers added.
 proc flow_rebalance_taps {taps buffer_master step derate} {
-  set latencies {}
+  set ranges {}
   foreach tap $taps {
-    dict set latencies $tap [flow_tap_latency $tap $derate]
+    set early inf
+    set late -inf
+    set sum 0.0
+    set count 0
+    foreach pin [flow_tree_sinks $tap] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq "" || $arrival eq "inf" || $arrival eq "-inf" || $arrival < -1e9} {
+        continue
+      }
+      set arrival [expr {$arrival / $derate}]
+      set inst [get_property $pin instance]
+      if {[get_property $inst is_macro] && ![get_property $inst is_memory]} {
+        set arrival [expr {$arrival + [flow_block_internal_latency $pin]}]
+      }
+      set early [expr {min($early, $arrival)}]
+      set late [expr {max($late, $arrival)}]
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+    if {$count == 0} {
+      error "no register behind $tap"
+    }
+    dict set ranges $tap [list $early $late [expr {$sum / $count}]]
   }
-  set target [tcl::mathfunc::max {*}[dict values $latencies]]
+
+  # start from the means
+  set target [tcl::mathfunc::max {*}[lmap tap $taps {lindex [dict get $ranges $tap] 2}]]
+  set counts {}
+  foreach tap $taps {
+    dict set counts $tap [expr {max(0, int(round(($target - [lindex [dict get $ranges $tap] 2]) / $step)))}]
+  }
+
+  # then narrow the span one buffer at a time
+  set span [flow_tap_span $ranges $counts $step]
+  set better 1
+  while {$better} {
+    set better 0
+    foreach tap $taps {
+      foreach change {-1 1} {
+        set trial $counts
+        dict incr trial $tap $change
+        if {[dict get $trial $tap] < 0} {
+          continue
+        }
+        set trial_span [flow_tap_span $ranges $trial $step]
+        if {$trial_span < $span - 1e-6} {
+          set counts $trial
+          set span $trial_span
+          set better 1
+        }
+      }
+    }
+  }
+
   set added 0
   foreach tap $taps {
-    set lag [expr {$target - [dict get $latencies $tap]}]
-    set count [expr {int(round($lag / $step))}]
-    puts [format "%s: register latency %.3f ns, %.3f ns behind the latest, %d buffers" \
-      $tap [dict get $latencies $tap] $lag $count]
+    lassign [dict get $ranges $tap] early late mean
+    set count [dict get $counts $tap]
+    puts [format "%s: register latency %.3f to %.3f ns, mean %.3f ns, %d buffers" $tap $early $late $mean $count]
     set tap_inst [[flow_block] findInst $tap]
     set first [llength [lsearch -all -glob [lmap inst [[flow_block] getInsts] {$inst getName}] ${tap}_delay*]]
     for {set i 1} {$i <= $count} {incr i} {
@@ -425,7 +478,21 @@ proc flow_rebalance_taps {taps buffer_master step derate} {
       incr added
     }
   }
+  puts [format "taps: arrivals expected to span %.3f ns" $span]
   return $added
+}
+
+# Return the span of the arrivals behind the taps, each range moved by its
+# count of steps.
+proc flow_tap_span {ranges counts step} {
+  set early inf
+  set late -inf
+  dict for {tap range} $ranges {
+    set shift [expr {[dict get $counts $tap] * $step}]
+    set early [expr {min($early, [lindex $range 0] + $shift)}]
+    set late [expr {max($late, [lindex $range 1] + $shift)}]
+  }
+  return [expr {$late - $early}]
 }
 
 # Put a matched distribution from (x, y) to four pins sorted from west to
