@@ -39,9 +39,9 @@ set clock_fanout_limit 8
 # The clock stage takes out the buffers that setup repair added on the
 # placement's estimates and buffers anew on the built tree. On Liberty
 # revision 0.1.4 the repair after the tree kept all 9,200 of them, where on
-# 0.1.3 it had rebuilt them, and global routing overflowed on 852 edges
-# with 5.23 m of wire. Buffered anew, the top kept 5,700 repair buffers,
-# 40,000 um2 less cell area, 438 congested edges and 4.92 m of wire.
+# 0.1.3 it had rebuilt them, and global routing ended 852 tracks over with
+# 5.23 m of wire. Buffered anew, the top kept 5,700 repair buffers, 40,000
+# um2 less cell area, 438 tracks over and 4.92 m of wire.
 set clock_stage_rebuffer 1
 
 # Hold repair keeps 0.1 ns in hand. The SRAMs' address and data inputs need
@@ -78,7 +78,7 @@ set eco_clock_rounds 3
 
 # The ECO stage first brings the trunk's taps together on the extracted
 # wires (eco.tcl), counting each tap's earliest and latest registers, since
-# the region trees spread 0.17 to 0.29 ns each on Liberty revision 0.1.4.
+# the region trees spread up to 0.28 ns each on Liberty revision 0.1.4.
 # It then puts one sg13g2_buf_4 (about 0.12 ns at the slow corner) in front
 # of the core_clk registers that still arrive more than 0.25 ns before the
 # latest, one for each leaf net, as a repair. SRAMs get none (clocks.tcl).
