@@ -66,3 +66,5 @@ release_1_3_release,e3743fc,txa_order,signoff,0.092,0.000,0.086,,0,334200,61.4,r
 release_1_3_release,e3743fc,berm_txa,signoff,0.123e,0.000e,0.081e,,0,841067,62.6,release_1_3
 library_0_1_4,e3743fc,txa_order,signoff,-0.224,-2.083,0.011,,,,,library_0_1_4
 library_0_1_4,e3743fc,berm_txa,signoff,-0.249e,-13.984e,-0.017e,,,,,library_0_1_4
+closure_1_4_trial,6686342,txa_order,signoff,0.046,0.000,0.061,50,0,336825,,closure_release_1_4
+closure_1_4_trial,6686342,berm_txa,signoff,0.046e,0.000e,0.093e,70,0,839654,,closure_release_1_4
