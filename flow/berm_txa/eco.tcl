@@ -1,5 +1,13 @@
 # Top level: ECO edits
 
+# Repair rounds on extracted wires, which end early once nothing fails. The
+# clock settings' margin of 0.30 ns made up for the Liberty gap of release
+# 1.3, which is closed. Aimed at it, three rounds left the top at -0.030 ns
+# on the flow's extraction and five at -0.007 ns, the repair spread over
+# every path under 0.30 ns.
+set eco_setup_margin 0.05
+set eco_repair_rounds 5
+
 # Bring the trunk's taps together on the extracted wires. Routing moved the
 # bands' mean latencies up to 0.17 ns apart from where the clock stage
 # balanced them on estimated wires.
