@@ -1,6 +1,78 @@
 Berm-TXA release notes
 ======================
 
+Release 1.4
+-----------
+
+Release 1.4 closes both levels again on the kit's standard-cell Liberty,
+revision 0.1.4, with which the chip is timed. Its function, RTL and
+testbench are those of release 1.3, unchanged. Release 1.4 is the commit
+that adds this section. ``make signoff`` with ``--record`` on a clean clone
+of 89d4598, whose flow inputs are those of the release, gave SIGNOFF PASS
+at both levels with every own check passing and ``signoff/pending`` empty,
+and wrote ``runs/signoff.csv`` (run record "Sign-off of release 1.4"). The
+release run under the release bars follows at the release commit. Release
+1.3 stays signed off on the flow platform's revision 0.1.3 at e3743fc, and
+on 0.1.4 its layouts miss setup at both levels (run record "Release 1.3 on
+Liberty revision 0.1.4").
+
+Its workload power at the typical corner is 174.4 mW for the whole block
+and 32.5 mW a partition, against goals of 193.5 and 34.5 mW. These are
+release 1.3's goals scaled by the ratio of 0.1.4 to 0.1.3 on each level's
+own 1.3 layout. Cell area with spare cells is 840,011 um2 at the top and
+336,825 um2 in the partition, against the unchanged goals of 876,000 and
+338,100 um2. Setup slack at sign-off is +0.075 ns at the top and +0.046 ns
+in the partition, and hold slack +0.093 and +0.061 ns. fit_cycles is 1,035.
+
+What changed, in short:
+
+- Liberty. One Makefile variable, CELL_LIB_DIR, names the standard-cell
+  files of every step, and every Liberty file of cells and SRAMs is a
+  tracked input of synthesis, each layout stage and the partition's views,
+  so a change of library rebuilds them. The locked limits of both levels
+  time standard cells at three corners with the kit's files, and the
+  sign-off configurations name the kit's SRAM views by corner under each
+  SRAM, so the 64x64 views no longer come from the platform's copy.
+- The Liberty check compares the files that each flow step and each
+  partition view read with those of the level's sign-off timing, by path
+  and checksum at every corner. It runs in ``make signoff`` and in CI with
+  three bad inputs.
+- Extraction in the flow gives each cut layer the technology LEF's
+  resistance (20 ohm a cut for Via1 to Via4), as sign-off does, where the
+  platform's RC script sets a tenth of it or less.
+- The ECO stage extracts a copy of the design after each repair round and
+  times the next round and its final reports on that extraction, so a
+  rerouted net is no longer timed on its global route. Hold repair runs
+  only where an endpoint misses the margin.
+- Partition clock tree: the sink clusters are 80 um wide and driven by
+  sg13g2_inv_4 and sg13g2_inv_8, where the tree builder's own choice of
+  buffers had made the tree larger and later on 0.1.4.
+- Top clock stage: the placement's setup-repair buffers are taken out,
+  those at ports kept, and the repair buffers the paths again on the built
+  tree.
+- Top ECO stage: the trunk's taps are balanced on the span of their
+  earliest and latest registers rather than on mean latencies, and the
+  buffers for early clock pins go in front of registers only, never an
+  SRAM. Setup repair aims at 0.05 ns of margin over up to five rounds.
+- Top routing: each detailed route ends after 20 iterations, and the mend
+  that holds one net of each TopMetal1 short below that layer clears the
+  rest.
+- A SymbiYosys proof shows that the skid buffer's pointers stay below
+  SKID_DEPTH from reset (``make proofs-skid``, in CI), so the read past the
+  array that synthesis warns of is unreachable.
+
+The run record "Closure of release 1.4 on Liberty revision 0.1.4" gives the
+builds that led to these changes, with their causes and figures.
+
+Weaknesses: the partition's cell area keeps 1,275 um2 (0.4%) to its goal;
+global routing of the top ends with 70 tracks of overflow, which detailed
+routing clears; the flow's extraction reads 2.3 to 3.4% more capacitance
+than sign-off's, so on the top's worst path the flow's slack is about 0.06
+ns below sign-off's; the top's register spread rests partly on 13 buffers
+that the ECO stage puts in front of early registers; the skid-buffer proof
+holds from reset only, and a scan load can leave a pointer out of range
+until the next core reset.
+
 Release 1.3
 -----------
 

@@ -1,18 +1,18 @@
 name,figure,value
 berm_txa,bench_fit_cycles,1035
-berm_txa,cell_area_um2,841067
+berm_txa,cell_area_um2,840011
 berm_txa,core_area_um2,4.75541e+06
 berm_txa,die_area_um2,4.7866e+06
 berm_txa,excepted_endpoints,12
 berm_txa,exceptions,10
-berm_txa,hold_slack_ns,0.081252
+berm_txa,hold_slack_ns,0.093046
 berm_txa,max_delays_ns,27.2
 berm_txa,period_ns,6.4
-berm_txa,power_mw,166.514
-berm_txa,setup_slack_ns,0.122664
-berm_txa,synth_cells,47071
+berm_txa,power_mw,174.405
+berm_txa,setup_slack_ns,0.075234
+berm_txa,synth_cells,47798
 berm_txa,timed_endpoints,32181
-berm_txa,wire_length_um,3.76599e+06
+berm_txa,wire_length_um,3.82554e+06
 berm_txa_eco,bench_fit_cycles,1035
 berm_txa_eco,cell_area_um2,829720
 berm_txa_eco,core_area_um2,4.75541e+06
@@ -28,15 +28,15 @@ berm_txa_eco,synth_cells,47317
 berm_txa_eco,timed_endpoints,32167
 berm_txa_eco,wire_length_um,3.83027e+06
 txa_order,bench_fit_cycles,1035
-txa_order,cell_area_um2,334200
+txa_order,cell_area_um2,336825
 txa_order,core_area_um2,742471
 txa_order,die_area_um2,754006
 txa_order,excepted_endpoints,0
 txa_order,exceptions,4
-txa_order,hold_slack_ns,0.085598
+txa_order,hold_slack_ns,0.061432
 txa_order,period_ns,6.4
-txa_order,power_mw,30.7533
-txa_order,setup_slack_ns,0.091832
-txa_order,synth_cells,20797
+txa_order,power_mw,32.468
+txa_order,setup_slack_ns,0.046374
+txa_order,synth_cells,20523
 txa_order,timed_endpoints,11888
-txa_order,wire_length_um,1.13209e+06
+txa_order,wire_length_um,1.15092e+06

@@ -12,83 +12,82 @@ as a top level (`berm_txa`) with four copies of a hardened order partition
 
 ![Routed top level](doc/images/berm_txa_routed.png)
 
-Routed top level of release 1.3 (`make doc-pictures` on the build of the record run of 00a114a; the clock tree is in `doc/images/berm_txa_clock_tree.png`).
+Routed top level of release 1.4 (`make doc-pictures` on the build of the record run of 89d4598; the clock tree is in `doc/images/berm_txa_clock_tree.png`).
 
 ## Status
 
-**Release 1.3, commit e3743fc, is signed off.** `make signoff` with
-`--record` on a clean clone of 00a114a gave SIGNOFF PASS for the partition
-and the top, with every own check passing and `signoff/pending` empty, and
-wrote `runs/signoff.csv`. `make signoff` with `--release` on a clean clone
-of e3743fc, which adds those records, gave SIGNOFF PASS at both levels
-under the release bars, with the same layouts and figures and every own
-check passing (run record "Sign-off of release 1.3" in `runs/`). Release 1.3
-recovers power at the function of 1.2: clock gates stop the evaluator
-between passes and the capture, read-out and register-file registers that
-load rarely, and the SRAMs read only when enabled and see data only when
-written. Its workload power is 166.5 mW for the whole block and 30.8 mW a
-partition, against 202.9 and 34.4 mW in 1.2 and goals of 188.0 and
-33.5 mW. Every step of the flow now times standard cells with the Liberty
-files that the sign-off command reads (revision 0.1.3 of the flow's IHP
-SG13G2 platform, where the kit's libs.ref holds 0.1.4), which explained the
-gap between the flat timing and sign-off
-(run record "Timing libraries of release 1.3"). An earlier commit, 0880053, was named
-release 1.3 with four items open and is not signed off. Release histories
-are in `doc/release_notes.rst`.
+**Release 1.4 closes both levels again on the kit's standard-cell Liberty,
+revision 0.1.4, with which the chip is timed.** `make signoff` with
+`--record` on a clean clone of 89d4598 gave SIGNOFF PASS for the partition
+and the top, with every own check passing, the Liberty check among them,
+and `signoff/pending` empty, and wrote `runs/signoff.csv` (run record
+"Sign-off of release 1.4" in `runs/`). The release run, `make signoff` with
+`--release` on a clean clone of the release commit, follows at that commit.
+Release 1.4 keeps the function, RTL and testbench of release 1.3. Its
+workload power is 174.4 mW for the whole block and 32.5 mW a partition,
+against goals of 193.5 and 34.5 mW, which are release 1.3's goals restated
+for revision 0.1.4. **Release 1.3, commit e3743fc, stays signed off** on
+revision 0.1.3 of the flow platform's Liberty. On 0.1.4 its layouts miss
+setup at both levels (run record "Release 1.3 on Liberty revision 0.1.4").
+Release histories are in `doc/release_notes.rst`.
 
-## Targets and results of release 1.3
+## Targets and results of release 1.4
 
-Figures come from the record run of 00a114a (run record "Sign-off of release 1.3" in `runs/`) and
-its own checks, with the power and area goals of release 1.3 set in
-`signoff/berm_txa.toml` and `signoff/txa_order.toml`. Figures of the top
-that rest on the partition's timing views are estimates. Standard cells are
-timed with Liberty revision 0.1.3 throughout.
+Figures come from the record run of 89d4598 (run record "Sign-off of
+release 1.4" in `runs/`) and its own checks, with the power and area goals
+of release 1.4 set in `signoff/berm_txa.toml` and `signoff/txa_order.toml`.
+Figures of the top that rest on the partition's timing views are estimates.
+Standard cells are timed with Liberty revision 0.1.4 throughout.
 
 | Target | Specification or plan | Measured | State |
 |---|---|---|---|
-| Workload power, whole block (goal) | at most 188.0 mW (1.2: 202.9 mW) | 166.5 mW, typical corner, four partitions counted with u_order1's activity | met |
-| Workload power, partition (goal) | at most 33.5 mW (1.2: 34.4 mW) | 30.8 mW | met |
-| Cell area with spare cells (goal) | at most 876,000 um2 (top), 338,100 um2 (partition) | 841,067 um2 and 334,200 um2 | met |
-| Core clock, setup | 156.25 MHz, slow corner, 5% OCV | +0.092 ns (partition), +0.123 ns (top), both modes and all corners | met |
-| Hold | 50 ps uncertainty, slow and fast | +0.086 ns (partition), +0.081 ns (top) | met |
-| Flat timing across the hierarchy | setup and hold, slow and fast | setup +0.122 ns (u_power_acc.second_acc[183]), fast hold +0.081 ns | met |
-| Clock-path transition limit | 0.25 ns at every tree pin, corner and mode | worst 0.246 ns (top), 0.200 ns (partition), both at slow | met |
-| Crossing from the N band to the S band | far-end slew within the limit | 0.132 ns at core_clk_crossing_receiver/A | met |
-| Partition clock pins | within 0.05 ns | 1.580 to 1.606 ns | met |
-| Top registers and SRAMs | within 0.30 ns | 0.281 ns (2.550 to 2.832 ns) | met |
-| Partition registers and SRAMs | within 0.20 ns | 0.172 ns | met |
-| Partition crossing pairs | at most 0.20 ns apart | worst 0.173 ns of 1,246 pairs | met |
-| Size | about 135,000 cells, 21 SRAMs | 4 x 20,797 + 47,071 synthesized cells, 21 SRAMs; spare cells apart | met |
+| Workload power, whole block (goal) | at most 193.5 mW (1.3 on 0.1.4: 171.5 mW) | 174.4 mW, typical corner, each partition counted with the 32.47 mW of its own run | met |
+| Workload power, partition (goal) | at most 34.5 mW (1.3 on 0.1.4: 31.7 mW) | 32.5 mW | met |
+| Cell area with spare cells (goal) | at most 876,000 um2 (top), 338,100 um2 (partition) | 840,011 um2 and 336,825 um2 | met |
+| Core clock, setup | 156.25 MHz, slow corner, 5% OCV | +0.046 ns (partition), +0.075 ns (top), both modes and all corners | met |
+| Hold | 50 ps uncertainty, slow and fast | +0.061 ns (partition), +0.093 ns (top) | met |
+| Flat timing across the hierarchy | setup and hold, slow and fast | setup +0.044 ns (u_order3/u_basis.basis_line[25]), fast hold +0.061 ns | met |
+| Clock-path transition limit | 0.25 ns at every tree pin, corner and mode | worst 0.210 ns (top), 0.230 ns (partition), both at slow | met |
+| Crossing from the N band to the S band | far-end slew within the limit | 0.150 ns at core_clk_crossing_receiver/A | met |
+| Partition clock pins | within 0.05 ns | 1.710 to 1.721 ns | met |
+| Top registers and SRAMs | within 0.30 ns | 0.254 ns (2.631 to 2.885 ns) | met |
+| Partition registers and SRAMs | within 0.20 ns | 0.168 ns | met |
+| Partition crossing pairs | at most 0.20 ns apart | worst 0.182 ns of 1,246 pairs | met |
+| Size | about 135,000 cells, 21 SRAMs | 4 x 20,523 + 47,798 synthesized cells, 21 SRAMs; spare cells apart | met |
 | Outline, channels | about 1.6:1, within 7 mm2; channels at most 30 um | 2,728.96 x 1,754 um, 4.79 mm2; 26.24 um | met |
-| Starting utilization | 62% | partition 61.4%, top 62.6% at placement without spares (62.3% and 63.7% with them) | met |
+| Starting utilization | 62% | partition 61.4%, top 62.9% at placement without spares (62.3% and 64.0% with them) | met |
 | Throughput | fit_cycles at most 1,040 | 1,035 | met |
 | Router violations, DRC, LVS | none, clean | clean at both levels | met |
 | Manufacturability rules | no exception | 0, 0, 0 at both levels | met |
-| Static IR drop | 2.0% partition, 1.0% top | 0.052% and 0.041% | met |
-| DC electromigration, TopMetal2 spacing | LEF limits; TM2.bR | highest share 13.3% (partition) and 15.2% (top) of a limit; 0 exceptions | met |
-| Scan | chains of at most 400 flops | 39 chains at the top, shift simulation passes | met |
+| Static IR drop | 2.0% partition, 1.0% top | 0.048% and 0.053% | met |
+| DC electromigration, TopMetal2 spacing | LEF limits; TM2.bR | highest share 17.5% (partition) and 16.1% (top) of a limit; 0 exceptions | met |
+| Scan | chains of at most 400 flops | 39 chains at the top and 6 in each partition, longest 360 flops; shift simulation passes | met |
 | Equivalence, four-state check | netlist equal to the RTL | proved at both levels; passes | met |
 | Coverage, mutants | 90%; 85% and 70% | top 99.7%, 98.7%, 28 of 30 and 17 of 20; partition 100%, 98.5%, 29 of 30 and 19 of 20 | met, survivors answered in `tb/README.rst` |
 
 ## Closed and open
 
-Closed in release 1.3: the power split by unit and kind
-(`scripts/power_split.py`) and the register activity that chose the units
-to gate, the clock gates of the evaluator, capture, read-out and register
-file, the SRAM enables, both power goals, both area goals, the flow on the
-sign-off Liberty, the ECO stage's buffers for early registers of the top,
-and every target of release 1.2. `signoff/pending` is empty.
+Closed in release 1.4: both levels closed on Liberty revision 0.1.4, where
+release 1.3's layouts missed setup at both levels, fast hold, the crossing
+pairs, the clock-path transition and both register spreads; one Makefile
+variable for the standard-cell files and every Liberty file a tracked input
+of the flow; the locked corners and the SRAM views by corner; the Liberty
+check; via resistance in the flow's extraction; extraction after each ECO
+round and hold repair only on misses; the partition's sink clusters on
+inverters; the top's rebuffering at the clock stage; the tap balance on
+register spans and the early-register buffers in front of registers only;
+the route iteration limit and the TopMetal1 mend; the ECO stage's setup
+margin of 0.05 ns; the proof of the skid buffer's pointers.
+`signoff/pending` is empty.
 
-Open and weak, none of it a listed miss: the top's register spread leaves
-0.019 ns to its target and rests on one layer of buffers that the ECO stage
-puts in front of the early registers, and the top's clock-path transition
-leaves 0.004 ns to the limit; the design is closed on Liberty revision
-0.1.3, and the flat timing of its final layout on the kit's revision 0.1.4
-reads -0.250 ns of setup, -0.017 ns of fast hold and one crossing pair
-0.203 ns apart (run record "Timing libraries of release 1.3");
-the partition's cell area varied by about 3,000 um2 between builds with the
-same settings (run record "Power of release 1.3"). The testbench was frozen for
-release 1.3 and is unchanged.
+Open and weak, none of it a listed miss: the partition's cell area keeps
+1,275 um2 (0.4%) to its goal; global routing of the top ends with 70 tracks
+of overflow, which detailed routing clears; the flow's extraction reads 2.3
+to 3.4% more capacitance than sign-off's, so on the top's worst path the
+flow's slack is about 0.06 ns below sign-off's; the top's register spread
+rests partly on 13 buffers that the ECO stage puts in front of early
+registers; the skid-buffer proof holds from reset only. The testbench was
+frozen for release 1.3 and is unchanged.
 
 RTL freeze is declared at commit 54e6b9c. An RTL change after it needs a
 reason from a report, a review or a failing test, named in its commit.
