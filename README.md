@@ -111,9 +111,13 @@ in every mode and corner, unconstrained endpoints, constraints that match
 nothing). It then proves the last netlist equal to the RTL and runs the scan
 shift simulation and the four-state check, each with a bad input, proves
 the skid buffer's pointers in range with a bad input, and shows the flow's
-stop on low clock wiring rejecting a bad input. `make -n ci`
-lists the steps. CI on a clean clone of e3743fc, the release, passed 42
-of 42 steps in 31 minutes (run beside the release run).
+stop on low clock wiring rejecting a bad input. It also compares the
+Liberty files of the flow's steps with those of the layout sign-off, with
+its bad inputs. `make -n ci` lists the steps. CI on a clean clone of
+89d4598, whose flow and configurations are those of release 1.4, passed
+46 of 46 steps in 40 minutes. At 6686342, with the top's ECO aimed at
+0.30 ns, it failed one step: the route check read the flow's final setup
+slack of the top at -0.030 ns.
 
 Other targets:
 
