@@ -9,8 +9,10 @@ has its signal pins on the outline. Your routing can cross it only on
 the TopMetal1 tracks that it leaves free. The Berm-TXA interface stays the
 reference for the ports and registers.
 
-These notes describe release 1.3, the signed-off release at commit
-e3743fc, whose figures are those of the record run of 00a114a (section Changes in release 1.3),
+These notes describe release 1.4, the signed-off release at the release
+commit, whose figures are those of the record run of 89d4598 (section
+Changes in release 1.4), release 1.3 at commit e3743fc, whose figures are
+those of the record run of 00a114a (section Changes in release 1.3),
 release 1.2 at commit 8050d4b, whose layout is that of 41cb2ff (section
 Changes in release 1.2), and release 1.1 at commit 7daff17. Release 1.1 is
 release 1.0 with one functional ECO on the top level, and the section
@@ -21,6 +23,157 @@ whole sign-off of both levels from a clean clone of that commit (run record
 "Whole sign-off after the clock-wiring closure"). "The build of 66a6b71" is
 the flow's build of the same commit. Figures that rest
 on the abstract or timing views of the partition are marked as estimates.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 has the function of release 1.3. Its RTL, constraints and
+testbench are those of 1.3, so the ports, registers, answers and timing of
+every result are unchanged. Both levels were synthesized, placed and routed
+again on the kit's standard-cell Liberty, revision 0.1.4, with new clock
+trees and timing repair (run record "Closure of release 1.4 on Liberty
+revision 0.1.4"). For the chip:
+
+- Every view of both levels is new. The outline of berm_txa, its pins and
+  their order, the supply pins and the free TopMetal1 tracks are those of
+  1.3. The pin order files of the two releases are the same, and so are
+  the pin shapes of the LEF abstract, whose antenna figures and
+  obstructions are new. Inside the block the partition's pins keep their
+  edges, but 190 of its 232 pins moved along them, by up to 139 um.
+- The views are made with the standard-cell Liberty of the kit's
+  ``libs.ref`` (revision 0.1.4), and those of release 1.3 with the flow
+  platform's copy (revision 0.1.3). Time the chip with the kit's revision
+  0.1.4. On it, flat timing in the record run of 89d4598 reads +0.044 ns of
+  setup at the slow corner and +0.061 ns of hold at the fast corner, where
+  release 1.3 misses setup by 0.250 ns (section Changes in release 1.3).
+- The scan chains are stitched anew. Their count is unchanged (39 at the
+  top, 6 in the partition), and they hold 145 to 360 flops at the top and
+  312 to 313 in the partition.
+- The clock tree paths of the views change, most of all that of fe_clk,
+  which is about 0.7 ns longer at the slow corner. The tree builder made
+  its tree of buffers on 0.1.4, where that of 1.3 was mostly inverters.
+  The table gives the clock tree paths at the smallest input slew, in ns,
+  from ``make handoff`` on the record run of 89d4598 and on a build of
+  release 1.3 at e3743fc, whose views read revision 0.1.3. The shift views
+  give the same figures.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 24 19 19 19 19
+
+     * - Clock pin
+       - 1.3 slow
+       - 1.4 slow
+       - 1.3 fast
+       - 1.4 fast
+     * - core_clk
+       - 2.446 to 2.716
+       - 2.501 to 2.846
+       - 1.006 to 1.113
+       - 1.041 to 1.236
+     * - axi_clk
+       - 2.442 to 2.471
+       - 2.416 to 2.487
+       - 1.012 to 1.032
+       - 1.003 to 1.052
+     * - fe_clk
+       - 1.357 to 1.370
+       - 2.041 to 2.170
+       - 0.568 to 0.572
+       - 0.865 to 0.933
+     * - core_clk of txa_order (its own view)
+       - 0.926 to 1.114
+       - 0.831 to 1.049
+       - 0.385 to 0.458
+       - 0.376 to 0.483
+
+  A chip tree balanced against the views of 1.3 must be balanced again.
+  The port budgets count from the mean clock arrival at the port registers
+  and are unchanged.
+
+- The port timing of the views moves with the clocks. The table gives the
+  worst figure of each interface in the same functional views of berm_txa
+  at the smallest input slew and load, in ns. Setup and hold are those of the
+  input at its port against the clock port, and clock to output runs from
+  the clock port to the output.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 30 34 18 18
+
+     * - Ports
+       - Figure
+       - 1.3
+       - 1.4
+     * - s_ref_*, s_rx_* inputs
+       - setup, slow
+       - 0.121
+       - 0.191
+     * - s_ref_*, s_rx_* inputs
+       - hold, fast
+       - 0.832
+       - 0.847
+     * - s_ref_tready, s_rx_tready
+       - clock to output, latest at slow
+       - 3.877
+       - 3.796
+     * - s_ref_tready, s_rx_tready
+       - clock to output, earliest at fast
+       - 1.401
+       - 1.436
+     * - s_axil_* inputs
+       - setup, slow
+       - 1.402
+       - 1.667
+     * - s_axil_* inputs
+       - hold, fast
+       - 0.845
+       - 0.829
+     * - s_axil_* outputs, irq
+       - clock to output, latest at slow
+       - 3.339
+       - 3.224
+     * - s_axil_* outputs, irq
+       - clock to output, earliest at fast
+       - 1.221
+       - 1.204
+     * - fe_in_data, fe_in_valid
+       - setup, slow
+       - -0.527
+       - -0.820
+     * - fe_in_data, fe_in_valid
+       - hold, fast
+       - 0.408
+       - 0.677
+     * - fe_out_data, fe_out_valid
+       - clock to output, latest at slow
+       - 2.453
+       - 3.526
+     * - fe_out_data, fe_out_valid
+       - clock to output, earliest at fast
+       - 0.839
+       - 1.156
+     * - fe_clk_out
+       - from fe_clk, slow
+       - 1.617 to 1.634
+       - 2.158 to 2.390
+     * - fe_clk_out
+       - from fe_clk, fast
+       - 0.670 to 0.676
+       - 0.922 to 1.022
+
+  The pass-through bus sees the largest change. Its inputs must be held
+  0.27 ns longer after fe_clk at the fast corner, and its outputs leave
+  up to 1.07 ns later at the slow corner. fe_clk_out, from which their
+  output budget counts, leaves 0.54 to 0.76 ns later there.
+
+- The workload power at the typical corner is 174.4 mW for the whole block
+  and 32.5 mW for one partition in the record run of 89d4598 (goals 193.5
+  and 34.5 mW). Release 1.3 drew 166.5 and 30.8 mW on revision 0.1.3, and
+  its layout draws 171.5 and 31.7 mW on 0.1.4, so the library accounts for
+  4.9 mW of the rise and the re-closure for 2.9 mW (run record "Power of
+  release 1.4"). The block's figure counts the four partitions with that of
+  the partition's run and is an estimate.
 
 Changes in release 1.3
 ----------------------

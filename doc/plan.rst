@@ -248,32 +248,32 @@ SRAMs of the partitions from the partition's placed DEF, because routing
 hides them. Pins are marked outside the edge in the colour of their group,
 and the legend gives each group's side and pin count. A routed picture is the
 final DEF drawn by OpenROAD without the supply nets. The pictures shown
-were drawn at commit 72ed102 from its own build, whose layout is the one
-that the whole sign-off run recorded in ``runs/`` judged.
+were drawn at commit 89d4598 from the build of its record run, the sign-off
+run of release 1.4.
 
 .. figure:: images/berm_txa_floorplan.png
    :width: 800px
 
    Floorplan of the top level ``berm_txa``
-   (``make floorplan-picture-berm_txa``, commit 72ed102).
+   (``make floorplan-picture-berm_txa``, commit 89d4598).
 
 .. figure:: images/txa_order_floorplan.png
    :width: 800px
 
    Floorplan of the partition ``txa_order``
-   (``make floorplan-picture-txa_order``, commit 72ed102).
+   (``make floorplan-picture-txa_order``, commit 89d4598).
 
 .. figure:: images/txa_order_routed.png
    :width: 400px
 
    Routed partition ``txa_order`` (``make routed-picture-txa_order``,
-   commit 72ed102).
+   commit 89d4598).
 
 .. figure:: images/berm_txa_routed.png
    :width: 800px
 
    Routed top level ``berm_txa``, in which routing hides the SRAMs
-   (``make routed-picture-berm_txa``, commit 72ed102).
+   (``make routed-picture-berm_txa``, commit 89d4598).
 
 Layers and power grid
 ---------------------
@@ -500,19 +500,46 @@ itself. For each it takes the mean latency of the registers behind it
 without derate, counting at a partition pin the arrival plus the middle of
 the partition's clock tree path range at that pin's slew, and puts
 sg13g2_buf_4 cells in front of the earlier ones, one at a time and each
-timed, until they meet the latest. Routing moves these means by up to 0.14
-ns, so the ECO stage of the top times them again on the extracted wires and
-adds the whole steps of 0.125 ns that each lag holds. Within a region the
-gated subtrees still come out up to 0.35 ns apart once routed, so the ECO
-stage then evens out the routed trees, aiming at 0.25 ns and keeping only
-the changes that do not cost the worst slack. Last, it puts one
-sg13g2_buf_4 in front of the registers and SRAMs that still arrive more
-than 0.25 ns before the latest, one for each leaf net, and holds those leaf
-nets on the trunk layers, since they now feed a buffer; its last timing
-repair follows. At 41cb2ff the top's registers and SRAMs spread 0.294 ns
-(run record "Sign-off of release 1.2"); in release 1.3 the tree left them
-0.375 ns apart and the buffers brought that to 0.281 ns (run record "Timing
-libraries of release 1.3").
+timed, until they meet the latest. Routing moves these means apart again
+(2.519 to 2.674 ns in the record run of 89d4598), so the ECO stage of the
+top times the taps again on the extracted wires. From release 1.4 it counts
+each tap's earliest and latest registers as well as their mean, because on
+Liberty revision 0.1.4 the registers behind one region driver spread up to
+0.28 ns by themselves (core_clk_south_2 from 2.354 to 2.630 ns in that
+run). It starts from the whole steps of 0.125 ns that each tap's lag behind
+the latest mean holds, and then adds or takes off one buffer at a tap for
+as long as that narrows the span of all the arrivals behind the taps. In
+the record run it put one or two buffers in front of seven taps and none
+in front of core_clk_north_3, and expected the arrivals to span 0.333 ns.
+
+Within a region the gated subtrees still come out up to 0.35 ns apart once
+routed, so the ECO stage then evens out the routed trees, aiming at 0.25 ns
+and keeping only the changes that do not cost the worst slack. Last, it
+puts one sg13g2_buf_4 in front of the registers that still arrive more than
+0.25 ns before the latest, one for each leaf net, and holds those leaf nets
+on the trunk layers, since they now feed a buffer; its last timing repair
+follows. SRAMs get no such buffer from release 1.4 on, because the SRAM's
+read must end at the register at its pins within the same cycle. In a build
+on 0.1.4 that still raised them, the buffer in front of the curve RAM took
+0.323 ns, and its read data reached that register 0.186 ns late (run record
+"Closure of release 1.4 on Liberty revision 0.1.4"). In the record run of
+89d4598 the registers arrived from 2.507 to 2.821 ns on the flow's
+extraction before these buffers, and 13 were put in. At 41cb2ff the top's
+registers and SRAMs spread 0.294 ns (run record "Sign-off of release 1.2");
+in release 1.3 the tree left them 0.375 ns apart and the buffers brought
+that to 0.281 ns (run record "Timing libraries of release 1.3"), and in the
+record run of 89d4598 they spread 0.254 ns.
+
+The clock stage of the top also takes out, from release 1.4 on, the buffers
+that setup repair put in on the placement's estimates, all but those on a
+net with a port, before it repairs setup on the built tree. On revision
+0.1.4 the repair after the tree had kept every one of them, over 9,400, and
+global routing ended 852 tracks over (run record "Closure of release 1.4 on
+Liberty revision 0.1.4"). In the record run of 89d4598 the clock stage took
+out 7,912 of them, and the design repair that follows put in 4,000 buffers
+on 1,985 nets by slew, capacitance and fanout. The final netlist holds 1,522
+timing-repair buffers, where release 1.3's layout holds 6,225 (run record
+"Power of release 1.4").
 
 axi_clk has a local tree in the N band, whose own insertion delay would be
 about 0.6 ns. The transfers between axi_clk and core_clk are synchronous and
@@ -685,6 +712,54 @@ beyond 0.05 ns back as smaller cells. Clock gates take their enables
 upstream of their registers, so pairs captured by a clock gate are listed by
 the flat timing check without being judged, and their setup and hold are
 timed there as for any path.
+
+From release 1.4 the partition's sink clusters are driven by sg13g2_inv_4
+and sg13g2_inv_8, and reach 80 um in place of 60 um. On Liberty revision
+0.1.4, whose input capacitance ranges make an inverter's load look heavier,
+the tree builder had driven every cluster with a buffer of its own choice,
+519 buffers of 11,621 um2 with 1.454 to 1.499 ns of latency at the clock
+stage (run record "Closure of release 1.4 on Liberty revision 0.1.4"). The
+wider clusters fill more of the inverters up to the fanout limit of eight.
+In the record run of 89d4598 the tree holds 369 inverters and 99 buffers,
+59 of them sg13g2_buf_16, and inverters drive 337 of the 366 nets that
+reach clock pins.
+
+The record run of 89d4598 gave the clock figures below, at the slow corner
+in the functional mode. Latencies are late arrivals of the rising edge
+without derate, as for the targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - txa_order
+     - berm_txa
+   * - core_clk at the registers and SRAMs
+     - 1.103 to 1.271 ns
+     - 2.631 to 2.885 ns
+   * - Spread of those sinks (target)
+     - 0.168 ns (0.20)
+     - 0.254 ns (0.30)
+   * - core_clk at the partition clock pins, spread (target)
+     -
+     - 1.710 to 1.721 ns, 0.011 ns (0.05)
+   * - Worst clock-path slew, core_clk (limit 0.25 ns)
+     - 0.230 ns at clkbuf_4_8__f_core_clk/A
+     - 0.210 ns at clkbuf_leaf_42__000712_/A
+   * - Slew at the crossing's far end, core_clk_crossing_receiver/A
+     -
+     - 0.150 ns
+   * - Worst clock-path slew, axi_clk and fe_clk
+     -
+     - 0.162 ns and 0.141 ns
+   * - Spread of the axi_clk and fe_clk registers
+     -
+     - 0.026 ns and 0.060 ns
+
+At the fast corner the partition's registers get the clock from 0.476 to
+0.554 ns and the top's from 1.091 to 1.264 ns, with worst slews of 0.107 ns
+and 0.098 ns.
 
 Timing budgets
 --------------
