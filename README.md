@@ -86,7 +86,13 @@ of overflow, which detailed routing clears; the flow's extraction reads 2.3
 to 3.4% more capacitance than sign-off's, so on the top's worst path the
 flow's slack is about 0.06 ns below sign-off's; the top's register spread
 rests partly on 13 buffers that the ECO stage puts in front of early
-registers; the skid-buffer proof holds from reset only. The testbench was
+registers; fe_clk's tree is built mostly of buffers where release 1.3's
+was of inverters, so its clock paths are about 0.7 ns longer and the
+pass-through outputs leave about 1.07 ns later at the slow corner, within
+the port budgets (integration notes, section Changes in release 1.4); the
+partition's tree draws 4.27 mW against 3.71 mW in 1.3 despite its
+inverter-driven clusters (run record "Power of release 1.4"); the
+skid-buffer proof holds from reset only. The testbench was
 frozen for release 1.3 and is unchanged.
 
 RTL freeze is declared at commit 54e6b9c. An RTL change after it needs a
