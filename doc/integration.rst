@@ -9,8 +9,8 @@ has its signal pins on the outline. Your routing can cross it only on
 the TopMetal1 tracks that it leaves free. The Berm-TXA interface stays the
 reference for the ports and registers.
 
-These notes describe release 1.4, the signed-off release at the release
-commit, whose figures are those of the record run of 89d4598 (section
+These notes describe release 1.4, the signed-off release at commit
+21848b4, whose figures are those of the record run of 89d4598 (section
 Changes in release 1.4), release 1.3 at commit e3743fc, whose figures are
 those of the record run of 00a114a (section Changes in release 1.3),
 release 1.2 at commit 8050d4b, whose layout is that of 41cb2ff (section

@@ -6,12 +6,13 @@ Release 1.4
 
 Release 1.4 closes both levels again on the kit's standard-cell Liberty,
 revision 0.1.4, with which the chip is timed. Its function, RTL and
-testbench are those of release 1.3, unchanged. Release 1.4 is the commit
-that adds this section. ``make signoff`` with ``--record`` on a clean clone
+testbench are those of release 1.3, unchanged. Release 1.4 is commit
+21848b4, and it is signed off. ``make signoff`` with ``--record`` on a clean clone
 of 89d4598, whose flow inputs are those of the release, gave SIGNOFF PASS
 at both levels with every own check passing and ``signoff/pending`` empty,
-and wrote ``runs/signoff.csv`` (run record "Sign-off of release 1.4"). The
-release run under the release bars follows at the release commit. Release
+and wrote ``runs/signoff.csv`` (run record "Sign-off of release 1.4").
+``make signoff`` with ``--release`` on a clean clone of 21848b4 gave SIGNOFF PASS
+at both levels under the release bars, with the same figures. Release
 1.3 stays signed off on the flow platform's revision 0.1.3 at e3743fc, and
 on 0.1.4 its layouts miss setup at both levels (run record "Release 1.3 on
 Liberty revision 0.1.4").

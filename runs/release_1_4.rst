@@ -127,5 +127,20 @@ early core_clk registers.
 Release run
 -----------
 
-The release run, ``make signoff SIGNOFF_RUN_FLAGS=--release`` on a clean
-clone of the release commit, follows at that commit.
+``make signoff SIGNOFF_RUN_FLAGS=--release`` ran on a clean clone of
+21848b4, which adds the records of the run above, with an empty HOME, in 22
+minutes. The build folder of the record run was copied into the clone
+first, and every stage was up to date by the content of its inputs, so no
+layout was built again. Under the release bars both levels passed, the
+record check among them, and every own check passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS txa_order: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS berm_txa: 32 passed; not applicable: frozen, rebuilt
+   PASS  record       15 of 15 items passed (partition)
+   PASS  record       16 of 16 items passed (top)
+   PASS  txa_order: built, SIGNOFF PASS
+   PASS  berm_txa: built, SIGNOFF PASS
+   PASS  signoff/pending: no row of an own check that passed
+   signoff: 0 failed

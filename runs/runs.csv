@@ -70,3 +70,5 @@ closure_1_4_trial,6686342,txa_order,signoff,0.046,0.000,0.061,50,0,336825,,closu
 closure_1_4_trial,6686342,berm_txa,signoff,0.046e,0.000e,0.093e,70,0,839654,,closure_release_1_4
 release_1_4_record,89d4598,txa_order,signoff,0.046,0.000,0.061,50,0,336825,61.4,release_1_4
 release_1_4_record,89d4598,berm_txa,signoff,0.075e,0.000e,0.093e,70,0,840011,62.9,release_1_4
+release_1_4_release,21848b4,txa_order,signoff,0.046,0.000,0.061,50,0,336825,61.4,release_1_4
+release_1_4_release,21848b4,berm_txa,signoff,0.075e,0.000e,0.093e,70,0,840011,62.9,release_1_4

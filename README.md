@@ -20,9 +20,11 @@ Routed top level of release 1.4 (`make doc-pictures` on the build of the record 
 revision 0.1.4, with which the chip is timed.** `make signoff` with
 `--record` on a clean clone of 89d4598 gave SIGNOFF PASS for the partition
 and the top, with every own check passing, the Liberty check among them,
-and `signoff/pending` empty, and wrote `runs/signoff.csv` (run record
-"Sign-off of release 1.4" in `runs/`). The release run, `make signoff` with
-`--release` on a clean clone of the release commit, follows at that commit.
+and `signoff/pending` empty, and wrote `runs/signoff.csv`. **Release 1.4 is commit 21848b4, and it is
+signed off:** `make signoff` with `--release` on a clean clone of 21848b4,
+which adds those records, gave SIGNOFF PASS at both levels under the
+release bars, with the same figures and every own check passing (run
+record "Sign-off of release 1.4" in `runs/`).
 Release 1.4 keeps the function, RTL and testbench of release 1.3. Its
 workload power is 174.4 mW for the whole block and 32.5 mW a partition,
 against goals of 193.5 and 34.5 mW, which are release 1.3's goals restated
