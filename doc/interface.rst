@@ -181,13 +181,15 @@ write-one-to-clear register acts only on the bytes that wstrb enables.
      - WO (core)
      -
      - [0] CLEAR_COEF, [1] CLEAR_POWER, [2] CLEAR_COUNT. Writing 1 makes a
-       request; reads return 0
+       request, and reads return 0. CLEAR_COUNT clears PASS_COUNT,
+       DROP_COUNT, DISCARD_REF and DISCARD_RX
    * - 0x010
      - STATUS
      - RO
      - 0
      - [0] BUSY fit running, [1] HELD results frozen, [2] CORE_RESET core
-       domain in reset, [3] ALIGNED capture pairing
+       domain in reset, [3] ALIGNED capture pairing. HELD falls when HOLD is
+       cleared
    * - 0x014
      - IRQ_STATUS
      - W1C
@@ -273,15 +275,17 @@ write-one-to-clear register acts only on the bytes that wstrb enables.
 
 Registers marked (core) live in the core domain and are reached through the
 bridge. Every other register lives in the AXI domain and answers in the
-cycle after the address and data are both present. A read that arrives
-together with a write waits one cycle more (section Requests that meet).
+cycle after the address and data are both present, unless a write goes first
+(section Requests that meet). Writes to RO registers are ignored and answered
+OKAY, and bits that no field names read 0.
 
 Events
 ------
 
 PASS is set at each pass end. HELD is set when a frozen set becomes complete.
-DROP is set when a pair is dropped. REALIGN is set when realignment begins,
-after a reset and after a tlast mismatch. IRQ_STATUS bits are cleared by
+DROP is set when a pair is dropped. REALIGN is set when a tlast mismatch
+starts realignment. After a core reset it is set when the core leaves reset,
+and is lost if the AXI domain is in reset then. IRQ_STATUS bits are cleared by
 writing 1. If an event and a clear meet in one cycle, the event wins and the
 bit stays set.
 
@@ -324,15 +328,12 @@ Requests that meet
        next cycle, in which case it is held until that pass ends
    * - Event and IRQ_STATUS clear in one cycle
      - The event wins
-   * - Write and read of one register in one cycle
-     - The slave takes the write first; the read returns the new value
-   * - AWVALID, WVALID and ARVALID high in one axi_clk cycle, on registers
-       of the AXI domain
-     - The slave takes the write first, whether both name one register or
-       two. BVALID rises in the next cycle and RVALID one cycle after it, so
-       the read answers one cycle later than it would alone. The read returns
-       the registers as they are after the write. Both answers are legal
-       AXI4-Lite, and nothing is lost
+   * - A read and a write that could start in one axi_clk cycle, on
+       registers of the AXI domain
+     - The write goes first, whether both name one register or two, and the
+       read answers one cycle later than it would alone, with the registers
+       as they are after the write. A write can start once its address and
+       data have both arrived. Nothing is lost
    * - AXI access to a (core) register while the core is in reset
      - Waits until the core is out of reset, then completes normally
    * - Core reset while a (core) read or write is outstanding

@@ -25,7 +25,7 @@ Levels
 The top level is ``berm_txa``. The order partition ``txa_order`` is hardened
 once and placed four times as ``u_order1``, ``u_order3``, ``u_order5`` and
 ``u_order7``. The copies are identical, and only the data that the top sends
-them differs. The size is set by the package constant ``TAPS`` (4, accepted 2
+them differs. The size is set by the package constant ``TAPS`` (3, accepted 2
 to 5), and the partition takes no parameter override.
 
 .. list-table::
@@ -97,10 +97,12 @@ Qm.f has m integer bits, sign included, and f fraction bits. "Floor" is an arith
    * - Quantity
      - Width per component
      - Format
-   * - x(n), y(n), phi_k(n), e(n)
+   * - x(n), y(n)
      - 16
-     - Q1.15, symmetric, never -32768 after the basis generator and the error
-       path
+     - Q1.15, taken as received, -32768 included, in m2, t_k, S_yy and y - p
+   * - phi_k(n), e(n)
+     - 16
+     - Q1.15, symmetric
    * - coefficient register C(k,m)
      - 24
      - Q4.20, saturated symmetric
@@ -271,7 +273,9 @@ coefficient write (cycle 1038 - TAPS) the top pulses seq_snap, unless the
 results are frozen, and every partition copies its coefficients and their
 sums into its snapshot at the end of the cycle in which its seq_snap input
 register is high. The next pass starts two cycles after the snapshot pulse
-at the earliest, so a clear at its start never reaches the snapshot.
+at the earliest, so a clear at its start never reaches the snapshot. At the
+full input rate a pass therefore starts every 1040 - TAPS cycles. The latency
+of basis writes, events, counters and core-register answers is free.
 
 Each pass samples mu_k, the adapt bit and the clear-coefficients request in
 cycle 0. A clear sets every coefficient of the pass to zero before its first
@@ -295,7 +299,8 @@ busy, capture waits with a full buffer, and the pairs that arrive meanwhile
 are taken and counted as dropped. When the pass ends, the buffers swap and
 the next pass starts. With ENABLE clear, pairs are taken and thrown away
 without being counted, and capture starts a new block at address 0 when
-ENABLE is set.
+ENABLE is set. Clearing ENABLE throws away a partly filled block in the same
+way, while a full block that waits for the fit is still fitted.
 
 Realignment
 ~~~~~~~~~~~
@@ -413,7 +418,10 @@ discard counters are live and never frozen. With HOLD clear, every pass end publ
 software sets HOLD, the next pass end publishes one more set, the evaluator
 writes its curves, and the set is then frozen: STATUS.HELD rises and the HELD
 interrupt is raised. The fit goes on, but no pass publishes until HOLD is
-cleared. Clearing HOLD lets the next pass end publish.
+cleared. Clearing HOLD lets the next pass end publish. Clearing it before the
+frozen set is complete cancels the freeze without raising HELD. A core reset
+ends a freeze, and if HOLD is still set, the next pass end publishes a set and
+freezes it.
 
 Resets
 ------
@@ -426,6 +434,11 @@ clock edge, and all paths between axi_clk and core_clk stay timed. In scan
 (test_mode high) the synchronizers are bypassed and the reset pins follow
 the input ports.
 
+A domain is in reset from the second rising edge of its clock after its
+reset input falls. Both tready outputs and the AXI ready outputs rise again at
+the third edge after their reset input rises, and fe_out_valid acts again from
+that edge.
+
 .. list-table::
    :header-rows: 1
 
@@ -435,17 +448,18 @@ the input ports.
    * - core_rst_n
      - 8 core_clk cycles (4 axi_clk cycles)
      - Stops capture and the fit, clears coefficients, buffers, sums, curves
-       state and counters of the core domain. Both tready outputs are low from the second rising edge of
-       core_clk after the input falls, and rise at the third edge after it
-       rises. The AXI side answers pending core accesses with SLVERR and
+       state and counters of the core domain, and holds both tready outputs
+       low. A PASS event that has not reached IRQ_STATUS when the reset acts
+       is lost. The AXI side answers pending core accesses with SLVERR and
        holds new ones until the core is out of reset. Configuration
        registers, which live in the AXI domain, keep their values.
    * - axi_rst_n
      - 4 axi_clk cycles
      - Clears the AXI slave, the configuration registers and the interrupt
-       state. An access in flight is forgotten and gets no response. A CMD
-       request that has already reached the core takes effect. The core finishes its pass with the configuration it sampled,
-       then sees ENABLE clear and stops capture.
+       state, and holds the AXI ready outputs low. An access in flight is
+       forgotten and gets no response. A CMD request that has already reached
+       the core takes effect. The core finishes its pass with the
+       configuration it sampled, then sees ENABLE clear and stops capture.
    * - fe_rst_n
      - 4 fe_clk cycles
      - Clears both pass-through stages and fe_out_valid.
