@@ -91,7 +91,8 @@
       "+test=align_full_rate",
       "+test=regs",
       "+test=skew_full_rate",
-      "+test=clear_timing"
+      "+test=clear_timing",
+      "+test=realign_lost_tlast"
     ]
   },
   "spec": "doc/spec.rst",

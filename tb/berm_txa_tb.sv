@@ -427,8 +427,17 @@ module berm_txa_tb;
   int burst_period = 1200;
   int rx_offset = 0;
   longint next_burst = 0;
+
+  // Top up at the full rate when either queue runs low, so that a stream
+  // that capture holds back never starves the other
+  bit pump_each_stream = 1'b0;
+
   bit skip_ref[int];
   bit skip_rx[int];
+
+  // beats sent with tlast cleared
+  bit unmarked_ref[int];
+  bit unmarked_rx[int];
 
   localparam int PUMP_OFF = 0;
   localparam int PUMP_PACED = 1;
@@ -443,10 +452,10 @@ module berm_txa_tb;
     start = core_cycle + 1;
     for (int i = next_index; i < next_index + count; i++) begin
       if (!skip_ref.exists(i))
-        ref_source.push(i, signal.ref_word(i), signal.frame_end(i) != 0,
+        ref_source.push(i, signal.ref_word(i), signal.frame_end(i) != 0 && !unmarked_ref.exists(i),
                         start + (rx_delay < 0 ? -rx_delay : 0));
       if (!skip_rx.exists(i))
-        rx_source.push(i, signal.rx_word(i), signal.frame_end(i) != 0,
+        rx_source.push(i, signal.rx_word(i), signal.frame_end(i) != 0 && !unmarked_rx.exists(i),
                        start + (rx_delay > 0 ? rx_delay : 0));
     end
     next_index += count;
@@ -469,7 +478,8 @@ module berm_txa_tb;
       if (pump_mode == PUMP_PACED && core_cycle >= next_burst) begin
         queue_beats(BLOCK, rx_offset);
         next_burst = core_cycle + burst_period;
-      end else if (pump_mode == PUMP_FULL && ref_source.pending() < 48) begin
+      end else if (pump_mode == PUMP_FULL &&
+                   (ref_source.pending() < 48 || pump_each_stream && rx_source.pending() < 48)) begin
         queue_beats(64, rx_offset);
       end
     end
@@ -2628,6 +2638,269 @@ module berm_txa_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // realign_lost_tlast: tlast lost on two frames in a row, full rate
+  // ------------------------------------------------------------------
+
+  // One frame to the next frame end that both streams mark, then at most 31 cycles
+  localparam int REALIGN_FRAMES = 2;
+
+  // Core cycle in which a stream took a beat, or -1
+  function automatic longint taken_cycle_of(input bit rx, input int index);
+    if (!rx) begin
+      for (int i = ref_source.taken_index.size() - 1; i >= 0; i--) begin
+        if (ref_source.taken_index[i] == index) return ref_source.taken_cycle[i];
+        if (ref_source.taken_index[i] >= 0 && ref_source.taken_index[i] < index) break;
+      end
+    end else begin
+      for (int i = rx_source.taken_index.size() - 1; i >= 0; i--) begin
+        if (rx_source.taken_index[i] == index) return rx_source.taken_cycle[i];
+        if (rx_source.taken_index[i] >= 0 && rx_source.taken_index[i] < index) break;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Core cycle by which both streams had taken a beat, or -1
+  function automatic longint both_taken(input int index);
+    longint ref_cycle;
+    longint rx_cycle;
+    ref_cycle = taken_cycle_of(1'b0, index);
+    rx_cycle = taken_cycle_of(1'b1, index);
+    if (ref_cycle < 0 || rx_cycle < 0) return -1;
+    return ref_cycle > rx_cycle ? ref_cycle : rx_cycle;
+  endfunction
+
+  // Beats a stream took after a core cycle
+  function automatic int taken_since(input bit rx, input longint cycle);
+    int count;
+    count = 0;
+    if (!rx) begin
+      foreach (ref_source.taken_cycle[i]) if (ref_source.taken_cycle[i] > cycle) count++;
+    end else begin
+      foreach (rx_source.taken_cycle[i]) if (rx_source.taken_cycle[i] > cycle) count++;
+    end
+    return count;
+  endfunction
+
+  task automatic wait_both_taken(input string name, input int index, input int timeout);
+    for (int i = 0; i < timeout && both_taken(index) < 0; i++) core_wait(1);
+    if (both_taken(index) < 0)
+      check(1'b0, name, $sformatf("beat %0d not taken on both streams within %0d core cycles, %0d ref and %0d rx beats taken",
+                                  index, timeout, ref_source.taken, rx_source.taken));
+  endtask
+
+  // Send blocks at the full rate with the tlast of two frames in a row cleared
+  // on one stream, then judge the realignment and the first pass after it
+  task automatic lost_tlast_case(input string name, input bit rx, input int shift[4], input int mu[4]);
+    txa_chain chains[$];
+    txa_chain chain;
+    txa_result_set set;
+    logic [31:0] status;
+    logic [31:0] discard_ref;
+    logic [31:0] discard_rx;
+    logic [31:0] base_ref;
+    logic [31:0] base_rx;
+    logic [31:0] window_ref;
+    logic [31:0] window_rx;
+    int abandoned_from;
+    int first_lost;
+    int second_lost;
+    int resume;
+    int found;
+    longint mismatch_cycle;
+    longint frame_end_cycle;
+    longint deadline;
+    longint returned;
+    longint window_start;
+    bit seen_low;
+    string state;
+
+    // lose the tlasts of the third and fourth frames of the second block
+    abandoned_from = block_start + BLOCK;
+    first_lost = abandoned_from + 3 * signal.frame_length - 1;
+    second_lost = first_lost + signal.frame_length;
+    resume = second_lost + signal.frame_length + 1;
+    if (signal.frame_end(block_start - 1) == 0 || signal.frame_end(first_lost) == 0 ||
+        signal.frame_end(second_lost) == 0 || signal.frame_end(resume - 1) == 0)
+      check(1'b0, "bench_frames", $sformatf("block at %0d, beats %0d, %0d and %0d are not all frame ends",
+                                            block_start, first_lost, second_lost, resume - 1));
+    if (rx) begin
+      unmarked_rx[first_lost] = 1'b1;
+      unmarked_rx[second_lost] = 1'b1;
+    end else begin
+      unmarked_ref[first_lost] = 1'b1;
+      unmarked_ref[second_lost] = 1'b1;
+    end
+
+    // expected passes on the first block and on the block from the resume point
+    chain = new("the fit before the fault", model, signal, block_start, shift, mu, 1'b1);
+    chains.push_back(chain);
+    chain = new($sformatf("the fit from frame start %0d", resume), chains[0].get(0).state, signal, resume,
+                shift, mu, 1'b1);
+    chains.push_back(chain);
+
+    step($sformatf("full rate, %s tlast cleared on beats %0d and %0d", stream_name[rx], first_lost,
+                   second_lost));
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    reg_read(REG_DISCARD_REF, base_ref);
+    reg_read(REG_DISCARD_RX, base_rx);
+    pump_each_stream = 1'b1;
+    start_pump(PUMP_FULL);
+
+    // check pairing in the second block, before the fault
+    wait_both_taken({name, "_before"}, abandoned_from + 16, 2000);
+    reg_read(REG_STATUS, status);
+    reg_read(REG_DISCARD_REF, discard_ref);
+    reg_read(REG_DISCARD_RX, discard_rx);
+    check(status[STATUS_ALIGNED] === 1'b1 && discard_ref == base_ref && discard_rx == base_rx &&
+          both_taken(abandoned_from + 16) >= 0 && both_taken(first_lost) < 0, {name, "_before"},
+          $sformatf("STATUS 0x%08h, DISCARD_REF %0d, DISCARD_RX %0d in core cycle %0d, block from %0d filling",
+                    status, discard_ref, discard_rx, core_cycle, abandoned_from));
+
+    // wait for the pair whose tlast bits differ
+    wait_both_taken({name, "_mismatch"}, first_lost, 2000);
+    mismatch_cycle = both_taken(first_lost);
+    $display("  beat %0d taken in core cycle %0d, tlast set on %s only", first_lost, mismatch_cycle,
+             stream_name[!rx]);
+
+    // Poll ALIGNED until it returns or the bound has passed. The cycle in
+    // which a read returns is the latest at which it sampled STATUS.
+    returned = -1;
+    seen_low = 1'b0;
+    frame_end_cycle = -1;
+    deadline = -1;
+    while (returned < 0 && (deadline < 0 || core_cycle <= deadline) && core_cycle < mismatch_cycle + 2000) begin
+      reg_read(REG_STATUS, status);
+      if (status[STATUS_ALIGNED] !== 1'b1) seen_low = 1'b1;
+      else if (seen_low) returned = core_cycle;
+      if (frame_end_cycle < 0) frame_end_cycle = both_taken(second_lost);
+      if (frame_end_cycle >= 0) deadline = frame_end_cycle + REALIGN_FRAMES * signal.frame_length;
+    end
+    if (frame_end_cycle < 0) frame_end_cycle = both_taken(second_lost);
+    if (frame_end_cycle >= 0)
+      $display("  beat %0d, the end of the last frame without tlast, taken on both streams by core cycle %0d",
+               second_lost, frame_end_cycle);
+    else
+      check(1'b0, {name, "_frame_end"}, $sformatf("beat %0d not taken on both streams by core cycle %0d",
+                                                  second_lost, core_cycle));
+
+    // read the counters once a frame for 15 frames while ALIGNED stays low
+    window_ref = 0;
+    window_rx = 0;
+    if (returned < 0) begin
+      window_start = core_cycle + 1;
+      for (int sample = 0; sample <= 15 && returned < 0; sample++) begin
+        wait_until_cycle(window_start + sample * signal.frame_length);
+        reg_read(REG_STATUS, status);
+        if (status[STATUS_ALIGNED] === 1'b1 && seen_low) returned = core_cycle;
+        reg_read(REG_DISCARD_REF, discard_ref);
+        reg_read(REG_DISCARD_RX, discard_rx);
+        $display("  core cycle %0d: ALIGNED %b, DISCARD_REF %0d, DISCARD_RX %0d",
+                 window_start + sample * signal.frame_length, status[STATUS_ALIGNED], discard_ref, discard_rx);
+        if (sample == 0) begin
+          window_ref = discard_ref;
+          window_rx = discard_rx;
+        end else if (sample == 15) begin
+          window_ref = discard_ref - window_ref;
+          window_rx = discard_rx - window_rx;
+        end
+      end
+    end
+    reg_read(REG_DISCARD_REF, discard_ref);
+    reg_read(REG_DISCARD_RX, discard_rx);
+
+    if (returned >= 0) begin
+      $display("RESULT %s ALIGNED back by core cycle %0d, %0d cycles after beat %0d; DISCARD_REF %0d, DISCARD_RX %0d",
+               name, returned, returned - frame_end_cycle, second_lost, discard_ref, discard_rx);
+      check(frame_end_cycle >= 0 && returned <= deadline, {name, "_aligned"},
+            $sformatf("ALIGNED read 1 by core cycle %0d, %0d cycles after beat %0d, bound %0d frames (%0d cycles)",
+                      returned, returned - frame_end_cycle, second_lost, REALIGN_FRAMES,
+                      REALIGN_FRAMES * signal.frame_length));
+
+      // every beat from the abandoned block's start to the resume point is discarded
+      check(discard_ref - base_ref == resume - abandoned_from && discard_rx - base_rx == resume - abandoned_from,
+            {name, "_discards"}, $sformatf("DISCARD_REF grew by %0d, DISCARD_RX by %0d, expected %0d each",
+                                           discard_ref - base_ref, discard_rx - base_rx, resume - abandoned_from));
+
+      // the first pass after the realignment, frame j of one stream with frame j of the other
+      found = -1;
+      for (int attempt = 0; attempt < 3 && found != 1; attempt++) begin
+        hold_read(name, set, 1'b0);
+        found = -1;
+        for (int c = 0; c < chains.size() && found < 0; c++)
+          if (match_chain(set, chains[c], 1) == 0) found = c;
+        if (found < 0) break;
+        $display("  %s: frozen set is the pass of %s (block at sample %0d)", name, chains[found].name,
+                 chains[found].start);
+      end
+      if (found != 1) void'(compare_set(set, chains[1].get(0), name, 1'b1));
+      check(found == 1, {name, "_pass"}, found == 1 ?
+            $sformatf("the pass on the block from %0d matches the model", resume) :
+            $sformatf("no frozen set matches the pass on the block from %0d", resume));
+    end else begin
+      if (seen_low) state = "ALIGNED still 0";
+      else state = "ALIGNED never read 0 after the mismatch";
+      check(1'b0, {name, "_aligned"},
+            $sformatf("%s in core cycle %0d, %0d cycles after beat %0d (bound %0d frames, %0d cycles); DISCARD_REF grew by %0d and DISCARD_RX by %0d in %0d cycles, %0d and %0d cycles a frame",
+                      state, core_cycle,
+                      core_cycle - frame_end_cycle, second_lost, REALIGN_FRAMES,
+                      REALIGN_FRAMES * signal.frame_length, window_ref, window_rx, 15 * signal.frame_length,
+                      window_ref == 0 ? 0 : 15 * signal.frame_length * signal.frame_length / int'(window_ref),
+                      window_rx == 0 ? 0 : 15 * signal.frame_length * signal.frame_length / int'(window_rx)));
+      $display("  %s: no pass after the realignment to compare, since capture never paired again", name);
+    end
+    stop_pump_and_drain(1500);
+  endtask
+
+  task automatic test_realign_lost_tlast();
+    int mu[4] = '{3, 4, 5, 6};
+    int shift[4] = '{0, 1, 3, 5};
+    logic [31:0] status;
+    logic [31:0] discard_ref;
+    logic [31:0] discard_rx;
+
+    signal.levels = 4;
+    signal.rms = 0.25;
+    signal.noise_rms = 0.003;
+    signal.b_re[0][0] = 0.92;
+    signal.b_im[0][0] = 0.04;
+    signal.b_re[0][1] = 0.05;
+    signal.b_re[1][0] = -0.12;
+    signal.frame_length = 64;
+    start_up(64);
+    watchdog_cycles = 12000;
+    rx_offset = 0;
+    configure(mu, shift, 1'b1, 1'b1);
+    set_irq_enable(32'h1 << IRQ_HELD);
+    align_on_preamble("realign_lost_tlast_alignment");
+
+    lost_tlast_case("realign_lost_tlast_rx", 1'b1, shift, mu);
+
+    // start the second case from a core reset, realigned on one frame
+    step("core reset, then one frame that the realignment discards");
+    pulse_core_reset(CORE_RESET_CYCLES);
+
+    // Drop what the first case left queued. A beat already offered stays,
+    // and the realignment discards it with the frame.
+    ref_source.flush();
+    rx_source.flush();
+    queue_beats(signal.frame_length, 0);
+    core_wait(signal.frame_length + 24);
+    reg_read(REG_STATUS, status);
+    reg_read(REG_DISCARD_REF, discard_ref);
+    reg_read(REG_DISCARD_RX, discard_rx);
+    check(status[STATUS_ALIGNED] === 1'b1 && discard_ref == taken_since(1'b0, core_reset_rose) &&
+          discard_rx == taken_since(1'b1, core_reset_rose), "realign_lost_tlast_reset",
+          $sformatf("STATUS 0x%08h, DISCARD_REF %0d, DISCARD_RX %0d, %0d and %0d beats taken since the reset",
+                    status, discard_ref, discard_rx, taken_since(1'b0, core_reset_rose),
+                    taken_since(1'b1, core_reset_rose)));
+    model = new(TAPS);
+    block_start = next_index;
+
+    lost_tlast_case("realign_lost_tlast_ref", 1'b0, shift, mu);
+  endtask
+
+  // ------------------------------------------------------------------
   // clear_timing: the cycle in which CLEAR_POWER and CLEAR_COUNT act
   // ------------------------------------------------------------------
 
@@ -2986,7 +3259,7 @@ module berm_txa_tb;
              seed, core_period, 0.37 + real'((seed * 2731) % 7000) / 1000.0, TAPS);
     setup_done = 1'b1;
     if (test_name != "workload" && test_name != "paced" && test_name != "mer" && test_name != "hold" && test_name != "saturate" && test_name != "reset_core" && test_name != "reset_axi" && test_name != "align" && test_name != "align_full_rate" && test_name != "regs" &&
-        test_name != "skew_full_rate" && test_name != "clear_timing") begin
+        test_name != "skew_full_rate" && test_name != "clear_timing" && test_name != "realign_lost_tlast") begin
       check(1'b0, "test_name", $sformatf("unknown test '%s'", test_name));
       finish_bench();
     end
@@ -3096,6 +3369,15 @@ module berm_txa_tb;
     wait (setup_done);
     if (test_name == "clear_timing") begin
       test_clear_timing();
+      finish_bench();
+    end
+  end
+
+  // run realign_lost_tlast
+  initial begin
+    wait (setup_done);
+    if (test_name == "realign_lost_tlast") begin
+      test_realign_lost_tlast();
       finish_bench();
     end
   end
