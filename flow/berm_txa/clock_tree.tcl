@@ -119,23 +119,51 @@ foreach band {north south} tap [list $north_tap $south_tap] sinks [list $north_s
     }
     lset groups $region [concat [lindex $groups $region] [list $iterm]]
   }
+  # A region that placement left without sinks gets no driver, and its
+  # branch of the distribution is left out.
   set drivers {}
   set number 0
   foreach group $groups x $region_x {
     incr number
+    if {[llength $group] == 0} {
+      lappend drivers {}
+      puts [format "core_clk %s region %d: no sinks, no driver" $band $number]
+      continue
+    }
     set driver [flow_trunk_buffer core_clk_${band}_$number $clock_tap_cell $x $band_y $group]
     lappend region_taps $driver
     lappend drivers [$driver findITerm A]
     puts [format "core_clk %s region %d: %d sinks, driver at (%.1f, %.1f)" $band $number [llength $group] $x $band_y]
   }
   set tap_x [lindex [lmap value [$tap getLocation] {flow_um $value}] 0]
+
+  # Four regions get a matched distribution: one chain to the middle of
+  # each half of the band, then one chain to each driver's input.
   if {[llength $drivers] == 4} {
-    flow_trunk_h core_clk_$band $clock_trunk_cell $tap_x $band_y $clock_repeater_spacing $drivers {to1 to2 to3 to4}
+    set leaf_x [lmap driver $drivers x $region_x {
+      expr {$driver eq {} ? $x : [lindex [flow_pin_place $driver] 0]}
+    }]
+    foreach side {west east} pair [list [lrange $drivers 0 1] [lrange $drivers 2 3]] \
+        pair_x [list [lrange $leaf_x 0 1] [lrange $leaf_x 2 3]] labels {{to1 to2} {to3 to4}} {
+      set loads [lsearch -all -inline -not -exact $pair {}]
+      if {[llength $loads] == 0} {
+        continue
+      }
+      set branch_x [expr {([lindex $pair_x 0] + [lindex $pair_x 1]) / 2}]
+      flow_trunk_chain core_clk_${band}_$side $clock_trunk_cell $tap_x $branch_x $band_y $clock_repeater_spacing \
+        $loads
+      foreach driver $pair x $pair_x label $labels {
+        if {$driver ne {}} {
+          flow_trunk_chain core_clk_${band}_$label $clock_trunk_cell $branch_x $x $band_y \
+            $clock_repeater_spacing [list $driver]
+        }
+      }
+    }
   } else {
     set number 0
     foreach driver $drivers x $region_x {
       incr number
-      if {abs($x - $tap_x) > $clock_repeater_spacing} {
+      if {$driver ne {} && abs($x - $tap_x) > $clock_repeater_spacing} {
         flow_trunk_chain core_clk_${band}_to$number $clock_trunk_cell $tap_x $x $band_y $clock_repeater_spacing \
           [list $driver]
       }
