@@ -49,22 +49,7 @@ set clock_stage_rebuffer 1
 set hold_margin 0.10
 
 # The ECO stage times extracted wires, so it keeps less in hand for hold.
-# Its setup repair keeps 0.30 ns. At dc9ce45 the flat timing on the
-# sign-off parasitics read the top's worst path (u_error_path, err_im[0])
-# 0.2 ns later than the top's own sign-off timing. With the evaluator behind
-# its clock gate, the flat timing read stage3_coef7 to stage4_product7 0.25
-# ns later than sign-off did (-0.027 against +0.220 ns), where a repair
-# aimed at 0.15 ns had stopped. The evaluator's gap came from the flat
-# timing reading the kit's Liberty revision 0.1.4 where sign-off reads 0.1.3
-# (run record "Timing libraries of release 1.3"; the earlier gap was not
-# traced again). Every step now reads 0.1.3, and the margin of 0.30 ns was
-# kept, not tried lower.
 set eco_hold_margin 0.05
-set eco_setup_margin 0.30
-
-# Further repair rounds run where the first left a miss, as after the top's
-# tap buffers, which moved whole regions' clocks.
-set eco_repair_rounds 3
 
 # The ECO stage evens out the routed trees before its repair rounds (tool
 # binding's hook eco_clock), aiming at 0.25 ns of skew and keeping a round

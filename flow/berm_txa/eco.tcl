@@ -1,10 +1,10 @@
 # Top level: ECO edits
 
-# Repair rounds on extracted wires, which end early once nothing fails. The
-# clock settings' margin of 0.30 ns made up for the Liberty gap of release
-# 1.3, which is closed. Aimed at it, three rounds left the top at -0.030 ns
-# on the flow's extraction and five at -0.007 ns, the repair spread over
-# every path under 0.30 ns.
+# Repair rounds on extracted wires, which end early once nothing fails.
+# Setup repair aims at 0.05 ns, since a margin of 0.30 ns spread the repair
+# over every path below it and five rounds still left the flow's extraction
+# short. Up to five rounds run, because a round's reroutes are timed only
+# on the next round's extraction.
 set eco_setup_margin 0.05
 set eco_repair_rounds 5
 
