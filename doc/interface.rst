@@ -137,10 +137,12 @@ room and the core domain is out of reset. It is low from the second rising
 edge of core_clk after core_rst_n falls, and rises at the third edge after
 core_rst_n rises. The two streams' beats of
 one frame must arrive within 15 cycles of each other, and a frame must be at
-least 64 beats long. Within a skew of 4 beats neither stream is ever
-throttled (release 1.0 throttled a lead of exactly 4 beats once, a known issue
-that release 1.1 fixes). A larger skew holds the leading stream's tready low until the
-other stream catches up, and never stops the other stream.
+least 64 beats long. The skew is the number of beats that one stream has
+offered, those of the current cycle included, beyond the beats taken on the
+other. Within a skew of 4 beats neither stream is ever throttled (release 1.0
+throttled a lead of exactly 4 beats once, a known issue that release 1.1
+fixes). A larger skew holds the leading stream's tready low until the other
+stream catches up, and never stops the other stream.
 
 Pairing takes the oldest beat of each stream. The realignment rules for
 tlast are in the Berm-TXA specification, section Realignment.

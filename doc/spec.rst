@@ -307,30 +307,43 @@ Realignment
 
 The demodulator marks the last beat of each of its frames with tlast on both
 streams. The beats of one frame reach the two ports no more than 15 cycles
-apart (the maximum stream skew). Capture realigns after a core reset and after
-a pair whose tlast bits differ:
+apart (the maximum stream skew), and a frame is at least 64 beats long.
+Capture realigns after a core reset and after a pair whose tlast bits differ
+(a mismatch). While it realigns it takes no pairs, and it keeps the
+balance, the number of reference beats that it has discarded minus the
+number of received beats, from 0 at the start of the realignment:
 
 1. After a core reset both streams discard beats up to and including their
-   next tlast. After a mismatch, the stream whose beat had tlast set is ready
+   next tlast. After a mismatch, the stream whose beat had tlast set is armed
    at once, and only the other discards up to and including its next tlast.
-2. A stream that has passed its tlast is armed and discards nothing more. Its
-   next beats wait in its skid buffer.
-3. When the second stream arms at most 15 cycles after the first, pairing
-   resumes with the next beat of each stream.
-4. A stream that has been armed for 16 cycles without the other arming was
-   ahead by a frame. It disarms and discards up to and including its next
-   tlast.
-5. After a stream has disarmed, the limits of rules 3 and 4 become 31 and
-   32 cycles until pairing resumes. At the full input rate the stream that
-   waited stays behind by its wait, and with the first limits the two
-   streams would disarm in turn at every frame.
+2. A stream that discards a beat with tlast set is armed and discards
+   nothing more. Its next beats wait in its skid buffer.
+3. A stream that the other stream has passed by more than 15 beats (a
+   balance below -15 for the reference stream, above 15 for the received
+   stream)
+   does not arm on its tlast and goes on discarding up to its next tlast.
+   An armed stream disarms in the same way as soon as the other stream
+   passes it by more than 15 beats.
+4. When both streams are armed, pairing resumes with the next beat of each.
 
-Frames must be at least 64 beats long, so that a stream that is a whole
-frame ahead can never arm inside either window.
+The balance counts beats, so the cycles that a stream spends armed, which
+at the full input rate hold its source back, never widen the gap between
+the streams beyond what the balance shows. Pairing resumes only with a
+balance of at most 15 beats either way, which covers the maximum stream skew, so two
+frame ends that pair are at most 30 beats apart in the demodulator's
+frames and never a frame apart. A stream that arms at a frame end that the
+other stream did not mark is passed by more than 15 beats before the other
+stream reaches its next tlast, because frames are longer than 31 beats.
+Once both streams mark their frames again, pairing therefore resumes with
+the frame after the first frame end that both streams mark, whatever tlasts
+were lost before. The balance saturates at -127 and 127, which only input
+far outside the maximum skew reaches.
 
 A mismatch abandons the partly filled block. Capture restarts at address 0 of
-the same buffer, and the abandoned pairs count as discarded. The discard
-counters count beats on each stream, abandoned pairs included.
+the same buffer, and the abandoned pairs, the mismatched pair among them,
+count as discarded on both streams. While a full block waits, a mismatched
+pair counts as dropped and the full block is kept. The discard counters
+count beats on each stream, abandoned pairs included.
 
 Power sums
 ----------
@@ -480,8 +493,8 @@ of the interface, and the change is one constant, so the ECO touches only the
 skid buffers and the logic that reads their heads. At a depth that is not a
 power of two the pointers still wrap from 4 to 0 by their own compare, they
 are 3 bits wide and never hold 5 to 7 (so the read multiplexer's value for
-those codes is free), the fill count runs from 0 to 5 in 3 bits, and the
-realignment windows (15 and 16 cycles) do not depend on the depth. A lead of
+those codes is free), the fill count runs from 0 to 5 in 3 bits, and
+realignment does not depend on the depth. A lead of
 5 beats is throttled once, as a lead of 4 was in release 1.0.
 
 Release 1.1 also states when CLEAR_POWER and CLEAR_COUNT act (section Power
@@ -491,3 +504,7 @@ next pass, which holds only when that pass starts at once.
 Release 1.2 carries SKID_DEPTH = 5 in the RTL, where release 1.1 applied it
 as a patch to a copy of the release 1.0 sources. Its function is that of
 release 1.1.
+
+Release 1.5 bounds realignment by the balance of discarded beats (section
+Realignment) in place of the arming windows of the earlier releases, 16
+cycles and 32 after a stream had disarmed.

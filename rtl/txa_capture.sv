@@ -51,7 +51,9 @@ module txa_capture
   output logic                  st_aligned
 );
 
-  localparam int WINDOW_W = $clog2(2 * ALIGN_WINDOW);
+  localparam int BALANCE_W = 8;
+  localparam logic signed [BALANCE_W-1:0] BALANCE_MAX = {1'b0, {(BALANCE_W - 1){1'b1}}};
+  localparam logic signed [BALANCE_W-1:0] BALANCE_LIMIT = BALANCE_W'(ALIGN_LIMIT);
 
   logic                  ref_head_valid;
   logic [2*SAMPLE_W-1:0] ref_head_data;
@@ -62,22 +64,23 @@ module txa_capture
   logic                  rx_head_last;
   logic                  rx_pop;
 
-  logic                  aligned;
-  logic                  ref_armed;
-  logic                  rx_armed;
-  logic [WINDOW_W-1:0]   window;
-  logic                  started;
-  logic                  pair_take;
-  logic                  mismatch;
-  logic                  ref_discard;
-  logic                  rx_discard;
-  logic                  ref_arming;
-  logic                  rx_arming;
-  logic                  resume;
-  logic                  lone_armed;
-  logic                  extended;
-  logic [WINDOW_W-1:0]   window_last;
-  logic                  expire;
+  logic                     aligned;
+  logic                     ref_armed;
+  logic                     rx_armed;
+  logic signed [BALANCE_W-1:0] balance;
+  logic signed [BALANCE_W-1:0] balance_next;
+  logic                     started;
+  logic                     pair_take;
+  logic                     mismatch;
+  logic                     ref_discard;
+  logic                     rx_discard;
+  logic                     ref_overtaken;
+  logic                     rx_overtaken;
+  logic                     ref_arming;
+  logic                     rx_arming;
+  logic                     ref_armed_next;
+  logic                     rx_armed_next;
+  logic                     resume;
 
   logic                  fill_bank;
   logic [ADDR_W-1:0]     fill_addr;
@@ -140,50 +143,49 @@ module txa_capture
   assign ref_pop = pair_take | ref_discard;
   assign rx_pop = pair_take | rx_discard;
 
-  // Arm on tlast. Pairing resumes when the second stream arms at most
-  // ALIGN_WINDOW-1 cycles after the first, and a stream armed alone for
-  // ALIGN_WINDOW cycles disarms, even if the other arms in that cycle.
-  // A stream that disarmed was held back by its wait at the full input
-  // rate, so after a timeout the window doubles for the rest of the
-  // realignment; otherwise the two streams could time out in turn forever.
-  assign ref_arming = ref_discard & ref_head_last;
-  assign rx_arming = rx_discard & rx_head_last;
-  assign lone_armed = ~aligned & (ref_armed ^ rx_armed);
-  assign window_last = extended ? WINDOW_W'(2 * ALIGN_WINDOW - 1) : WINDOW_W'(ALIGN_WINDOW - 1);
-  assign expire = lone_armed & (window == window_last);
-  assign resume = ~aligned & ~expire & (ref_armed | ref_arming) & (rx_armed | rx_arming);
+  // Count reference discards minus received discards while realigning.
+  // Beats and not cycles are counted, because at the full input rate an
+  // armed stream's wait holds its source back.
+  always_comb begin
+    balance_next = balance;
+    if (ref_discard && !rx_discard && balance != BALANCE_MAX) begin
+      balance_next = balance + 1'b1;
+    end else if (rx_discard && !ref_discard && balance != -BALANCE_MAX) begin
+      balance_next = balance - 1'b1;
+    end
+  end
+
+  // A stream that the other has passed by more than ALIGN_LIMIT beats can't
+  // be at the frame end where the other stopped, so it neither arms nor
+  // stays armed. Pairing resumes once both streams are armed.
+  assign ref_overtaken = balance_next < -BALANCE_LIMIT;
+  assign rx_overtaken = balance_next > BALANCE_LIMIT;
+  assign ref_arming = ref_discard & ref_head_last & ~ref_overtaken;
+  assign rx_arming = rx_discard & rx_head_last & ~rx_overtaken;
+  assign ref_armed_next = (ref_armed & ~ref_overtaken) | ref_arming;
+  assign rx_armed_next = (rx_armed & ~rx_overtaken) | rx_arming;
+  assign resume = ~aligned & ref_armed_next & rx_armed_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aligned <= 1'b0;
       ref_armed <= 1'b0;
       rx_armed <= 1'b0;
-      window <= '0;
-      extended <= 1'b0;
+      balance <= '0;
     end else if (mismatch) begin
       aligned <= 1'b0;
       ref_armed <= ref_head_last;
       rx_armed <= rx_head_last;
-      window <= '0;
-      extended <= 1'b0;
+      balance <= '0;
     end else if (resume) begin
       aligned <= 1'b1;
       ref_armed <= 1'b0;
       rx_armed <= 1'b0;
-      extended <= 1'b0;
-    end else if (expire) begin
-      ref_armed <= ref_arming;
-      rx_armed <= rx_arming;
-      window <= '0;
-      extended <= 1'b1;
-    end else begin
-      ref_armed <= ref_armed | ref_arming;
-      rx_armed <= rx_armed | rx_arming;
-      if (ref_arming | rx_arming) begin
-        window <= '0;
-      end else if (lone_armed) begin
-        window <= window + 1'b1;
-      end
+      balance <= balance_next;
+    end else if (!aligned) begin
+      ref_armed <= ref_armed_next;
+      rx_armed <= rx_armed_next;
+      balance <= balance_next;
     end
   end
 
