@@ -1,9 +1,10 @@
 // Capture gating proof
 
-`define SAME(signal) (u_gated.signal == u_release.signal)
+`define SAME(signal) (u_gated.signal == u_free.signal)
 
-// Capture with its counters and skid buffer entries behind clock gates
-// against release 1.2, with any streams, configuration and pass starts
+// Capture with its counters behind their clock gate against a copy whose
+// count gate the proof script holds open, with any streams, configuration
+// and pass starts
 module txa_capture_gating_proof
   import berm_txa_pkg::*;
 (
@@ -40,23 +41,23 @@ module txa_capture_gating_proof
   logic                  ev_drop;
   logic                  ev_realign;
   logic                  st_aligned;
-  logic                  ref_tready_1_2;
-  logic                  rx_tready_1_2;
-  logic                  pair_valid_1_2;
-  logic                  pair_bank_1_2;
-  logic [ADDR_W-1:0]     pair_addr_1_2;
-  logic [2*SAMPLE_W-1:0] pair_x_1_2;
-  logic [2*SAMPLE_W-1:0] pair_y_1_2;
-  logic [4*SHIFT_W-1:0]  block_shift_1_2;
-  logic                  start_request_1_2;
-  logic                  start_bank_1_2;
-  logic [4*SHIFT_W-1:0]  start_shift_1_2;
-  logic [31:0]           drop_count_1_2;
-  logic [31:0]           discard_ref_1_2;
-  logic [31:0]           discard_rx_1_2;
-  logic                  ev_drop_1_2;
-  logic                  ev_realign_1_2;
-  logic                  st_aligned_1_2;
+  logic                  ref_tready_free;
+  logic                  rx_tready_free;
+  logic                  pair_valid_free;
+  logic                  pair_bank_free;
+  logic [ADDR_W-1:0]     pair_addr_free;
+  logic [2*SAMPLE_W-1:0] pair_x_free;
+  logic [2*SAMPLE_W-1:0] pair_y_free;
+  logic [4*SHIFT_W-1:0]  block_shift_free;
+  logic                  start_request_free;
+  logic                  start_bank_free;
+  logic [4*SHIFT_W-1:0]  start_shift_free;
+  logic [31:0]           drop_count_free;
+  logic [31:0]           discard_ref_free;
+  logic [31:0]           discard_rx_free;
+  logic                  ev_drop_free;
+  logic                  ev_realign_free;
+  logic                  st_aligned_free;
   logic                  outputs_equal;
   logic                  capture_agrees;
   logic                  buffers_agree;
@@ -97,54 +98,55 @@ module txa_capture_gating_proof
     .st_aligned    (st_aligned)
   );
 
-  txa_capture_1_2 u_release (
+  txa_capture u_free (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .ref_tdata     (ref_tdata),
     .ref_tlast     (ref_tlast),
     .ref_tvalid    (ref_tvalid),
-    .ref_tready    (ref_tready_1_2),
+    .ref_tready    (ref_tready_free),
     .rx_tdata      (rx_tdata),
     .rx_tlast      (rx_tlast),
     .rx_tvalid     (rx_tvalid),
-    .rx_tready     (rx_tready_1_2),
+    .rx_tready     (rx_tready_free),
     .cfg_enable    (cfg_enable),
     .cfg_shift     (cfg_shift),
-    .pair_valid    (pair_valid_1_2),
-    .pair_bank     (pair_bank_1_2),
-    .pair_addr     (pair_addr_1_2),
-    .pair_x        (pair_x_1_2),
-    .pair_y        (pair_y_1_2),
-    .block_shift   (block_shift_1_2),
+    .pair_valid    (pair_valid_free),
+    .pair_bank     (pair_bank_free),
+    .pair_addr     (pair_addr_free),
+    .pair_x        (pair_x_free),
+    .pair_y        (pair_y_free),
+    .block_shift   (block_shift_free),
     .bw_valid      (bw_valid),
     .bw_addr       (bw_addr),
     .fit_ready     (fit_ready),
-    .start_request (start_request_1_2),
-    .start_bank    (start_bank_1_2),
-    .start_shift   (start_shift_1_2),
+    .start_request (start_request_free),
+    .start_bank    (start_bank_free),
+    .start_shift   (start_shift_free),
     .count_clear   (count_clear),
-    .drop_count    (drop_count_1_2),
-    .discard_ref   (discard_ref_1_2),
-    .discard_rx    (discard_rx_1_2),
-    .ev_drop       (ev_drop_1_2),
-    .ev_realign    (ev_realign_1_2),
-    .st_aligned    (st_aligned_1_2)
+    .drop_count    (drop_count_free),
+    .discard_ref   (discard_ref_free),
+    .discard_rx    (discard_rx_free),
+    .ev_drop       (ev_drop_free),
+    .ev_realign    (ev_realign_free),
+    .st_aligned    (st_aligned_free)
   );
 
-  assign outputs_equal = (ref_tready == ref_tready_1_2) && (rx_tready == rx_tready_1_2)
-                      && (pair_valid == pair_valid_1_2) && (pair_bank == pair_bank_1_2)
-                      && (pair_addr == pair_addr_1_2) && (pair_x == pair_x_1_2)
-                      && (pair_y == pair_y_1_2) && (block_shift == block_shift_1_2)
-                      && (start_request == start_request_1_2) && (start_bank == start_bank_1_2)
-                      && (start_shift == start_shift_1_2) && (drop_count == drop_count_1_2)
-                      && (discard_ref == discard_ref_1_2) && (discard_rx == discard_rx_1_2)
-                      && (ev_drop == ev_drop_1_2) && (ev_realign == ev_realign_1_2)
-                      && (st_aligned == st_aligned_1_2);
+  assign outputs_equal = (ref_tready == ref_tready_free) && (rx_tready == rx_tready_free)
+                      && (pair_valid == pair_valid_free) && (pair_bank == pair_bank_free)
+                      && (pair_addr == pair_addr_free) && (pair_x == pair_x_free)
+                      && (pair_y == pair_y_free) && (block_shift == block_shift_free)
+                      && (start_request == start_request_free) && (start_bank == start_bank_free)
+                      && (start_shift == start_shift_free) && (drop_count == drop_count_free)
+                      && (discard_ref == discard_ref_free) && (discard_rx == discard_rx_free)
+                      && (ev_drop == ev_drop_free) && (ev_realign == ev_realign_free)
+                      && (st_aligned == st_aligned_free);
 
   // every register of capture equal
-  assign capture_agrees = `SAME(aligned) && `SAME(ref_armed) && `SAME(rx_armed) && `SAME(window)
-                       && `SAME(extended) && `SAME(started) && `SAME(fill_bank)
-                       && `SAME(fill_addr) && `SAME(held) && `SAME(stalled) && `SAME(flushed);
+  assign capture_agrees = `SAME(aligned) && `SAME(ref_armed) && `SAME(rx_armed) && `SAME(balance)
+                       && `SAME(started) && `SAME(fill_bank) && `SAME(fill_addr) && `SAME(held)
+                       && `SAME(stalled) && `SAME(flushed);
 
   // every register of both skid buffers equal, and the pointers and fill
   // levels in range

@@ -4,7 +4,7 @@
 set -eu
 
 release=8050d4b
-modules="txa_capture txa_core_bridge txa_cordic txa_evaluator txa_regfile txa_result_read txa_skid_buffer txa_sram_64x64"
+modules="txa_core_bridge txa_cordic txa_evaluator txa_regfile txa_result_read txa_skid_buffer txa_sram_64x64"
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(git -C "$here" rev-parse --show-toplevel)
