@@ -91,8 +91,7 @@
       "+test=align_full_rate",
       "+test=regs",
       "+test=skew_full_rate",
-      "+test=clear_timing",
-      "+test=realign_lost_tlast"
+      "+test=clear_timing"
     ]
   },
   "spec": "doc/spec.rst",

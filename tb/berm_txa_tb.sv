@@ -2229,7 +2229,7 @@ module berm_txa_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // align_full_rate: core reset between the tlasts, input at the full rate
+  // align_full_rate: core reset between the tlasts, then lost tlasts, at the full rate
   // ------------------------------------------------------------------
 
   task automatic test_align_full_rate();
@@ -2319,6 +2319,9 @@ module berm_txa_tb;
       end
     end
     stop_pump_and_drain(1500);
+
+    // lose two tlasts in a row on each stream
+    lost_tlast_cases();
   endtask
 
   // ------------------------------------------------------------------
@@ -2638,7 +2641,7 @@ module berm_txa_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // realign_lost_tlast: tlast lost on two frames in a row, full rate
+  // align_full_rate, lost tlasts: two frames in a row without tlast
   // ------------------------------------------------------------------
 
   // One frame to the next frame end that both streams mark, then at most 31 cycles
@@ -2852,13 +2855,17 @@ module berm_txa_tb;
     stop_pump_and_drain(1500);
   endtask
 
-  task automatic test_realign_lost_tlast();
+  // Start from a new signal of the run's seed and a power-up reset, so that
+  // the cases before leave no samples, frame length or capture state behind.
+  task automatic lost_tlast_cases();
     int mu[4] = '{3, 4, 5, 6};
     int shift[4] = '{0, 1, 3, 5};
     logic [31:0] status;
     logic [31:0] discard_ref;
     logic [31:0] discard_rx;
 
+    step("lost tlasts at the full rate, frames of 64 beats, from a new power-up");
+    signal = new(longint'(seed));
     signal.levels = 4;
     signal.rms = 0.25;
     signal.noise_rms = 0.003;
@@ -2868,7 +2875,7 @@ module berm_txa_tb;
     signal.b_re[1][0] = -0.12;
     signal.frame_length = 64;
     start_up(64);
-    watchdog_cycles = 12000;
+    watchdog_cycles = core_cycle + 12000;
     rx_offset = 0;
     configure(mu, shift, 1'b1, 1'b1);
     set_irq_enable(32'h1 << IRQ_HELD);
@@ -3259,7 +3266,7 @@ module berm_txa_tb;
              seed, core_period, 0.37 + real'((seed * 2731) % 7000) / 1000.0, TAPS);
     setup_done = 1'b1;
     if (test_name != "workload" && test_name != "paced" && test_name != "mer" && test_name != "hold" && test_name != "saturate" && test_name != "reset_core" && test_name != "reset_axi" && test_name != "align" && test_name != "align_full_rate" && test_name != "regs" &&
-        test_name != "skew_full_rate" && test_name != "clear_timing" && test_name != "realign_lost_tlast") begin
+        test_name != "skew_full_rate" && test_name != "clear_timing") begin
       check(1'b0, "test_name", $sformatf("unknown test '%s'", test_name));
       finish_bench();
     end
@@ -3369,15 +3376,6 @@ module berm_txa_tb;
     wait (setup_done);
     if (test_name == "clear_timing") begin
       test_clear_timing();
-      finish_bench();
-    end
-  end
-
-  // run realign_lost_tlast
-  initial begin
-    wait (setup_done);
-    if (test_name == "realign_lost_tlast") begin
-      test_realign_lost_tlast();
       finish_bench();
     end
   end
