@@ -29,6 +29,8 @@ Runs
 ----
 
 The bench of this commit ran on the RTL of 751604a, unchanged, with seed 1.
+The two cases now run at the end of ``align_full_rate``, after a new
+power-up, so you run them with ``+test=align_full_rate``.
 The file list holds the kit's cell models (sg13g2_stdcell.v, sg13g2_udp.v)
 and SRAM models (the behavioural core and the 256x32 and 64x64 macros),
 then the RTL files and the bench files of designs/berm_txa.json in their
