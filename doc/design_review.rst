@@ -189,13 +189,13 @@ top-level testbench.
      - serious
      - After a mismatch, only the stream whose beat lacked tlast discards.
        Pairing resumes only when both streams are armed and neither has
-       discarded more than 15 beats beyond the other, which covers the
-       maximum stream skew, and a stream passed by more than that discards
-       one more frame (Realignment).
+       discarded more than 31 beats beyond the other, which covers the
+       maximum stream skew and 16 lost beats, and a stream passed by more
+       than that discards one more frame (Realignment).
      - ``align`` and ``align_full_rate``: a frame that lost one reference beat, where frame 2 must
        pair with frame 2, and a core reset between the tlasts of the two
-       streams. ``realign_lost_tlast``: two lost tlasts in a row on either
-       stream at the full input rate.
+       streams. ``align_full_rate`` also sends two lost tlasts in a row on
+       either stream at the full input rate (checks ``realign_lost_tlast_*``).
    * - S3
      - The asynchronous assertion of the core reset reached AXI-side flops
        that sample the core-access state, an untimed path into the AXI

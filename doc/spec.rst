@@ -311,33 +311,32 @@ apart (the maximum stream skew), and a frame is at least 64 beats long.
 Capture realigns after a core reset and after a pair whose tlast bits differ
 (a mismatch). While it realigns it takes no pairs, and it keeps the
 balance, the number of reference beats that it has discarded minus the
-number of received beats, from 0 at the start of the realignment:
+number of received beats since the realignment began:
 
 1. After a core reset both streams discard beats up to and including their
    next tlast. After a mismatch, the stream whose beat had tlast set is armed
    at once, and only the other discards up to and including its next tlast.
 2. A stream that discards a beat with tlast set is armed and discards
    nothing more. Its next beats wait in its skid buffer.
-3. A stream that the other stream has passed by more than 15 beats (a
-   balance below -15 for the reference stream, above 15 for the received
-   stream)
-   does not arm on its tlast and goes on discarding up to its next tlast.
-   An armed stream disarms in the same way as soon as the other stream
-   passes it by more than 15 beats.
+3. A stream that the other stream has passed by more than 31 beats (a
+   balance below -31 for the reference stream, above 31 for the received
+   stream) does not arm on its tlast and goes on discarding up to its next
+   tlast. An armed stream disarms in the same way as soon as the other
+   stream passes it by more than 31 beats.
 4. When both streams are armed, pairing resumes with the next beat of each.
 
 The balance counts beats, so the cycles that a stream spends armed, which
-at the full input rate hold its source back, never widen the gap between
-the streams beyond what the balance shows. Pairing resumes only with a
-balance of at most 15 beats either way, which covers the maximum stream skew, so two
-frame ends that pair are at most 30 beats apart in the demodulator's
-frames and never a frame apart. A stream that arms at a frame end that the
-other stream did not mark is passed by more than 15 beats before the other
-stream reaches its next tlast, because frames are longer than 31 beats.
-Once both streams mark their frames again, pairing therefore resumes with
-the frame after the first frame end that both streams mark, whatever tlasts
-were lost before. The balance saturates at -127 and 127, which only input
-far outside the maximum skew reaches.
+at the full input rate hold its source back, never move the streams apart
+unseen. When realignment begins, one stream's frames may run ahead of the
+other's by the skew and, after a mismatch, by the beats that one stream
+lost. For an offset of up to 31 beats (the maximum stream skew and 16 lost
+beats), the first stream to reach a frame end that both streams mark waits
+there for the other, and pairing resumes with the next frame, whatever
+tlasts were lost before. A stream that arms at a frame end that the other
+stream did not mark is passed by more than 31 beats, and disarms, before
+the other stream reaches its next tlast, because a frame is at least 64
+beats long. Two frame ends that pair are at most 62 beats apart, so frames
+a frame apart never pair. The balance saturates at -127 and 127.
 
 A mismatch abandons the partly filled block. Capture restarts at address 0 of
 the same buffer, and the abandoned pairs, the mismatched pair among them,

@@ -30,7 +30,7 @@ package berm_txa_pkg;
   // Five entries, because the registered tready counts the boundary
   // register's beat too, so a lead of four beats is never throttled.
   localparam int SKID_DEPTH = 5;
-  localparam int ALIGN_LIMIT = 15;
+  localparam int ALIGN_LIMIT = 31;
 
   // scan chains
   localparam int PART_SCAN_CHAINS = 6;
