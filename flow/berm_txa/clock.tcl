@@ -132,5 +132,7 @@ set clock_late_derate 1.05
 set clock_gate_reach 400.0
 set clock_gate_copies 0
 
-# Regions of the S band's tree: 3, or 1 for one tree over the band
+# Regions of the S band's tree: 3, or 1 for one tree over the band. With
+# 3, only these units keep sinks in the end regions.
 set clock_south_regions 3
+set clock_end_units {u_rx_buffer}

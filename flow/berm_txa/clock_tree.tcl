@@ -84,12 +84,11 @@ flow_trunk_h core_clk $clock_trunk_cell $channel_x $distribution_y $clock_repeat
 # band ran 15 to 20 cells deep and their register latencies spread 0.40 ns
 # once routed. The N band has four regions, one over each partition, whose
 # drivers its tap reaches by a matched distribution along the middle of the
-# band. The S band has three: the error path, the power accumulators,
-# capture and the basis generator fill its middle around the middle
-# channel, and a region edge there split their registers between two trees
-# and cost 0.15 ns of setup on the accumulators. Its regions end at the
-# channels beside u_order1 and u_order7, and the tap reaches the outer two
-# drivers by chains and the middle one directly.
+# band. The S band has three, which end at the channels beside u_order1 and
+# u_order7: the received buffer's SRAMs at each end, and the rest of the
+# band's logic in the middle, since a region edge through a unit splits its
+# registers between two trees. The tap reaches the outer two drivers by
+# chains and the middle one directly.
 set partition_x [lmap iterm $partition_pins {lindex [flow_pin_place $iterm] 0}]
 set channel_edges {}
 foreach left [lrange $partitions 0 end-1] right [lrange $partitions 1 end] {
@@ -118,6 +117,46 @@ foreach band {north south} tap [list $north_tap $south_tap] sinks [list $north_s
       }
     }
     lset groups $region [concat [lindex $groups $region] [list $iterm]]
+  }
+
+  # Keep only the sinks of the end units (the received buffer) in the end
+  # regions of the S band, and hang every other unit from the middle tree
+  # wherever placement put it. The error path and the power accumulators
+  # spread over the west end as well, and split between two trees their
+  # registers arrived up to 0.6 ns apart. Put an SRAM's read registers in
+  # the SRAM's region, so that the SRAM's clock is not later than theirs.
+  if {$band eq "south" && [llength $groups] == 3} {
+    set region_of [dict create]
+    set region 0
+    foreach group $groups {
+      foreach iterm $group {
+        set inst [$iterm getInst]
+        set unit [lindex [split [$inst getName] .] 0]
+        dict set region_of $iterm [expr {$unit in $clock_end_units ? $region : 1}]
+      }
+      incr region
+    }
+    dict for {iterm region} $region_of {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [set net [$output getNet]] eq "NULL"} {
+          continue
+        }
+        foreach load [$net getITerms] {
+          set clock [[$load getInst] findITerm CLK]
+          if {[$load isInputSignal] && $clock ne "NULL" && [dict exists $region_of $clock]} {
+            dict set region_of $clock $region
+          }
+        }
+      }
+    }
+    set groups [lrepeat 3 {}]
+    dict for {iterm region} $region_of {
+      lset groups $region [concat [lindex $groups $region] [list $iterm]]
+    }
   }
   # A region that placement left without sinks gets no driver, and its
   # branch of the distribution is left out.
