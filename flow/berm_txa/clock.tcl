@@ -51,6 +51,13 @@ set hold_margin 0.10
 # The ECO stage times extracted wires, so it keeps less in hand for hold.
 set eco_hold_margin 0.05
 
+# Before its repair rounds the ECO stage sizes up each tree cell whose loads
+# see a clock edge slower than this, 6% inside the clock-path transition
+# limit of 0.25 ns. In the first build of the mended capture an
+# sg13g2_inv_4 of the west S-band region drove seven leaf inverters at
+# 0.251 ns.
+set eco_clock_slew_aim 0.235
+
 # The ECO stage evens out the routed trees before its repair rounds (tool
 # binding's hook eco_clock), aiming at 0.25 ns of skew and keeping a round
 # only where the worst slack gains. On the layout of dc9ce45 it took the
