@@ -432,12 +432,20 @@ module berm_txa_tb;
   // that capture holds back never starves the other
   bit pump_each_stream = 1'b0;
 
+  // no beat from this index on is queued at the full rate
+  int pump_until = 32'h7FFF_FFFF;
+
   bit skip_ref[int];
   bit skip_rx[int];
 
   // beats sent with tlast cleared
   bit unmarked_ref[int];
   bit unmarked_rx[int];
+
+  // beats that wait in their source until the bench lets them go
+  bit held_ref[int];
+  bit held_rx[int];
+  localparam longint HELD_BACK = 64'h7FFF_FFFF_FFFF_FFFF;
 
   localparam int PUMP_OFF = 0;
   localparam int PUMP_PACED = 1;
@@ -453,10 +461,10 @@ module berm_txa_tb;
     for (int i = next_index; i < next_index + count; i++) begin
       if (!skip_ref.exists(i))
         ref_source.push(i, signal.ref_word(i), signal.frame_end(i) != 0 && !unmarked_ref.exists(i),
-                        start + (rx_delay < 0 ? -rx_delay : 0));
+                        held_ref.exists(i) ? HELD_BACK : start + (rx_delay < 0 ? -rx_delay : 0));
       if (!skip_rx.exists(i))
         rx_source.push(i, signal.rx_word(i), signal.frame_end(i) != 0 && !unmarked_rx.exists(i),
-                       start + (rx_delay > 0 ? rx_delay : 0));
+                       held_rx.exists(i) ? HELD_BACK : start + (rx_delay > 0 ? rx_delay : 0));
     end
     next_index += count;
   endtask
@@ -478,7 +486,7 @@ module berm_txa_tb;
       if (pump_mode == PUMP_PACED && core_cycle >= next_burst) begin
         queue_beats(BLOCK, rx_offset);
         next_burst = core_cycle + burst_period;
-      end else if (pump_mode == PUMP_FULL &&
+      end else if (pump_mode == PUMP_FULL && next_index < pump_until &&
                    (ref_source.pending() < 48 || pump_each_stream && rx_source.pending() < 48)) begin
         queue_beats(64, rx_offset);
       end
@@ -2322,6 +2330,9 @@ module berm_txa_tb;
 
     // lose two tlasts in a row on each stream
     lost_tlast_cases();
+
+    // lose beats inside a frame, and pause one stream for longer than the skew
+    offset_cases();
   endtask
 
   // ------------------------------------------------------------------
@@ -2860,9 +2871,6 @@ module berm_txa_tb;
   task automatic lost_tlast_cases();
     int mu[4] = '{3, 4, 5, 6};
     int shift[4] = '{0, 1, 3, 5};
-    logic [31:0] status;
-    logic [31:0] discard_ref;
-    logic [31:0] discard_rx;
 
     step("lost tlasts at the full rate, frames of 64 beats, from a new power-up");
     signal = new(longint'(seed));
@@ -2884,10 +2892,22 @@ module berm_txa_tb;
     lost_tlast_case("realign_lost_tlast_rx", 1'b1, shift, mu);
 
     // start the second case from a core reset, realigned on one frame
+    realign_after_reset("realign_lost_tlast_reset");
+
+    lost_tlast_case("realign_lost_tlast_ref", 1'b0, shift, mu);
+  endtask
+
+  // Reset the core in the middle of the streams and realign on one frame,
+  // with a new model and the next block from the frame after it
+  task automatic realign_after_reset(input string name);
+    logic [31:0] status;
+    logic [31:0] discard_ref;
+    logic [31:0] discard_rx;
+
     step("core reset, then one frame that the realignment discards");
     pulse_core_reset(CORE_RESET_CYCLES);
 
-    // Drop what the first case left queued. A beat already offered stays,
+    // Drop what the case before left queued. A beat already offered stays,
     // and the realignment discards it with the frame.
     ref_source.flush();
     rx_source.flush();
@@ -2897,14 +2917,291 @@ module berm_txa_tb;
     reg_read(REG_DISCARD_REF, discard_ref);
     reg_read(REG_DISCARD_RX, discard_rx);
     check(status[STATUS_ALIGNED] === 1'b1 && discard_ref == taken_since(1'b0, core_reset_rose) &&
-          discard_rx == taken_since(1'b1, core_reset_rose), "realign_lost_tlast_reset",
+          discard_rx == taken_since(1'b1, core_reset_rose), name,
           $sformatf("STATUS 0x%08h, DISCARD_REF %0d, DISCARD_RX %0d, %0d and %0d beats taken since the reset",
                     status, discard_ref, discard_rx, taken_since(1'b0, core_reset_rose),
                     taken_since(1'b1, core_reset_rose)));
     model = new(TAPS);
     block_start = next_index;
+  endtask
 
-    lost_tlast_case("realign_lost_tlast_ref", 1'b0, shift, mu);
+  // ------------------------------------------------------------------
+  // align_full_rate, lost beats and pauses: two faults after each core reset
+  // ------------------------------------------------------------------
+
+  // realignment limit of the specification, in beats
+  localparam int REALIGN_LIMIT = 31;
+
+  // first lost beat, counted from the frame start
+  localparam int LOST_FROM = 16;
+
+  // faults of one group
+  string fault_name[2];
+  bit fault_rx[2];
+  int fault_tlasts[2];
+  int fault_pause[2];
+  int fault_block[2];
+  int fault_end[2];
+  int fault_partner[2];
+  int fault_resume[2];
+  bit fault_realigned[2];
+
+  // Let a held beat go in a given core cycle
+  function automatic bit release_beat(input bit rx, input int index, input longint cycle);
+    if (!rx) begin
+      foreach (ref_source.queue_index[i]) begin
+        if (ref_source.queue_index[i] == index) begin
+          ref_source.queue_not_before[i] = cycle;
+          return 1'b1;
+        end
+      end
+    end else begin
+      foreach (rx_source.queue_index[i]) begin
+        if (rx_source.queue_index[i] == index) begin
+          rx_source.queue_not_before[i] = cycle;
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Plan fault k in the first frame of the block from block. Stream rx loses
+  // lost beats inside that frame, or the tlasts of tlasts frames in a row from
+  // that one, and the other stream pauses for pause cycles after the pair
+  // whose tlast bits differ.
+  task automatic plan_fault(input int k, input string name, input bit rx, input int lost,
+                            input int tlasts, input int pause, input int block);
+    fault_name[k] = name;
+    fault_rx[k] = rx;
+    fault_tlasts[k] = tlasts;
+    fault_pause[k] = pause;
+    fault_block[k] = block;
+    fault_end[k] = block + signal.frame_length - 1;
+    fault_partner[k] = fault_end[k] - lost;
+    fault_resume[k] = block + (tlasts + 1) * signal.frame_length;
+    if (signal.frame_end(block - 1) == 0 || signal.frame_end(fault_resume[k] - 1) == 0 ||
+        LOST_FROM + lost >= signal.frame_length)
+      check(1'b0, "bench_frames", $sformatf("block at %0d, resume at %0d, %0d beats lost", block,
+                                            fault_resume[k], lost));
+
+    // mark the beats
+    for (int i = block + LOST_FROM; i < block + LOST_FROM + lost; i++) begin
+      if (rx) skip_rx[i] = 1'b1;
+      else skip_ref[i] = 1'b1;
+    end
+    for (int f = 1; f <= tlasts; f++) begin
+      if (rx) unmarked_rx[block + f * signal.frame_length - 1] = 1'b1;
+      else unmarked_ref[block + f * signal.frame_length - 1] = 1'b1;
+    end
+    if (pause > 0) begin
+      if (rx) held_ref[fault_partner[k] + 1] = 1'b1;
+      else held_rx[fault_partner[k] + 1] = 1'b1;
+    end
+    if (lost > 0)
+      $display("  %s: %s beats %0d to %0d left out, frame end %0d, block from %0d", name,
+               stream_name[rx], block + LOST_FROM, block + LOST_FROM + lost - 1, fault_end[k], block);
+    if (tlasts > 0)
+      $display("  %s: %s tlast cleared on %0d frames from the one ending at %0d, block from %0d",
+               name, stream_name[rx], tlasts, fault_end[k], block);
+  endtask
+
+  // Judge the realignment after fault k: ALIGNED back within one frame after
+  // both streams took the frame end before the resume point, and never before
+  // it, and every beat from the block start to that frame end discarded
+  task automatic judge_fault(input int k, input logic [31:0] base_ref, input logic [31:0] base_rx);
+    string name;
+    bit rx;
+    int frame_end;
+    int expected_ref;
+    int expected_rx;
+    longint lossy_cycle;
+    longint partner_cycle;
+    longint mismatch_cycle;
+    longint frame_end_cycle;
+    longint issued;
+    longint returned;
+    longint give_up;
+    bit seen_low;
+    logic [31:0] status;
+    logic [31:0] word;
+    logic [31:0] discard_ref;
+    logic [31:0] discard_rx;
+    logic [31:0] later_ref;
+    logic [31:0] later_rx;
+
+    name = fault_name[k];
+    rx = fault_rx[k];
+    frame_end = fault_resume[k] - 1;
+    fault_realigned[k] = 1'b0;
+
+    // wait for the pair whose tlast bits differ
+    mismatch_cycle = -1;
+    for (int i = 0; i < 2000 && mismatch_cycle < 0; i++) begin
+      lossy_cycle = taken_cycle_of(rx, fault_end[k]);
+      partner_cycle = taken_cycle_of(!rx, fault_partner[k]);
+      if (lossy_cycle >= 0 && partner_cycle >= 0)
+        mismatch_cycle = lossy_cycle > partner_cycle ? lossy_cycle : partner_cycle;
+      else
+        core_wait(1);
+    end
+    if (mismatch_cycle < 0) begin
+      check(1'b0, {name, "_mismatch"}, $sformatf("%s beat %0d and %s beat %0d not taken by core cycle %0d",
+                                                 stream_name[rx], fault_end[k], stream_name[!rx],
+                                                 fault_partner[k], core_cycle));
+
+      // let a held beat go, so that the streams drain
+      if (fault_pause[k] > 0) void'(release_beat(!rx, fault_partner[k] + 1, core_cycle));
+      return;
+    end
+    $display("  %s beat %0d and %s beat %0d taken by core cycle %0d, tlast set on %s only",
+             stream_name[rx], fault_end[k], stream_name[!rx], fault_partner[k], mismatch_cycle,
+             stream_name[fault_tlasts[k] > 0 ? !rx : rx]);
+
+    // hold the other stream back
+    if (fault_pause[k] > 0) begin
+      if (release_beat(!rx, fault_partner[k] + 1, mismatch_cycle + fault_pause[k]))
+        $display("  %s beat %0d held until core cycle %0d, %0d cycles after the mismatch",
+                 stream_name[!rx], fault_partner[k] + 1, mismatch_cycle + fault_pause[k], fault_pause[k]);
+      else
+        check(1'b0, "bench_pause", $sformatf("%s beat %0d is not queued", stream_name[!rx],
+                                             fault_partner[k] + 1));
+    end
+
+    // Poll ALIGNED. A read counts once it has seen ALIGNED low, or once it
+    // was issued after both streams took the frame end.
+    returned = -1;
+    seen_low = 1'b0;
+    frame_end_cycle = -1;
+    give_up = mismatch_cycle + fault_pause[k] + (fault_tlasts[k] + 4) * signal.frame_length;
+    while (returned < 0 && core_cycle < give_up &&
+           !(frame_end_cycle >= 0 && core_cycle > frame_end_cycle + signal.frame_length)) begin
+      issued = core_cycle;
+      reg_read(REG_STATUS, status);
+      if (status[STATUS_ALIGNED] !== 1'b1) seen_low = 1'b1;
+      else if (seen_low || frame_end_cycle >= 0 && frame_end_cycle < issued) returned = core_cycle;
+      if (frame_end_cycle < 0) frame_end_cycle = both_taken(frame_end);
+    end
+    reg_read(REG_DISCARD_REF, discard_ref);
+    reg_read(REG_DISCARD_RX, discard_rx);
+
+    if (returned < 0) begin
+      // show that both streams go on discarding
+      core_wait(8 * signal.frame_length);
+      reg_read(REG_DISCARD_REF, later_ref);
+      reg_read(REG_DISCARD_RX, later_rx);
+      check(1'b0, {name, "_aligned"},
+            $sformatf("ALIGNED still 0 in core cycle %0d, beat %0d taken on both streams by core cycle %0d (bound one frame, %0d cycles); DISCARD_REF grew by %0d and DISCARD_RX by %0d, then by %0d and %0d in %0d cycles",
+                      core_cycle, frame_end, frame_end_cycle, signal.frame_length, discard_ref - base_ref,
+                      discard_rx - base_rx, later_ref - discard_ref, later_rx - discard_rx,
+                      8 * signal.frame_length));
+      return;
+    end
+
+    $display("RESULT %s ALIGNED back by core cycle %0d, %0d cycles after beat %0d; DISCARD_REF %0d, DISCARD_RX %0d",
+             name, returned, frame_end_cycle < 0 ? -1 : returned - frame_end_cycle, frame_end, discard_ref,
+             discard_rx);
+    check(frame_end_cycle >= 0 && frame_end_cycle < returned && returned <= frame_end_cycle + signal.frame_length,
+          {name, "_aligned"}, frame_end_cycle < 0 ?
+          $sformatf("ALIGNED read 1 by core cycle %0d, before beat %0d was taken on both streams", returned,
+                    frame_end) :
+          $sformatf("ALIGNED read 1 by core cycle %0d, %0d cycles after beat %0d, bound one frame (%0d cycles)",
+                    returned, returned - frame_end_cycle, frame_end, signal.frame_length));
+
+    // every beat from the abandoned block's start to the frame end is discarded
+    expected_ref = beats_between(1'b0, fault_block[k], frame_end);
+    expected_rx = beats_between(1'b1, fault_block[k], frame_end);
+    check(discard_ref - base_ref == expected_ref && discard_rx - base_rx == expected_rx, {name, "_discards"},
+          $sformatf("DISCARD_REF grew by %0d, DISCARD_RX by %0d, expected %0d and %0d", discard_ref - base_ref,
+                    discard_rx - base_rx, expected_ref, expected_rx));
+    reg_read(REG_IRQ_STATUS, word);
+    check(word[IRQ_REALIGN] === 1'b1, {name, "_realign_event"}, $sformatf("IRQ_STATUS 0x%08h", word));
+    reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_REALIGN);
+    fault_realigned[k] = 1'b1;
+  endtask
+
+  // Find the pass on the block from the resume point of fault k among the frozen sets
+  task automatic judge_fault_pass(input int k, input txa_chain chains[$]);
+    txa_result_set set;
+    int found;
+    found = -1;
+    for (int attempt = 0; attempt < 3 && found != k; attempt++) begin
+      hold_read(fault_name[k], set, 1'b0);
+      found = -1;
+      for (int c = 0; c < chains.size() && found < 0; c++)
+        if (match_chain(set, chains[c], 1) == 0) found = c;
+      if (found < 0) break;
+      $display("  %s: frozen set is the pass of %s (block at sample %0d)", fault_name[k], chains[found].name,
+               chains[found].start);
+    end
+    if (found != k) void'(compare_set(set, chains[k].get(0), fault_name[k], 1'b1));
+    check(found == k, {fault_name[k], "_pass"}, found == k ?
+          $sformatf("the pass on the block from %0d matches the model", fault_resume[k]) :
+          $sformatf("no frozen set matches the pass on the block from %0d", fault_resume[k]));
+  endtask
+
+  // Run two planned faults at the full rate: the first in the block after the
+  // reset's frame, the second in the block after the first resume block, while
+  // the fit runs the pass on that one
+  task automatic run_faults(input int shift[4], input int mu[4]);
+    txa_chain chains[$];
+    txa_chain chain;
+    logic [31:0] base_ref;
+    logic [31:0] base_rx;
+
+    chain = new($sformatf("the fit from frame start %0d", fault_resume[0]), model, signal, fault_resume[0],
+                shift, mu, 1'b1);
+    chains.push_back(chain);
+    chain = new($sformatf("the fit from frame start %0d", fault_resume[1]), chains[0].get(0).state, signal,
+                fault_resume[1], shift, mu, 1'b1);
+    chains.push_back(chain);
+
+    // End the streams with the second resume block, so that the fit is idle
+    // while the bench reads the last pass.
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    pump_each_stream = 1'b1;
+    pump_until = fault_resume[1] + BLOCK;
+    for (int k = 0; k < 2; k++) begin
+      step($sformatf("%s at the full rate", fault_name[k]));
+      reg_read(REG_DISCARD_REF, base_ref);
+      reg_read(REG_DISCARD_RX, base_rx);
+      if (k == 0) start_pump(PUMP_FULL);
+      judge_fault(k, base_ref, base_rx);
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (fault_realigned[k]) judge_fault_pass(k, chains);
+      else $display("  %s: no pass after the realignment to compare, since capture never paired again",
+                    fault_name[k]);
+    end
+    stop_pump_and_drain(1500);
+    pump_until = 32'h7FFF_FFFF;
+  endtask
+
+  // The specification promises realignment for an offset of up to 31 beats.
+  // Two groups from a core reset each: 16 received beats lost, then 31
+  // reference beats; then two tlasts lost on one stream while the other
+  // pauses for longer than the skew, on each stream.
+  task automatic offset_cases();
+    int mu[4] = '{3, 4, 5, 6};
+    int shift[4] = '{0, 1, 3, 5};
+    int pause;
+
+    realign_after_reset("realign_lost_beats_reset");
+    watchdog_cycles = core_cycle + 8000;
+    plan_fault(0, "realign_lost_beats_rx", 1'b1, 16, 0, 0, block_start);
+    plan_fault(1, "realign_lost_beats_ref", 1'b0, REALIGN_LIMIT, 0, 0, fault_resume[0] + BLOCK);
+    run_faults(shift, mu);
+
+    // The lossy stream discards two frames to its next tlast, and the paused
+    // stream one frame to the frame end that it marks first. A pause of one
+    // and a half frames lets the lossy stream arm first, and the paused
+    // stream then reaches its tlast 64 beats behind, beyond the limit.
+    pause = signal.frame_length + signal.frame_length / 2;
+    realign_after_reset("realign_paused_reset");
+    watchdog_cycles = core_cycle + 8000;
+    plan_fault(0, "realign_paused_rx", 1'b0, 0, 2, pause, block_start);
+    plan_fault(1, "realign_paused_ref", 1'b1, 0, 2, pause, fault_resume[0] + BLOCK);
+    run_faults(shift, mu);
   endtask
 
   // ------------------------------------------------------------------
