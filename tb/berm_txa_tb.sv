@@ -3167,6 +3167,13 @@ module berm_txa_tb;
       reg_read(REG_DISCARD_RX, base_rx);
       if (k == 0) start_pump(PUMP_FULL);
       judge_fault(k, base_ref, base_rx);
+
+      // Set HOLD before the first resume block's pass ends, so that its set
+      // stays frozen even when the second fault leaves the streams stuck.
+      if (k == 0 && fault_realigned[0]) begin
+        config_hold = 1'b1;
+        write_ctrl();
+      end
     end
     for (int k = 0; k < 2; k++) begin
       if (fault_realigned[k]) judge_fault_pass(k, chains);
