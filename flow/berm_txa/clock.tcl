@@ -72,13 +72,14 @@ set eco_clock_rounds 3
 # wires (eco.tcl), counting each tap's earliest and latest registers, since
 # the region trees spread up to 0.28 ns each on Liberty revision 0.1.4.
 # It then puts one sg13g2_buf_4 (about 0.12 ns at the slow corner) in front
-# of the core_clk registers that still arrive more than 0.25 ns before the
+# of the core_clk registers that still arrive more than 0.20 ns before the
 # latest, one for each leaf net, as a repair. SRAMs get none (clocks.tcl).
-# In the build of the release 1.4 flow, the taps left the registers spread
-# 0.314 ns on the flow's extraction, and 13 such buffers took that to
-# 0.255 ns at sign-off against the target of 0.30 ns.
+# The aim is the budget of a register pair across a partition pin, since
+# the partitions' registers arrive with the top's latest. With 0.25 ns the
+# new S-band regions needed no buffer, and the core bridge's read_addr in
+# the N band arrived 0.217 ns before u_order5's co_addr_q in flat timing.
 set eco_spread_clocks {core_clk}
-set eco_spread_aim 0.25
+set eco_spread_aim 0.20
 set eco_spread_cell sg13g2_buf_4
 
 # The tree balancing extracts the wires at nominal RC for every corner, and
