@@ -9,9 +9,11 @@ has its signal pins on the outline. Your routing can cross it only on
 the TopMetal1 tracks that it leaves free. The Berm-TXA interface stays the
 reference for the ports and registers.
 
-These notes describe release 1.4, the signed-off release at commit
-21848b4, whose figures are those of the record run of 89d4598 (section
-Changes in release 1.4), release 1.3 at commit e3743fc, whose figures are
+These notes describe release 1.5, the signed-off release at commit
+{REL}, whose figures are those of the record run of e570cfc (section
+Changes in release 1.5), release 1.4 at commit 21848b4, whose figures are
+those of the record run of 89d4598 (section Changes in release 1.4),
+release 1.3 at commit e3743fc, whose figures are
 those of the record run of 00a114a (section Changes in release 1.3),
 release 1.2 at commit 8050d4b, whose layout is that of 41cb2ff (section
 Changes in release 1.2), and release 1.1 at commit 7daff17. Release 1.1 is
@@ -23,6 +25,127 @@ whole sign-off of both levels from a clean clone of that commit (run record
 "Whole sign-off after the clock-wiring closure"). "The build of 66a6b71" is
 the flow's build of the same commit. Figures that rest
 on the abstract or timing views of the partition are marked as estimates.
+
+Changes in release 1.5
+----------------------
+
+Release 1.5 mends capture's realignment (Berm-TXA specification, section
+Realignment). After a run of lost tlasts, and after up to 16 beats lost on
+one stream beside the maximum skew, pairing resumes with the frame after
+the first frame end that both streams mark, where release 1.4 could stop
+pairing until a core reset. The ports, registers and every other answer of
+the block are unchanged. The top level was placed and routed again with
+the mended RTL (run record "Top level laid out again with the mended
+capture"), and the partition is that of release 1.4. For the chip:
+
+- The views of berm_txa are new: GDS, netlist, SPEF, timing views,
+  constraints and the LEF abstract. The outline, the pins and their order,
+  the supply pins and the free TopMetal1 tracks are those of 1.4. The
+  partition's views are those of 1.4.
+- The clock tree paths and the port timing of the top's views move a
+  little. The table gives both at the smallest input slew and load, in ns,
+  from ``make handoff`` on the record run of e570cfc, beside the figures of
+  1.4 from the section below.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 34 30 18 18
+
+     * - Pins
+       - Figure
+       - 1.4
+       - 1.5
+     * - core_clk
+       - clock tree path, slow
+       - 2.501 to 2.846
+       - 2.439 to 2.774
+     * - core_clk
+       - clock tree path, fast
+       - 1.041 to 1.236
+       - 1.018 to 1.205
+     * - axi_clk
+       - clock tree path, slow
+       - 2.416 to 2.487
+       - 2.610 to 2.680
+     * - axi_clk
+       - clock tree path, fast
+       - 1.003 to 1.052
+       - 1.068 to 1.123
+     * - fe_clk
+       - clock tree path, slow
+       - 2.041 to 2.170
+       - 2.008 to 2.152
+     * - fe_clk
+       - clock tree path, fast
+       - 0.865 to 0.933
+       - 0.862 to 0.961
+     * - s_ref_*, s_rx_* inputs
+       - setup, slow
+       - 0.191
+       - 0.139
+     * - s_ref_*, s_rx_* inputs
+       - hold, fast
+       - 0.847
+       - 0.843
+     * - s_ref_tready, s_rx_tready
+       - clock to output, latest at slow
+       - 3.796
+       - 3.675
+     * - s_ref_tready, s_rx_tready
+       - clock to output, earliest at fast
+       - 1.436
+       - 1.366
+     * - s_axil_* inputs
+       - setup, slow
+       - 1.667
+       - 1.776
+     * - s_axil_* inputs
+       - hold, fast
+       - 0.829
+       - 0.898
+     * - s_axil_* outputs, irq
+       - clock to output, latest at slow
+       - 3.224
+       - 3.481
+     * - s_axil_* outputs, irq
+       - clock to output, earliest at fast
+       - 1.204
+       - 1.273
+     * - fe_in_data, fe_in_valid
+       - setup, slow
+       - -0.820
+       - -0.789
+     * - fe_in_data, fe_in_valid
+       - hold, fast
+       - 0.677
+       - 0.708
+     * - fe_out_data, fe_out_valid
+       - clock to output, latest at slow
+       - 3.526
+       - 3.268
+     * - fe_out_data, fe_out_valid
+       - clock to output, earliest at fast
+       - 1.156
+       - 1.166
+     * - fe_clk_out
+       - from fe_clk, slow
+       - 2.158 to 2.390
+       - 2.135 to 2.373
+     * - fe_clk_out
+       - from fe_clk, fast
+       - 0.922 to 1.022
+       - 0.933 to 1.047
+
+  axi_clk's tree path is 0.19 ns longer at the slow corner, and the AXI4-Lite
+  outputs leave up to 0.26 ns later. A chip tree balanced against the views
+  of 1.4 must be balanced again. The port budgets are unchanged and met.
+
+- The allowed skew between the axi_clk and core_clk ports is given anew in
+  section Clocks, in both directions, and the scan chain lengths in section
+  Scan and test.
+- The workload power at the typical corner is 174.6 mW for the whole block
+  in the record run of e570cfc (goal 193.5 mW), with each partition counted at
+  the 32.47 mW of its own run, and is an estimate.
 
 Changes in release 1.4
 ----------------------
@@ -583,9 +706,29 @@ synchronous paths that are timed with the two edges aligned at the ports.
 They don't appear in the timing views, and your timing can't see them. You
 must therefore derive both clocks from one source and balance their trees up
 to the ports. Any skew between the two ports comes off the margins of the
-bridge between them, which flat timing across the hierarchy in make signoff
-at 66a6b71 gave as +1.054 ns setup at the slow corner and +0.164 ns hold at
-the fast corner.
+bridge between them. Flat timing across the hierarchy on the sign-off
+parasitics, in the record run of e570cfc, gives these worst margins of the
+paths between registers of the two clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup, slow corner
+     - Hold, fast corner
+   * - axi_clk to core_clk
+     - +0.605 ns
+     - +0.150 ns
+   * - core_clk to axi_clk
+     - +2.472 ns
+     - +0.187 ns
+
+A core_clk port edge later than the axi_clk edge adds to the setup of the
+first row and takes from its hold, and the reverse holds for the second
+row. core_clk may therefore arrive at its port up to 0.150 ns after
+axi_clk (the hold of axi_clk to core_clk and the setup of core_clk to
+axi_clk) and up to 0.187 ns before it (the hold of core_clk to
+axi_clk and the setup of axi_clk to core_clk).
 
 Inside the block, 3% of each period (setup) and 50 ps (hold) are reserved as
 clock uncertainty. In scan shift every clock port runs at 25 MHz (40 ns),
@@ -714,7 +857,7 @@ Scan and test
 
 The block has 39 scan chains. Each lies within one clock domain, and no
 lockup latch is needed. The lengths are those of the scan stitching in the
-build of 66a6b71.
+build of the record run of e570cfc.
 
 .. list-table::
    :header-rows: 1
@@ -742,7 +885,7 @@ build of 66a6b71.
    * - 24 to 36
      - the top
      - core_clk
-     - 354, 389 on bits 26 and 27 (release 1.1), and 355 on bit 36
+     - 359 or 360
    * - 37
      - the top
      - axi_clk
@@ -757,7 +900,7 @@ run the clock ports at 25 MHz from one source. scan_en opens all clock
 gates through their test enables, and test_mode bypasses the reset
 synchronizers. In functional mode hold scan_en and test_mode low, as the
 functional constraints do. The scan shift simulation passed through every
-chain in make signoff at 66a6b71.
+chain in the record run of e570cfc.
 
 The SRAMs have no test pins at the ports of the block. Inside their
 wrappers the BIST port (A_BIST_EN, A_BIST_CLK and the other A_BIST_* pins)

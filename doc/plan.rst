@@ -463,15 +463,20 @@ which the tree builder grows one tree. A tree grown across a whole band ran
 15 to 20 cells deep from the tap, and its register latencies spread 0.40 ns
 once routed. The N band has four regions, one over each partition, and its
 tap reaches their drivers by the same kind of matched distribution along
-the middle of the band. The S band has three. The error path, the power
-accumulators, capture and the basis generator fill its middle around the
-middle channel, and a region edge there split their registers between two
-trees and cost up to 0.15 ns of setup on the accumulators. Its middle
-region therefore reaches from the channel beside u_order1 to the one beside
-u_order7, its driver stands beside the tap, and chains reach the drivers of
-the two outer regions. They
-get it early by design, because the partition's own tree adds about 1 ns
-(the min_clock_tree_path and max_clock_tree_path of its timing view).
+the middle of the band. The S band has three, which end at the channels
+beside u_order1 and u_order7. The received buffer's SRAMs stand at both
+ends, and only the received buffer's sinks hang from the end regions'
+trees, each SRAM's read registers from its SRAM's region, so that the
+SRAM's clock is not later than theirs. Every other unit of the band hangs
+from the middle region's tree wherever placement put it. The error path and
+the power accumulators spread over the west end as well, and with the
+regions taken by position their registers arrived up to 0.6 ns apart (run
+record "Top level laid out again with the mended capture"). The middle
+region's driver stands beside the tap, chains reach the drivers of the two
+outer regions, and a region that placement leaves without sinks gets no
+driver. The partitions get the clock early by design, because the
+partition's own tree adds about 1 ns (the min_clock_tree_path and
+max_clock_tree_path of its timing view).
 
 A clock gate whose registers spread over more than 400 um along x is moved
 to the middle of its registers and fixed there, so that its tree reaches
@@ -516,7 +521,7 @@ Within a region the gated subtrees still come out up to 0.35 ns apart once
 routed, so the ECO stage then evens out the routed trees, aiming at 0.25 ns
 and keeping only the changes that do not cost the worst slack. Last, it
 puts one sg13g2_buf_4 in front of the registers that still arrive more than
-0.25 ns before the latest, one for each leaf net, and holds those leaf nets
+0.20 ns before the latest, one for each leaf net, and holds those leaf nets
 on the trunk layers, since they now feed a buffer; its last timing repair
 follows. SRAMs get no such buffer from release 1.4 on, because the SRAM's
 read must end at the register at its pins within the same cycle. In a build
@@ -528,7 +533,14 @@ extraction before these buffers, and 13 were put in. At 41cb2ff the top's
 registers and SRAMs spread 0.294 ns (run record "Sign-off of release 1.2");
 in release 1.3 the tree left them 0.375 ns apart and the buffers brought
 that to 0.281 ns (run record "Timing libraries of release 1.3"), and in the
-record run of 89d4598 they spread 0.254 ns.
+record run of 89d4598 they spread 0.254 ns. The aim is 0.20 ns from
+release 1.5 on, the budget of a register pair across a partition pin,
+because the partitions' registers arrive with the top's latest. In the
+record run of e570cfc the buffers went in front of six leaf nets in the N
+band, with 21 of the core bridge's registers and one of the evaluator's,
+and the registers and SRAMs spread 0.224 ns.
+Before its repair rounds the top's ECO stage also sizes up each tree cell
+whose loads see an edge slower than 0.235 ns.
 
 The clock stage of the top also takes out, from release 1.4 on, the buffers
 that setup repair put in on the placement's estimates, all but those on a

@@ -1,6 +1,64 @@
 Berm-TXA release notes
 ======================
 
+Release 1.5
+-----------
+
+Release 1.5 mends capture's realignment and lays the top level out again
+with it. The partition is that of release 1.4, unchanged. Release 1.5 is
+commit {REL}, and it is signed off: ``make signoff`` with ``--record`` on a
+clean clone of e570cfc gave SIGNOFF PASS at both levels with every own check
+passing and ``signoff/pending`` empty, and wrote ``runs/signoff.csv`` (run
+record "Sign-off of release 1.5").
+
+In release 1.4, two lost tlasts in a row on one stream at the full input
+rate left capture unable to pair again until a core reset: an armed stream
+holds its source back, each wait widened the gap between the streams, and
+the arming windows of 16 and 32 cycles could not take it up (run record
+"Realignment after two lost tlasts"). Capture now counts the balance of
+beats discarded on the two streams while it realigns, and pairing resumes
+when both streams are armed within 31 beats of each other (Berm-TXA
+specification, section Realignment). Pairing then resumes after any run of
+lost tlasts, and after up to 16 beats lost on one stream beside the
+maximum skew, and never pairs frames a frame apart. The registers, ports
+and every other answer of the block are those of release 1.4.
+
+Its workload power at the typical corner is 174.6 mW for the whole block
+and 32.47 mW a partition, against goals of 193.5 and 34.5 mW. Cell area
+with spare cells is 841,862 um2 at the top and 336,825 um2 in the partition,
+against goals of 876,000 and 338,100 um2. Setup slack at sign-off is
++0.064 ns at the top and +0.046 ns in the partition, and hold slack +0.068
+and +0.061 ns. fit_cycles is 1,035.
+
+What changed, in short:
+
+- Capture: the balance counter replaces the window counter, with the limit
+  of 31 beats in the package constant ALIGN_LIMIT.
+- Testbench: ``align_full_rate`` also sends two lost tlasts in a row on
+  each stream, 16 received and 31 reference beats lost in one frame, and a
+  pause of one stream while the other loses two tlasts, each checked for
+  the realignment, the discard counts and the pass that follows.
+- The capture gating proof compares capture with a copy of itself whose
+  count gate is held open, since release 1.2's capture realigns by the old
+  rule.
+- Top clock stage: in the S band only the received buffer's sinks stay in
+  the end regions, beside their SRAMs, and every other unit hangs from the
+  middle region's tree; a band region that placement leaves without sinks
+  gets no driver. The ECO stage sizes up clock tree cells whose loads see
+  an edge slower than 0.235 ns, and raises registers that arrive more than
+  0.20 ns before the latest.
+- The top's ECO settings stand in one file.
+
+The run record "Top level laid out again with the mended capture" gives
+the builds that led to these changes.
+
+Weaknesses: the partition's cell area keeps 1,275 um2 (0.4%) to its goal;
+the top's worst clock-path edge is 0.245 ns, 2% inside the limit; the early
+register buffers cost the top 0.06 ns of setup (+0.064 ns); the top's bench
+runs take about 38 s of the sign-off command's 40 s; an offset between the
+streams of more than 31 beats leaves realignment without end until a core
+reset; the skid-buffer proof holds from reset only.
+
 Release 1.4
 -----------
 

@@ -72,3 +72,11 @@ release_1_4_record,89d4598,txa_order,signoff,0.046,0.000,0.061,50,0,336825,61.4,
 release_1_4_record,89d4598,berm_txa,signoff,0.075e,0.000e,0.093e,70,0,840011,62.9,release_1_4
 release_1_4_release,21848b4,txa_order,signoff,0.046,0.000,0.061,50,0,336825,61.4,release_1_4
 release_1_4_release,21848b4,berm_txa,signoff,0.075e,0.000e,0.093e,70,0,840011,62.9,release_1_4
+relayout_1_5_rebuild_1_4,751604a,berm_txa,final,0.014,0.000,0.092,68,0,,,closure_release_1_5
+relayout_1_5_build_1,c60d458,berm_txa,final,-0.377,-17.985,0.067,714,0,,,closure_release_1_5
+relayout_1_5_build_2,c60d458,berm_txa,final,-0.086,-1.724,0.057,451,0,,,closure_release_1_5
+relayout_1_5_build_3,c60d458,berm_txa,final,-0.378,-18.311,0.067,714,0,,,closure_release_1_5
+relayout_1_5_build_4,85ec2b6,berm_txa,signoff,0.127e,0.000e,0.085e,139,0,,,closure_release_1_5
+relayout_1_5_build_5,b58b9c3,berm_txa,final,0.053,0.000,0.074,139,0,,,closure_release_1_5
+release_1_5_record,e570cfc,txa_order,signoff,0.046,0.000,0.061,50,0,336825,61.4,release_1_5
+release_1_5_record,e570cfc,berm_txa,signoff,0.064e,0.000e,0.068e,139,0,841862,62.9,release_1_5

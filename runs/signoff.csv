@@ -1,18 +1,18 @@
 name,figure,value
 berm_txa,bench_fit_cycles,1035
-berm_txa,cell_area_um2,840011
+berm_txa,cell_area_um2,841862
 berm_txa,core_area_um2,4.75541e+06
 berm_txa,die_area_um2,4.7866e+06
 berm_txa,excepted_endpoints,12
 berm_txa,exceptions,10
-berm_txa,hold_slack_ns,0.093046
+berm_txa,hold_slack_ns,0.068497
 berm_txa,max_delays_ns,27.2
 berm_txa,period_ns,6.4
-berm_txa,power_mw,174.405
-berm_txa,setup_slack_ns,0.075234
-berm_txa,synth_cells,47798
-berm_txa,timed_endpoints,32181
-berm_txa,wire_length_um,3.82554e+06
+berm_txa,power_mw,174.616
+berm_txa,setup_slack_ns,0.063812
+berm_txa,synth_cells,47823
+berm_txa,timed_endpoints,32193
+berm_txa,wire_length_um,3.86064e+06
 berm_txa_eco,bench_fit_cycles,1035
 berm_txa_eco,cell_area_um2,829720
 berm_txa_eco,core_area_um2,4.75541e+06

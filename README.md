@@ -12,93 +12,86 @@ as a top level (`berm_txa`) with four copies of a hardened order partition
 
 ![Routed top level](doc/images/berm_txa_routed.png)
 
-Routed top level of release 1.4 (`make doc-pictures` on the build of the record run of 89d4598; the clock tree is in `doc/images/berm_txa_clock_tree.png`).
+Routed top level of release 1.5 (`make doc-pictures` on the build of the record run of e570cfc; the clock tree is in `doc/images/berm_txa_clock_tree.png`).
 
 ## Status
 
-**Release 1.4 closes both levels again on the kit's standard-cell Liberty,
-revision 0.1.4, with which the chip is timed.** `make signoff` with
-`--record` on a clean clone of 89d4598 gave SIGNOFF PASS for the partition
-and the top, with every own check passing, the Liberty check among them,
-and `signoff/pending` empty, and wrote `runs/signoff.csv`. **Release 1.4 is commit 21848b4, and it is
-signed off:** `make signoff` with `--release` on a clean clone of 21848b4,
-which adds those records, gave SIGNOFF PASS at both levels under the
-release bars, with the same figures and every own check passing (run
-record "Sign-off of release 1.4" in `runs/`).
-Release 1.4 keeps the function, RTL and testbench of release 1.3. Its
-workload power is 174.4 mW for the whole block and 32.5 mW a partition,
-against goals of 193.5 and 34.5 mW, which are release 1.3's goals restated
-for revision 0.1.4. **Release 1.3, commit e3743fc, stays signed off** on
-revision 0.1.3 of the flow platform's Liberty. On 0.1.4 its layouts miss
-setup at both levels (run record "Release 1.3 on Liberty revision 0.1.4").
-Release histories are in `doc/release_notes.rst`.
+**Release 1.5 mends capture's realignment and lays the top level out again
+with it, and it is signed off.** In release 1.4, two lost tlasts in a row
+on one stream at the full input rate stopped pairing until a core reset.
+Capture now realigns by the balance of beats discarded on the two streams
+(Berm-TXA specification, section Realignment). `make signoff` with
+`--record` on a clean clone of e570cfc gave SIGNOFF PASS for the partition
+and the top, with every own check passing and `signoff/pending` empty, and
+wrote `runs/signoff.csv` (run record "Sign-off of release 1.5" in
+`runs/`). Release 1.5 is commit {REL}, which adds those records. The
+partition is that of release 1.4, unchanged. **Release 1.4, commit
+21848b4, stays signed off** with the capture of release 1.3. Release
+histories are in `doc/release_notes.rst`.
 
-## Targets and results of release 1.4
+## Targets and results of release 1.5
 
-Figures come from the record run of 89d4598 (run record "Sign-off of
-release 1.4" in `runs/`) and its own checks, with the power and area goals
-of release 1.4 set in `signoff/berm_txa.toml` and `signoff/txa_order.toml`.
+Figures come from the record run of e570cfc (run record "Sign-off of release
+1.5" in `runs/`) and its own checks, with the power and area goals of
+release 1.4 set in `signoff/berm_txa.toml` and `signoff/txa_order.toml`.
 Figures of the top that rest on the partition's timing views are estimates.
 Standard cells are timed with Liberty revision 0.1.4 throughout.
 
 | Target | Specification or plan | Measured | State |
 |---|---|---|---|
-| Workload power, whole block (goal) | at most 193.5 mW (1.3 on 0.1.4: 171.5 mW) | 174.4 mW, typical corner, each partition counted with the 32.47 mW of its own run | met |
-| Workload power, partition (goal) | at most 34.5 mW (1.3 on 0.1.4: 31.7 mW) | 32.5 mW | met |
-| Cell area with spare cells (goal) | at most 876,000 um2 (top), 338,100 um2 (partition) | 840,011 um2 and 336,825 um2 | met |
-| Core clock, setup | 156.25 MHz, slow corner, 5% OCV | +0.046 ns (partition), +0.075 ns (top), both modes and all corners | met |
-| Hold | 50 ps uncertainty, slow and fast | +0.061 ns (partition), +0.093 ns (top) | met |
-| Flat timing across the hierarchy | setup and hold, slow and fast | setup +0.044 ns (u_order3/u_basis.basis_line[25]), fast hold +0.061 ns | met |
-| Clock-path transition limit | 0.25 ns at every tree pin, corner and mode | worst 0.210 ns (top), 0.230 ns (partition), both at slow | met |
-| Crossing from the N band to the S band | far-end slew within the limit | 0.150 ns at core_clk_crossing_receiver/A | met |
-| Partition clock pins | within 0.05 ns | 1.710 to 1.721 ns | met |
-| Top registers and SRAMs | within 0.30 ns | 0.254 ns (2.631 to 2.885 ns) | met |
+| Realignment | pairing resumes after lost tlasts and within the maximum skew, never a frame apart | resumes after two lost tlasts on either stream, 16 and 31 lost beats, and a pause of one stream; frame j pairs with frame j (`align_full_rate`) | met |
+| Workload power, whole block (goal) | at most 193.5 mW | 174.6 mW, typical corner, each partition counted with the 32.47 mW of its own run (1.4: 174.4 mW) | met |
+| Workload power, partition (goal) | at most 34.5 mW | 32.5 mW, the partition of 1.4 | met |
+| Cell area with spare cells (goal) | at most 876,000 um2 (top), 338,100 um2 (partition) | 841,862 um2 and 336,825 um2 | met |
+| Core clock, setup | 156.25 MHz, slow corner, 5% OCV | +0.046 ns (partition), +0.064 ns (top), both modes and all corners | met |
+| Hold | 50 ps uncertainty, slow and fast | +0.061 ns (partition), +0.068 ns (top) | met |
+| Flat timing across the hierarchy | setup and hold, slow and fast | setup +0.044 ns (u_order5/u_basis.basis_line[25]), fast hold +0.061 ns | met |
+| Bridge between axi_clk and core_clk | setup at slow, hold at fast, both ways | axi_clk to core_clk +0.605 and +0.150 ns, core_clk to axi_clk +2.472 and +0.187 ns (port skew allowed in the integration notes) | met |
+| Clock-path transition limit | 0.25 ns at every tree pin, corner and mode | worst 0.245 ns (top), 0.230 ns (partition), both at slow | met |
+| Crossing from the N band to the S band | far-end slew within the limit | 0.144 ns at core_clk_crossing_receiver/A | met |
+| Partition clock pins | within 0.05 ns | 1.709 to 1.716 ns | met |
+| Top registers and SRAMs | within 0.30 ns | 0.224 ns (2.552 to 2.776 ns) | met |
 | Partition registers and SRAMs | within 0.20 ns | 0.168 ns | met |
-| Partition crossing pairs | at most 0.20 ns apart | worst 0.182 ns of 1,246 pairs | met |
-| Size | about 135,000 cells, 21 SRAMs | 4 x 20,523 + 47,798 synthesized cells, 21 SRAMs; spare cells apart | met |
+| Partition crossing pairs | at most 0.20 ns apart | worst 0.149 ns of 1,246 pairs | met |
+| Size | about 135,000 cells, 21 SRAMs | 4 x 20,523 + 47,823 synthesized cells, 21 SRAMs; spare cells apart | met |
 | Outline, channels | about 1.6:1, within 7 mm2; channels at most 30 um | 2,728.96 x 1,754 um, 4.79 mm2; 26.24 um | met |
 | Starting utilization | 62% | partition 61.4%, top 62.9% at placement without spares (62.3% and 64.0% with them) | met |
 | Throughput | fit_cycles at most 1,040 | 1,035 | met |
 | Router violations, DRC, LVS | none, clean | clean at both levels | met |
 | Manufacturability rules | no exception | 0, 0, 0 at both levels | met |
-| Static IR drop | 2.0% partition, 1.0% top | 0.048% and 0.053% | met |
-| DC electromigration, TopMetal2 spacing | LEF limits; TM2.bR | highest share 17.5% (partition) and 16.1% (top) of a limit; 0 exceptions | met |
+| Static IR drop | 2.0% partition, 1.0% top | 0.048% and 0.057% | met |
+| DC electromigration, TopMetal2 spacing | LEF limits; TM2.bR | highest share 17.5% (partition) and 18.2% (top) of a limit; 0 exceptions | met |
 | Scan | chains of at most 400 flops | 39 chains at the top and 6 in each partition, longest 360 flops; shift simulation passes | met |
 | Equivalence, four-state check | netlist equal to the RTL | proved at both levels; passes | met |
 | Coverage, mutants | 90%; 85% and 70% | top 99.7%, 98.7%, 28 of 30 and 17 of 20; partition 100%, 98.5%, 29 of 30 and 19 of 20 | met, survivors answered in `tb/README.rst` |
 
 ## Closed and open
 
-Closed in release 1.4: both levels closed on Liberty revision 0.1.4, where
-release 1.3's layouts missed setup at both levels, fast hold, the crossing
-pairs, the clock-path transition and both register spreads; one Makefile
-variable for the standard-cell files and every Liberty file a tracked input
-of the flow; the locked corners and the SRAM views by corner; the Liberty
-check; via resistance in the flow's extraction; extraction after each ECO
-round and hold repair only on misses; the partition's sink clusters on
-inverters; the top's rebuffering at the clock stage; the tap balance on
-register spans and the early-register buffers in front of registers only;
-the route iteration limit and the TopMetal1 mend; the ECO stage's setup
-margin of 0.05 ns; the proof of the skid buffer's pointers.
-`signoff/pending` is empty.
+Closed in release 1.5: capture pairs again after any run of lost tlasts and
+after up to 16 lost beats beside the maximum skew, with the failing
+testbench case kept in `align_full_rate` and new cases for lost beats and
+for rule 3 of the realignment; the top laid out again by its flow (not by
+an ECO on the routed top of 1.4, and no ECO or metal-change script was
+made, so none stands outside the build); the S band's clock regions by
+unit; the top's ECO settings in one file; the bridge margins of both
+directions and the chain lengths of the new layout in the integration
+notes. `signoff/pending` is empty.
 
-Open and weak, none of it a listed miss: the partition's cell area keeps
-1,275 um2 (0.4%) to its goal; global routing of the top ends with 70 tracks
-of overflow, which detailed routing clears; the flow's extraction reads 2.3
-to 3.4% more capacitance than sign-off's, so on the top's worst path the
-flow's slack is about 0.06 ns below sign-off's; the top's register spread
-rests partly on 13 buffers that the ECO stage puts in front of early
-registers; fe_clk's tree is built mostly of buffers where release 1.3's
-was of inverters, so its clock paths are about 0.7 ns longer and the
-pass-through outputs leave about 1.07 ns later at the slow corner, within
-the port budgets (integration notes, section Changes in release 1.4); the
-partition's tree draws 4.27 mW against 3.71 mW in 1.3 despite its
-inverter-driven clusters (run record "Power of release 1.4"); the
-skid-buffer proof holds from reset only. The testbench was
-frozen for release 1.3 and is unchanged.
+Open and weak, none of it a listed miss: the partition's cell area keeps 1,275 um2 (0.4%) to its goal; the top's
+worst clock-path edge is 0.245 ns, 2% inside the limit of 0.25 ns, at a
+leaf inverter of the east S-band region; the top's setup slack is +0.064
+ns, where the build before the early-register buffers had +0.127 ns; the
+top's bench runs take about 38 s of the sign-off command's 40 s; global
+routing of the top ends with 139 tracks of overflow, which detailed routing
+clears; the flow's extraction reads more capacitance than sign-off's, so
+the flow's slack is below sign-off's; an offset between the streams of more
+than 31 beats (the maximum skew and more than 16 lost beats) leaves
+realignment without end until a core reset; the skid-buffer proof holds
+from reset only.
 
 RTL freeze is declared at commit 54e6b9c. An RTL change after it needs a
-reason from a report, a review or a failing test, named in its commit.
+reason from a report, a review or a failing test, named in its commit; the
+realignment mend names the testbench case that failed on the frozen RTL.
 
 ## Using the repository
 
@@ -137,7 +130,7 @@ Other targets:
 | `make clear-timing-probe` | The testbench run `clear_timing` on the RTL with the probe, which checks the exact cycle of every CLEAR_POWER and CLEAR_COUNT |
 | `make handoff` | GDS, LEF, Liberty of both modes, netlist, SPEF, SDC, pin order and rule-compliance report of each level in `build/handoff/`. `HANDOFF_TOP_BUILD` (default `build/berm_txa`) names the top's build folder, and the top's compliance report comes from the check named after that folder |
 | `make proofs` | The SymbiYosys proofs of the testbench's equivalent mutants |
-| `make proofs-gating` | SymbiYosys proofs that each unit given a clock gate in release 1.3 equals its release 1.2 version at its ports, each with a task that must fail (`tests/proofs/README.rst`; about 10 minutes, outside CI) |
+| `make proofs-gating` | SymbiYosys proofs that each unit given a clock gate in release 1.3 equals its release 1.2 version at its ports, and capture a copy of itself with its count gate held open, each with a task that must fail (`tests/proofs/README.rst`; about 20 minutes, outside CI) |
 | `make proofs-skid` | SymbiYosys proof that both pointers of the skid buffer stay below SKID_DEPTH and its fill level at most SKID_DEPTH from reset, at the package's depth and at 3 and 6, with a task that must fail (`tests/proofs/README.rst`; about 1 s, in CI) |
 | `make power-split-LEVEL`, `make register-activity-LEVEL` | Power of a level's sign-off run by unit and kind, and its registers' load fractions in the workload run, in `build/power/` (`POWER_SPLIT_RUN` names another build); `make power-split-bad-input` shows both reject bad inputs |
 | `make picture-LEVEL` | Layout pictures of a level |
@@ -153,8 +146,9 @@ configurations and locked limits:
     git checkout 8050d4b
     make signoff
 
-Release 1.3 is commit e3743fc, whose figures are those of the record run of
-00a114a; commit 0880053, an earlier release 1.3 that was not signed off, is
+Release 1.4 is commit 21848b4, whose figures are those of the record run of
+89d4598. Release 1.3 is commit e3743fc, whose figures are those of the
+record run of 00a114a; commit 0880053, an earlier release 1.3 that was not signed off, is
 replaced by it. Release 1.2 is commit 8050d4b, whose figures are those of
 41cb2ff; release
 1.1 is commit 7daff17, and release 1.0 is commit 2c558bb, whose figures
@@ -163,7 +157,7 @@ release with the sign-off command's release bars, and run `make handoff`
 for its views.
 
 Don't rebuild a release beside this checkout. There the lock check compares
-it with the locked limits of release 1.4 and fails it, and with those limits
+it with the locked limits of this release and fails it, and with those limits
 copied in, release 1.3 would be timed on Liberty revision 0.1.4, where it
 fails (run record "Release 1.3 on Liberty revision 0.1.4"). Each release
 reads the standard-cell Liberty below:
@@ -172,7 +166,7 @@ reads the standard-cell Liberty below:
 |---|---|---|
 | 1.0 (2c558bb), 1.1 (7daff17), 1.2 (8050d4b) | flow platform, revision 0.1.3 | kit's `libs.ref`, revision 0.1.4 |
 | 1.3 (e3743fc) | flow platform, revision 0.1.3 | flow platform, revision 0.1.3 |
-| 1.4 (this branch) | kit's `libs.ref`, revision 0.1.4 | kit's `libs.ref`, revision 0.1.4 |
+| 1.4 (21848b4), 1.5 (this branch) | kit's `libs.ref`, revision 0.1.4 | kit's `libs.ref`, revision 0.1.4 |
 
 The project needs these tools on the machine: the sign-off command
 `signoff`, the synthesis, place-and-route, simulation and equivalence tools
