@@ -10,7 +10,7 @@ the TopMetal1 tracks that it leaves free. The Berm-TXA interface stays the
 reference for the ports and registers.
 
 These notes describe release 1.5, the signed-off release at commit
-{REL}, whose figures are those of the record run of e570cfc (section
+ea39869, whose figures are those of the record run of e570cfc (section
 Changes in release 1.5), release 1.4 at commit 21848b4, whose figures are
 those of the record run of 89d4598 (section Changes in release 1.4),
 release 1.3 at commit e3743fc, whose figures are
@@ -40,8 +40,10 @@ capture"), and the partition is that of release 1.4. For the chip:
 
 - The views of berm_txa are new: GDS, netlist, SPEF, timing views,
   constraints and the LEF abstract. The outline, the pins and their order,
-  the supply pins and the free TopMetal1 tracks are those of 1.4. The
-  partition's views are those of 1.4.
+  the supply pins and the free TopMetal1 tracks are those of 1.4, and so
+  are the pin order file and the LEF abstract's pins. The partition's GDS,
+  LEF abstract and timing views from ``make handoff`` are byte for byte
+  those of the flow's rebuild of release 1.4 at 751604a.
 - The clock tree paths and the port timing of the top's views move a
   little. The table gives both at the smallest input slew and load, in ns,
   from ``make handoff`` on the record run of e570cfc, beside the figures of

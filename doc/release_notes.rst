@@ -6,7 +6,7 @@ Release 1.5
 
 Release 1.5 mends capture's realignment and lays the top level out again
 with it. The partition is that of release 1.4, unchanged. Release 1.5 is
-commit {REL}, and it is signed off: ``make signoff`` with ``--record`` on a
+commit ea39869, and it is signed off: ``make signoff`` with ``--record`` on a
 clean clone of e570cfc gave SIGNOFF PASS at both levels with every own check
 passing and ``signoff/pending`` empty, and wrote ``runs/signoff.csv`` (run
 record "Sign-off of release 1.5").

@@ -24,7 +24,8 @@ Capture now realigns by the balance of beats discarded on the two streams
 `--record` on a clean clone of e570cfc gave SIGNOFF PASS for the partition
 and the top, with every own check passing and `signoff/pending` empty, and
 wrote `runs/signoff.csv` (run record "Sign-off of release 1.5" in
-`runs/`). Release 1.5 is commit {REL}, which adds those records. The
+`runs/`). Release 1.5 is commit ea39869, which adds those records, and
+later commits change documents only. The
 partition is that of release 1.4, unchanged. **Release 1.4, commit
 21848b4, stays signed off** with the capture of release 1.3. Release
 histories are in `doc/release_notes.rst`.
@@ -115,10 +116,10 @@ the skid buffer's pointers in range with a bad input, and shows the flow's
 stop on low clock wiring rejecting a bad input. It also compares the
 Liberty files of the flow's steps with those of the layout sign-off, with
 its bad inputs. `make -n ci` lists the steps. CI on a clean clone of
-89d4598, whose flow and configurations are those of release 1.4, passed
-46 of 46 steps in 40 minutes. At 6686342, with the top's ECO aimed at
-0.30 ns, it failed one step: the route check read the flow's final setup
-slack of the top at -0.030 ns.
+e570cfc, whose flow, RTL, testbench and configurations are those of
+release 1.5, passed 46 of 46 steps in 61 minutes, beside the record run on
+the same machine. CI on 89d4598 (release 1.4) passed 46 of 46 in 40
+minutes.
 
 Other targets:
 
