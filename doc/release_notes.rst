@@ -20,7 +20,8 @@ beats discarded on the two streams while it realigns, and pairing resumes
 when both streams are armed within 31 beats of each other (Berm-TXA
 specification, section Realignment). Pairing then resumes after any run of
 lost tlasts, and after up to 16 beats lost on one stream beside the
-maximum skew, and never pairs frames a frame apart. The registers, ports
+maximum skew (an offset of up to 31 beats), and then never pairs frames a
+frame apart. Beyond 31 beats the outcome is free. The registers, ports
 and every other answer of the block are those of release 1.4.
 
 Its workload power at the typical corner is 174.6 mW for the whole block
@@ -55,9 +56,11 @@ the builds that led to these changes.
 Weaknesses: the partition's cell area keeps 1,275 um2 (0.4%) to its goal;
 the top's worst clock-path edge is 0.245 ns, 2% inside the limit; the early
 register buffers cost the top 0.06 ns of setup (+0.064 ns); the top's bench
-runs take about 38 s of the sign-off command's 40 s; an offset between the
-streams of more than 31 beats leaves realignment without end until a core
-reset; the skid-buffer proof holds from reset only.
+runs take about 38 s of the sign-off command's 40 s; at an offset between
+the streams of more than 31 beats capture may pair the streams a frame
+apart, with ALIGNED set, or go on realigning until a core reset, and a
+tlast on a beat that ends no frame counts toward that offset; the
+skid-buffer proof holds from reset only.
 
 Release 1.4
 -----------

@@ -335,8 +335,15 @@ there for the other, and pairing resumes with the next frame, whatever
 tlasts were lost before. A stream that arms at a frame end that the other
 stream did not mark is passed by more than 31 beats, and disarms, before
 the other stream reaches its next tlast, because a frame is at least 64
-beats long. Two frame ends that pair are at most 62 beats apart, so frames
-a frame apart never pair. The balance saturates at -127 and 127.
+beats long. For such offsets two frame ends that pair are at most 62 beats
+apart, so frames a frame apart never pair. Beyond 31 beats the outcome is
+free: capture may pair the streams a frame apart, with ALIGNED set, or go
+on realigning until a core reset. The balance saturates at -127 and 127.
+
+A tlast on a beat that ends no frame, up to 31 beats before the frame end,
+can't be told from that many lost beats. Pairing then resumes that many
+beats apart, and the mismatch at the frame end realigns the streams. Until
+then those beats count toward the 31, with the skew and any beats lost.
 
 A mismatch abandons the partly filled block. Capture restarts at address 0 of
 the same buffer, and the abandoned pairs, the mismatched pair among them,

@@ -40,7 +40,7 @@ Standard cells are timed with Liberty revision 0.1.4 throughout.
 
 | Target | Specification or plan | Measured | State |
 |---|---|---|---|
-| Realignment | pairing resumes after lost tlasts and within the maximum skew, never a frame apart | resumes after two lost tlasts on either stream, 16 and 31 lost beats, and a pause of one stream; frame j pairs with frame j (`align_full_rate`) | met |
+| Realignment | for offsets of up to 31 beats, pairing resumes after lost tlasts and within the maximum skew, never a frame apart | resumes after two lost tlasts on either stream, 16 and 31 lost beats, and a pause of one stream; frame j pairs with frame j (`align_full_rate`) | met |
 | Workload power, whole block (goal) | at most 193.5 mW | 174.6 mW, typical corner, each partition counted with the 32.47 mW of its own run (1.4: 174.4 mW) | met |
 | Workload power, partition (goal) | at most 34.5 mW | 32.5 mW, the partition of 1.4 | met |
 | Cell area with spare cells (goal) | at most 876,000 um2 (top), 338,100 um2 (partition) | 841,862 um2 and 336,825 um2 | met |
@@ -85,10 +85,11 @@ ns, where the build before the early-register buffers had +0.127 ns; the
 top's bench runs take about 38 s of the sign-off command's 40 s; global
 routing of the top ends with 139 tracks of overflow, which detailed routing
 clears; the flow's extraction reads more capacitance than sign-off's, so
-the flow's slack is below sign-off's; an offset between the streams of more
-than 31 beats (the maximum skew and more than 16 lost beats) leaves
-realignment without end until a core reset; the skid-buffer proof holds
-from reset only.
+the flow's slack is below sign-off's; at an offset between the streams of
+more than 31 beats (the maximum skew and more than 16 lost beats) capture
+may pair the streams a frame apart, with ALIGNED set, or go on realigning
+until a core reset, and a tlast on a beat that ends no frame counts toward
+that offset; the skid-buffer proof holds from reset only.
 
 RTL freeze is declared at commit 54e6b9c. An RTL change after it needs a
 reason from a report, a review or a failing test, named in its commit; the
