@@ -8,8 +8,10 @@ Release 1.5 mends capture's realignment and lays the top level out again
 with it. The partition is that of release 1.4, unchanged. Release 1.5 is
 commit ea39869, and it is signed off: ``make signoff`` with ``--record`` on a
 clean clone of e570cfc gave SIGNOFF PASS at both levels with every own check
-passing and ``signoff/pending`` empty, and wrote ``runs/signoff.csv`` (run
-record "Sign-off of release 1.5").
+passing and ``signoff/pending`` empty, and wrote ``runs/signoff.csv``, and
+``make signoff`` with ``--release`` on a clean clone of 783ebfa, whose flow
+inputs are those of the release, gave SIGNOFF PASS at both levels under the
+release bars, with the same figures (run record "Sign-off of release 1.5").
 
 In release 1.4, two lost tlasts in a row on one stream at the full input
 rate left capture unable to pair again until a core reset: an armed stream
@@ -56,7 +58,8 @@ the builds that led to these changes.
 Weaknesses: the partition's cell area keeps 1,275 um2 (0.4%) to its goal;
 the top's worst clock-path edge is 0.245 ns, 2% inside the limit; the early
 register buffers cost the top 0.06 ns of setup (+0.064 ns); the top's bench
-runs take about 38 s of the sign-off command's 40 s; at an offset between
+runs take about 38 s of the sign-off command's 40 s (43 s in the release
+run with CI beside it); at an offset between
 the streams of more than 31 beats capture may pair the streams a frame
 apart, with ALIGNED set, or go on realigning until a core reset, and a
 tlast on a beat that ends no frame counts toward that offset; the

@@ -126,6 +126,36 @@ modules and 17 of 20 in control logic, and no capture mutant survived; the
 survivors are those of ``tb/README.rst``. Coverage of the top's RTL is
 99.7% of lines and 98.7% of branches.
 
-What was not run: the sign-off command's release bars (``--release``) on a
-commit that holds these records. The partition was not laid out again, and
-its layout checks ran on release 1.4's layout as rebuilt by the flow.
+The partition was not laid out again, and its layout checks ran on
+release 1.4's layout as rebuilt by the flow.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_RUN_FLAGS=--release THREADS=4`` ran on a clean clone
+of 783ebfa, with an empty HOME, in 65 minutes, while CI ran on another
+clean clone of the same commit on the machine. 783ebfa holds the records of
+ea39869, and the commits after ea39869 change documents only, so its RTL,
+testbench, constraints, flow and configurations are those of the release.
+Its build folder started as a copy of an earlier build of this checkout.
+The content stamps kept the partition's layout and redid the top from its
+floorplan, and the top's layout gave the same figures as the record run in
+every item of the record check. ``signoff/pending`` was empty.
+
+.. code-block:: text
+
+   SIGNOFF PASS txa_order: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS berm_txa: 32 passed; not applicable: frozen, rebuilt
+   PASS  record       15 of 15 items passed, 0 s     (txa_order)
+   PASS  faults       1 of 1 items passed, 238 s     (berm_txa: fault_skid_depth_4
+                                                      caught by bench run skew_full_rate)
+   PASS  record       16 of 16 items passed, 0 s     (berm_txa)
+   signoff: 0 failed
+
+Under the release bars the record check compares each figure with
+``runs/signoff.csv``: setup slack 0.063812 ns, hold slack 0.068497 ns,
+power 174.62 mW and cell area 841,862 um2 at the top, as recorded. The
+bench's runs of the top took 43 s in all (42.7 s of simulation) with CI
+beside them, over the 40 s above which the sign-off command notes that
+gate-level simulation and mutants slow down; that is a note, not a failed
+item. All 15 own checks passed, as in the record run.

@@ -80,3 +80,5 @@ relayout_1_5_build_4,85ec2b6,berm_txa,signoff,0.127e,0.000e,0.085e,139,0,,,closu
 relayout_1_5_build_5,b58b9c3,berm_txa,final,0.053,0.000,0.074,139,0,,,closure_release_1_5
 release_1_5_record,e570cfc,txa_order,signoff,0.046,0.000,0.061,50,0,336825,61.4,release_1_5
 release_1_5_record,e570cfc,berm_txa,signoff,0.064e,0.000e,0.068e,139,0,841862,62.9,release_1_5
+release_1_5_release,783ebfa,txa_order,signoff,0.046,,0.061,,0,336825,,release_1_5
+release_1_5_release,783ebfa,berm_txa,signoff,0.064e,,0.068e,,0,841862,,release_1_5

@@ -23,8 +23,10 @@ Capture now realigns by the balance of beats discarded on the two streams
 (Berm-TXA specification, section Realignment). `make signoff` with
 `--record` on a clean clone of e570cfc gave SIGNOFF PASS for the partition
 and the top, with every own check passing and `signoff/pending` empty, and
-wrote `runs/signoff.csv` (run record "Sign-off of release 1.5" in
-`runs/`). Release 1.5 is commit ea39869, which adds those records, and
+wrote `runs/signoff.csv`; with `--release` on a clean clone of 783ebfa,
+whose flow inputs are those of the release, it gave SIGNOFF PASS at both
+levels under the release bars, with the same figures (run record "Sign-off
+of release 1.5" in `runs/`). Release 1.5 is commit ea39869, which adds those records, and
 later commits change documents only. The
 partition is that of release 1.4, unchanged. **Release 1.4, commit
 21848b4, stays signed off** with the capture of release 1.3. Release
@@ -82,7 +84,7 @@ Open and weak, none of it a listed miss: the partition's cell area keeps 1,275 u
 worst clock-path edge is 0.245 ns, 2% inside the limit of 0.25 ns, at a
 leaf inverter of the east S-band region; the top's setup slack is +0.064
 ns, where the build before the early-register buffers had +0.127 ns; the
-top's bench runs take about 38 s of the sign-off command's 40 s; global
+top's bench runs take about 38 s of the sign-off command's 40 s, and took 43 s in the release run with CI beside it; global
 routing of the top ends with 139 tracks of overflow, which detailed routing
 clears; the flow's extraction reads more capacitance than sign-off's, so
 the flow's slack is below sign-off's; at an offset between the streams of
@@ -117,9 +119,9 @@ the skid buffer's pointers in range with a bad input, and shows the flow's
 stop on low clock wiring rejecting a bad input. It also compares the
 Liberty files of the flow's steps with those of the layout sign-off, with
 its bad inputs. `make -n ci` lists the steps. CI on a clean clone of
-e570cfc, whose flow, RTL, testbench and configurations are those of
-release 1.5, passed 46 of 46 steps in 61 minutes, beside the record run on
-the same machine. CI on 89d4598 (release 1.4) passed 46 of 46 in 40
+783ebfa, whose flow, RTL, testbench and configurations are those of
+release 1.5, passed 46 of 46 steps in 64 minutes, beside the release run on
+the same machine; on e570cfc it passed 46 of 46 in 61 minutes. CI on 89d4598 (release 1.4) passed 46 of 46 in 40
 minutes.
 
 Other targets:
